@@ -1,0 +1,407 @@
+Tracker specification
+=====================
+
+The tracker (``vct``) is the temporal vector-consistency stage of an 8K
+frame-rate converter. For each 4x4-pixel block of a stripe it takes the motion
+estimator's eight candidate vectors, scores them against the tracks that the
+previous frame of the same direction projected into the block's 3x3
+neighbourhood, updates the block's track and sends the final vector to the
+interpolator. The updated track is then projected to block plus vector, so
+that the next frame of the same direction finds it where the object will be.
+
+The block is built in ASAP7 for a 1.5 GHz core clock, with 22 single-port
+SRAMs of 256 words by 64 bits (``fakeram_256x64``). It is one flat level.
+
+Stripes and blocks
+------------------
+
+A stripe is ``W`` block columns wide and ``H`` block rows tall. ``W`` is at
+most 256 (the last 8K stripe is 128 wide) and ``H`` is at most 2048 (1080
+for 8K). Both come from the ``CONFIG`` register. Blocks arrive in raster
+order, row 0 first, column 0 first within a row. The tracker counts rows and
+columns itself. The stream's flags are only checked against the count.
+
+A field of one direction passes through the tracker as a sequence of stripes.
+For each stripe the tracker consumes exactly ``W x H`` candidate words and
+``W x H`` landed records, and produces exactly ``W x H`` vectors and
+``W x H`` drained records, in raster order.
+
+Forward and backward fields alternate at 240 fields a second. The tracks of
+the two directions are kept apart in DRAM, so that a forward field is scored
+against the forward tracks of the previous frame and a backward field against
+the backward ones. The frame DMA must return on ``track_read`` the records
+that the tracker drained during the previous field of the same direction, for
+the same stripe. The tracker itself does not know the direction.
+
+Data formats
+------------
+
+Vectors are quarter-pel and two's complement, with ``x`` in 12 bits and ``y``
+in 11 bits. A block is 16 quarter-pels wide and tall.
+
+.. table:: Candidate word (``candidate_data``, 290 bits)
+
+   ===================  ==========================================
+   bits                 field
+   ===================  ==========================================
+   33*i+11 : 33*i       candidate *i* x (i = 0 to 7)
+   33*i+22 : 33*i+12    candidate *i* y
+   33*i+32 : 33*i+23    candidate *i* match cost, unsigned
+   275 : 264            period vector x
+   286 : 276            period vector y
+   287                  frame start (first block of a stripe)
+   288                  row start (block in column 0)
+   289                  track reset (ignore all tracks for this block)
+   ===================  ==========================================
+
+.. table:: Track record (64 bits, on ``track_read``, ``track_write`` and in the banks)
+
+   =========  =================================================
+   bits       field
+   =========  =================================================
+   63         valid
+   51 : 40    tracked vector x
+   62 : 52    tracked vector y
+   28 : 17    previous vector x
+   39 : 29    previous vector y
+   16 : 7     confidence, unsigned, 0 to 1023
+   6 : 4      hysteresis state (disagreement count, 0 to 7)
+   3 : 0      flip count, saturating at 15
+   =========  =================================================
+
+A record whose valid bit is 0 is empty, whatever its other bits hold. The
+tracker always drains an empty position as 64 zero bits.
+
+.. table:: Output vector (``vector_data``, 32 bits)
+
+   =========  =========================================
+   bits       field
+   =========  =========================================
+   11 : 0     vector x
+   22 : 12    vector y
+   23         frozen (the winner was a periodic alias)
+   31 : 24    confidence bits 9 to 2
+   =========  =========================================
+
+Scoring
+-------
+
+Track *j* (j = 0 to 8) of block (r, c) is the record landed at row
+r + j/3 - 1, column c + j mod 3 - 1, so track 4 is the block's own track. A
+track outside columns 0 to W-1 or rows 0 to H-1 is empty and is never read
+from a bank. All nine tracks are empty when the block's track-reset flag is
+set.
+
+Each candidate *i*, with vector (cx, cy) and cost *m*, is scored against each
+track with vector (tx, ty), confidence *q* and valid bit *v*, and against the
+block's period vector (px, py). All arithmetic is exact, in wide enough two's
+complement:
+
+.. code-block:: text
+
+   dx = cx - tx                      dy = cy - ty
+   dist = min(|dx| + |dy|, 255)
+   periodic = (px, py) != (0, 0)
+   alias_plus  = |dx - px| + |dy - py| <= 2
+   alias_minus = |dx + px| + |dy + py| <= 2
+   alias = periodic and dist > 2 and (alias_plus or alias_minus)
+   distance = 255 if alias else dist
+   weight = q[9:6] + 1               (1 to 16)
+   term = distance * weight if v else 0
+   total_i = 8 * m + sum of term over the nine tracks
+
+``total_i`` fits in 16 bits (at most 44,904). The winner is the candidate
+with the lowest total. On equal totals the lower candidate index wins.
+
+A period of (0, 0) means that the block has no periodic structure, so the
+alias test is off and no vector is frozen. A candidate that matches a track
+within 2 quarter-pels is never an alias, even where the period is small.
+
+Track update
+------------
+
+Let (wx, wy) be the winner's vector and T the block's own track (track 4) with
+tracked vector t, confidence q, hysteresis state h and flip count f. The new
+record N and the output vector follow from these rules, in this order:
+
+.. code-block:: text
+
+   if T is empty:
+       N.tracked = w   N.previous = w   N.conf = 64   N.hyst = 0   N.flip = 0
+       frozen = 0
+   else:
+       d = min(|wx - tx| + |wy - ty|, 255)
+       alias_t = periodic and d > 2 and
+                 (|wx - tx - px| + |wy - ty - py| <= 2 or
+                  |wx - tx + px| + |wy - ty + py| <= 2)
+       N.previous = t
+       if alias_t:                       (freeze)
+           N.tracked = t   N.conf = q   N.hyst = h   N.flip = min(f + 1, 15)
+           frozen = 1
+       else if d <= 4:                   (agree)
+           N.tracked = w   N.conf = min(q + 48, 1023)   N.hyst = 0   N.flip = f
+       else:                             (disagree)
+           h1 = min(h + 1, 7)
+           q1 = q - floor(q / 4)
+           if h1 >= 2 or q1 < 128:       (switch)
+               N.tracked = w   N.conf = 64   N.hyst = 0   N.flip = min(f + 1, 15)
+           else:                         (hold)
+               N.tracked = t   N.conf = q1   N.hyst = h1   N.flip = f
+       frozen = 0 unless set above
+   N.valid = 1
+   vector = N.tracked, frozen, N.conf[9:2]
+
+Projection
+----------
+
+Every block's new record N lands at
+
+.. code-block:: text
+
+   landing row    = r + ((N.tracked.y + 8) >> 4)      (arithmetic shift)
+   landing column = c + ((N.tracked.x + 8) >> 4)
+
+A landing is dropped when its row is below 0, at or beyond H, or more than 8
+rows away from r, or when its column is below 0 or at or beyond W. A dropped
+landing sets ``STATUS.DROPPED`` and counts in ``DROP_COUNT``.
+
+Landings into one position are resolved in block order. A landing replaces the
+resident record when the position is empty or its confidence is higher than
+the resident's. On equal confidence the resident record stays (stepping A0).
+Stepping B0 keeps the landing instead when its flip count is lower than the
+resident's.
+
+Row k of the write band holds the landings into row k. It drains to
+``track_write`` once no more landings can reach it, which is after the last
+landing of source row k + 8 has been stored, or of source row H - 1 where
+k + 8 is beyond it. Rows drain in order, each in column order, W records a
+row.
+
+Memories and bands
+------------------
+
+Every bank is one ``fakeram_256x64`` behind ``vct_sram_256x64``, holding one
+block row of one band, with the block column as the address. The kit's
+simulation model ORs a write into the old word, so the project's own model
+writes the word plainly, with the kit's ports.
+
+.. table:: Bands
+
+   ==========  =====  ==============  =====================================================
+   band        banks  row k uses      content
+   ==========  =====  ==============  =====================================================
+   write band  18     bank k mod 18   17 rows that can receive landings and one that drains
+   read band   4      bank k mod 4    window rows r-1, r, r+1 and row r+2 filling
+   ==========  =====  ==============  =====================================================
+
+Read band
+~~~~~~~~~
+
+``track_read`` fills row k of the stripe into bank k mod 4, column by column,
+at one record a cycle. Row k is filled only after the last window read of row
+k-3, because its bank last held row k-4. Block row r is admitted only once row
+r+1 has been filled completely (or r+1 = H). A bank is therefore never read
+and written in one cycle.
+
+The window holds three columns of rows r-1, r and r+1. At each row start a
+read-only slot reads column 0 ahead of block 0. Block c then reads column c+1
+of the three rows (no read where c+1 = W) and shifts it into the window. The
+empty neighbours (column -1 and W, row -1 and H) are marked empty from the
+block's own row and column. The vector, confidence and valid bit of the nine
+tracks are copied into each lane pair's own registers.
+
+Write band and the read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each write-band bank has a 256-bit valid vector in flip-flops and a row
+register that names the row it holds. A landing reaches the write band
+through the landing queue and takes five stages, counted in clock edges:
+
+.. table:: Landing pipeline
+
+   =====  =====================================================================
+   stage  work
+   =====  =====================================================================
+   P0     head of the landing queue: bank (row mod 18), address (column), clean-bank and port checks; the read address is presented
+   P1     the bank samples the address at the edge that opens P1; read data passes the 18-to-1 bank mux into the read register by the edge that closes P1; valid bit read; word-match flags against P2 and P3 formed
+   P2     resident record chosen by the bypass; confidence compare; winner into the write register
+   P3     write register drives the bank; the write is sampled at the edge that closes P3; valid bit set
+   P4     the stored word is held one more cycle for the bypass
+   =====  =====================================================================
+
+The port rule is written in edges. A landing in P0 does not advance while an
+older landing to the same bank is in P3, because its read would be sampled on
+the edge of that store. It also waits while the target bank still holds
+another row (its row register differs from the landing row), which happens
+only for row k + 18 while row k drains.
+
+A landing's read misses the stores of the two landings ahead of it, so P2
+takes the resident record, valid bit included, from the first match of:
+
+1. the write register (P3) on a word match,
+2. the P4 register, which holds the word stored at the edge that opened the
+   cycle, on a word match,
+3. the read register, with the valid bit read in P1.
+
+The replace decision in P2 is ``greater or (equal and hook)``, where
+``greater`` and ``equal`` compare the landing's confidence with the
+resident's, and an empty resident always loses. ``hook`` is a kept tie-low
+net in A0 that B0 rewires to the flip-count compare.
+
+A run of landings into one bank reads on three edges and stores on the next
+three, so it sustains one landing in 2 cycles.
+
+Drain and stripe end
+~~~~~~~~~~~~~~~~~~~~
+
+The drain reads one word a cycle of the row that may drain next, with its
+valid bit, and sends it to ``track_write`` (64 zero bits where the valid bit
+is 0). A row cannot receive landings while it drains, so the drain and the
+landings never share a bank. Once the row's last word has been read, its valid
+vector is cleared in one cycle and its row register advances by 18, which
+makes the bank clean for the row 18 further down. The words keep their old
+contents.
+
+After the last source row of a stripe, the remaining rows drain in order. The
+next stripe starts only when the whole stripe has drained, the front end is
+empty and the read band has been emptied. The pending configuration is applied
+at that point and at no other, so ``W`` and ``H`` never change within a
+stripe.
+
+Pipeline and admission
+----------------------
+
+.. table:: Units and stages
+
+   ==========  =========================================  =======================================================
+   stages      unit                                       work
+   ==========  =========================================  =======================================================
+   I0 to I2    ``vct_candidate_input``                    two-entry skid buffer at the west pins, two register stages to the lanes
+   I0 to I2    ``vct_read_band``, ``vct_window``          column read, window shift, lane-pair copies, edge marking
+   E1 to E4    ``vct_lane`` x L                           scoring of one candidate against nine tracks
+   S1, S2      ``vct_winner_select``                      minimum over the lanes and over 8/L passes
+   U1, U2      ``vct_track_update``                       new record, output vector, landing address and drop
+   P0 to P4    ``vct_landing_queue``, ``vct_write_band``  read-modify-write, drain
+   ==========  =========================================  =======================================================
+
+The front end from I0 to U2 is a fixed-latency pipeline with no stall.
+``vct_admission`` admits a block only when it holds a credit of the landing
+queue and one of the vector output FIFO, and the read band holds the window
+rows. A stall therefore never fans out across the lane array. With L = 8 a
+block enters every cycle. With L = 4 a block stays in the lanes for two
+cycles (candidates 0 to 3, then 4 to 7) while the window is held.
+
+Throughput
+~~~~~~~~~~
+
+The requirement is one block every 3 cycles (2,073,600 blocks a frame, 240
+fields a second, 1.5 GHz: 1.5e9 / (2,073,600 x 240) = 3.01). The front end
+takes 8/L cycles a block plus one slot a row. Coherent motion sends a row's
+landings into one bank, which sustains one landing in 2 cycles. So:
+
+.. table:: Cycles per block
+
+   ==============  =========================  ==================================
+   lanes           front end                  with all landings in one bank
+   ==============  =========================  ==================================
+   L = 8           1 + 1/W                    2
+   L = 4           2 + 1/W                    2 + 1/W
+   ==============  =========================  ==================================
+
+The stripe end adds the drain of the last 9 rows and the fill of the first 2,
+about 11 x W cycles a stripe (1 % at H = 1080). L = 5, 6 or 7 would still
+take 2 cycles a block, because a block's 8 candidates cannot share a cycle
+with the next block's, so only L = 4 and L = 8 are built.
+
+Registers
+---------
+
+The APB slave runs on ``pclk``. Registers marked *core* live in the ``clk``
+domain and are reached through the handshake described under Clocks and
+resets. An access to a core register takes wait states. An access to an
+address that is not listed reads 0, ignores a write and completes without an
+error.
+
+.. table:: Register map
+
+   =======  ==============  ======  ======  ============================================================
+   offset   name            access  domain  content
+   =======  ==============  ======  ======  ============================================================
+   0x000    ``ID``          RO      APB     0x5643_5401
+   0x004    ``CONFIG``      RW      APB     [7:0] width minus one (reset 255), [26:16] height minus one (reset 1079)
+   0x008    ``STATUS``      W1C     core    [0] SYNC_ERROR, [1] DROPPED, [2] FROZEN (B0 only, reads 0 in A0)
+   0x00C    ``DROP_COUNT``  RO      core    [15:0] dropped landings, saturating at 65,535
+   0x010    ``BLOCK_COUNT`` RO      core    [31:0] vectors sent, wrapping
+   =======  ==============  ======  ======  ============================================================
+
+``STATUS`` bits are sticky. ``SYNC_ERROR`` is set when a block's frame-start
+or row-start flag disagrees with the tracker's own count. ``DROPPED`` is set
+with each dropped landing. A write of 1 clears a bit, and a set in the same
+cycle as the clear wins, so the bit stays 1.
+
+A write to ``CONFIG`` takes effect in the APB domain at once and is read back
+at once. The core receives it as a pending configuration and applies it at the
+next stripe start.
+
+Clocks and resets
+-----------------
+
+.. table:: Clocks
+
+   =========  ========  ===========  ======================================
+   clock      port      period       drives
+   =========  ========  ===========  ======================================
+   ``clk``    ``clk``   667 ps       everything but the APB registers
+   ``pclk``   ``pclk``  5 ns         ``vct_apb_registers``
+   =========  ========  ===========  ======================================
+
+The two clocks are asynchronous. In mode ``shift`` both run at 100 MHz with
+``scan_en`` and ``test_mode`` at 1.
+
+Each reset (``rst_n`` for the core, ``presetn`` for APB, both active low)
+enters through ``vct_reset_synchronizer`` on its own clock, which synchronizes
+assertion as well as release in three flip-flops. Every other flip-flop has a
+synchronous reset or none, and the synchronized reset is timed to each flop as
+an ordinary path. In ``test_mode`` the synchronizer is bypassed by its reset
+pin.
+
+There is one handshake between the domains, a request toggle from ``pclk``
+and an acknowledge toggle back, each passed through a two-flop synchronizer.
+It carries held data in both directions: a configuration load, a read of a
+core register, or a ``STATUS`` clear mask. Each end of the handshake is reset
+by its own reset and by the other domain's synchronized reset, so a reset of
+either domain returns the handshake to idle at both ends.
+
+.. table:: What each reset does
+
+   ==============  =====================================================================================
+   reset           effect
+   ==============  =====================================================================================
+   ``rst_n``       Clears the whole core: pipelines, bands, queues, counters and ``STATUS``. The stream
+                   ports accept and offer nothing (``candidate_ready``, ``track_read_ready``,
+                   ``track_write_valid`` and ``vector_valid`` at 0) until the core has reloaded the
+                   configuration after the reset. The next candidate is block (0, 0) of a new stripe.
+                   An APB access to a core register that is in progress, or that starts during the
+                   reset, completes with ``apb_pslverr`` and has no effect. ``CONFIG`` keeps its value.
+   ``presetn``     Returns ``CONFIG`` to its reset value and ends any access. The core keeps running
+                   its stripe, and takes the reloaded configuration as pending, to be applied at
+                   the next stripe start. ``STATUS`` and the counters are kept.
+   both            As ``rst_n``, and ``CONFIG`` returns to its reset value.
+   ==============  =====================================================================================
+
+After either reset ends, the APB side sends the whole ``CONFIG`` to the core in
+one handshake. Each reset must be held for at least 20 ns (four ``pclk``
+cycles), which covers the three-flop synchronizers on both clocks and the
+two-flop synchronizer of the other domain's reset.
+
+Clock gating and scan
+---------------------
+
+Clock gates are ``vct_clock_gate`` around ``ICGx1_ASAP7_75t_R``, one per
+lane, per window copy, per write-band valid vector and per APB register
+group, with the test enable on ``scan_en``. Scan uses 16 chains of SDFH
+flip-flops, swapped in after the floorplan and stitched by location after the
+first global placement. Chain 0 holds the ``pclk`` domain and chains 1 to 15
+the ``clk`` domain, so no chain crosses clocks, and no chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL with their outputs
+tied low.
