@@ -162,8 +162,9 @@ Every block's new record N lands at
    landing column = c + ((N.tracked.x + 8) >> 4)
 
 A landing is dropped when its row is below 0, at or beyond H, or more than 8
-rows away from r, or when its column is below 0 or at or beyond W. A dropped
-landing sets ``STATUS.DROPPED`` and counts in ``DROP_COUNT``.
+rows away from r (``|landing row - r| > 8``), or when its column is below 0 or
+at or beyond W. A dropped landing sets ``STATUS.DROPPED`` and counts once in
+``DROP_COUNT``, whatever number of these rules it breaks.
 
 Landings into one position are resolved in block order. A landing replaces the
 resident record when the position is empty or its confidence is higher than
@@ -335,7 +336,9 @@ error.
    =======  ==============  ======  ======  ============================================================
 
 ``STATUS`` bits are sticky. ``SYNC_ERROR`` is set when a block's frame-start
-or row-start flag disagrees with the tracker's own count. ``DROPPED`` is set
+flag is 1 anywhere but at block (0, 0) or 0 there, or its row-start flag is 1
+anywhere but in column 0 or 0 there. The tracker does not resynchronize its
+count on a wrong flag. ``DROPPED`` is set
 with each dropped landing. A write of 1 clears a bit, and a set in the same
 cycle as the clear wins, so the bit stays 1.
 
@@ -392,7 +395,10 @@ either domain returns the handshake to idle at both ends.
 After either reset ends, the APB side sends the whole ``CONFIG`` to the core in
 one handshake. Each reset must be held for at least 20 ns (four ``pclk``
 cycles), which covers the three-flop synchronizers on both clocks and the
-two-flop synchronizer of the other domain's reset.
+two-flop synchronizer of the other domain's reset. A 20 ns ``rst_n`` gives the
+core as little as 28 ``clk`` cycles of reset, while the APB end can clear its
+request toggle up to 20 ns after the core reset starts, so the core end of the
+handshake stays in reset for 7 ``clk`` cycles after its reset ends.
 
 Clock gating and scan
 ---------------------
