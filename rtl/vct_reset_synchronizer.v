@@ -14,6 +14,12 @@ module vct_reset_synchronizer (
         stage <= {stage[1:0], ~reset_n_in};
 
     // Bypass the chain in test mode
-    assign reset_out = test_mode ? ~reset_n_in : stage[2];
+    // The two terms are kept apart so that case analysis on test_mode cuts
+    // rst_n from the flops in functional mode.
+    (* keep *) wire bypass_reset;
+    (* keep *) wire chain_reset;
+    assign bypass_reset = test_mode & ~reset_n_in;
+    assign chain_reset = ~test_mode & stage[2];
+    assign reset_out = bypass_reset | chain_reset;
 
 endmodule

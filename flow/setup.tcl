@@ -1,0 +1,39 @@
+# Layout session setup
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set build $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+
+# Read the slow corner, LVT first, with the regular-Vt clock gate and the SRAM view last
+foreach file {
+    asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+    asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+    asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+    asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+    asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+    asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+    fakeram_256x64.lib
+} {
+    read_liberty $lib_dir/$file
+}
+
+# Bar cells that repair must not take
+# DFFHQx4 has no scan twin, and regular-Vt cells stand only where the RTL names them.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
+
+# Read the design of an earlier stage
+proc read_stage {stage} {
+    global build sdc_file platform
+    read_db $build/$stage/vct.odb
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+}
+
+# Save the design of this stage
+proc save_stage {stage} {
+    global build
+    file mkdir $build/$stage
+    write_db $build/$stage/vct.odb
+    write_def $build/$stage/vct.def
+}
