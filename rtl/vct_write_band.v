@@ -1,0 +1,439 @@
+// Write band
+module vct_write_band (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        scan_en,
+    input  wire [7:0]  width_minus_one,
+    input  wire [10:0] height_minus_one,
+
+    input  wire        head_valid,
+    input  wire        head_drop,
+    input  wire [10:0] head_row,
+    input  wire [7:0]  head_column,
+    input  wire [63:0] head_record,
+    input  wire [10:0] head_source_row,
+    input  wire        head_row_last,
+    input  wire        head_stripe_last,
+    output wire        head_take,
+
+    output wire        track_write_valid,
+    input  wire        track_write_ready,
+    output wire [63:0] track_write_data,
+
+    output reg         idle
+);
+
+    localparam BANKS = 18;
+    localparam [11:0] BANK_STEP = 12'd18;
+    localparam [11:0] REACH_ROWS = 12'd7;
+    localparam [BANKS-1:0] FIRST_BANK = 1;
+
+    // Bank state seen by the pipeline
+    wire [BANKS-1:0]    bank_match;
+    wire [BANKS-1:0]    bank_read_bit;
+    wire [64*BANKS-1:0] bank_read_data;
+    wire [BANKS-1:0]    bank_clear;
+
+    // Stripe state
+    reg stripe_active;
+    reg stripe_closed;
+
+    // Landing pipeline P1 to P4
+    reg             p1_valid;
+    reg             p1_drop;
+    reg [BANKS-1:0] p1_bank;
+    reg [10:0]      p1_row;
+    reg [7:0]       p1_column;
+    reg [63:0]      p1_record;
+    reg [10:0]      p1_source_row;
+    reg             p1_row_last;
+    reg             p1_stripe_last;
+
+    reg             p2_valid;
+    reg             p2_drop;
+    reg [BANKS-1:0] p2_bank;
+    reg [10:0]      p2_row;
+    reg [7:0]       p2_column;
+    reg [63:0]      p2_record;
+    reg [10:0]      p2_source_row;
+    reg             p2_row_last;
+    reg             p2_stripe_last;
+    reg [63:0]      read_register;
+    reg             p2_read_bit;
+    reg             p2_match_write;
+    reg             p2_match_hold;
+
+    reg             p3_valid;
+    reg             p3_drop;
+    reg [BANKS-1:0] p3_bank;
+    reg [10:0]      p3_row;
+    reg [7:0]       p3_column;
+    reg [63:0]      p3_landing;
+    reg [63:0]      p3_resident;
+    reg             p3_replace;
+    reg             p3_release_rows;
+    reg [11:0]      p3_released_rows;
+    reg             p3_stripe_last;
+
+    reg             p4_valid;
+    reg [63:0]      hold_word;
+
+    // Drain
+    reg [10:0]      drain_row;
+    reg [7:0]       drain_column;
+    reg [BANKS-1:0] drain_bank;
+    reg [BANKS-1:0] drain_here;
+    reg [11:0]      drain_limit;
+    reg             drain_open;
+    reg             drain_last_column;
+    reg             drain_last_row;
+    reg [2:0]       drain_reserved;
+    reg             drain_pending;
+    reg [BANKS-1:0] drain_select;
+    reg [63:0]      drain_register;
+    reg             drain_register_valid;
+
+    // P0 clean-bank and port checks
+    // At most one bank row register equals the head row, so the match word is the bank select.
+    wire head_open  = head_valid & ~stripe_closed;
+    wire bank_clean = |bank_match;
+    wire port_busy  = |(bank_match & p3_bank);
+
+    assign head_take = head_open & (head_drop | (bank_clean & ~port_busy));
+
+    wire [BANKS-1:0] bank_read = {BANKS{head_open & ~head_drop}} & bank_match & ~p3_bank;
+
+    // P0 to P1
+    always @(posedge clk) begin
+        if (reset) begin
+            p1_valid <= 1'b0;
+            p1_bank  <= {BANKS{1'b0}};
+        end else begin
+            p1_valid <= head_take;
+            p1_bank  <= bank_read;
+        end
+    end
+
+    always @(posedge clk) begin
+        p1_drop        <= head_drop;
+        p1_row         <= head_row;
+        p1_column      <= head_column;
+        p1_record      <= head_record;
+        p1_source_row  <= head_source_row;
+        p1_row_last    <= head_row_last;
+        p1_stripe_last <= head_stripe_last;
+    end
+
+    // P1 bank mux into the read register
+    // Only the AND-OR mux stands between the SRAM outputs and the read register.
+    reg [63:0] read_word;
+    integer    read_index;
+    always @(*) begin
+        read_word = 64'd0;
+        for (read_index = 0; read_index < BANKS; read_index = read_index + 1)
+            read_word = read_word | (bank_read_data[64*read_index +: 64] & {64{p1_bank[read_index]}});
+    end
+
+    wire p1_store = p1_valid & ~p1_drop;
+    wire p2_store = p2_valid & ~p2_drop;
+    wire p3_store = p3_valid & ~p3_drop;
+
+    // P1 word-match flags against the landings that will be in P3 and P4
+    wire p1_match_write = p1_store & p2_store & (p1_row == p2_row) & (p1_column == p2_column);
+    wire p1_match_hold  = p1_store & p3_store & (p1_row == p3_row) & (p1_column == p3_column);
+
+    // P1 to P2
+    always @(posedge clk) begin
+        if (reset) begin
+            p2_valid       <= 1'b0;
+            p2_bank        <= {BANKS{1'b0}};
+            p2_match_write <= 1'b0;
+            p2_match_hold  <= 1'b0;
+        end else begin
+            p2_valid       <= p1_valid;
+            p2_bank        <= p1_bank;
+            p2_match_write <= p1_match_write;
+            p2_match_hold  <= p1_match_hold;
+        end
+    end
+
+    always @(posedge clk) begin
+        p2_drop        <= p1_drop;
+        p2_row         <= p1_row;
+        p2_column      <= p1_column;
+        p2_record      <= p1_record;
+        p2_source_row  <= p1_source_row;
+        p2_row_last    <= p1_row_last;
+        p2_stripe_last <= p1_stripe_last;
+        read_register  <= read_word;
+        p2_read_bit    <= |(p1_bank & bank_read_bit);
+    end
+
+    // P2 bypass of the resident record, valid bit included
+    wire [63:0] store_word;
+    wire [63:0] resident_record = p2_match_write ? store_word
+                                : p2_match_hold  ? hold_word
+                                :                  read_register;
+
+    // P2 confidence compare against every bypass source at once
+    // Each compare starts at a register, and the match flags only pick a result, so the select
+    // keeps the setup slack that the later flip-count hook needs.
+    wire [9:0] landing_confidence = p2_record[16:7];
+
+    wire greater_stored_landing  = landing_confidence >  p3_landing[16:7];
+    wire equal_stored_landing    = landing_confidence == p3_landing[16:7];
+    wire greater_stored_resident = landing_confidence >  p3_resident[16:7];
+    wire equal_stored_resident   = landing_confidence == p3_resident[16:7];
+    wire greater_held            = landing_confidence >  hold_word[16:7];
+    wire equal_held              = landing_confidence == hold_word[16:7];
+    wire greater_read            = landing_confidence >  read_register[16:7];
+    wire equal_read              = landing_confidence == read_register[16:7];
+
+    wire greater_stored = p3_replace ? greater_stored_landing : greater_stored_resident;
+    wire equal_stored   = p3_replace ? equal_stored_landing   : equal_stored_resident;
+
+    // An empty resident always loses
+    (* keep *) wire confidence_greater;
+    (* keep *) wire confidence_equal;
+
+    assign confidence_greater = p2_match_write ? greater_stored
+                              : p2_match_hold  ? greater_held
+                              :                  ~p2_read_bit | greater_read;
+    assign confidence_equal   = p2_match_write ? equal_stored
+                              : p2_match_hold  ? equal_held
+                              :                  p2_read_bit & equal_read;
+
+    // P2 replace decision
+    // The hook is 0 in stepping A0. Stepping B0 rewires it to the flip-count compare, so both nets
+    // keep their names and p2_replace drives the D pin of p3_replace alone.
+    (* keep *) wire select_hook;
+    (* keep *) wire p2_replace;
+
+    vct_tie_low u_select_hook (
+        .tie_low (select_hook)
+    );
+
+    assign p2_replace = confidence_greater | (confidence_equal & select_hook);
+
+    // P2 to P3
+    always @(posedge clk) begin
+        if (reset) begin
+            p3_valid <= 1'b0;
+            p3_bank  <= {BANKS{1'b0}};
+        end else begin
+            p3_valid <= p2_valid;
+            p3_bank  <= p2_bank;
+        end
+    end
+
+    always @(posedge clk) begin
+        p3_drop        <= p2_drop;
+        p3_row         <= p2_row;
+        p3_column      <= p2_column;
+        p3_landing     <= p2_record;
+        p3_resident    <= resident_record;
+        p3_replace     <= p2_replace;
+        p3_release_rows  <= p2_row_last & (p2_source_row > 11'd7);
+        p3_released_rows <= {1'b0, p2_source_row} - REACH_ROWS;
+        p3_stripe_last   <= p2_stripe_last;
+    end
+
+    // P3 write word
+    assign store_word = p3_replace ? p3_landing : p3_resident;
+
+    wire [255:0] p3_column_decode = 256'd1 << p3_column;
+
+    // P3 to P4
+    always @(posedge clk) begin
+        if (reset)
+            p4_valid <= 1'b0;
+        else
+            p4_valid <= p3_valid;
+    end
+
+    always @(posedge clk) begin
+        hold_word <= store_word;
+    end
+
+    // Drain release by the stored markers
+    // Rows up to source row - 8 can take no more landings once the source row's last landing is
+    // stored, and the stripe's last landing releases every row.
+    wire        release_rows   = p3_valid & p3_release_rows;
+    wire        release_stripe = p3_valid & p3_stripe_last;
+    wire [11:0] stripe_rows    = {1'b0, height_minus_one} + 12'd1;
+
+    // Drain issue
+    wire drain_room  = ~drain_reserved[2];
+    wire drain_issue = drain_open & drain_room;
+    wire row_done    = drain_issue & drain_last_column;
+    wire stripe_done = row_done & drain_last_row;
+
+    assign bank_clear = drain_bank & {BANKS{row_done}};
+
+    wire [10:0]      drain_row_next    = stripe_done ? 11'd0
+                                       : row_done    ? drain_row + 11'd1
+                                       :               drain_row;
+    wire [7:0]       drain_column_next = ~drain_issue      ? drain_column
+                                       : drain_last_column ? 8'd0
+                                       :                     drain_column + 8'd1;
+    wire [BANKS-1:0] drain_bank_next   = stripe_done ? FIRST_BANK
+                                       : row_done    ? {drain_bank[BANKS-2:0], drain_bank[BANKS-1]}
+                                       :               drain_bank;
+    wire [11:0]      drain_limit_next  = stripe_done    ? 12'd0
+                                       : release_stripe ? stripe_rows
+                                       : release_rows   ? p3_released_rows
+                                       :                  drain_limit;
+    wire             drain_open_next   = {1'b0, drain_row_next} < drain_limit_next;
+
+    // The last-column and last-row flags are compared a cycle ahead, from the next position and the
+    // configuration, which changes only while the band is idle.
+    always @(posedge clk) begin
+        if (reset) begin
+            drain_row         <= 11'd0;
+            drain_column      <= 8'd0;
+            drain_bank        <= FIRST_BANK;
+            drain_here        <= {BANKS{1'b0}};
+            drain_limit       <= 12'd0;
+            drain_open        <= 1'b0;
+            drain_last_column <= 1'b0;
+            drain_last_row    <= 1'b0;
+        end else begin
+            drain_row         <= drain_row_next;
+            drain_column      <= drain_column_next;
+            drain_bank        <= drain_bank_next;
+            drain_here        <= drain_bank_next & {BANKS{drain_open_next}};
+            drain_limit       <= drain_limit_next;
+            drain_open        <= drain_open_next;
+            drain_last_column <= drain_column_next == width_minus_one;
+            drain_last_row    <= drain_row_next == height_minus_one;
+        end
+    end
+
+    // Words issued and not yet sent, so back-pressure never loses a word
+    // The count is formed for both outcomes of track_write_ready, which picks one at the end.
+    wire [2:0] reserved_if_hold = drain_reserved + {2'd0, drain_issue};
+    wire [2:0] reserved_if_pop  = reserved_if_hold - {2'd0, track_write_valid};
+
+    always @(posedge clk) begin
+        if (reset)
+            drain_reserved <= 3'd0;
+        else
+            drain_reserved <= track_write_ready ? reserved_if_pop : reserved_if_hold;
+    end
+
+    // Drain read: an empty position has no select, so its word reads as zero
+    always @(posedge clk) begin
+        drain_select <= drain_bank & bank_read_bit & {BANKS{drain_issue}};
+    end
+
+    reg [63:0] drain_word;
+    integer    drain_index;
+    always @(*) begin
+        drain_word = 64'd0;
+        for (drain_index = 0; drain_index < BANKS; drain_index = drain_index + 1)
+            drain_word = drain_word | (bank_read_data[64*drain_index +: 64] & {64{drain_select[drain_index]}});
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            drain_pending        <= 1'b0;
+            drain_register_valid <= 1'b0;
+        end else begin
+            drain_pending        <= drain_issue;
+            drain_register_valid <= drain_pending;
+        end
+    end
+
+    always @(posedge clk) begin
+        drain_register <= drain_word;
+    end
+
+    vct_write_band_output_buffer u_output_buffer (
+        .clk               (clk),
+        .reset             (reset),
+        .push              (drain_register_valid),
+        .push_data         (drain_register),
+        .track_write_valid (track_write_valid),
+        .track_write_ready (track_write_ready),
+        .track_write_data  (track_write_data)
+    );
+
+    // Banks
+    genvar b;
+    generate
+        for (b = 0; b < BANKS; b = b + 1) begin : bank
+            localparam [11:0] START_ROW = b;
+
+            reg [11:0] row_register;
+
+            // Bank row register
+            always @(posedge clk) begin
+                if (reset | stripe_done)
+                    row_register <= START_ROW;
+                else if (bank_clear[b])
+                    row_register <= row_register + BANK_STEP;
+            end
+
+            assign bank_match[b] = row_register == {1'b0, head_row};
+
+            // Port select
+            wire       sram_write   = p3_bank[b];
+            wire       sram_enable  = sram_write | (drain_here[b] & drain_room) | bank_read[b];
+            wire [7:0] sram_address = sram_write    ? p3_column
+                                    : drain_here[b] ? drain_column
+                                    :                 head_column;
+
+            vct_sram_256x64 u_sram (
+                .clk          (clk),
+                .chip_enable  (sram_enable),
+                .write_enable (sram_write),
+                .address      (sram_address),
+                .write_data   (store_word),
+                .read_data    (bank_read_data[64*b +: 64])
+            );
+
+            // Valid vector, read by the drain or by the landing in P1
+            // The read column is registered per bank from the next drain state, so the 256-to-1 read
+            // starts at a local register.
+            reg [7:0] read_column;
+
+            always @(posedge clk) begin
+                if (drain_bank_next[b] & drain_open_next)
+                    read_column <= drain_column_next;
+                else
+                    read_column <= head_column;
+            end
+
+            vct_write_band_valid_vector u_valid_vector (
+                .clk         (clk),
+                .reset       (reset),
+                .scan_en     (scan_en),
+                .set         (p3_bank[b]),
+                .clear       (bank_clear[b]),
+                .set_decode  (p3_column_decode),
+                .read_column (read_column),
+                .read_bit    (bank_read_bit[b])
+            );
+        end
+    endgenerate
+
+    // Stripe state and idle
+    always @(posedge clk) begin
+        if (reset | stripe_done) begin
+            stripe_active <= 1'b0;
+            stripe_closed <= 1'b0;
+        end else if (head_take) begin
+            stripe_active <= 1'b1;
+            stripe_closed <= stripe_closed | head_stripe_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            idle <= 1'b1;
+        else
+            idle <= ~head_valid & ~p1_valid & ~p2_valid & ~p3_valid & ~p4_valid & ~stripe_active
+                  & (drain_reserved == 3'd0);
+    end
+
+endmodule

@@ -1,0 +1,878 @@
+// Write band unit testbench
+module tb_write_band;
+
+    localparam int BANKS = 18;
+    localparam int DEPTH = 16;
+    localparam longint TIMEOUT_CYCLES = 20000;
+
+    typedef struct {
+        bit          drop;
+        int          row;
+        int          column;
+        logic [63:0] record;
+        int          source_row;
+        bit          row_last;
+        bit          stripe_last;
+        int          gap;
+    } landing_t;
+
+    typedef struct {
+        string name;
+        int    width;
+        int    height;
+        int    ready_percent;
+        bit    after_idle;
+        int    first;
+        int    count;
+    } stripe_t;
+
+    // Clock and reset
+    logic clk = 1'b0;
+    always #0.5 clk = ~clk;
+
+    logic        reset;
+    logic [7:0]  width_minus_one;
+    logic [10:0] height_minus_one;
+
+    logic        landing_valid;
+    logic        landing_drop;
+    logic [10:0] landing_row;
+    logic [7:0]  landing_column;
+    logic [63:0] landing_record;
+    logic [10:0] landing_source_row;
+    logic        landing_row_last;
+    logic        landing_stripe_last;
+
+    logic        head_valid;
+    logic        head_drop;
+    logic [10:0] head_row;
+    logic [7:0]  head_column;
+    logic [63:0] head_record;
+    logic [10:0] head_source_row;
+    logic        head_row_last;
+    logic        head_stripe_last;
+    logic        head_take;
+    logic        credit_return;
+    logic        queue_empty;
+
+    logic        track_write_valid;
+    logic        track_write_ready;
+    logic [63:0] track_write_data;
+    logic        idle;
+
+    vct_landing_queue #(
+        .DEPTH (DEPTH)
+    ) u_landing_queue (
+        .clk                 (clk),
+        .reset               (reset),
+        .landing_valid       (landing_valid),
+        .landing_drop        (landing_drop),
+        .landing_row         (landing_row),
+        .landing_column      (landing_column),
+        .landing_record      (landing_record),
+        .landing_source_row  (landing_source_row),
+        .landing_row_last    (landing_row_last),
+        .landing_stripe_last (landing_stripe_last),
+        .head_valid          (head_valid),
+        .head_drop           (head_drop),
+        .head_row            (head_row),
+        .head_column         (head_column),
+        .head_record         (head_record),
+        .head_source_row     (head_source_row),
+        .head_row_last       (head_row_last),
+        .head_stripe_last    (head_stripe_last),
+        .head_take           (head_take),
+        .credit_return       (credit_return),
+        .empty               (queue_empty)
+    );
+
+    vct_write_band u_write_band (
+        .clk               (clk),
+        .reset             (reset),
+        .scan_en           (1'b0),
+        .width_minus_one   (width_minus_one),
+        .height_minus_one  (height_minus_one),
+        .head_valid        (head_valid),
+        .head_drop         (head_drop),
+        .head_row          (head_row),
+        .head_column       (head_column),
+        .head_record       (head_record),
+        .head_source_row   (head_source_row),
+        .head_row_last     (head_row_last),
+        .head_stripe_last  (head_stripe_last),
+        .head_take         (head_take),
+        .track_write_valid (track_write_valid),
+        .track_write_ready (track_write_ready),
+        .track_write_data  (track_write_data),
+        .idle              (idle)
+    );
+
+    // Landing queue alone, with random takes, also while its head is empty
+    logic        alone_valid;
+    logic [63:0] alone_record;
+    logic        alone_take;
+    logic        alone_head_valid;
+    logic [63:0] alone_head_record;
+    logic        alone_credit_return;
+    logic        alone_empty;
+    logic [10:0] alone_head_row;
+    logic [7:0]  alone_head_column;
+    logic [10:0] alone_head_source_row;
+    logic        alone_head_drop;
+    logic        alone_head_row_last;
+    logic        alone_head_stripe_last;
+
+    vct_landing_queue #(
+        .DEPTH (DEPTH)
+    ) u_queue_alone (
+        .clk                 (clk),
+        .reset               (reset),
+        .landing_valid       (alone_valid),
+        .landing_drop        (alone_record[0]),
+        .landing_row         (alone_record[11:1]),
+        .landing_column      (alone_record[19:12]),
+        .landing_record      (alone_record),
+        .landing_source_row  (alone_record[30:20]),
+        .landing_row_last    (alone_record[31]),
+        .landing_stripe_last (alone_record[32]),
+        .head_valid          (alone_head_valid),
+        .head_drop           (alone_head_drop),
+        .head_row            (alone_head_row),
+        .head_column         (alone_head_column),
+        .head_record         (alone_head_record),
+        .head_source_row     (alone_head_source_row),
+        .head_row_last       (alone_head_row_last),
+        .head_stripe_last    (alone_head_stripe_last),
+        .head_take           (alone_take),
+        .credit_return       (alone_credit_return),
+        .empty               (alone_empty)
+    );
+
+    // Test state
+    landing_t    plan[$];
+    stripe_t     stripes[$];
+    logic [63:0] expected[$];
+    int          errors = 0;
+    int          credits = DEPTH;
+    int          ready_percent = 100;
+    longint      cycle = 0;
+    longint      last_progress = 0;
+    int          words_checked = 0;
+    int          landings_sent = 0;
+    int          credits_returned = 0;
+
+    // Coverage of the hazards the bench is written for
+    int port_waits = 0;
+    int clean_waits = 0;
+    int stripe_waits = 0;
+    int bypass_write = 0;
+    int bypass_hold = 0;
+    int bypass_both = 0;
+    int stale_resident = 0;
+    int stale_drain = 0;
+    int equal_keeps = 0;
+    int back_pressure = 0;
+    int buffer_full = 0;
+    int queue_full = 0;
+    int dropped_markers = 0;
+    int distance_count[1:5];
+
+    function automatic logic [9:0] confidence_of(logic [63:0] record);
+        return record[16:7];
+    endfunction
+
+    function automatic logic [63:0] make_record(int confidence);
+        logic [63:0] record;
+        record = {$urandom(), $urandom()};
+        record[63] = 1'b1;
+        record[16:7] = confidence[9:0];
+        return record;
+    endfunction
+
+    function automatic int pick_gap(int gap_percent, int gap_max);
+        if (gap_max > 0 && int'($urandom_range(99)) < gap_percent)
+            return int'($urandom_range(gap_max, 1));
+        return 0;
+    endfunction
+
+    // Add one block's landing, dropping it where it leaves the stripe or the reach
+    function automatic void add_landing(int width, int height, int source_row, int source_column,
+                                        bit drop, int row, int column, int confidence, int gap);
+        landing_t landing;
+        landing.source_row  = source_row;
+        landing.row_last    = source_column == width - 1;
+        landing.stripe_last = source_row == height - 1 && source_column == width - 1;
+        landing.gap         = gap;
+        landing.drop        = drop || row < 0 || row >= height || column < 0 || column >= width
+                              || row - source_row > 8 || source_row - row > 8;
+        if (landing.drop) begin
+            landing.row    = int'($urandom_range(2047));
+            landing.column = int'($urandom_range(255));
+            landing.record = {$urandom(), $urandom()};
+        end else begin
+            landing.row    = row;
+            landing.column = column;
+            landing.record = make_record(confidence);
+        end
+        plan.push_back(landing);
+    endfunction
+
+    function automatic void begin_stripe(string name, int width, int height, int ready, bit after_idle);
+        stripe_t stripe;
+        stripe.name          = name;
+        stripe.width         = width;
+        stripe.height        = height;
+        stripe.ready_percent = ready;
+        stripe.after_idle    = after_idle;
+        stripe.first         = plan.size();
+        stripe.count         = 0;
+        stripes.push_back(stripe);
+    endfunction
+
+    function automatic void end_stripe();
+        stripes[stripes.size() - 1].count = plan.size() - stripes[stripes.size() - 1].first;
+    endfunction
+
+    // Reference model: fold the landings in block order, then drain rows in order
+    function automatic void expect_stripe(stripe_t stripe);
+        logic [63:0] field[int];
+        for (int i = stripe.first; i < stripe.first + stripe.count; i++) begin
+            landing_t landing;
+            int key;
+            landing = plan[i];
+            key = landing.row * 256 + landing.column;
+            if (landing.drop)
+                continue;
+            if (!field.exists(key) || confidence_of(landing.record) > confidence_of(field[key]))
+                field[key] = landing.record;
+        end
+        for (int row = 0; row < stripe.height; row++)
+            for (int column = 0; column < stripe.width; column++)
+                expected.push_back(field.exists(row * 256 + column) ? field[row * 256 + column] : 64'd0);
+    endfunction
+
+    // Stripe builders
+    function automatic void build_random(string name, int width, int height, int ready, bit after_idle,
+                                         int drop_percent, int reach_rows, int reach_columns,
+                                         int confidence_max, int gap_percent, int gap_max);
+        begin_stripe(name, width, height, ready, after_idle);
+        for (int row = 0; row < height; row++)
+            for (int column = 0; column < width; column++) begin
+                int dy;
+                int dx;
+                dy = int'($urandom_range(2 * reach_rows)) - reach_rows;
+                dx = int'($urandom_range(2 * reach_columns)) - reach_columns;
+                add_landing(width, height, row, column, int'($urandom_range(99)) < drop_percent,
+                            row + dy, column + dx, int'($urandom_range(confidence_max)),
+                            pick_gap(gap_percent, gap_max));
+            end
+        end_stripe();
+    endfunction
+
+    // Every block of a row moves by the same vector, so a row's landings run into one bank.
+    // Shape 0 moves row r by (r mod 17) - 8 rows, shape 1 keeps every row, shape 2 sends odd
+    // columns one row down, so consecutive landings alternate between two banks.
+    function automatic void build_coherent(string name, int width, int height, int ready, bit after_idle,
+                                           int gap_percent, int gap_max, int shape);
+        begin_stripe(name, width, height, ready, after_idle);
+        for (int row = 0; row < height; row++)
+            for (int column = 0; column < width; column++) begin
+                int shift;
+                shift = shape == 0 ? (row % 17) - 8 : shape == 1 ? 0 : column % 2;
+                add_landing(width, height, row, column, 1'b0, row + shift, column,
+                            int'($urandom_range(1023)), pick_gap(gap_percent, gap_max));
+            end
+        end_stripe();
+    endfunction
+
+    // Landings to one word 1, 2 and 4 cycles apart at P0, each group to a word of its own, so no
+    // later landing hides a wrong fold. Four landings into bank 0 ahead of a group build a backlog
+    // in the queue, so P0 takes the group back to back, and dropped landings, which use no port,
+    // set the spacing: none for 1 cycle, one for 2, two for 3, which the port rule turns into 4.
+    // In the first group the two older landings sit in P3 and P4 together, and the middle
+    // confidence of the third tells which one the bypass took.
+    function automatic void build_same_word(string name);
+        int steps[$];
+        int group;
+        int width;
+        int height;
+        int next;
+        // 0 stands for a landing into bank 0, -1 for a dropped landing, others for a confidence
+        steps = '{-2, 300, 500, 400,
+                  -2, 600, -1, 600, -1, -1, 100,
+                  -2, 100, 950, -1, 960,
+                  -2, 10, -1, -1, 970, 970,
+                  -2, 980, 20, -1, 975,
+                  -2, 990, 990, -1, 985,
+                  -2, 500, 400, 450,
+                  -2, 200, -1, -1, 800, -1, 500,
+                  -2, 300, -1, -1, 300,
+                  -2, 700, -1, 650,
+                  -2, 400, -1, 400};
+        width = 16;
+        height = 8;
+        group = -1;
+        next = 0;
+        begin_stripe(name, width, height, 100, 1'b1);
+        for (int row = 0; row < height; row++)
+            for (int column = 0; column < width; column++) begin
+                if (row == height - 1 && column == width - 1)
+                    add_landing(width, height, row, column, 1'b1, 0, 0, 0, 0);
+                else if (next >= steps.size())
+                    add_landing(width, height, row, column, 1'b0, row, column, int'($urandom_range(1023)), 0);
+                else if (steps[next] == -2) begin
+                    group++;
+                    for (int filler = 0; filler < 4; filler++)
+                        steps.insert(next + 1, 0);
+                    next++;
+                    add_landing(width, height, row, column, 1'b0, 0, column, int'($urandom_range(1023)), 6);
+                end else if (steps[next] == 0) begin
+                    next++;
+                    add_landing(width, height, row, column, 1'b0, 0, column, int'($urandom_range(1023)), 0);
+                end else if (steps[next] == -1) begin
+                    next++;
+                    add_landing(width, height, row, column, 1'b1, 0, 0, 0, 0);
+                end else begin
+                    add_landing(width, height, row, column, 1'b0, 1, group, steps[next], 0);
+                    next++;
+                end
+            end
+        end_stripe();
+    endfunction
+
+    // The second stripe of a pair opens with nine rows of dropped landings, which reach P0 while
+    // the first stripe still drains and must wait there for its end.
+    function automatic void build_dropped_start(string name, int width, int height);
+        begin_stripe(name, width, height, 10, 1'b0);
+        for (int row = 0; row < height; row++)
+            for (int column = 0; column < width; column++)
+                add_landing(width, height, row, column, row < 9, row, column, int'($urandom_range(1023)), 0);
+        end_stripe();
+    endfunction
+
+    // Bank reuse: rows 0 to 17 are dense with high confidence, rows 18 and below are sparse, so
+    // the reused banks hold old words with the valid bit set at every empty position.
+    function automatic void build_reuse(string name, int ready);
+        int width;
+        int height;
+        width = 6;
+        height = 40;
+        begin_stripe(name, width, height, ready, 1'b1);
+        for (int row = 0; row < height; row++)
+            for (int column = 0; column < width; column++) begin
+                if (row == 9 || row == 27)
+                    add_landing(width, height, row, column, 1'b1, 0, 0, 0, 0);
+                else if (row < 18)
+                    add_landing(width, height, row, column, 1'b0, row, column, 1000 + column, 0);
+                else
+                    case (column)
+                        0: add_landing(width, height, row, column, 1'b0, row, 1, 500, 0);
+                        1: add_landing(width, height, row, column, 1'b0, row, 1, 400, 0);
+                        2: add_landing(width, height, row, column, 1'b0, row, 1, 300, 1);
+                        3: add_landing(width, height, row, column, 1'b0, row - 1, 4, 200, 0);
+                        4: add_landing(width, height, row, column, 1'b1, 0, 0, 0, 0);
+                        default: add_landing(width, height, row, column, 1'b0, row, 1, 450, 2);
+                    endcase
+            end
+        end_stripe();
+    endfunction
+
+    // Drive one landing per cycle when the gap has passed and a credit is held
+    bit abort_drive = 1'b0;
+    task automatic drive_stripe(stripe_t stripe);
+        for (int i = stripe.first; i < stripe.first + stripe.count; i++) begin
+            landing_t landing;
+            if (abort_drive)
+                return;
+            landing = plan[i];
+            repeat (landing.gap) @(negedge clk);
+            while (credits == 0 && !abort_drive)
+                @(negedge clk);
+            if (abort_drive)
+                return;
+            landing_valid       = 1'b1;
+            landing_drop        = landing.drop;
+            landing_row         = landing.row[10:0];
+            landing_column      = landing.column[7:0];
+            landing_record      = landing.record;
+            landing_source_row  = landing.source_row[10:0];
+            landing_row_last    = landing.row_last;
+            landing_stripe_last = landing.stripe_last;
+            @(negedge clk);
+            landing_valid = 1'b0;
+            landings_sent++;
+        end
+    endtask
+
+    task automatic wait_idle(string name);
+        longint start;
+        start = cycle;
+        repeat (3) @(posedge clk);
+        while (!idle) begin
+            @(posedge clk);
+            if (cycle - start > TIMEOUT_CYCLES) begin
+                fail($sformatf("%s: idle never returned (%0d words still expected)", name, expected.size()));
+                return;
+            end
+        end
+        if (expected.size() != 0) begin
+            fail($sformatf("%s: idle with %0d words still expected", name, expected.size()));
+        end
+        for (int b = 0; b < BANKS; b++)
+            if (bank_row(b) != b) begin
+                fail($sformatf("%s: bank %0d row register %0d at idle", name, b, bank_row(b)));
+            end
+    endtask
+
+    function automatic int bank_row(int b);
+        case (b)
+            0:  return int'(u_write_band.bank[0].row_register);
+            1:  return int'(u_write_band.bank[1].row_register);
+            2:  return int'(u_write_band.bank[2].row_register);
+            3:  return int'(u_write_band.bank[3].row_register);
+            4:  return int'(u_write_band.bank[4].row_register);
+            5:  return int'(u_write_band.bank[5].row_register);
+            6:  return int'(u_write_band.bank[6].row_register);
+            7:  return int'(u_write_band.bank[7].row_register);
+            8:  return int'(u_write_band.bank[8].row_register);
+            9:  return int'(u_write_band.bank[9].row_register);
+            10: return int'(u_write_band.bank[10].row_register);
+            11: return int'(u_write_band.bank[11].row_register);
+            12: return int'(u_write_band.bank[12].row_register);
+            13: return int'(u_write_band.bank[13].row_register);
+            14: return int'(u_write_band.bank[14].row_register);
+            15: return int'(u_write_band.bank[15].row_register);
+            16: return int'(u_write_band.bank[16].row_register);
+            default: return int'(u_write_band.bank[17].row_register);
+        endcase
+    endfunction
+
+    // Credits as admission holds them
+    always @(posedge clk) begin
+        if (reset) begin
+            credits <= DEPTH;
+            credits_returned <= landings_sent;
+        end else
+            credits <= credits - int'(landing_valid) + int'(credit_return);
+        if (!reset && credit_return)
+            credits_returned <= credits_returned + 1;
+        if (!reset && credits == 0)
+            queue_full <= queue_full + 1;
+    end
+
+    // Back-pressure on track_write
+    always @(negedge clk)
+        track_write_ready <= int'($urandom_range(99)) < ready_percent;
+
+    // Check every drained word against the model
+    logic reset_q = 1'b1;
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (!reset && track_write_valid && track_write_ready) begin
+            last_progress <= cycle;
+            if (expected.size() == 0) begin
+                fail($sformatf("unexpected word %016h on track_write", track_write_data));
+            end else begin
+                logic [63:0] want;
+                want = expected.pop_front();
+                if (track_write_data !== want) begin
+                    fail($sformatf("word %0d: track_write %016h, expected %016h", words_checked, track_write_data, want));
+                end
+                words_checked <= words_checked + 1;
+            end
+        end
+        if (head_take)
+            last_progress <= cycle;
+        if (!reset && $isunknown({head_take, idle, track_write_valid, credit_return, queue_empty, head_valid}))
+            fail("unknown control output after reset");
+        // The flops clear at the first edge that samples the synchronous reset
+        reset_q <= reset;
+        if (reset && reset_q && track_write_valid) begin
+            fail($sformatf("track_write_valid during reset"));
+        end
+    end
+
+    // Port use, bank row and buffer assertions
+    logic [BANKS-1:0] port_write;
+    logic [BANKS-1:0] port_drain;
+    logic [BANKS-1:0] port_read;
+    assign port_write = u_write_band.p3_bank;
+    assign port_drain = u_write_band.drain_here & {BANKS{u_write_band.drain_room}};
+    assign port_read  = u_write_band.bank_read;
+
+    always @(posedge clk) begin
+        if (!reset) begin
+            for (int b = 0; b < BANKS; b++) begin
+                if (int'(port_write[b]) + int'(port_drain[b]) + int'(port_read[b]) > 1) begin
+                    fail($sformatf("bank %0d: two accesses in one cycle (write %0d drain %0d read %0d)",
+                           b, port_write[b], port_drain[b], port_read[b]));
+                end
+                if (port_write[b] && bank_row(b) != int'(u_write_band.p3_row)) begin
+                    fail($sformatf("bank %0d: store of row %0d into a bank holding row %0d", b, u_write_band.p3_row, bank_row(b)));
+                end
+            end
+            if ($countones(u_write_band.p1_bank) > 1) begin
+                fail($sformatf("two banks selected in P1"));
+            end
+            if (u_write_band.drain_register_valid && u_write_band.u_output_buffer.full == 4'b1111
+                && !(track_write_valid && track_write_ready)) begin
+                fail($sformatf("output buffer overflow"));
+            end
+        end
+    end
+
+    // Drain release: a stored row-last marker of source row s releases rows up to s - 8, the
+    // stripe's last landing releases every row. P1 to P3 never stall, so the store of a landing
+    // taken at P0 in cycle t is sampled at the edge that ends cycle t + 3.
+    longint release_due[$];
+    int     release_rows[$];
+    int     releases_checked = 0;
+    always @(posedge clk) begin
+        if (reset) begin
+            release_due.delete();
+            release_rows.delete();
+        end else begin
+            if (release_due.size() != 0 && release_due[0] == cycle) begin
+                if (int'(u_write_band.drain_limit) != release_rows[0])
+                    fail($sformatf("drain release: %0d rows released, expected %0d", u_write_band.drain_limit,
+                                   release_rows[0]));
+                void'(release_due.pop_front());
+                void'(release_rows.pop_front());
+                releases_checked <= releases_checked + 1;
+            end
+            if (head_take && head_stripe_last) begin
+                release_due.push_back(cycle + 4);
+                release_rows.push_back(int'(height_minus_one) + 1);
+            end else if (head_take && head_row_last && head_source_row >= 8) begin
+                release_due.push_back(cycle + 4);
+                release_rows.push_back(int'(head_source_row) - 7);
+            end
+        end
+    end
+
+    // No landing of a stripe is taken at P0 before the stripe ahead has issued its last word
+    int stripe_of_take = 0;
+    int takes_in_stripe = 0;
+    int words_before_stripe[$];
+    int resync_stripe = 0;
+    always @(posedge clk) begin
+        if (reset) begin
+            stripe_of_take  <= resync_stripe;
+            takes_in_stripe <= 0;
+        end else if (head_take) begin
+            if (takes_in_stripe == 0 && stripe_of_take > 0
+                && words_checked < words_before_stripe[stripe_of_take] - 4)
+                fail($sformatf("first landing of stripe %0d taken with %0d words of earlier stripes unsent",
+                               stripe_of_take, words_before_stripe[stripe_of_take] - words_checked));
+            if (takes_in_stripe + 1 == stripes[stripe_of_take].count) begin
+                takes_in_stripe <= 0;
+                stripe_of_take  <= stripe_of_take + 1;
+            end else
+                takes_in_stripe <= takes_in_stripe + 1;
+        end
+    end
+
+    // Coverage counters
+    longint      last_take[int];
+    int          drain_bank_q = -1;
+    always @(posedge clk) begin
+        if (!reset) begin
+            if (head_valid && !u_write_band.stripe_closed && !head_drop && !u_write_band.bank_clean)
+                clean_waits <= clean_waits + 1;
+            if (head_valid && !u_write_band.stripe_closed && !head_drop && u_write_band.bank_clean
+                && u_write_band.port_busy)
+                port_waits <= port_waits + 1;
+            if (head_valid && u_write_band.stripe_closed)
+                stripe_waits <= stripe_waits + 1;
+            if (u_write_band.p2_store && u_write_band.p2_match_write)
+                bypass_write <= bypass_write + 1;
+            if (u_write_band.p2_store && u_write_band.p2_match_write && u_write_band.p2_match_hold)
+                bypass_both <= bypass_both + 1;
+            if (u_write_band.p2_store && !u_write_band.p2_match_write && u_write_band.p2_match_hold)
+                bypass_hold <= bypass_hold + 1;
+            if (u_write_band.p2_store && !u_write_band.p2_match_write && !u_write_band.p2_match_hold
+                && !u_write_band.p2_read_bit && u_write_band.read_register[63])
+                stale_resident <= stale_resident + 1;
+            if (u_write_band.p2_store && u_write_band.confidence_equal)
+                equal_keeps <= equal_keeps + 1;
+            if (track_write_valid && !track_write_ready)
+                back_pressure <= back_pressure + 1;
+            if (u_write_band.u_output_buffer.full == 4'b1111)
+                buffer_full <= buffer_full + 1;
+            if (head_take && head_drop && head_row_last)
+                dropped_markers <= dropped_markers + 1;
+            if (head_take && !head_drop) begin
+                int key;
+                key = int'(head_row) * 256 + int'(head_column);
+                if (last_take.exists(key) && cycle - last_take[key] <= 5)
+                    distance_count[int'(cycle - last_take[key])]++;
+                last_take[key] = cycle;
+            end
+            if (drain_bank_q >= 0 && !u_write_band.drain_select[drain_bank_q]
+                && u_write_band.bank_read_data[64 * drain_bank_q + 63])
+                stale_drain <= stale_drain + 1;
+            drain_bank_q = -1;
+            if (u_write_band.drain_issue)
+                for (int b = 0; b < BANKS; b++)
+                    if (u_write_band.drain_bank[b])
+                        drain_bank_q = b;
+        end
+    end
+
+    function automatic void fail(string message);
+        $display("ERROR at cycle %0d: %s", cycle, message);
+        errors++;
+    endfunction
+
+    // Queue model: entries leave in order, one credit a cycle after each take of a valid head
+    logic [63:0] alone_model[$];
+    int          alone_credits = DEPTH;
+    int          alone_taken = 0;
+    bit          alone_credit_due = 1'b0;
+    bit          alone_running = 1'b0;
+    always @(negedge clk) begin
+        alone_valid  <= alone_running && alone_credits > int'(alone_valid) && $urandom_range(99) < 60;
+        alone_record <= {$urandom(), $urandom()};
+        alone_take   <= $urandom_range(99) < 45;
+    end
+    always @(posedge clk) begin
+        if (reset) begin
+            alone_credits    <= DEPTH;
+            alone_credit_due <= 1'b0;
+            alone_model.delete();
+        end else begin
+            if (alone_credit_return != alone_credit_due)
+                fail($sformatf("queue alone: credit_return %0d, expected %0d", alone_credit_return, alone_credit_due));
+            if (alone_empty == alone_head_valid)
+                fail("queue alone: empty disagrees with head_valid");
+            if (alone_head_valid) begin
+                if (alone_model.size() == 0)
+                    fail("queue alone: head valid with nothing sent");
+                else if ({alone_head_stripe_last, alone_head_row_last, alone_head_source_row, alone_head_column,
+                          alone_head_row, alone_head_drop} != alone_model[0][32:0] || alone_head_record != alone_model[0])
+                    fail($sformatf("queue alone: head %016h, expected %016h", alone_head_record, alone_model[0]));
+            end
+            alone_credit_due <= alone_head_valid && alone_take;
+            if (alone_head_valid && alone_take) begin
+                void'(alone_model.pop_front());
+                alone_taken <= alone_taken + 1;
+            end
+            if (alone_valid)
+                alone_model.push_back(alone_record);
+            alone_credits <= alone_credits - int'(alone_valid) + int'(alone_credit_return);
+            if (alone_credits - int'(alone_valid) + int'(alone_credit_return) < 0)
+                fail("queue alone: more than DEPTH entries sent");
+        end
+    end
+
+    function automatic void require(string what, int count);
+        $display("COVER %-40s %0d", what, count);
+        if (count == 0) begin
+            fail($sformatf("coverage hole: %s never happened", what));
+        end
+    endfunction
+
+    // Throughput of a stripe's landings, from its first take at P0 to its last
+    longint window_first;
+    longint window_last;
+    int     window_takes;
+    bit     window_open = 1'b0;
+    always @(posedge clk) begin
+        if (window_open && head_take) begin
+            if (window_takes == 0)
+                window_first <= cycle;
+            window_last  <= cycle;
+            window_takes <= window_takes + 1;
+        end
+    end
+
+    task automatic run_stripe(stripe_t stripe);
+        int waiting;
+        waiting = expected.size();
+        width_minus_one  = 8'(stripe.width - 1);
+        height_minus_one = 11'(stripe.height - 1);
+        ready_percent    = stripe.ready_percent;
+        words_before_stripe.push_back(words_checked + expected.size());
+        expect_stripe(stripe);
+        $display("stripe %-22s W %3d H %4d landings %5d ready %3d%% %s", stripe.name, stripe.width,
+                 stripe.height, stripe.count, stripe.ready_percent, stripe.after_idle ? "" : "(back to back)");
+        drive_stripe(stripe);
+        if (waiting == 0 && stripe.count > 0 && !abort_drive) begin
+            repeat (2) @(posedge clk);
+            if (idle) begin
+                fail($sformatf("%s: idle still 1 after the first landing", stripe.name));
+            end
+        end
+    endtask
+
+    // Watchdog
+    always @(posedge clk) begin
+        if (!reset && cycle - last_progress > TIMEOUT_CYCLES) begin
+            $fatal(1, "no progress for %0d cycles (%0d words expected, head valid %0d)",
+                   TIMEOUT_CYCLES, expected.size(), head_valid);
+        end
+    end
+
+    initial begin
+        int seed;
+        stripe_t stripe;
+        real one_bank;
+        real two_banks;
+
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        void'($urandom(seed));
+        $display("write band bench, seed %0d", seed);
+        for (int d = 1; d <= 5; d++)
+            distance_count[d] = 0;
+
+        landing_valid       = 1'b0;
+        landing_drop        = 1'b0;
+        landing_row         = 11'd0;
+        landing_column      = 8'd0;
+        landing_record      = 64'd0;
+        landing_source_row  = 11'd0;
+        landing_row_last    = 1'b0;
+        landing_stripe_last = 1'b0;
+        width_minus_one     = 8'd255;
+        height_minus_one    = 11'd1079;
+        track_write_ready   = 1'b0;
+
+        // Reset for the minimum three cycles
+        reset = 1'b1;
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        reset = 1'b0;
+        @(posedge clk);
+        if (!idle) begin
+            fail($sformatf("idle is 0 after reset"));
+        end
+
+        // Run the queue alone beside the band
+        alone_running = 1'b1;
+
+        // Plan the stripes
+        build_same_word("same word");
+        build_reuse("bank reuse slow drain", 15);
+        build_reuse("bank reuse", 100);
+        build_random("single block", 1, 1, 100, 1'b1, 0, 0, 0, 1023, 0, 0);
+        build_random("single block dropped", 1, 1, 100, 1'b1, 100, 0, 0, 1023, 0, 0);
+        build_random("one row", 256, 1, 70, 1'b1, 10, 0, 3, 1023, 10, 3);
+        build_random("one column", 1, 30, 50, 1'b1, 10, 8, 0, 31, 20, 3);
+        build_random("short", 20, 7, 60, 1'b1, 30, 8, 2, 15, 20, 3);
+        build_random("random ties", 32, 45, 40, 1'b1, 15, 8, 2, 7, 30, 3);
+        build_random("back to back first", 24, 25, 80, 1'b1, 20, 8, 1, 63, 10, 2);
+        build_random("back to back second", 24, 25, 80, 1'b0, 20, 8, 1, 63, 10, 2);
+        build_random("all dropped", 16, 20, 100, 1'b1, 100, 8, 1, 63, 0, 0);
+        build_random("before dropped start", 8, 12, 10, 1'b1, 0, 8, 1, 1023, 0, 0);
+        build_dropped_start("dropped start", 8, 12);
+        build_coherent("coherent slow drain", 40, 60, 25, 1'b1, 5, 3, 0);
+        build_random("wide", 200, 12, 90, 1'b1, 10, 8, 4, 1023, 5, 3);
+        build_random("back to back third", 200, 12, 90, 1'b0, 10, 8, 4, 1023, 5, 3);
+
+        foreach (stripes[i]) begin
+            run_stripe(stripes[i]);
+            if (i + 1 == stripes.size() || stripes[i + 1].after_idle)
+                wait_idle(stripes[i].name);
+        end
+
+        // Throughput of one-bank runs and of runs alternating between two banks
+        build_coherent("one bank per row", 256, 20, 100, 1'b1, 0, 0, 1);
+        stripe = stripes[stripes.size() - 1];
+        window_takes = 0;
+        window_open  = 1'b1;
+        run_stripe(stripe);
+        wait_idle(stripe.name);
+        window_open = 1'b0;
+        one_bank = real'(window_last - window_first + 1) / real'(window_takes);
+
+        build_coherent("two banks alternating", 256, 20, 100, 1'b1, 0, 0, 2);
+        stripe = stripes[stripes.size() - 1];
+        window_takes = 0;
+        window_open  = 1'b1;
+        run_stripe(stripe);
+        wait_idle(stripe.name);
+        window_open = 1'b0;
+        two_banks = real'(window_last - window_first + 1) / real'(window_takes);
+
+        $display("FIGURE cycles_per_landing_one_bank %.3f", one_bank);
+        $display("FIGURE cycles_per_landing_two_banks %.3f", two_banks);
+        if (one_bank > 2.05) begin
+            fail($sformatf("one-bank run takes %.3f cycles a landing, more than 2", one_bank));
+        end
+        // A gap of one cycle puts same-bank landings 3 cycles apart, which the port rule forbids, and
+        // the run then stays at 2 cycles a landing, so only the one-bank bound holds here.
+        if (two_banks > 2.05) begin
+            fail($sformatf("alternating run takes %.3f cycles a landing, more than 2", two_banks));
+        end
+
+        // Reset in mid-stripe, then a fresh stripe must drain from the stripe-start state
+        build_random("cut by reset", 32, 30, 60, 1'b1, 10, 8, 2, 1023, 10, 2);
+        build_random("after reset", 32, 30, 60, 1'b1, 10, 8, 2, 1023, 10, 2);
+        fork
+            begin
+                repeat (700) @(posedge clk);
+                @(negedge clk);
+                abort_drive = 1'b1;
+                resync_stripe = stripes.size() - 1;
+                landing_valid = 1'b0;
+                reset = 1'b1;
+                $display("reset for 3 cycles in mid-stripe, %0d words pending", expected.size());
+                repeat (3) @(negedge clk);
+                reset = 1'b0;
+            end
+        join_none
+        run_stripe(stripes[stripes.size() - 2]);
+        wait (reset == 1'b1);
+        wait (reset == 1'b0);
+        expected.delete();
+        last_take.delete();
+        abort_drive = 1'b0;
+        @(posedge clk);
+        if (!idle)
+            fail("idle is 0 after the reset in mid-stripe");
+        for (int b = 0; b < BANKS; b++)
+            if (bank_row(b) != b)
+                fail($sformatf("bank %0d row register %0d after reset", b, bank_row(b)));
+        run_stripe(stripes[stripes.size() - 1]);
+        wait_idle(stripes[stripes.size() - 1].name);
+
+        // Coverage
+        alone_running = 1'b0;
+        repeat (200) @(posedge clk);
+        if (alone_model.size() != 0)
+            fail($sformatf("queue alone: %0d entries never left", alone_model.size()));
+        require("queue alone: entries taken", alone_taken);
+        require("drain releases checked", releases_checked);
+        require("port-rule waits at P0", port_waits);
+        require("clean-bank waits at P0", clean_waits);
+        require("stripe-end waits at P0", stripe_waits);
+        require("resident from the write register (P3)", bypass_write);
+        require("resident from the P4 register", bypass_hold);
+        require("word in P3 and P4 both, P3 taken", bypass_both);
+        require("stale word read where the vector is 0", stale_resident);
+        require("stale word drained as zero", stale_drain);
+        require("equal confidence, resident kept", equal_keeps);
+        require("track_write back-pressure cycles", back_pressure);
+        require("output buffer full cycles", buffer_full);
+        require("landing queue full cycles", queue_full);
+        require("dropped landings carrying row-last", dropped_markers);
+        require("same word 1 cycle apart at P0", distance_count[1]);
+        require("same word 2 cycles apart at P0", distance_count[2]);
+        require("same word 4 cycles apart at P0", distance_count[4]);
+        if (distance_count[3] != 0) begin
+            fail($sformatf("same word 3 cycles apart at P0 (%0d times), the port rule allows none", distance_count[3]));
+        end
+        if (credits_returned != landings_sent) begin
+            fail($sformatf("%0d credits returned for %0d landings", credits_returned, landings_sent));
+        end
+
+        $display("checked %0d words of %0d stripes, %0d landings, %0d cycles", words_checked,
+                 stripes.size(), landings_sent, cycle);
+        if (errors != 0)
+            $fatal(1, "FAIL: %0d errors", errors);
+        $display("PASS");
+        $finish;
+    end
+
+endmodule
