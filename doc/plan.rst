@@ -199,8 +199,9 @@ Read band
 ~~~~~~~~~
 
 ``track_read`` fills row k of the stripe into bank k mod 4, column by column,
-at one record a cycle. Row k is filled only after the last window read of row
-k-3, because its bank last held row k-4. Block row r is admitted only once row
+at one record a cycle. Row k is filled only after block row k-3 has made its
+last window read (column W-1, or the row-start slot where W = 1), because
+that read was the last one of row k-4, which the bank held before. Block row r is admitted only once row
 r+1 has been filled completely (or r+1 = H). A bank is therefore never read
 and written in one cycle.
 
@@ -233,8 +234,10 @@ through the landing queue and takes five stages, counted in clock edges:
 The port rule is written in edges. A landing in P0 does not advance while an
 older landing to the same bank is in P3, because its read would be sampled on
 the edge of that store. It also waits while the target bank still holds
-another row (its row register differs from the landing row), which happens
-only for row k + 18 while row k drains.
+another row (its row register differs from the landing row). That happens for
+row k + 18 while row k has not yet drained, either because it is draining or
+because ``track_write`` holds the drain back. A landing asserts the bank's
+chip enable only on the edge at which it leaves P0.
 
 A landing's read misses the stores of the two landings ahead of it, so P2
 takes the resident record, valid bit included, from the first match of:
@@ -249,8 +252,16 @@ The replace decision in P2 is ``greater or (equal and hook)``, where
 resident's, and an empty resident always loses. ``hook`` is a kept tie-low
 net in A0 that B0 rewires to the flip-count compare.
 
+Every landing writes its winner back, also where the resident record stays,
+so that P3 and P4 always hold the word that the bank holds. A dropped landing
+passes P0 to P4 in order as a marker, with no bank access and no wait, and its
+row-last flag retires its source row as a store would.
+
 A run of landings into one bank reads on three edges and stores on the next
-three, so it sustains one landing in 2 cycles.
+three, so it sustains one landing in 2 cycles. The band needs at least
+2R + 1 banks for a reach of R rows, or the drain and the landings deadlock.
+The 18 banks are 2R + 2 for R = 8, one more than needed, so that a row can
+drain while all 17 rows that can receive landings stay open.
 
 Drain and stripe end
 ~~~~~~~~~~~~~~~~~~~~
