@@ -68,7 +68,9 @@
       "+test=periodic",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=apb +seed=1"
+      "+test=apb +seed=1",
+      "+test=apb +seed=2",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/plan.rst",
