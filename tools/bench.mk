@@ -1,0 +1,52 @@
+# Testbench runs in Poppy
+
+BENCH_BUILD ?= build/bench
+BENCH_PERIOD_NS ?= 0.667
+POPPY_OUT := $(BENCH_BUILD)/poppy
+
+.PHONY: bench-four-state bench-random-start bench-xcheck
+
+# Run one line of plusargs in Poppy and judge its log: the last BENCH line must be BENCH PASS.
+# $(1) label, $(2) extra options, $(3) file with one run's plusargs a line
+define poppy_runs
+	@mkdir -p $(POPPY_OUT)
+	@failed=0; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+	    seed=$$(echo "$$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+	    seed=$${seed:-1}; \
+	    log=$(POPPY_OUT)/$(1).$$name.log; \
+	    start=$$(date +%s.%N); \
+	    poppy sim -f tb/bench.f --top vct_tb --seed $$seed --build-threads 2 $(2) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    code=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	        printf '%-12s %-28s PASS %6.2f s\n' $(1) "$$plusargs" $$seconds; \
+	    else \
+	        printf '%-12s %-28s FAIL %6.2f s (exit %s, %s)\n' $(1) "$$plusargs" $$seconds $$code "$$log"; \
+	        grep -E '^BENCH FAIL|[Ee]rror' $$log | head -n 3; \
+	        failed=1; \
+	    fi; \
+	done < $(3); \
+	exit $$failed
+endef
+
+$(POPPY_OUT)/runs.txt: design.json
+	@mkdir -p $(POPPY_OUT)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+$(POPPY_OUT)/reset_runs.txt: $(POPPY_OUT)/runs.txt
+	grep -E 'test=(resets|apb)' $< > $@
+
+# Every run of the bench in four states
+bench-four-state: $(POPPY_OUT)/runs.txt
+	$(call poppy_runs,four-state,,$<)
+
+# The reset runs with the design's flops and memories from a random start state
+bench-random-start: $(POPPY_OUT)/reset_runs.txt
+	$(call poppy_runs,random-start,--two-state=random:7 --two-state-module vct,$<)
+
+# No control output unknown after reset, and the check seen failing on a floating presetn
+bench-xcheck:
+	BENCH_BUILD=$(BENCH_BUILD) tools/poppy_xcheck.sh
