@@ -1,0 +1,47 @@
+# Global route
+
+source flow/setup.tcl
+read_stage clock_tree
+source flow/corners.tcl
+file mkdir $build/global_route
+
+# Time the ports against the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# Route on M2 to M7, clocks from M4 up
+# M8 and M9 belong to the top, and M1 carries the cell pins and rails alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Leave a quarter of every layer to the detailed router
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/global_route/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners routed
+
+# Keep the P2 select reserve
+set select_register [get_cells {u_write_band/p3_replace*}]
+set_clock_uncertainty -setup 170 [get_pins -of_objects $select_register -filter "name == CLK"]
+
+# Repair on the routed wires, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Report the routed timing
+estimate_parasitics -global_routing
+report_clock_skew
+report_corners global_route
+report_design_area
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end > $build/global_route/setup_ends.rpt
+report_checks -path_delay min -scene ff -group_path_count 100 -endpoint_path_count 1 -format end > $build/global_route/hold_ends.rpt
+
+save_stage global_route
+puts "global route: saved"
