@@ -3,6 +3,7 @@
 SYNTHESIS ?= gatesyn
 LAYOUT ?= laypnr
 VIEWER ?= openroad
+STREAM ?= klayout
 THREADS ?= 4
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -15,7 +16,7 @@ LAYOUT_RUN = set -o pipefail; mkdir -p $(BUILD)/logs; \
 	/usr/bin/time -f '$(1): %e s' -a -o $(BUILD)/logs/times.txt \
 	$(LAYOUT) -exit -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 
-.PHONY: synth floorplan place early picture
+.PHONY: synth floorplan place early picture clock_tree global_route detail_route eco final
 
 # Synthesis
 synth: $(BUILD)/synth/vct.v
@@ -51,6 +52,36 @@ $(BUILD)/place/vct.odb: $(BUILD)/spares/vct.odb flow/repair_place.tcl
 	ln -sf place/vct.def $(BUILD)/placed.def
 
 place: $(BUILD)/place/vct.odb
+
+$(BUILD)/clock_tree/vct.odb: $(BUILD)/place/vct.odb flow/clock_tree.tcl flow/corners.tcl
+	$(call LAYOUT_RUN,clock_tree)
+
+clock_tree: $(BUILD)/clock_tree/vct.odb
+
+$(BUILD)/global_route/vct.odb: $(BUILD)/clock_tree/vct.odb flow/global_route.tcl flow/corners.tcl
+	$(call LAYOUT_RUN,global_route)
+
+global_route: $(BUILD)/global_route/vct.odb
+
+$(BUILD)/detail_route/vct.odb: $(BUILD)/global_route/vct.odb flow/detail_route.tcl
+	$(call LAYOUT_RUN,detail_route)
+
+detail_route: $(BUILD)/detail_route/vct.odb
+
+$(BUILD)/eco/vct.odb: $(BUILD)/detail_route/vct.odb flow/eco.tcl flow/corners.tcl
+	$(call LAYOUT_RUN,eco)
+
+eco: $(BUILD)/eco/vct.odb
+
+$(BUILD)/final/vct.odb: $(BUILD)/eco/vct.odb flow/finish.tcl
+	$(call LAYOUT_RUN,finish)
+
+# Layout stream, with the cells as instances of the library's own layouts
+$(BUILD)/final/vct.gds: $(BUILD)/final/vct.odb flow/gds.py
+	set -o pipefail; /usr/bin/time -f 'gds: %e s' -a -o $(BUILD)/logs/times.txt \
+	$(STREAM) -zz -r flow/gds.py -rd def_path=$(BUILD)/final/vct.def -rd gds_path=$@ 2>&1 | tee $(BUILD)/logs/gds.log
+
+final: $(BUILD)/final/vct.gds
 
 # Constraints and taps of the placed design
 early: $(BUILD)/place/vct.odb
