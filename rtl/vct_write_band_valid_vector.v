@@ -6,8 +6,8 @@ module vct_write_band_valid_vector (
     input  wire         set,
     input  wire         clear,
     input  wire [255:0] set_decode,
-    input  wire [7:0]   read_column,
-    output wire         read_bit
+    input  wire [3:0]   read_group_select,
+    output wire [15:0]  read_group
 );
 
     wire gate_enable = reset | set | clear;
@@ -31,6 +31,7 @@ module vct_write_band_valid_vector (
             valid <= valid | set_decode;
     end
 
-    assign read_bit = valid[read_column];
+    // Read the 16 bits of one column group
+    assign read_group = valid[16*read_group_select +: 16];
 
 endmodule

@@ -16,7 +16,8 @@ $root/rtl/vct_tie_low.v
 $root/rtl/vct_sram_256x64.v
 $root/rtl/vct_clock_gate.v"
 models="$root/tb/models/fakeram_256x64.v
-$root/tb/models/ICGx1_ASAP7_75t_R.v"
+$root/tb/models/ICGx1_ASAP7_75t_R.v
+$root/tb/models/TIELOx1_ASAP7_75t_L.v"
 
 # Fail on a missing source rather than build without it
 for file in $rtl $models "$here/tb_write_band.sv"; do

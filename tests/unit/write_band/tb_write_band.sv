@@ -162,9 +162,12 @@ module tb_write_band;
     int          credits_returned = 0;
 
     // Coverage of the hazards the bench is written for
+    int valid_reads_checked = 0;
+    int held_clean = 0;
     int port_waits = 0;
     int clean_waits = 0;
     int stripe_waits = 0;
+    int drain_ahead = 0;
     int bypass_write = 0;
     int bypass_hold = 0;
     int bypass_both = 0;
@@ -377,6 +380,22 @@ module tb_write_band;
         end_stripe();
     endfunction
 
+    // The drain runs at full rate while each source row trickles in, so it finishes a row before the
+    // next one is released. The last block of every source row lands in column 0 of the highest row
+    // that it can reach, just before that row is released, so a drain that opens the row early sends
+    // the position without it.
+    function automatic void build_drain_ahead(string name, int width, int height);
+        begin_stripe(name, width, height, 100, 1'b1);
+        for (int row = 0; row < height; row++)
+            for (int column = 0; column < width; column++) begin
+                if (column == width - 1 && row >= 8)
+                    add_landing(width, height, row, column, 1'b0, row - 8, 0, 1000, 2);
+                else
+                    add_landing(width, height, row, column, 1'b0, row, column, int'($urandom_range(999)), 2);
+            end
+        end_stripe();
+    endfunction
+
     // Drive one landing per cycle when the gap has passed and a credit is held
     bit abort_drive = 1'b0;
     task automatic drive_stripe(stripe_t stripe);
@@ -423,6 +442,29 @@ module tb_write_band;
                 fail($sformatf("%s: bank %0d row register %0d at idle", name, b, bank_row(b)));
             end
     endtask
+
+    function automatic bit valid_bit(int b, int column);
+        case (b)
+            0:  return u_write_band.bank[0].u_valid_vector.valid[column];
+            1:  return u_write_band.bank[1].u_valid_vector.valid[column];
+            2:  return u_write_band.bank[2].u_valid_vector.valid[column];
+            3:  return u_write_band.bank[3].u_valid_vector.valid[column];
+            4:  return u_write_band.bank[4].u_valid_vector.valid[column];
+            5:  return u_write_band.bank[5].u_valid_vector.valid[column];
+            6:  return u_write_band.bank[6].u_valid_vector.valid[column];
+            7:  return u_write_band.bank[7].u_valid_vector.valid[column];
+            8:  return u_write_band.bank[8].u_valid_vector.valid[column];
+            9:  return u_write_band.bank[9].u_valid_vector.valid[column];
+            10: return u_write_band.bank[10].u_valid_vector.valid[column];
+            11: return u_write_band.bank[11].u_valid_vector.valid[column];
+            12: return u_write_band.bank[12].u_valid_vector.valid[column];
+            13: return u_write_band.bank[13].u_valid_vector.valid[column];
+            14: return u_write_band.bank[14].u_valid_vector.valid[column];
+            15: return u_write_band.bank[15].u_valid_vector.valid[column];
+            16: return u_write_band.bank[16].u_valid_vector.valid[column];
+            default: return u_write_band.bank[17].u_valid_vector.valid[column];
+        endcase
+    endfunction
 
     function automatic int bank_row(int b);
         case (b)
@@ -483,7 +525,7 @@ module tb_write_band;
         end
         if (head_take)
             last_progress <= cycle;
-        if (!reset && $isunknown({head_take, idle, track_write_valid, credit_return, queue_empty, head_valid}))
+        if (!reset && $isunknown({head_take, p0_advance, idle, track_write_valid, credit_return, queue_empty, head_valid}))
             fail("unknown control output after reset");
         // The flops clear at the first edge that samples the synchronous reset
         reset_q <= reset;
@@ -491,6 +533,22 @@ module tb_write_band;
             fail($sformatf("track_write_valid during reset"));
         end
     end
+
+    // The landing in P0, a register of the write band loaded from the queue head
+    logic        p0_advance;
+    logic        p0_drop;
+    logic [10:0] p0_row;
+    logic [7:0]  p0_column;
+    logic [10:0] p0_source_row;
+    logic        p0_row_last;
+    logic        p0_stripe_last;
+    assign p0_advance     = u_write_band.p0_advance;
+    assign p0_drop        = u_write_band.p0_drop;
+    assign p0_row         = u_write_band.p0_row;
+    assign p0_column      = u_write_band.p0_column;
+    assign p0_source_row  = u_write_band.p0_source_row;
+    assign p0_row_last    = u_write_band.p0_row_last;
+    assign p0_stripe_last = u_write_band.p0_stripe_last;
 
     // Port use, bank row and buffer assertions
     logic [BANKS-1:0] port_write;
@@ -513,6 +571,23 @@ module tb_write_band;
             end
             if ($countones(u_write_band.p1_bank) > 1) begin
                 fail($sformatf("two banks selected in P1"));
+            end
+            // A stored landing leaves P0 only into the one bank that holds its row
+            if (p0_advance && !p0_drop) begin
+                if ($countones(u_write_band.p0_bank) != 1)
+                    fail($sformatf("P0 advance of row %0d with bank select %05h", p0_row, u_write_band.p0_bank));
+                for (int b = 0; b < BANKS; b++)
+                    if (u_write_band.p0_bank[b] && bank_row(b) != int'(p0_row))
+                        fail($sformatf("P0 advance of row %0d into bank %0d holding row %0d", p0_row, b, bank_row(b)));
+            end
+            // Without a forward, the valid bit read in P0 and P1 must equal the vector now
+            if (u_write_band.p2_store && !u_write_band.p2_match_write && !u_write_band.p2_match_hold) begin
+                for (int b = 0; b < BANKS; b++)
+                    if (u_write_band.p2_bank[b] && u_write_band.p2_read_bit != valid_bit(b, int'(u_write_band.p2_column)))
+                        fail($sformatf("P2 valid bit %0d for bank %0d column %0d, the vector holds %0d",
+                                       u_write_band.p2_read_bit, b, u_write_band.p2_column,
+                                       valid_bit(b, int'(u_write_band.p2_column))));
+                valid_reads_checked <= valid_reads_checked + 1;
             end
             if (u_write_band.drain_register_valid && u_write_band.u_output_buffer.full == 4'b1111
                 && !(track_write_valid && track_write_ready)) begin
@@ -540,17 +615,17 @@ module tb_write_band;
                 void'(release_rows.pop_front());
                 releases_checked <= releases_checked + 1;
             end
-            if (head_take && head_stripe_last) begin
+            if (p0_advance && p0_stripe_last) begin
                 release_due.push_back(cycle + 4);
                 release_rows.push_back(int'(height_minus_one) + 1);
-            end else if (head_take && head_row_last && head_source_row >= 8) begin
+            end else if (p0_advance && p0_row_last && p0_source_row >= 8) begin
                 release_due.push_back(cycle + 4);
-                release_rows.push_back(int'(head_source_row) - 7);
+                release_rows.push_back(int'(p0_source_row) - 7);
             end
         end
     end
 
-    // No landing of a stripe is taken at P0 before the stripe ahead has issued its last word
+    // No landing of a stripe leaves P0 before the stripe ahead has issued its last word
     int stripe_of_take = 0;
     int takes_in_stripe = 0;
     int words_before_stripe[$];
@@ -559,7 +634,7 @@ module tb_write_band;
         if (reset) begin
             stripe_of_take  <= resync_stripe;
             takes_in_stripe <= 0;
-        end else if (head_take) begin
+        end else if (p0_advance) begin
             if (takes_in_stripe == 0 && stripe_of_take > 0
                 && words_checked < words_before_stripe[stripe_of_take] - 4)
                 fail($sformatf("first landing of stripe %0d taken with %0d words of earlier stripes unsent",
@@ -574,16 +649,22 @@ module tb_write_band;
 
     // Coverage counters
     longint      last_take[int];
-    int          drain_bank_q = -1;
+    bit          p0_waited_clean = 1'b0;
     always @(posedge clk) begin
+        if (reset || p0_advance || !u_write_band.p0_valid)
+            p0_waited_clean <= 1'b0;
+        else if (!p0_drop && !u_write_band.stripe_closed && !u_write_band.p0_clean)
+            p0_waited_clean <= 1'b1;
         if (!reset) begin
-            if (head_valid && !u_write_band.stripe_closed && !head_drop && !u_write_band.bank_clean)
+            if (u_write_band.p0_valid && !u_write_band.stripe_closed && !p0_drop && !u_write_band.p0_clean)
                 clean_waits <= clean_waits + 1;
-            if (head_valid && !u_write_band.stripe_closed && !head_drop && u_write_band.bank_clean
-                && u_write_band.port_busy)
+            if (u_write_band.p0_valid && !u_write_band.stripe_closed && !p0_drop && u_write_band.p0_clean
+                && u_write_band.p0_busy)
                 port_waits <= port_waits + 1;
-            if (head_valid && u_write_band.stripe_closed)
+            if (u_write_band.p0_valid && u_write_band.stripe_closed)
                 stripe_waits <= stripe_waits + 1;
+            if (p0_advance && !p0_drop && p0_waited_clean)
+                held_clean <= held_clean + 1;
             if (u_write_band.p2_store && u_write_band.p2_match_write)
                 bypass_write <= bypass_write + 1;
             if (u_write_band.p2_store && u_write_band.p2_match_write && u_write_band.p2_match_hold)
@@ -599,23 +680,43 @@ module tb_write_band;
                 back_pressure <= back_pressure + 1;
             if (u_write_band.u_output_buffer.full == 4'b1111)
                 buffer_full <= buffer_full + 1;
-            if (head_take && head_drop && head_row_last)
+            if (u_write_band.row_done && !u_write_band.drain_last_row
+                && int'(u_write_band.drain_row) + 1 >= int'(u_write_band.drain_limit))
+                drain_ahead <= drain_ahead + 1;
+            if (p0_advance && p0_drop && p0_row_last)
                 dropped_markers <= dropped_markers + 1;
-            if (head_take && !head_drop) begin
+            if (p0_advance && !p0_drop) begin
                 int key;
-                key = int'(head_row) * 256 + int'(head_column);
+                key = int'(p0_row) * 256 + int'(p0_column);
                 if (last_take.exists(key) && cycle - last_take[key] <= 5)
                     distance_count[int'(cycle - last_take[key])]++;
                 last_take[key] = cycle;
             end
-            if (drain_bank_q >= 0 && !u_write_band.drain_select[drain_bank_q]
-                && u_write_band.bank_read_data[64 * drain_bank_q + 63])
+            if (u_write_band.drain_register_valid && !u_write_band.drain_position_filled
+                && u_write_band.drain_register[63])
                 stale_drain <= stale_drain + 1;
-            drain_bank_q = -1;
+        end
+    end
+
+    // The valid bit sent with a drained word is the vector's bit at the cycle of its read
+    bit drain_bit_due[$];
+    int drain_bits_checked = 0;
+    always @(posedge clk) begin
+        if (reset)
+            drain_bit_due.delete();
+        else begin
+            if (u_write_band.drain_register_valid) begin
+                if (drain_bit_due.size() == 0)
+                    fail("drained word without a drain read");
+                else if (u_write_band.drain_position_filled != drain_bit_due.pop_front())
+                    fail($sformatf("drained valid bit %0d, the vector held %0d at the read",
+                                   u_write_band.drain_position_filled, !u_write_band.drain_position_filled));
+                drain_bits_checked <= drain_bits_checked + 1;
+            end
             if (u_write_band.drain_issue)
                 for (int b = 0; b < BANKS; b++)
                     if (u_write_band.drain_bank[b])
-                        drain_bank_q = b;
+                        drain_bit_due.push_back(valid_bit(b, int'(u_write_band.drain_column)));
         end
     end
 
@@ -678,7 +779,7 @@ module tb_write_band;
     int     window_takes;
     bit     window_open = 1'b0;
     always @(posedge clk) begin
-        if (window_open && head_take) begin
+        if (window_open && p0_advance) begin
             if (window_takes == 0)
                 window_first <= cycle;
             window_last  <= cycle;
@@ -767,6 +868,7 @@ module tb_write_band;
         build_random("before dropped start", 8, 12, 10, 1'b1, 0, 8, 1, 1023, 0, 0);
         build_dropped_start("dropped start", 8, 12);
         build_coherent("coherent slow drain", 40, 60, 25, 1'b1, 5, 3, 0);
+        build_drain_ahead("drain ahead", 8, 24);
         build_random("wide", 200, 12, 90, 1'b1, 10, 8, 4, 1023, 5, 3);
         build_random("back to back third", 200, 12, 90, 1'b0, 10, 8, 4, 1023, 5, 3);
 
@@ -846,7 +948,11 @@ module tb_write_band;
         require("drain releases checked", releases_checked);
         require("port-rule waits at P0", port_waits);
         require("clean-bank waits at P0", clean_waits);
+        require("P0 landing that waited for a clean bank advances", held_clean);
+        require("P2 valid bits checked against the vector", valid_reads_checked);
+        require("drained valid bits checked against the vector", drain_bits_checked);
         require("stripe-end waits at P0", stripe_waits);
+        require("row drained before the next row is released", drain_ahead);
         require("resident from the write register (P3)", bypass_write);
         require("resident from the P4 register", bypass_hold);
         require("word in P3 and P4 both, P3 taken", bypass_both);
