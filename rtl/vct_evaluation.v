@@ -40,7 +40,9 @@ module vct_evaluation #(
     // E1 to E4 in the lanes, S1 and S2 in the select, U1 and U2 in the update.
     localparam EVALUATION_LATENCY = 8;
 
-    // Stage valid bits
+    // Advance the stage valid bits.
+    // Busy takes the valid bits that the next cycle will hold, so it is 1 exactly in the cycles
+    // in which a register from E1 to U2 holds a block.
     reg e1_valid;
     reg e2_valid;
     reg e3_valid;
@@ -72,7 +74,7 @@ module vct_evaluation #(
         end
     end
 
-    // Pass number through E1 to S1
+    // Carry the pass number from E1 to S1
     generate
         if (LANES == 8) begin : single_pass
             assign s1_last_pass = 1'b1;
@@ -87,7 +89,7 @@ module vct_evaluation #(
         end
     endgenerate
 
-    // Period taken once for every lane
+    // Guard the alias test once for every lane
     wire [11:0] period_x = e0_candidates[275:264];
     wire [10:0] period_y = e0_candidates[286:276];
 
@@ -95,7 +97,7 @@ module vct_evaluation #(
     wire period_y_small = ($signed(period_y) >= -11'sd256) & ($signed(period_y) <= 11'sd256);
     wire alias_enable   = ({period_y, period_x} != 23'd0) & period_x_small & period_y_small;
 
-    // Lanes run while a block is in E0 to E3
+    // Clock the lanes while a block is in E0 to E3
     wire lane_enable = e0_valid | e1_valid | e2_valid | e3_valid;
 
     wire [LANES*16-1:0] lane_totals;

@@ -58,7 +58,9 @@ module vct_lane (
         end
     endfunction
 
-    // E1 register the cost, the period and the vector
+    // E1 register the cost, the period and the vector.
+    // Every lane keeps its own copy of the period, so that the 36 period adders of E2 load a
+    // local register rather than one net across the lane array.
     reg [9:0]  e1_cost;
     reg [9:0]  e1_period_x;
     reg [9:0]  e1_period_y;

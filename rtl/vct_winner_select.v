@@ -10,7 +10,7 @@ module vct_winner_select #(
 
     localparam PAIRS = LANES / 2;
 
-    // S1 lower total of each lane pair, the even lane on a tie
+    // S1 keep the lower total of each lane pair, the even lane on a tie
     wire [PAIRS*16-1:0] s1_totals;
     wire [PAIRS*23-1:0] s1_vectors;
 
@@ -34,7 +34,7 @@ module vct_winner_select #(
         end
     endgenerate
 
-    // S2 inputs in candidate order
+    // S2 order the four entries by candidate index
     wire [4*16-1:0] entry_totals;
     wire [4*23-1:0] entry_vectors;
 
@@ -66,7 +66,7 @@ module vct_winner_select #(
     wire [22:0] entry_vector2 = entry_vectors[2*23 +: 23];
     wire [22:0] entry_vector3 = entry_vectors[3*23 +: 23];
 
-    // S2 compare every pair at once, the lower index on a tie
+    // S2 compare every pair of entries at once, the lower index on a tie
     wire beats_01 = entry_total1 < entry_total0;
     wire beats_02 = entry_total2 < entry_total0;
     wire beats_03 = entry_total3 < entry_total0;

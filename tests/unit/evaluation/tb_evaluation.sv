@@ -66,6 +66,7 @@ module tb_evaluation;
         C_TIE, C_TIE_ACROSS_PASSES, C_TIE_ODD_EVEN, C_WINNER_HIGH,
         C_CONF_CAP, C_FLIP_CAP, C_SWITCH_BY_CONF, C_SWITCH_BY_HYST,
         C_DROP_ABOVE, C_DROP_BELOW, C_DROP_FAR_UP, C_DROP_FAR_DOWN, C_DROP_LEFT, C_DROP_RIGHT,
+        C_DROP_RIGHT_NARROW, C_KEEP_RIGHT_NARROW,
         C_KEEP_8_UP, C_KEEP_8_DOWN, C_KEEP_EDGE_COLUMN, C_TRACK_RESET, C_PERIOD_ZERO,
         C_COUNT
     } cover_t;
@@ -80,7 +81,7 @@ module tb_evaluation;
         "tie", "tie_across_passes", "tie_in_lane_pair", "winner_index_7",
         "confidence_cap", "flip_cap", "switch_by_confidence", "switch_by_hysteresis",
         "drop_above_row_0", "drop_at_or_below_h", "drop_more_than_8_up", "drop_more_than_8_down",
-        "drop_left", "drop_right",
+        "drop_left", "drop_right", "drop_right_of_narrow_stripe", "keep_right_edge_of_narrow_stripe",
         "keep_8_up", "keep_8_down", "keep_edge_column", "track_reset", "period_zero"
     };
 
@@ -356,6 +357,10 @@ module tb_evaluation;
             coverage[C_DROP_LEFT]++;
         if (landing_column >= width)
             coverage[C_DROP_RIGHT]++;
+        if (landing_column >= width && landing_column < 256)
+            coverage[C_DROP_RIGHT_NARROW]++;
+        if (!drop && width < 256 && landing_column == width - 1 && offset_column > 0)
+            coverage[C_KEEP_RIGHT_NARROW]++;
         if (!drop && offset_row == -8)
             coverage[C_KEEP_8_UP]++;
         if (!drop && offset_row == 8)
@@ -806,12 +811,17 @@ module tb_evaluation;
     endtask
 
     // Change the configuration between stripes only
-    task automatic new_configuration();
+    task automatic new_configuration(int round);
         int widths[6] = '{256, 128, 1, 2, 17, 255};
         int heights[8] = '{1080, 1, 2, 9, 17, 2048, 100, 8};
         drain();
         width  = chance(50) ? widths[$urandom_range(5)] : pick(1, 256);
         height = chance(60) ? heights[$urandom_range(7)] : pick(1, 2048);
+        // The first change is to the last stripe of an 8K field
+        if (round == 0) begin
+            width  = 128;
+            height = 1080;
+        end
         width_minus_one  = 8'(width - 1);
         height_minus_one = 11'(height - 1);
         idle(2);
@@ -860,12 +870,12 @@ module tb_evaluation;
         idle(2);
 
         // Directed scenarios first, each at the default and a random configuration
-        for (int round = 0; round < 2; round++) begin
+        for (int round = 0; round < 3; round++) begin
             for (int k = K_NEAR; k < K_COUNT; k++) begin
                 $display("scenario %0d of %0d, W = %0d, H = %0d", k, K_COUNT - 1, width, height);
-                run_kind(kind_t'(k), 600, 20);
+                run_kind(kind_t'(k), 400, 20);
             end
-            new_configuration();
+            new_configuration(round);
         end
 
         $display("reset in flight");
@@ -873,8 +883,8 @@ module tb_evaluation;
 
         // Random mix, back to back and with gaps
         for (int n = 0; n < blocks; n++) begin
-            if (n % 4000 == 3999) begin
-                new_configuration();
+            if (n % 2000 == 1999) begin
+                new_configuration(-1);
                 $display("random blocks: %0d sent, W = %0d, H = %0d", n + 1, width, height);
             end
             send(new_block(kind_t'($urandom_range(K_COUNT - 1))));
