@@ -110,8 +110,9 @@ proc place_bank {name x y orientation} {
 }
 
 # Centre the middle channel on the core, on a site edge
-# Channel edges lie on sites, so a macro pair that stands back to back takes 620 sites (33.48 um)
-# and a lone macro 310 sites; the fraction of a site left over stays between the backs.
+# Channel edges lie on sites, so a macro pair that stands back to back takes 621 sites (33.534 um)
+# and a lone macro 310 sites. The 0.094 um left between the backs clears the 0.072 um spacing that
+# M4 needs between the macros' wide obstructions, which 620 sites (0.040 um) broke in the router.
 set core_top [expr {$margin_y + $core_height}]
 set centre [expr {$margin_x + ($core_sites / 2) * $site_width}]
 proc site_x {sites} {
@@ -125,9 +126,9 @@ set tier_pitch 43.2
 set band_top [expr {floor(($core_top - 0.5) / 2.16) * 2.16}]
 set band_bottom [expr {$band_top - 2 * $tier_pitch - $macro_height}]
 set channel_edges [list \
-    [list [site_x -1158] [site_x -824]] \
+    [list [site_x -1159] [site_x -825]] \
     [list [site_x -204] [site_x 204]] \
-    [list [site_x 824] [site_x 1158]]]
+    [list [site_x 825] [site_x 1159]]]
 dict for {bank name} $write_banks {
     set pair [expr {$bank / 6}]
     set tier [expr {($bank % 6) / 2}]
