@@ -8,4 +8,6 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
 # Draw the cells and macros without the supply straps
-save_image -resolution 0.27 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
+set resolution 0.27
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
