@@ -355,9 +355,16 @@ module vct_write_band (
     // Drain release by the stored markers
     // Rows up to source row - 8 can take no more landings once the source row's last landing is
     // stored, and the stripe's last landing releases every row.
-    wire        release_rows   = p3_valid & p3_release_rows;
-    wire        release_stripe = p3_valid & p3_stripe_last;
-    wire [11:0] stripe_rows    = {1'b0, height_minus_one} + 12'd1;
+    wire release_rows   = p3_valid & p3_release_rows;
+    wire release_stripe = p3_valid & p3_stripe_last;
+
+    // Register the stripe height, so the adder stays off the release path
+    // The configuration changes only while the core is idle, long before a stripe's last landing.
+    reg [11:0] stripe_rows;
+
+    always @(posedge clk) begin
+        stripe_rows <= {1'b0, height_minus_one} + 12'd1;
+    end
 
     // Drain issue
     wire drain_room  = ~drain_reserved[2];
