@@ -16,68 +16,62 @@ LAYOUT_RUN = set -o pipefail; mkdir -p $(BUILD)/logs; \
 	/usr/bin/time -f '$(1): %e s' -a -o $(BUILD)/logs/times.txt \
 	$(LAYOUT) -exit -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 
-.PHONY: synth floorplan place early picture clock_tree global_route detail_route eco final
+.PHONY: synth floorplan place early picture clock_tree global_route detail_route eco final FORCE
+
+# Content stamps
+# A stage depends on a stamp that holds the checksums of its inputs and is rewritten only when they
+# change, so a stage is redone when the content of its inputs changes and not when their dates do.
+STAMPS := $(BUILD)/stamps
+refresh_stamp = @mkdir -p $(@D); { echo "$(STAMP_EXTRA)"; sha256sum $(filter-out FORCE,$^); } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
 synth: $(BUILD)/synth/vct.v
 
-$(BUILD)/synth/vct.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
+$(STAMPS)/synth.sum: STAMP_EXTRA = LANES=$(LANES)
+$(STAMPS)/synth.sum: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json FORCE
+	$(refresh_stamp)
+
+$(BUILD)/synth/vct.v: $(STAMPS)/synth.sum
 	@mkdir -p $(@D) $(BUILD)/logs
 	set -o pipefail; /usr/bin/time -f 'synth: %e s' -o $(BUILD)/logs/times.txt \
 	$(SYNTHESIS) tools/synth.tcl $(@D) $(LANES) $(THREADS) $(SDC_FILE) $(RTL_FILES) 2>&1 | tee $(BUILD)/logs/synth.log
 
 # Layout stages, each from the database of the one before
+# stage folder, script, inputs
+define layout_stage
+$(STAMPS)/$(1).sum: $(3) flow/setup.tcl FORCE
+	$$(refresh_stamp)
+
+$(BUILD)/$(1)/vct.odb: $(STAMPS)/$(1).sum
+	$$(call LAYOUT_RUN,$(2))
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(BUILD)/synth/vct.v flow/floorplan.tcl $(SDC_FILES)))
+$(eval $(call layout_stage,grid,power_grid,$(BUILD)/floorplan/vct.odb flow/power_grid.tcl))
+$(eval $(call layout_stage,scan_swap,scan_swap,$(BUILD)/grid/vct.odb flow/scan_swap.tcl))
+$(eval $(call layout_stage,global_place,global_place,$(BUILD)/scan_swap/vct.odb flow/global_place.tcl))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(BUILD)/global_place/vct.odb flow/scan_stitch.tcl))
+$(eval $(call layout_stage,spares,spares,$(BUILD)/scan_stitch/vct.odb flow/spares.tcl))
+$(eval $(call layout_stage,place,repair_place,$(BUILD)/spares/vct.odb flow/repair_place.tcl))
+$(eval $(call layout_stage,clock_tree,clock_tree,$(BUILD)/place/vct.odb flow/clock_tree.tcl flow/corners.tcl))
+$(eval $(call layout_stage,global_route,global_route,$(BUILD)/clock_tree/vct.odb flow/global_route.tcl flow/corners.tcl))
+$(eval $(call layout_stage,detail_route,detail_route,$(BUILD)/global_route/vct.odb flow/detail_route.tcl))
+$(eval $(call layout_stage,eco,eco,$(BUILD)/detail_route/vct.odb flow/eco.tcl flow/corners.tcl))
+$(eval $(call layout_stage,final,finish,$(BUILD)/eco/vct.odb flow/finish.tcl))
+
 floorplan: $(BUILD)/grid/vct.odb
-
-$(BUILD)/floorplan/vct.odb: $(BUILD)/synth/vct.v flow/floorplan.tcl flow/setup.tcl $(SDC_FILES)
-	$(call LAYOUT_RUN,floorplan)
-
-$(BUILD)/grid/vct.odb: $(BUILD)/floorplan/vct.odb flow/power_grid.tcl
-	$(call LAYOUT_RUN,power_grid)
-
-$(BUILD)/scan_swap/vct.odb: $(BUILD)/grid/vct.odb flow/scan_swap.tcl
-	$(call LAYOUT_RUN,scan_swap)
-
-$(BUILD)/global_place/vct.odb: $(BUILD)/scan_swap/vct.odb flow/global_place.tcl
-	$(call LAYOUT_RUN,global_place)
-
-$(BUILD)/scan_stitch/vct.odb: $(BUILD)/global_place/vct.odb flow/scan_stitch.tcl
-	$(call LAYOUT_RUN,scan_stitch)
-
-$(BUILD)/spares/vct.odb: $(BUILD)/scan_stitch/vct.odb flow/spares.tcl
-	$(call LAYOUT_RUN,spares)
-
-$(BUILD)/place/vct.odb: $(BUILD)/spares/vct.odb flow/repair_place.tcl
-	$(call LAYOUT_RUN,repair_place)
-	ln -sf place/vct.def $(BUILD)/placed.def
-
 place: $(BUILD)/place/vct.odb
-
-$(BUILD)/clock_tree/vct.odb: $(BUILD)/place/vct.odb flow/clock_tree.tcl flow/corners.tcl
-	$(call LAYOUT_RUN,clock_tree)
-
 clock_tree: $(BUILD)/clock_tree/vct.odb
-
-$(BUILD)/global_route/vct.odb: $(BUILD)/clock_tree/vct.odb flow/global_route.tcl flow/corners.tcl
-	$(call LAYOUT_RUN,global_route)
-
 global_route: $(BUILD)/global_route/vct.odb
-
-$(BUILD)/detail_route/vct.odb: $(BUILD)/global_route/vct.odb flow/detail_route.tcl
-	$(call LAYOUT_RUN,detail_route)
-
 detail_route: $(BUILD)/detail_route/vct.odb
-
-$(BUILD)/eco/vct.odb: $(BUILD)/detail_route/vct.odb flow/eco.tcl flow/corners.tcl
-	$(call LAYOUT_RUN,eco)
-
 eco: $(BUILD)/eco/vct.odb
 
-$(BUILD)/final/vct.odb: $(BUILD)/eco/vct.odb flow/finish.tcl
-	$(call LAYOUT_RUN,finish)
-
 # Layout stream, with the cells as instances of the library's own layouts
-$(BUILD)/final/vct.gds: $(BUILD)/final/vct.odb flow/gds.py
+$(STAMPS)/gds.sum: $(BUILD)/final/vct.odb flow/gds.py FORCE
+	$(refresh_stamp)
+
+$(BUILD)/final/vct.gds: $(STAMPS)/gds.sum
 	set -o pipefail; /usr/bin/time -f 'gds: %e s' -a -o $(BUILD)/logs/times.txt \
 	$(STREAM) -zz -r flow/gds.py -rd def_path=$(BUILD)/final/vct.def -rd gds_path=$@ 2>&1 | tee $(BUILD)/logs/gds.log
 
@@ -87,10 +81,12 @@ final: $(BUILD)/final/vct.gds
 early: $(BUILD)/place/vct.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/vct.def
 
-# Layout picture
-picture: doc/images/placed.png
-
-doc/images/placed.png: $(BUILD)/place/vct.odb flow/picture.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/vct.def PICTURE_FILE=$@ \
+# Layout pictures
+picture: $(BUILD)/place/vct.odb $(BUILD)/final/vct.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/vct.def PICTURE_FILE=doc/images/placed.png \
 	$(VIEWER) -exit -no_splash flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/vct.def PICTURE_FILE=doc/images/routed.png \
+	$(VIEWER) -exit -no_splash flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/vct.def PICTURE_FILE=doc/images/routed_small.png \
+	PICTURE_RESOLUTION=0.6 $(VIEWER) -exit -no_splash flow/picture.tcl
