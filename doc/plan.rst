@@ -224,8 +224,8 @@ through the landing queue and takes five stages, counted in clock edges:
    =====  =====================================================================
    stage  work
    =====  =====================================================================
-   P0     head of the landing queue: bank (row mod 18), address (column), clean-bank and port checks; the read address is presented
-   P1     the bank samples the address at the edge that opens P1; read data passes the 18-to-1 bank mux into the read register by the edge that closes P1; valid bit read; word-match flags against P2 and P3 formed
+   P0     the write band's own register, loaded from the head of the landing queue: bank (row mod 18), address (column), clean-bank and port checks from flags formed a cycle ahead; the read address is presented; the 16-bit group of the valid vector is read
+   P1     the bank samples the address at the edge that opens P1; read data passes the 18-to-1 bank mux into the read register by the edge that closes P1; the valid bit is taken from the group; word-match flags against P2 and P3 formed
    P2     resident record chosen by the bypass; confidence compare; winner into the write register
    P3     write register drives the bank; the write is sampled at the edge that closes P3; valid bit set
    P4     the stored word is held one more cycle for the bypass
@@ -238,6 +238,10 @@ another row (its row register differs from the landing row). That happens for
 row k + 18 while row k has not yet drained, either because it is draining or
 because ``track_write`` holds the drain back. A landing asserts the bank's
 chip enable only on the edge at which it leaves P0.
+
+The valid vector is read a cycle before the bank, in P0. A same-word older
+landing is never in P3 while a younger one leaves P0, so each store that this
+read misses is one of the two that the bypass below forwards.
 
 A landing's read misses the stores of the two landings ahead of it, so P2
 takes the resident record, valid bit included, from the first match of:
