@@ -15,6 +15,8 @@ type
   word_count_t : 0..WORDS;
   confidence_t : 1..CONFIDENCES;
   tag_t : 0..TAGS-1;
+  -- rows k, k + BANKS and k + 2 BANKS of a bank stay apart
+  row_t : 0..2;
 
   -- tag tells records of equal confidence apart
   record_t : record
@@ -26,7 +28,7 @@ type
   landing_t : record
     bank : bank_t;
     word : word_t;
-    row : boolean;
+    row : row_t;
     content : record_t;
   end;
 
@@ -36,6 +38,7 @@ var
   -- pipeline registers; contents undefined while a stage is empty
   p0_valid : boolean;
   p0 : landing_t;
+  p0_clean : boolean;
   p1_valid : boolean;
   p1 : landing_t;
   p1_bank_data : record_t;
@@ -52,7 +55,9 @@ var
   -- banks, valid vectors as a table, row registers as one bit
   bank_data : array [bank_t] of array [word_t] of record_t;
   bank_vector : array [bank_t] of array [word_t] of boolean;
-  bank_row : array [bank_t] of boolean;
+  bank_row : array [bank_t] of row_t;
+  -- row registers as they stood before the last clock edge, which the registered clean check sees
+  bank_row_before : array [bank_t] of row_t;
   phase : array [bank_t] of phase_t;
   drain_left : array [bank_t] of word_count_t;
 
@@ -77,7 +82,7 @@ begin
   if !p0_valid then
     return false;
   end;
-  if MUTATION != 6 & bank_row[p0.bank] != p0.row then
+  if MUTATION != 6 & !p0_clean then
     return true;
   end;
   if MUTATION = 2 then
@@ -106,6 +111,7 @@ startstate
 begin
   p0_valid := false;
   undefine p0;
+  undefine p0_clean;
   p1_valid := false;
   undefine p1;
   undefine p1_bank_data;
@@ -124,7 +130,8 @@ begin
       bank_vector[b][w] := false;
       reference[b][w].valid := false;
     end;
-    bank_row[b] := false;
+    bank_row[b] := 0;
+    bank_row_before[b] := 0;
     phase[b] := OPEN;
     undefine drain_left[b];
   end;
@@ -144,11 +151,12 @@ ruleset b : bank_t; w : word_t; confidence : confidence_t; tag : tag_t do
     if phase[b] = OPEN then
       p0.row := bank_row[b];
     else
-      p0.row := !bank_row[b];
+      p0.row := (bank_row[b] + 1) % 3;
     end;
     p0.content.valid := true;
     p0.content.confidence := confidence;
     p0.content.tag := tag;
+    p0_clean := p0.row = bank_row_before[b];
   end;
 end;
 
@@ -195,8 +203,17 @@ var
   next_p3 : landing_t;
   next_p4_valid : boolean;
   next_p4 : landing_t;
+  next_p0_clean : boolean;
 begin
   advance := p0_valid & !p0_waits();
+  if p0_valid & !advance then
+    next_p0_clean := p0.row = bank_row[p0.bank];
+  else
+    undefine next_p0_clean;
+  end;
+  for b : bank_t do
+    bank_row_before[b] := bank_row[b];
+  end;
   if p0_valid & p0.row = bank_row[p0.bank] & phase[p0.bank] = DRAINING then
     error "landing for a row that drains";
   end;
@@ -239,6 +256,9 @@ begin
   if advance then
     next_p1 := p0;
     next_p1_bank_data := bank_data[p0.bank][p0.word];
+    if MUTATION != 7 then
+      next_p1_bank_data.valid := bank_vector[p0.bank][p0.word];
+    end;
   else
     undefine next_p1;
     undefine next_p1_bank_data;
@@ -249,9 +269,6 @@ begin
   if p1_valid then
     next_p2 := p1;
     next_p2_read := p1_bank_data;
-    if MUTATION != 7 then
-      next_p2_read.valid := bank_vector[p1.bank][p1.word];
-    end;
     next_p2_match_p3 := p2_valid & same_word(p1, p2);
     next_p2_match_p4 := p3_valid & same_word(p1, p3);
   else
@@ -285,7 +302,7 @@ begin
       resident := p2_read;
       if !p2_read.valid then
         cover "P2 reads an empty position" true;
-        if bank_row[p2.bank] then
+        if bank_row[p2.bank] != 0 then
           cover "P2 reads an empty position of a cleaned bank" true;
         end;
       end;
@@ -353,7 +370,7 @@ begin
           -- leave old words at the highest confidence, the worst case for a rule that trusts them
           old_word(bank_data[b][w]);
         end;
-        bank_row[b] := !bank_row[b];
+        bank_row[b] := (bank_row[b] + 1) % 3;
         phase[b] := OPEN;
         undefine drain_left[b];
       end;
@@ -370,6 +387,9 @@ begin
   if advance then
     p0_valid := false;
     undefine p0;
+    undefine p0_clean;
+  elsif p0_valid then
+    p0_clean := next_p0_clean;
   end;
   p1_valid := next_p1_valid;
   p1 := next_p1;
