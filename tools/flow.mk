@@ -4,7 +4,8 @@ SYNTHESIS ?= gatesyn
 LAYOUT ?= laypnr
 VIEWER ?= openroad
 STREAM ?= klayout
-THREADS ?= 4
+# Runs repeat exactly only at one thread count, so it is fixed
+THREADS := 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
