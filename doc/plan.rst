@@ -426,3 +426,78 @@ first global placement. Chain 0 holds the ``pclk`` domain and chains 1 to 15
 the ``clk`` domain, so no chain crosses clocks, and no chain ends on a
 synchronizer's first stage. The scan ports stand in the RTL with their outputs
 tied low.
+
+Floorplan
+---------
+
+The block is a rectangle 1.6 times as tall as it is wide, with the long edges
+east and west. Utilization counts standard cells, spares and taps together with
+the macros, over the core, and is 62 % at the spares stage, before repair and
+the clock tree. With the frozen netlist (run r06) that gives:
+
+.. table:: Outline
+
+   ==========================  ===========================================
+   item                        value
+   ==========================  ===========================================
+   cells with scan flops       12,128 um2
+   spares                      250 um2 (127 clusters)
+   taps                        183 um2
+   macros                      15,449 um2 (22 x 16.72 um x 42 um)
+   core                        168.318 um x 269.46 um, 45,355 um2 (61.8 %)
+   die                         170.478 um x 272.7 um, 46,489 um2
+   ==========================  ===========================================
+
+The write band fills the north in three column pairs of three tiers, at a tier
+pitch of 43.2 um. The left macro of each pair is mirrored (MY) so that both
+face the pair's channel, which holds the six banks' valid vectors and read
+multiplexers. Rows under 14 um beside a macro get no taps, so with halos of
+about 2 um the outer channels are 18.036 um and the middle one 22.032 um, on
+placement sites. Pairs stand back to back 0.094 um apart, which clears the M4
+spacing between the macros' wide obstructions. The band takes
+6 x 16.72 + 2 x 18.036 + 22.032 + 2 x 0.094 = 158.6 um of the core's width.
+The read band sits one tier below, as two facing pairs beside the middle
+channel, with the window registers south of it. The lane array fills the
+south, the candidate input lies along the west edge, and the APB registers
+and synchronizers sit at the south edge.
+
+.. table:: Pins
+
+   ===========  ======================================================
+   edge         pins
+   ===========  ======================================================
+   west         ``candidate_*`` (y = 10 um to 120 um), ``clk`` and ``rst_n`` at mid-height
+   north        ``track_read_*`` over the west channel, ``track_write_*`` over the east channel
+   east         ``vector_*`` at mid-height
+   south        APB, ``pclk``, ``presetn``, scan and test ports
+   ===========  ======================================================
+
+``clk`` enters on the west edge because the candidate port leaves only
+667 - 20 - 435 = 212 ps inside the block for clock-to-output and the output
+buffer of ``candidate_ready``, counted from the mean clock arrival. Port
+registers are held within 30 ps of that mean by the tree.
+
+Sizes and margins
+-----------------
+
+.. table:: Derived sizes
+
+   ==========================  ======================================================================
+   item                        derivation
+   ==========================  ======================================================================
+   spare clusters              at least 0.015 x 12,128 / 1.968 = 93 clusters of two scan flops and 12
+                               gates; a grid of at most 16 um over the non-macro core places 127
+                               (1.93 % of cell area, farthest logic cell 12.2 um away)
+   static drop                 3 % per rail, of which the block takes 1.5 % and the top 1.5 %
+   P2 select reserve           B0 adds two levels of weak spare gates and a 4-bit compare, about
+                               140 ps as placed, so paths into the select keep 150 ps in A0
+   landing queue               admission-to-P0 latency of about 12 cycles plus the clean-bank
+                               wait, so 16 entries
+   ==========================  ======================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7b2d4c2 ("Register the stripe height ahead of the
+drain release"). From there on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
