@@ -340,15 +340,15 @@ error.
 
 .. table:: Register map
 
-   =======  ==============  ======  ======  ============================================================
-   offset   name            access  domain  content
-   =======  ==============  ======  ======  ============================================================
-   0x000    ``ID``          RO      APB     0x5643_5401
-   0x004    ``CONFIG``      RW      APB     [7:0] width minus one (reset 255), [26:16] height minus one (reset 1079)
-   0x008    ``STATUS``      W1C     core    [0] SYNC_ERROR, [1] DROPPED, [2] FROZEN (B0 only, reads 0 in A0)
-   0x00C    ``DROP_COUNT``  RO      core    [15:0] dropped landings, saturating at 65,535
-   0x010    ``BLOCK_COUNT`` RO      core    [31:0] vectors sent, wrapping
-   =======  ==============  ======  ======  ============================================================
+   =======  ===============  ======  ======  ============================================================
+   offset   name             access  domain  content
+   =======  ===============  ======  ======  ============================================================
+   0x000    ``ID``           RO      APB     0x5643_5401
+   0x004    ``CONFIG``       RW      APB     [7:0] width minus one (reset 255), [26:16] height minus one (reset 1079)
+   0x008    ``STATUS``       W1C     core    [0] SYNC_ERROR, [1] DROPPED, [2] FROZEN (B0 only, reads 0 in A0)
+   0x00C    ``DROP_COUNT``   RO      core    [15:0] dropped landings, saturating at 65,535
+   0x010    ``BLOCK_COUNT``  RO      core    [31:0] vectors sent, wrapping
+   =======  ===============  ======  ======  ============================================================
 
 ``STATUS`` bits are sticky. ``SYNC_ERROR`` is set when a block's frame-start
 flag is 1 anywhere but at block (0, 0) or 0 there, or its row-start flag is 1

@@ -17,7 +17,7 @@ final DEF and GDS. Everything passed but setup at SS.
    global route, repair  34        -70.2          +22.2        +93.7         +5.7
    detailed route        11
    ECO, extracted        16        -45.0          +25.4        +95.9         +6.2
-   sign-off                        -42.5          (+5.8 worst, FF)
+   sign-off                        -42.5                       +95.1         +5.8
    ====================  ========  =============  ===========  ============  ===========
 
 The sign-off slack check failed on 121 of 34,704 endpoints, all inside the
