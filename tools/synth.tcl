@@ -70,8 +70,8 @@ if {[llength $hook_nets]} { set_dont_touch $hook_nets }
 set select_nets [get_nets -quiet u_write_band/p2_replace]
 puts "synthesis: [llength $select_nets] P2 select nets named"
 
-# Build
-synthesize -effort high
+# Build, with the inner stages that guide the equivalence check
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_design_area
 report_cell_usage -flat
