@@ -11,6 +11,7 @@ SIGNOFF_OUT := build/signoff
 all: final
 
 include tools/flow.mk
+include tools/eqcheck.mk
 
 # Check the reference model and regenerate the committed cases
 cases:
@@ -55,7 +56,7 @@ bad-inputs: $(BUILD)/place/vct.odb
 	scripts/bad_inputs.sh
 
 # Everything CI runs on a landing
-ci: cases signoff-front mutants coverage final checks early routed-signoff
+ci: cases signoff-front mutants coverage final equivalence checks early routed-signoff
 
 # The whole sign-off from a clean build, outside CI
 signoff: final checks

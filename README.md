@@ -47,8 +47,9 @@ The test command, which CI runs on every landing:
 It checks the reference model and regenerates the committed cases, runs the
 sign-off groups that need only the sources (lock, design, bench), the mutants
 and coverage, builds the layout at full size to the final database and GDS,
-runs the project's own layout checks, the early sign-off on the placed DEF,
-and the routing and slack checks on the routed DEF.
+proves the last netlist equal to the RTL, runs the project's own layout
+checks, the early sign-off on the placed DEF, and the routing and slack checks
+on the routed DEF.
 
 `make signoff` rebuilds everything and runs the whole sign-off. Other targets
 are `make synth`, `make place`, `make final`, `make checks`, `make bench`,
@@ -86,9 +87,6 @@ which step each runs. There is one level, so no flat-timing script is needed.
   of real tracks); detailed routing ends with no marker.
 - Scan chains are stitched by location, not by clock leaf, so about 2,800 hold
   buffers sit on scan inputs.
-- The equivalence check of the last netlist against the RTL runs in the
-  sign-off command (`equiv` and `rtl` pass in r06); the team's own equivalence
-  tool is not yet in CI.
 - Not built yet: the hand-off views (LEF, Liberty, SPEF, SDC) from the Makefile,
   the B0 ECO script and its sign-off, and the clock-path slew script (the SDC
   sets no clock-path slew limit, so it is not needed yet).
