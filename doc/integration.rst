@@ -154,15 +154,15 @@ readable.
 Not done yet
 ------------
 
-The following do not exist yet, so these notes cannot give their figures.
+These are not delivered yet, so these notes cannot give their figures.
 
-* The clock tree. Until it is built, the insertion delay at the candidate
-  registers, and with it the 212 ps share, is not measured.
-* The LEF. The pin positions above are the floorplan's placement rules, not
-  final coordinates.
-* The timing views (Liberty) at the slow and fast corners.
-* The routed block, its GDS and its SPEF.
-* The static drop analysis, and with it the M8 strap pitch in the table
-  above.
+* The LEF and the timing views (Liberty) at the slow and fast corners, and the
+  SPEF. The routed block and its GDS exist (run r06), but the Makefile does not
+  write the hand-off views yet. The pin positions above are the floorplan's
+  placement rules, not final coordinates.
+* The drop analysis with the top's feed points. Run r06 read 1.22 % with the
+  M7 pins fed over their whole length, so the M8 strap pitch in the table above
+  is still open.
 * The chain definition for the tester (length, order and inversions of each
-  chain).
+  chain). The scan shift check reads them from the database, but they are not
+  written out as a hand-off file.
