@@ -59,7 +59,7 @@ bad-inputs: $(BUILD)/place/vct.odb
 ci: cases signoff-front mutants coverage final equivalence checks early routed-signoff
 
 # The whole sign-off from a clean build, outside CI
-signoff: final checks
+signoff: final equivalence checks
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
