@@ -24,7 +24,7 @@ EQUIVALENCE_LIBERTY := $(subst $(equivalence_space),$(equivalence_comma) ,$(stri
 # Reference from the RTL, without the scan outputs that only the netlist drives
 # The job lets the unknowns of the RTL take any value, so the rule stops at an x that the RTL writes
 # and at a finding that tools/eqcheck_findings.txt does not list.
-$(BUILD)/equivalence/ref.v: $(RTL_FILES) design.json tools/eqcheck.mk tools/eqcheck_findings.txt
+$(BUILD)/equivalence/ref.v: $(RTL_FILES) design.json tools/equivalence.mk tools/eqcheck_findings.txt
 	@mkdir -p $(@D) $(BUILD)/logs
 	@if grep -nE "'[sS]?[bBoOdDhH]?[0-9a-fA-F_zZ?]*[xX]" $(RTL_FILES); then \
 		echo "reference: the RTL writes x, which the equivalence job would let pass"; exit 1; \
