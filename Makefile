@@ -11,7 +11,7 @@ SIGNOFF_OUT := build/signoff
 all: final
 
 include tools/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # Check the reference model and regenerate the committed cases
 cases:
