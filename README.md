@@ -10,7 +10,10 @@ frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
 
 ![Routed block](doc/images/routed_small.png)
 
-The block is not signed off. The whole sign-off (run r06) passes every check but one: 12 pins of one net are up to 1.95 ps over the slew limit at the slow corner. That miss and the block's share of the IR drop stand in signoff/pending. The RTL is frozen at commit 7b2d4c2.
+The block is not signed off. The whole sign-off (run r06) passes every check
+but one: 12 pins of one net are up to 1.95 ps over the slew limit at the slow
+corner. That miss, the block's share of the IR drop and the global-route
+overflow stand in signoff/pending. The RTL is frozen at commit 7b2d4c2.
 
 ## Targets and results
 
