@@ -4,7 +4,7 @@
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
-build=${MURPHI_BUILD:-/var/cache/vct-work/murphi}
+build=${MURPHI_BUILD:-build/murphi}
 threads=${MURPHI_THREADS:-2}
 limit=${MURPHI_LIMIT:-300}
 mutants=0
