@@ -9,7 +9,10 @@ THREADS := 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
-export SDC_FILE := constraints/func.sdc
+# Synthesis takes the functional constraints, the layout its own with the test controls free
+SYNTH_SDC := constraints/func.sdc
+export SDC_FILE := constraints/layout.sdc
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -30,18 +33,18 @@ refresh_stamp = @mkdir -p $(@D); { echo "$(STAMP_EXTRA)"; sha256sum $(filter-out
 synth: $(BUILD)/synth/vct.v
 
 $(STAMPS)/synth.sum: STAMP_EXTRA = LANES=$(LANES)
-$(STAMPS)/synth.sum: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json FORCE
+$(STAMPS)/synth.sum: $(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc tools/synth.tcl design.json FORCE
 	$(refresh_stamp)
 
 $(BUILD)/synth/vct.v: $(STAMPS)/synth.sum
 	@mkdir -p $(@D) $(BUILD)/logs
 	set -o pipefail; /usr/bin/time -f 'synth: %e s' -o $(BUILD)/logs/times.txt \
-	$(SYNTHESIS) tools/synth.tcl $(@D) $(LANES) $(THREADS) $(SDC_FILE) $(RTL_FILES) 2>&1 | tee $(BUILD)/logs/synth.log
+	$(SYNTHESIS) tools/synth.tcl $(@D) $(LANES) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(BUILD)/logs/synth.log
 
 # Layout stages, each from the database of the one before
 # stage folder, script, inputs
 define layout_stage
-$(STAMPS)/$(1).sum: $(3) flow/setup.tcl FORCE
+$(STAMPS)/$(1).sum: $(3) flow/setup.tcl tools/layout_hooks.tcl FORCE
 	$$(refresh_stamp)
 
 $(BUILD)/$(1)/vct.odb: $(STAMPS)/$(1).sum
@@ -54,8 +57,8 @@ $(eval $(call layout_stage,scan_swap,scan_swap,$(BUILD)/grid/vct.odb flow/scan_s
 $(eval $(call layout_stage,global_place,global_place,$(BUILD)/scan_swap/vct.odb flow/global_place.tcl))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(BUILD)/global_place/vct.odb flow/scan_stitch.tcl))
 $(eval $(call layout_stage,spares,spares,$(BUILD)/scan_stitch/vct.odb flow/spares.tcl))
-$(eval $(call layout_stage,place,repair_place,$(BUILD)/spares/vct.odb flow/repair_place.tcl))
-$(eval $(call layout_stage,clock_tree,clock_tree,$(BUILD)/place/vct.odb flow/clock_tree.tcl flow/corners.tcl))
+$(eval $(call layout_stage,place,repair_place,$(BUILD)/spares/vct.odb flow/repair_place.tcl flow/corners.tcl))
+$(eval $(call layout_stage,clock_tree,clock_tree,$(BUILD)/place/vct.odb flow/clock_tree.tcl flow/scan_order.tcl flow/corners.tcl))
 $(eval $(call layout_stage,global_route,global_route,$(BUILD)/clock_tree/vct.odb flow/global_route.tcl flow/corners.tcl))
 $(eval $(call layout_stage,detail_route,detail_route,$(BUILD)/global_route/vct.odb flow/detail_route.tcl))
 $(eval $(call layout_stage,eco,eco,$(BUILD)/detail_route/vct.odb flow/eco.tcl flow/corners.tcl))
