@@ -7,10 +7,13 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Scan enable and test mode are static in each mode: 0 and 0 in func, 1 and 1 in shift.
-set_case_analysis $test_value [get_ports scan_en]
-# Test mode bypasses the reset synchronizers, so it is held with the scan enable.
-set_case_analysis $test_value [get_ports test_mode]
+# The layout's own constraints leave both free (no test_value), so that repair times their trees.
+if {$test_value ne ""} {
+    # Scan enable and test mode are static in each mode: 0 and 0 in func, 1 and 1 in shift.
+    set_case_analysis $test_value [get_ports scan_en]
+    # Test mode bypasses the reset synchronizers, so it is held with the scan enable.
+    set_case_analysis $test_value [get_ports test_mode]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -37,3 +37,11 @@ proc report_corners {stage} {
             [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
 }
+
+# Report the worst slew and load at each corner
+proc report_limits {stage} {
+    foreach scene {ss ff} {
+        puts "$stage: $scene slew and capacitance"
+        report_check_types -max_slew -max_capacitance -scenes $scene -digits 1
+    }
+}

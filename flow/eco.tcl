@@ -19,6 +19,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/routed.spef
 read_spef $build/eco/routed.spef
 report_corners extracted
+report_limits extracted
 
 # Note the pins of every net and the place and cell of every instance
 proc layout_state {} {
@@ -37,8 +38,11 @@ proc layout_state {} {
 set before [layout_state]
 
 # Repair the last misses
+# Setup is repaired to 8 ps of slack, because the sign-off's timing of the same layout read
+# up to 5.6 ps less than this extraction at the ports (run r07).
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_design
+repair_timing -setup -setup_margin 8 -repair_tns 100
 repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement -verbose
@@ -72,10 +76,11 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 6
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/eco.spef
 read_spef $build/eco/eco.spef
-report_clock_skew
+report_clock_skew -scenes ss
 report_corners eco
+report_limits eco
 report_design_area
-report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end > $build/eco/setup_ends.rpt
+report_checks -path_delay max -scene ss -group_path_count 100 -endpoint_path_count 1 -format end > $build/eco/setup_ends.rpt
 report_checks -path_delay min -scene ff -group_path_count 100 -endpoint_path_count 1 -format end > $build/eco/hold_ends.rpt
 
 save_stage eco
