@@ -87,18 +87,27 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_latency
-report_clock_skew
+report_clock_latency -scenes ss
+report_clock_skew -scenes ss
 report_corners tree
+
+# Order the scan chains by clock leaf
+source flow/scan_order.tcl
+estimate_parasitics -placement
+report_corners scan_order
 
 # Keep the P2 select reserve
 # The 150 ps stay in hand for the tie-break change, on top of the normal uncertainty.
 set select_register [get_cells {u_write_band/p3_replace*}]
 set_clock_uncertainty -setup 170 [get_pins -of_objects $select_register -filter "name == CLK"]
 
-# Repair setup, then hold at both corners
+# Repair slew and setup at the slow corner, then hold at both corners
+report_limits tree
 repair_design
+report_limits repaired
+report_corners repaired
 repair_timing -setup -repair_tns 100
+report_corners setup_repaired
 repair_timing -hold -hold_margin 5
 
 # Legalize
@@ -107,11 +116,12 @@ check_placement -verbose
 
 # Report the timing behind the tree
 estimate_parasitics -placement
-report_clock_skew
+report_clock_skew -scenes ss
 report_corners clock_tree
+report_limits clock_tree
 report_design_area
 file mkdir $build/clock_tree
-report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end > $build/clock_tree/setup_ends.rpt
+report_checks -path_delay max -scene ss -group_path_count 100 -endpoint_path_count 1 -format end > $build/clock_tree/setup_ends.rpt
 report_checks -path_delay min -scene ff -group_path_count 100 -endpoint_path_count 1 -format end > $build/clock_tree/hold_ends.rpt
 
 save_stage clock_tree
