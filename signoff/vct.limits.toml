@@ -6,8 +6,9 @@ kit = "asap7"
 # Ceiling at twice the planned 82,000 placed cells
 cells = 164000
 
+# Static drop: the block's share of the 3 % per rail, the top taking the rest
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -65,3 +66,8 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 3.0
+
+# Outline frozen with the RTL: 170.478 x 272.7 um at 62 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46490
