@@ -121,8 +121,9 @@ proc site_x {sites} {
 }
 
 # Place the write band in the north, three column pairs of three macros
+# Tiers stand 3.36 um apart, which leaves the outer banks' wires a mouth on M2 and M4 between them.
 # Pair 0 is west, 1 the middle and 2 east; bank k sits in pair k / 6, tier (k mod 6) / 2, side k mod 2.
-set tier_pitch 43.2
+set tier_pitch 45.36
 set band_top [expr {floor(($core_top - 0.5) / 2.16) * 2.16}]
 set band_bottom [expr {$band_top - 2 * $tier_pitch - $macro_height}]
 set channel_edges [list \
@@ -161,7 +162,8 @@ puts [format "floorplan: write band %.2f to %.2f um, read band from %.2f um" $ba
 # Halos of 37 sites leave 260 sites (14.04 um) of rows in the outer channels. Shorter pieces would get
 # no tap and are dropped, with a limit just under 14 um because the end caps count against it.
 set halo_x [expr {37 * $site_width}]
-set halo_y 1.08
+# Halos of 1.68 um above and below keep the mouths between tiers free of cells.
+set halo_y 1.68
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 13.5
 foreach inst [$block getInsts] {

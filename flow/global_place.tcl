@@ -24,7 +24,37 @@ set fill [expr {$cell_area / $row_area}]
 set density [expr {min(0.9, $fill + 0.1)}]
 puts [format "global placement: rows %.0f um2, cells %.0f um2, fill %.3f, density %.3f" $row_area $cell_area $fill $density]
 
+# Pad the bank multiplexers
+# The read and drain registers each take one of 18 banks' read data, and their two multiplexer
+# trees meet in the middle channel, where the router ran out of room (run r09). Two free sites on
+# each side of their cells spread them.
+proc fan_in {inst cells} {
+    upvar $cells found
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [$driver getInst]
+            set master [$source getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $found [$source getName]]} continue
+            dict set found [$source getName] $source
+            fan_in $source found
+        }
+    }
+}
+set mux_cells {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_write_band/(read|drain)_register\[} [string map {\\ {}} [$inst getName]]]} continue
+    fan_in $inst mux_cells
+}
+set_placement_padding -left 2 -right 2 -instances [dict values $mux_cells]
+puts "global placement: [dict size $mux_cells] multiplexer cells padded"
+
+# Spread for the router's own capacity
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_route_adjustments
 global_placement -timing_driven -routability_driven -density $density -skip_io
 
 save_stage global_place

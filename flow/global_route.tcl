@@ -15,12 +15,14 @@ set_wire_rc -clock -layer M5
 # M8 and M9 belong to the top, and M1 carries the cell pins and rails alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Leave a quarter of every layer to the detailed router
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $build/global_route/congestion.rpt -verbose
+# Route with up to 100 rounds against overflow
+# The default stops after two rounds that gain little, which left 8 edges one track over in run r09.
+set_route_adjustments
+global_route -congestion_report_file $build/global_route/congestion.rpt -congestion_iterations 100 -verbose
 
 estimate_parasitics -global_routing
 report_corners routed
+report_limits routed
 
 # Keep the P2 select reserve
 set select_register [get_cells {u_write_band/p3_replace*}]
@@ -37,10 +39,11 @@ global_route -end_incremental
 
 # Report the routed timing
 estimate_parasitics -global_routing
-report_clock_skew
+report_clock_skew -scenes ss
 report_corners global_route
+report_limits global_route
 report_design_area
-report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end > $build/global_route/setup_ends.rpt
+report_checks -path_delay max -scene ss -group_path_count 100 -endpoint_path_count 1 -format end > $build/global_route/setup_ends.rpt
 report_checks -path_delay min -scene ff -group_path_count 100 -endpoint_path_count 1 -format end > $build/global_route/hold_ends.rpt
 
 save_stage global_route

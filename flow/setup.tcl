@@ -37,3 +37,23 @@ proc save_stage {stage} {
     write_db $build/$stage/vct.odb
     write_def $build/$stage/vct.def
 }
+
+# Run a hook of the layout tool, where its include names one
+proc run_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)] || $::env(LAYOUT_HOOKS) eq ""} return
+    if {[info procs ::hook_$name] eq ""} { uplevel #0 [list source $::env(LAYOUT_HOOKS)] }
+    if {[info procs ::hook_$name] ne ""} {
+        puts "hook: $name"
+        ::hook_$name
+    }
+}
+
+# Leave a quarter of M2 to M5 and M7 to the detailed router, and a tenth of M6
+# M6 is the only horizontal layer over the SRAM columns, so every wire between the channels crosses
+# there. No cell pin is reached on M6, and the router needs room on it only for the vias that pass
+# through to M7. In run r06, 636 of the 801 tracks of overflow were on M6, none over its real tracks.
+proc set_route_adjustments {} {
+    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M6 0.10
+    set_global_routing_layer_adjustment M7 0.25
+}
