@@ -1,4 +1,4 @@
-include = "signoff/vct.limits.toml"
+include = ["signoff/vct.limits.toml", "signoff/vct.sources.toml"]
 name = "vct-$variant"
 design = "design.json"
 patience = 3
