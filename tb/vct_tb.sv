@@ -1097,6 +1097,7 @@ module vct_tb;
     name = "rst_n and presetn";
     if (kind == 0) name = "rst_n";
     if (kind == 1) name = "presetn";
+    if (kind == 3) name = "rst_n over a CONFIG write";
     point = by_drain ? "drained record" : "vector";
     target = 1 + sequence_random(total_blocks - 2);
     wait_config_settled();
@@ -1104,6 +1105,11 @@ module vct_tb;
     // Keep the stripe from ending during the event, so that the next stripe's CONFIG is known
     hold_stripe_end = 1'b1;
     wait_position(by_drain, target);
+    if (kind == 3) begin
+      // Make another stripe size the last load that reaches the core before the reset
+      write_config(stripe_config[0] ^ 32'h0001_0001);
+      repeat (CONFIG_SETTLE_PCLK) @(negedge pclk);
+    end
     align_async();
     $display("resets: %s at %s %0d of pass %0d, %0.1f ns", name, point, target, stream_passes, $realtime);
     case (kind)
@@ -1139,6 +1145,26 @@ module vct_tb;
         wait_pass_done();
         complete_pass();
         check_end_registers("after presetn");
+      end
+      3: begin
+        // Write the case's CONFIG back once the APB end sees the core in reset. The restarted pass
+        // is offered from the first cycle, so its stripe must wait for the reload to be sized.
+        rst_n = 1'b0;
+        core_fall_ps = now_ps();
+        wait_ps(12000);
+        write_config(stripe_config[0]);
+        while (now_ps() - core_fall_ps < RESET_PS) @(negedge pclk);
+        align_async();
+        rst_n = 1'b1;
+        core_rise_ps = now_ps();
+        $display("resets: rst_n held %0d ps, CONFIG %08h written during it", core_rise_ps - core_fall_ps, config_value);
+        after_core_reset_read(1'b1);
+        core_fall_ps = -1;
+        hold_stripe_end = 1'b0;
+        restart_pass();
+        wait_pass_done();
+        complete_pass();
+        check_end_registers("after rst_n over a CONFIG write");
       end
       default: begin
         streams_on = 1'b0;
@@ -1270,6 +1296,7 @@ module vct_tb;
       mid_traffic_reset(0, round % 2 == 1);
       mid_traffic_reset(1, round % 2 == 1);
       mid_traffic_reset(2, round % 2 == 1);
+      mid_traffic_reset(3, round % 2 == 1);
     end
 
     // Length of a core register read, in core cycles
@@ -1493,6 +1520,19 @@ module vct_tb;
     expect_read(ADDR_CONFIG, stripe_config[0], "CONFIG after rst_n");
     run_pass("after a long rst_n");
     check_end_registers("after a long rst_n");
+
+    // Sets after a STATUS clear, with no other access between the clear and the read
+    wait_config_settled();
+    background_reads = 1'b0;
+    clear_status(32'h0000_0003);
+    flip_frame_index = 1;
+    start_pass();
+    $display("apb: STATUS cleared, pass %0d sets SYNC_ERROR at block 1, %0.1f ns", stream_passes, $realtime);
+    wait_pass_done();
+    complete_pass();
+    flip_frame_index = -1;
+    background_reads = 1'b1;
+    check_end_registers("sets after a clear");
 
     // DROP_COUNT through every bit to saturation, BLOCK_COUNT past 16 bits. The core has already
     // started its next stripe on the old CONFIG, so the new one reaches it through a core reset.
