@@ -176,6 +176,7 @@ Ordering
      - Resolved in block order. Each landing is compared with the result of
        all earlier landings into the position, whatever their spacing in
        cycles (1, 2 or 3 cycles apart gives the same result as far apart).
+       This holds for the B0 tie-break on flip counts as well.
    * - landings into different words of one bank
      - Independent results. They share the bank's single port, which
        sustains one landing in 2 cycles, so only the timing changes.
@@ -262,13 +263,39 @@ follows:
 * ``CONFIG`` holds bits 7:0 and 26:16. The other bits read 0. A read right
   after a write returns the new value.
 * A write to ``STATUS`` sends ``apb_pwdata`` to the core as the clear mask.
-  Stepping A0 uses bits 1:0, and bit 2 reads 0.
+  Stepping A0 uses bits 1:0, and bit 2 reads 0. Stepping B0 uses bits 2:0.
 * A write to ``DROP_COUNT`` or ``BLOCK_COUNT`` has the wait states and the
   error rule of a core access, and no effect.
 * ``apb_prdata`` is valid with ``apb_pready`` after a read, 0 with
   ``apb_pslverr``, and undefined after a write.
 * Only an access to a core register can end with ``apb_pslverr``.
 * A pending ``CONFIG`` load goes to the core before a waiting core access.
+
+Steppings
+---------
+
+Stepping B0 differs from A0 in two things that you can see at the ports, and
+in nothing else.
+
+.. table:: What B0 changes at the ports
+
+   ====================  ================================================================================
+   port or register      B0 behaviour
+   ====================  ================================================================================
+   ``track_write_data``  Where two landings into one position have equal confidence, the one with the
+                         lower flip count is drained (A0 drains the earlier one). Equal flip counts keep
+                         the earlier landing in both steppings.
+   ``STATUS`` bit 2      ``FROZEN``, set with every vector whose frozen bit (23) is set, cleared by
+                         writing 1 to bit 2 and by ``rst_n``, kept through ``presetn``. In A0 it reads 0.
+   ====================  ================================================================================
+
+The vectors of a field do not change, because the tie-break acts only on the
+stored records. They change from the next field of the same direction on, which
+reads the drained records. ``FROZEN`` is set when the core forms the vector,
+some cycles before the vector is offered on ``vector_data``. A read or a clear
+of ``STATUS`` in progress at that time can take the event either way, as for
+any event during an access (see Ordering), so a clear that completes before
+the frozen vector is transferred may already have cleared it.
 
 Resets
 ------

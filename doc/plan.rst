@@ -170,7 +170,8 @@ Landings into one position are resolved in block order. A landing replaces the
 resident record when the position is empty or its confidence is higher than
 the resident's. On equal confidence the resident record stays (stepping A0).
 Stepping B0 keeps the landing instead when its flip count is lower than the
-resident's.
+resident's, so on equal confidence and equal flip counts the resident stays in
+both steppings.
 
 Row k of the write band holds the landings into row k. It drains to
 ``track_write`` once no more landings can reach it, which is after the last
@@ -254,7 +255,9 @@ takes the resident record, valid bit included, from the first match of:
 The replace decision in P2 is ``greater or (equal and hook)``, where
 ``greater`` and ``equal`` compare the landing's confidence with the
 resident's, and an empty resident always loses. ``hook`` is a kept tie-low
-net in A0 that B0 rewires to the flip-count compare.
+net in A0. In B0 it is 1 when the landing's flip count is lower than the
+resident's, taken from the resident record after the bypass, so a forwarded
+resident and one read from the bank are compared alike.
 
 Every landing writes its winner back, also where the resident record stays,
 so that P3 and P4 always hold the word that the bank holds. A dropped landing
@@ -354,8 +357,11 @@ error.
 flag is 1 anywhere but at block (0, 0) or 0 there, or its row-start flag is 1
 anywhere but in column 0 or 0 there. The tracker does not resynchronize its
 count on a wrong flag. ``DROPPED`` is set
-with each dropped landing. A write of 1 clears a bit, and a set in the same
-cycle as the clear wins, so the bit stays 1.
+with each dropped landing. ``FROZEN`` exists in stepping B0 only and is set
+with each frozen vector, that is each block whose output vector has its
+frozen bit set. A write of 1 clears a bit, and a set in the same
+cycle as the clear wins, so the bit stays 1. In A0, ``FROZEN`` reads 0 and a
+write to it has no effect.
 
 A write to ``CONFIG`` takes effect in the APB domain at once and is read back
 at once. The core receives it as a pending configuration and applies it at the
@@ -494,6 +500,42 @@ Sizes and margins
    landing queue               admission-to-P0 latency of about 12 cycles plus the clean-bank
                                wait, so 16 entries
    ==========================  ======================================================================
+
+Stepping B0
+-----------
+
+B0 is a metal-only respin of A0 with two changes, the tie-break under
+Projection and ``STATUS.FROZEN`` under Registers. Everything else, ports and
+timing at the ports included, is as in A0. Both changes are built from the
+spare cells that A0 places, so the B0 RTL is A0's with a patch that stays
+within them.
+
+.. table:: B0 logic
+
+   ==================  ==============================================================  ==================
+   change              logic                                                           spare cells
+                                                                                       (estimate)
+   ==================  ==============================================================  ==================
+   tie-break           ``hook = landing flips < resident flips`` (4 bits, unsigned)    11 gates
+   freeze event        ``frozen_event = vector_out_valid and out_frozen`` of U2        1 gate
+   ``FROZEN`` bit      ``next = not core_reset and (frozen_event or (FROZEN and not    1 flip-flop,
+                       (clear strobe and mask bit 2)))``                               4 gates
+   ``FROZEN`` read     bit 2 of the read data, ``FROZEN`` when the request reads       4 gates
+                       ``STATUS``
+   ==================  ==============================================================  ==================
+
+``FROZEN`` lives in the ``clk`` domain beside the other two bits, and it
+reaches APB through the register handshake as they do: a read takes it into
+the held read data, and a clear brings its mask bit with the held clear mask.
+It therefore needs no synchronizer of its own, and both resets act on it as on
+the other bits (``rst_n`` clears it, ``presetn`` keeps it). The freeze event
+is formed from the two U2 registers that already carry the vector's frozen bit
+and its valid, so no register is added for it.
+
+The A0 sources stay as frozen. The patches in ``eco/`` turn a copy of them into
+B0 (``make b0-rtl``, ``make b0-tb``), and ``make b0-bench`` runs the bench on
+that copy with the B0 cases in ``tests/cases/b0``, which the reference model
+writes with its B0 option.
 
 RTL freeze
 ----------

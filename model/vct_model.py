@@ -396,7 +396,7 @@ def case_meta(tracker, results):
              sum(len(result.vectors) for result in results),
              sum(len(result.track_write) for result in results),
              tracker.drop_count,
-             tracker.status & 3,
+             tracker.status,
              tracker.block_count]
     return meta
 
@@ -488,7 +488,7 @@ def check_case(directory, stepping="A0"):
     problems += compare_words("record", results, track_write, model_track_write,
                               lambda word: unpack_record(word)._asdict())
     observed = {"drop_count": tracker.drop_count,
-                "status": tracker.status & 3,
+                "status": tracker.status,
                 "block_count": tracker.block_count}
     for name, value in expected.items():
         if observed[name] != value:
@@ -523,7 +523,7 @@ def main(argv=None):
         else:
             blocks = sum(len(result.vectors) for result in results)
             print(f"{directory.name}: pass, {len(results)} stripes, {blocks} vectors and "
-                  f"records, drop count {tracker.drop_count}, status {tracker.status & 3}, "
+                  f"records, drop count {tracker.drop_count}, status {tracker.status}, "
                   f"block count {tracker.block_count}, {seconds:.2f} s")
     print(f"{len(arguments.cases) - failures} passed, {failures} failed")
     return 1 if failures else 0

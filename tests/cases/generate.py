@@ -20,6 +20,7 @@ import vct_model as model  # noqa: E402
 from vct_model import EMPTY, Block, Candidate, Record  # noqa: E402
 
 CASE_FILES = ("meta.hex", "candidates.hex", "track_read.hex", "vectors.hex", "track_write.hex")
+STEPPING_DIRECTORIES = {"A0": CASES_DIRECTORY, "B0": CASES_DIRECTORY / "b0"}
 
 
 # Value helpers
@@ -180,8 +181,8 @@ class StripeBuilder:
                 [model.pack_record(record) for record in self.track_read])
 
 
-def drain_records(stripe):
-    _, results = model.run_stripes([stripe])
+def drain_records(stripe, stepping):
+    _, results = model.run_stripes([stripe], stepping)
     return [model.unpack_record(word) for word in results[0].track_write]
 
 
@@ -211,7 +212,7 @@ def workload_scene(frame, row, column):
     return (16, 16), (0, 0)
 
 
-def build_workload():
+def build_workload(stepping):
     case = Case("workload", [
         "Sustained workload: one stripe of 256 x 24 blocks under a coherent pan of",
         "(16, 16) quarter-pels, which sends every row's landings into one bank (row r+1),",
@@ -239,7 +240,7 @@ def build_workload():
                 candidates = realistic_candidates(rng, vector, period, true_present, locked)
                 builder.set_block(row, column, candidates, period, track_reset)
         if frame < 0:
-            records = drain_records(builder.stripe())
+            records = drain_records(builder.stripe(), stepping)
         else:
             case.add(builder)
     case.goals = {"landings_longest_bank_run": 200, "track_read_valid": 5000,
@@ -249,7 +250,7 @@ def build_workload():
 
 # Case: stalls
 
-def build_stalls():
+def build_stalls(stepping):
     case = Case("stalls", [
         "Random motion for the back-pressure and starvation runs: one stripe of 64 x 12",
         "blocks, each with its own random vector (mostly within 10 blocks, a few over the",
@@ -343,7 +344,7 @@ def own_track_for(rng, vector, target):
     return random_record(rng, vector, confidence)
 
 
-def build_collisions():
+def build_collisions(stepping):
     case = Case("collisions", [
         "Read-modify-write hazards in two stripes of 64 x 24 blocks. Stripe 0 is a still",
         "picture (every block lands on itself), stripe 1 coherent motion, rows 0 to 11",
@@ -384,6 +385,11 @@ def build_collisions():
                   "collision_gap_3_equal": 5, "stale_empty_drained": 50,
                   "first_collision_resident_higher_reused_bank": 20,
                   "landings_longest_bank_run": 60}
+    if stepping == "B0":
+        for gap, least in (("1", 10), ("2", 10), ("3", 5)):
+            case.goals.update({f"tie_gap_{gap}_fewer_flips": least,
+                               f"tie_gap_{gap}_same_flips": least // 2,
+                               f"tie_gap_{gap}_more_flips": least})
     return case
 
 
@@ -437,7 +443,7 @@ def vector_of(block, tracks):
     return model.pack_vector(record, frozen)
 
 
-def build_stripes():
+def build_stripes(stepping):
     case = Case("stripes", [
         "Three stripes back to back, 256 x 6, 128 x 10 and 256 x 6. Boundary blocks are",
         "forced to land above row 0, at and below H, left of column 0 and at or beyond W",
@@ -493,6 +499,9 @@ def build_stripes():
                   "drop_far_only": 10, "kept_row_first": 20, "kept_row_last": 20,
                   "kept_column_first": 5, "kept_column_last": 5,
                   "boundary_vectors_changed_by_wrapped_neighbours": 50}
+    if stepping == "B0":
+        case.goals.update({"tie_gap_over_3_fewer_flips": 50, "tie_gap_over_3_same_flips": 20,
+                           "tie_gap_over_3_more_flips": 50})
     return case
 
 
@@ -524,7 +533,7 @@ def direction_stripe(rng, sign, frame, records):
     return builder
 
 
-def build_directions():
+def build_directions(stepping):
     case = Case("directions", [
         "Four stripes of 32 x 10 blocks alternating forward and backward fields: the",
         "forward fields pan by (32, 16) with an object moving (-16, 32), the backward ones",
@@ -539,14 +548,15 @@ def build_directions():
                                    lambda row, column: direction_scene(sign, -3, row,
                                                                        column)[0], 0.8)
         for frame in (-2, -1):
-            records = drain_records(direction_stripe(rng, sign, frame, records).stripe())
+            records = drain_records(direction_stripe(rng, sign, frame, records).stripe(),
+                                    stepping)
         drains[sign] = records
 
     builders = []
     for frame in (0, 1):
         for sign in (1, -1):
             builder = direction_stripe(rng, sign, frame, drains[sign])
-            drains[sign] = drain_records(builder.stripe())
+            drains[sign] = drain_records(builder.stripe(), stepping)
             builders.append(builder)
             case.add(builder)
 
@@ -706,7 +716,7 @@ def scored_candidates(rng, kind, own_vector, period):
     return [Candidate(*clamp_vector(x, y), clamp(cost, 0, 1023)) for x, y, cost in entries]
 
 
-def build_periodic():
+def build_periodic(stepping):
     case = Case("periodic", [
         "Alias test and track update in one stripe of 32 x 10 blocks. The blocks cycle",
         "through 25 scenarios: winners that are exact aliases (plus and minus), aliases",
@@ -749,11 +759,12 @@ def build_periodic():
 
 # Case: resets
 
-def build_resets():
+def build_resets(stepping):
     case = Case("resets", [
         "Short replay case for the reset runs: one stripe of 16 x 6 blocks panning by",
         "(16, -16) with a small periodic patch of period (24, 0). The landed tracks are",
-        "the drain of one earlier field."])
+        "the drain of one earlier field. For stepping B0 the winner on alternate blocks",
+        "of the patch is an alias of the own track, so that the field sets STATUS.FROZEN."])
     rng = random.Random(1007)
     width, height = 16, 6
 
@@ -772,13 +783,22 @@ def build_resets():
                 vector = jitter(rng, vector, 2)
                 if rng.random() < 0.08:
                     vector = (rng.randint(-100, 100), rng.randint(-60, 60))
-                builder.set_block(row, column, realistic_candidates(rng, vector, period),
+                candidates = realistic_candidates(rng, vector, period)
+                builder.set_block(row, column, candidates, period)
+                # Force an alias of the own track on alternate patch blocks for B0 only, so
+                # that the A0 case keeps its numbers
+                own = builder.track_read[row * width + column]
+                if stepping == "B0" and frame == 0 and period != (0, 0) and column % 2 == 1 \
+                        and own.valid:
+                    builder.force(rng, row, column, (own.x + period[0], own.y + period[1]),
                                   period)
         if frame < 0:
-            records = drain_records(builder.stripe())
+            records = drain_records(builder.stripe(), stepping)
         else:
             case.add(builder)
     case.goals = {"drops": 10, "landings_stored": 40}
+    if stepping == "B0":
+        case.goals["frozen"] = 2
     return case
 
 
@@ -879,7 +899,7 @@ def case_statistics(case, tracker, results):
                 continue
 
             # Landings
-            counts["landings_stored" if event.outcome in ("fill", "higher") else
+            counts["landings_stored" if event.outcome in ("fill", "higher", "equal_flip") else
                    "landings_rejected"] += 1
             counts[f"landing_{event.outcome}"] += 1
             rows_used.add(event.landing_row)
@@ -907,6 +927,10 @@ def case_statistics(case, tracker, results):
             bucket = str(gap) if gap <= 3 else "over_3"
             counts[f"collision_{event.outcome}"] += 1
             counts[f"collision_gap_{bucket}_{event.outcome}"] += 1
+            if event.record.confidence == event.resident.confidence:
+                flips = event.record.flips - event.resident.flips
+                relation = "fewer" if flips < 0 else ("same" if flips == 0 else "more")
+                counts[f"tie_gap_{bucket}_{relation}_flips"] += 1
             if word not in first_collision_seen:
                 first_collision_seen.add(word)
                 if event.outcome in ("lower", "equal") and gap <= 3:
@@ -945,6 +969,7 @@ REPORT_ORDER = [
     ("landing_fill", "landings into an empty position"),
     ("collision_higher", "collisions, landing higher (replaces)"),
     ("collision_equal", "collisions, equal (resident stays)"),
+    ("collision_equal_flip", "collisions, equal, fewer flips (replaces in B0)"),
     ("collision_lower", "collisions, landing lower (resident stays)"),
     ("landings_longest_bank_run", "longest run of landings into one bank"),
     ("first_collision_resident_kept_within_3",
@@ -969,6 +994,12 @@ def report(case, tracker, counts, seconds):
                          for kind in ("higher", "equal", "lower"))
         gaps.append(f"{gap.replace('_', ' ')}: {kinds}")
     print(f"  {'collisions by block gap (higher/equal/lower)':<58} {', '.join(gaps)}")
+    ties = []
+    for gap in ("1", "2", "3", "over_3"):
+        kinds = "/".join(str(counts[f"tie_gap_{gap}_{relation}_flips"])
+                         for relation in ("fewer", "same", "more"))
+        ties.append(f"{gap.replace('_', ' ')}: {kinds}")
+    print(f"  {'equal confidences by gap (fewer/same/more flips)':<58} {', '.join(ties)}")
     reasons = ", ".join(f"{reason} {counts['drop_' + reason]}"
                         for reason in ("above", "below", "left", "right", "far"))
     print(f"  {'drop reasons (a landing can have several)':<58} {reasons}, "
@@ -987,7 +1018,7 @@ def report(case, tracker, counts, seconds):
             print(f"    {kind:<56} {branches}")
     for key, value in sorted(case.figures.items()):
         print(f"  {key.replace('_', ' '):<58} {value}")
-    print(f"  expected DROP_COUNT {tracker.drop_count}, STATUS {tracker.status & 3}, "
+    print(f"  expected DROP_COUNT {tracker.drop_count}, STATUS {tracker.status}, "
           f"BLOCK_COUNT {tracker.block_count}")
     print(f"  model run time {seconds:.2f} s")
 
@@ -1000,14 +1031,15 @@ def check_goals(case, counts):
     return misses
 
 
-def generate(names, output):
+def generate(names, output, stepping):
     misses = []
     for name in names:
-        case = CASE_BUILDERS[name]()
+        case = CASE_BUILDERS[name](stepping)
         start = time.perf_counter()
-        tracker, results = model.run_stripes(case.stripes)
+        tracker, results = model.run_stripes(case.stripes, stepping)
         seconds = time.perf_counter() - start
         counts = case_statistics(case, tracker, results)
+        print(f"stepping {stepping}")
         report(case, tracker, counts, seconds)
         for reader, writer in case.links:
             linked = case.stripes[reader][3] == results[writer].track_write
@@ -1024,27 +1056,30 @@ def generate(names, output):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the tracker's test cases.")
     parser.add_argument("cases", nargs="*", help="cases to write, all by default")
-    parser.add_argument("--output", type=Path, default=CASES_DIRECTORY)
+    parser.add_argument("--stepping", choices=sorted(STEPPING_DIRECTORIES), default="A0")
+    parser.add_argument("--output", type=Path,
+                        help="case folder, tests/cases for A0 and tests/cases/b0 for B0")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with the files")
     arguments = parser.parse_args(argv)
     names = arguments.cases or list(CASE_BUILDERS)
+    output = arguments.output or STEPPING_DIRECTORIES[arguments.stepping]
     unknown = [name for name in names if name not in CASE_BUILDERS]
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}; cases are {', '.join(CASE_BUILDERS)}")
 
     if not arguments.check:
-        misses = generate(names, arguments.output)
+        misses = generate(names, output, arguments.stepping)
         for miss in misses:
             print(f"MISS {miss}")
         return 1 if misses else 0
 
     with tempfile.TemporaryDirectory() as scratch:
-        misses = generate(names, Path(scratch))
+        misses = generate(names, Path(scratch), arguments.stepping)
         for name in names:
             for file_name in CASE_FILES:
                 fresh = Path(scratch) / name / file_name
-                kept = arguments.output / name / file_name
+                kept = output / name / file_name
                 if not kept.exists():
                     misses.append(f"{kept} is missing")
                 elif not filecmp.cmp(fresh, kept, shallow=False):

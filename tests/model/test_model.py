@@ -207,6 +207,64 @@ class Counters(unittest.TestCase):
                     self.assertEqual(self.sync_error(wrong), 1)
 
 
+class SteppingB0(unittest.TestCase):
+    def frozen_stripe(self, stepping):
+        # Block (0, 0) has one candidate at the plus alias of its own track, period (20, 0)
+        own = model.pack_record(own_track(0, 0, 500))
+        candidates = tuple(Candidate(20, 0, 0) for _ in range(8))
+        word = model.pack_candidate_word(Block(candidates, 20, 0, 1, 1, 0))
+        tracker = model.Tracker(stepping)
+        result = tracker.run_stripe(1, 1, [word], [own])
+        self.assertEqual(result.events[0].branch, "freeze")
+        return tracker
+
+    def test_a0_is_the_default(self):
+        self.assertEqual(model.Tracker().stepping, "A0")
+        tracker, _ = model.run_stripes([])
+        self.assertEqual(tracker.stepping, "A0")
+        with self.assertRaises(ValueError):
+            model.Tracker("C0")
+
+    def test_frozen_status_only_in_b0(self):
+        self.assertEqual(self.frozen_stripe("A0").status, 0)
+        tracker = self.frozen_stripe("B0")
+        self.assertEqual(tracker.status, 4)
+        self.assertEqual(model.case_meta(tracker, [])[-2], 4)
+
+    def test_tie_break_by_flip_count(self):
+        resident = own_track(0, 0, 700, flips=5)
+        table = [
+            (EMPTY, own_track(0, 0, 0, flips=15), (True, "fill"), (True, "fill")),
+            (resident, own_track(0, 0, 701, flips=9), (True, "higher"), (True, "higher")),
+            (resident, own_track(0, 0, 699, flips=0), (False, "lower"), (False, "lower")),
+            (resident, own_track(0, 0, 700, flips=4), (False, "equal"), (True, "equal_flip")),
+            (resident, own_track(0, 0, 700, flips=5), (False, "equal"), (False, "equal")),
+            (resident, own_track(0, 0, 700, flips=6), (False, "equal"), (False, "equal")),
+        ]
+        for resident_record, landing, a0, b0 in table:
+            with self.subTest(landing=landing):
+                self.assertEqual(model.resolve_landing(resident_record, landing, "A0"), a0)
+                self.assertEqual(model.resolve_landing(resident_record, landing, "B0"), b0)
+
+    def test_b0_cases_agree_with_model(self):
+        directories = sorted(path.parent for path in (CASES / "b0").glob("*/meta.hex"))
+        self.assertEqual(len(directories), 7, "B0 case files are missing")
+        for directory in directories:
+            with self.subTest(case=directory.name):
+                print(f"checking b0/{directory.name}", file=sys.stderr)
+                problems, _, _ = model.check_case(directory, "B0")
+                self.assertEqual(problems, [])
+                problems, _, _ = model.check_case(directory, "A0")
+                self.assertNotEqual(problems, [], "the case does not tell the steppings apart")
+
+    def test_generator_reproduces_b0_cases(self):
+        import generate
+        output = io.StringIO()
+        with contextlib.redirect_stdout(output):
+            status = generate.main(["--stepping", "B0", "--check"])
+        self.assertEqual(status, 0, output.getvalue()[-2000:])
+
+
 class CaseFiles(unittest.TestCase):
     def case_directories(self):
         directories = sorted(path.parent for path in CASES.glob("*/meta.hex"))

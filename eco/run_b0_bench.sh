@@ -1,0 +1,86 @@
+#!/bin/bash
+# Stepping B0 bench runs in Verilator
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+design=eco/b0.design.json
+copy=${BUILD_B0:-build/b0}
+out=$copy/bench
+budget=${BENCH_BUDGET_S:-40}
+period_ns=0.667
+mkdir -p "$out/logs"
+
+# Take the sources and runs from the B0 design file, with its copy folder moved to BUILD_B0
+if ! python3 - "$design" "$copy" "$out" <<'EOF'
+import json
+import sys
+design, copy, out = sys.argv[1:]
+data = json.load(open(design))
+def moved(path):
+    return copy + path[len("build/b0"):] if path.startswith("build/b0/") else path
+files = [moved(path) for path in data["files"]]
+files += ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.v"]
+files += [moved(path) for path in data["bench"]["files"]]
+open(out + "/bench.f", "w").write("\n".join(files) + "\n")
+open(out + "/runs.txt", "w").write("\n".join(data["bench"]["plusargs"]) + "\n")
+EOF
+then
+    echo "b0 bench: cannot read $design"
+    exit 1
+fi
+while read -r file; do
+    if [ ! -f "$file" ]; then
+        echo "b0 bench: FAIL, $file is missing (run make b0-rtl b0-tb first)"
+        exit 1
+    fi
+done < "$out/bench.f"
+count=$(grep -c . "$out/runs.txt")
+
+# Build
+echo "b0 bench: building the bench in $out/verilator"
+start=$(date +%s)
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module vct_tb -f "$out/bench.f" \
+        -Mdir "$out/verilator" -o vct_tb > "$out/logs/build.log" 2>&1; then
+    grep -E '%Error' "$out/logs/build.log" | head -n 20
+    echo "b0 bench: FAIL, the build failed ($out/logs/build.log)"
+    exit 1
+fi
+echo "b0 bench: built in $(( $(date +%s) - start )) s"
+
+# Run each entry and judge it by its last line
+failures=0
+total=0
+index=0
+printf '%-32s %-6s %8s  %s\n' run result seconds figures
+while read -r plusargs; do
+    index=$((index + 1))
+    name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+    log=$out/logs/$name.log
+    echo "b0 bench: [$index/$count] $plusargs" >&2
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    "$out/verilator/vct_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+    code=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    total=$(echo "$total + $seconds" | bc)
+    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+    figures=$(grep -E '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+    if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE '^BENCH FAIL|^%Error|Assertion failed' "$log"; then
+        printf '%-32s %-6s %8.2f  %s\n' "$plusargs" PASS "$seconds" "$figures"
+    else
+        printf '%-32s %-6s %8.2f  exit %s, %s\n' "$plusargs" FAIL "$seconds" "$code" "$log"
+        grep -E '^BENCH FAIL|^%Error|Assertion failed' "$log" | head -n 3
+        failures=$((failures + 1))
+    fi
+done < "$out/runs.txt"
+
+printf 'b0 bench: %d runs, %d failed, %.2f s together (limit %s s)\n' "$count" "$failures" "$total" "$budget"
+if [ "$(echo "$total > $budget" | bc)" -eq 1 ]; then
+    echo "b0 bench: FAIL, the runs took longer than $budget s together"
+    failures=$((failures + 1))
+fi
+if [ $failures -ne 0 ]; then
+    echo "b0 bench: FAIL"
+    exit 1
+fi
+echo "b0 bench: PASS"
