@@ -6,12 +6,14 @@ LANES ?= 8
 SIGNOFF_CONFIG := signoff/vct.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases bench model signoff-front mutants coverage routed-signoff signoff checks bad-inputs clean
+.PHONY: all ci cases bench model signoff-front mutants coverage routed-signoff routed-checks signoff checks bad-inputs clean
 
 all: final
 
 include tools/flow.mk
 include tools/equivalence.mk
+include flow/views.mk
+include eco/b0.mk
 
 # Check the reference model and regenerate the committed cases
 cases:
@@ -40,27 +42,45 @@ coverage:
 routed-signoff: final
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack --out $(SIGNOFF_OUT)/routed
 
+# Supply feeds at the crossings of the top's M8 straps with the block's M7 pins
+# The straps of each rail repeat every 21.6 um, VDD from 5.4 um and VSS from 16.2 um above the south edge.
+SUPPLY_FEEDS := --pitch 21.6 --offset VDD=5.4 --offset VSS=16.2
+
+signoff/vct.sources.toml: $(BUILD)/place/vct.odb scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(BUILD)/place/vct.def $(SUPPLY_FEEDS) --output $@
+
 # Own checks on the placed layout
 CHECK_DEF ?= $(BUILD)/place/vct.def
 
-checks: $(BUILD)/place/vct.odb
+checks: $(BUILD)/place/vct.odb $(BUILD)/global_route/vct.odb
 	scripts/run_check.sh floorplan env CHECK_DEF=$(CHECK_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
 	scripts/run_check.sh p2_reserve env P2_DEF=$(CHECK_DEF) openroad -exit -no_splash scripts/p2_reserve.tcl
 	scripts/run_check.sh slvt_share env CHECK_DEF=$(CHECK_DEF) openroad -exit -no_splash scripts/slvt_share.tcl
 	scripts/run_check.sh spare_check env CHECK_DEF=$(CHECK_DEF) openroad -exit -no_splash scripts/spare_check.tcl
 	scripts/run_check.sh utilization openroad -exit -no_splash scripts/utilization.tcl
 	scripts/run_check.sh scan_shift env SCAN_DIR=$(BUILD)/checks/scan_shift scripts/scan_shift.sh $(CHECK_DEF)
+	scripts/run_check.sh power_sources python3 scripts/power_sources.py --def $(CHECK_DEF) $(SUPPLY_FEEDS) \
+	--output signoff/vct.sources.toml --check
+	scripts/run_check.sh route_overflow scripts/route_overflow.sh $(BUILD)/global_route/congestion.rpt
+
+# P2 select reserve on the routed layout, timed on the sign-off's extraction
+ROUTED_SPEF ?= $(SIGNOFF_OUT)/routed/parasitics/SS.spef
+
+routed-checks:
+	scripts/run_check.sh p2_reserve_routed env P2_DEF=$(BUILD)/final/vct.def P2_SPEF=$(ROUTED_SPEF) P2_CLOCK_TREE=1 \
+	openroad -exit -no_splash scripts/p2_reserve.tcl
 
 # Show each own check failing on a bad input, outside CI
 bad-inputs: $(BUILD)/place/vct.odb
 	scripts/bad_inputs.sh
 
 # Everything CI runs on a landing
-ci: cases signoff-front mutants coverage final equivalence checks early routed-signoff
+ci: cases signoff-front mutants coverage final equivalence checks early routed-signoff routed-checks
 
 # The whole sign-off from a clean build, outside CI
 signoff: final equivalence checks
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) routed-checks ROUTED_SPEF=$(SIGNOFF_OUT)/vct-a0/parasitics/SS.spef || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
