@@ -41,7 +41,7 @@ covers each finding, and says so where none exists yet.
      - B0's spare gates in the P2 select need about 140 ps against a reserve of 40 ps.
      - high
      - Select formed as greater or (equal and hook) with a kept tie-low hook, single-load select net, 150 ps reserve in A0, dedicated spare cluster.
-     - project script ``p2_reserve`` (204.0 ps, r06). The B0 trial is not run yet.
+     - project script ``p2_reserve`` on the placed layout (207.6 ps, r16) and on the routed layout with the sign-off's extraction (203.0 ps at SS, r16); the B0 ECO run record gives the select path with the spare gates.
    * - R6
      - 14 um write-band channels lost every row to halos, and the valid-vector flops spilled 100 um away.
      - high
@@ -51,7 +51,7 @@ covers each finding, and says so where none exists yet.
      - The whole 3 % static drop was given to the block, though the top's drop adds to it.
      - high
      - The block takes 1.5 % and the top 1.5 %, stated in the integration notes.
-     - sign-off ``ir`` (1.22 % in r06, with ideal feeds over the M7 pins). Open: the 1.5 % share is no setting of the configuration, and the feed points at the top's M8 crossings are not given.
+     - sign-off ``ir`` at the 1.5 % limit, fed only where the top's M8 straps cross the M7 pins (every 21.6 um a rail): 1.09 % on VDD and 1.22 % on VSS in r16, after the M7 pins were widened and the M5 straps doubled. The M8 pitch and offset stand in the integration notes.
    * - R8
      - The clean-bank wait at admission cost 272 cycles a row.
      - medium

@@ -1,82 +1,204 @@
 Integration notes
 =================
 
-The tracker ``vct`` is one flat hard block in ASAP7 with 22 single-port SRAMs
-(``fakeram_256x64``), a core clock of 1.5 GHz and an APB slave at 200 MHz.
-These notes give what the top must provide around it. What each port
-carries, and the rules that a testbench checks, are given in *Tracker
-interface*.
+The tracker ``vct`` is one flat ASAP7 hard block with 22 single-port SRAMs
+(``fakeram_256x64``), a core clock ``clk`` of 1.5 GHz and an APB slave on its
+own clock ``pclk`` of 200 MHz. You place it as one macro, feed its M7 supply
+pins from your M8 straps and connect four valid/ready streams, the APB bus and
+the scan ports. What each port carries is given in *Tracker interface*,
+section Ports, and what the block computes in *Tracker specification*.
 
-Outline and pins
-----------------
+The layout figures below come from run r16, a routed A0 layout. Each other
+figure names the run that made it.
 
-The outline is a rectangle 1.6 times as tall as it is wide, with the long
-edges east and west. Its size is fixed at RTL freeze from the measured cell
-area, at 62 % utilization. The pins on the west and east edges are on M4, and
-those on the north and south edges on M5. Each interface faces its partner.
+Outline
+-------
 
-.. table:: Pin groups
+The outline was frozen with the RTL and has not changed since run r06. The
+figures are read from the final DEF of run r16.
 
-   =====  ================================================  ==========================================================
-   edge   pins                                              position
-   =====  ================================================  ==========================================================
-   west   ``clk``, ``rst_n``                                mid-height, ``rst_n`` 2 um below ``clk``
-   west   ``candidate_*``                                   from 10 um to 120 um above the south edge
-   north  ``track_read_*``                                  above the west channel of the write band
-   north  ``track_write_*``                                 above the east channel of the write band
-   east   ``vector_*``                                      within 15 um of mid-height
-   south  ``pclk``, ``presetn``, ``apb_*``                  from 10 um to 55 % of the width, counted from the west
-   south  ``scan_en``, ``test_mode``, ``scan_in``,           from 60 % of the width to 10 um short of the east corner
-          ``scan_out``
-   =====  ================================================  ==========================================================
+.. table:: Outline
 
-The coordinates will come with the block's LEF.
+   ====================  ===========================================================
+   item                  value
+   ====================  ===========================================================
+   die                   170.478 um x 272.7 um (46,489 um2), origin at the south-west corner
+   core (rows)           168.318 um x 269.46 um, from (1.08, 1.62) to (169.398, 271.08)
+   aspect                1.6, long edges east and west
+   layers of the block   M1 to M7
+   layers of the top     M8 and M9, also over the block
+   ====================  ===========================================================
 
-Clocks
-------
+The block LEF obstructs M1 to M7 over the whole die, so your router crosses
+the block only on M8 and M9.
+
+Pins
+----
+
+Every signal pin sits on the die edge. Pins on the west and east edges are on
+M4 (0.084 um deep, 0.024 um wide), and pins on the north and south edges are
+on M5 (0.024 um wide, 0.084 um deep). The table gives the range of the pin
+centres, in y on the west and east edges and in x on the north and south
+edges, read from the PINS section of the r16 final DEF. The LEF that
+``make views`` writes carries the same pins. Written from the r16 layout, its
+579 pins (the supply pins included) match the DEF's shape for shape.
+
+.. table:: Signal pins (run r16)
+
+   ====================  ================================================================  =====  =====  ======================
+   interface             pins                                                              edge   layer  centres (um)
+   ====================  ================================================================  =====  =====  ======================
+   core clock            ``clk``                                                           west   M4     y = 136.332
+   core reset            ``rst_n``                                                         west   M4     y = 134.364
+   candidates            ``candidate_data[289:0]``, ``candidate_valid``,                   west   M4     y = 11.532 to 80.940
+                         ``candidate_ready``
+   track read            ``track_read_data[63:0]``, ``track_read_valid``,                  north  M5     x = 34.380 to 40.620
+                         ``track_read_ready``
+   track write           ``track_write_data[63:0]``, ``track_write_valid``,                north  M5     x = 132.396 to 145.644
+                         ``track_write_ready``
+   vectors               ``vector_data[31:0]``, ``vector_valid``, ``vector_ready``         east   M4     y = 121.356 to 124.524
+   APB                   ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,             south  M5     x = 85.452 to 93.708
+                         ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_prdata[31:0]``,
+                         ``apb_pready``, ``apb_pslverr``, ``apb_pwdata`` bits 11:0 and
+                         26:16
+   APB, unused bits      ``apb_pwdata`` bits 15:12 and 31:27                               south  M5     x = 10.092 to 10.860
+   test mode             ``test_mode``                                                     south  M5     x = 102.348
+   scan enable           ``scan_en``                                                       south  M5     x = 126.444
+   scan input 0          ``scan_in[0]``                                                    south  M5     x = 102.444
+   scan inputs 15 to 1   ``scan_in[15:1]``                                                 south  M5     x = 157.836 to 160.428
+   scan outputs          ``scan_out[15:0]``                                                south  M5     x = 121.260 to 122.700
+   ====================  ================================================================  =====  =====  ======================
+
+Each interface faces its partner. The unused ``apb_pwdata`` bits reach no
+logic inside the block, because no field of ``CONFIG`` or ``STATUS`` lies in
+them.
+
+Power
+-----
+
+The block's grid has rails on M1 and M2 along the rows, M5 straps every
+2.7 um, M6 straps every 5.4 um and M7 straps running north to south, which are
+the block's VDD and VSS pins. The SRAMs get their own M5 straps across their
+M4 supply stripes.
+
+.. table:: M7 supply pins (run r16)
+
+   =====  =====  ========  =============================  ===========  ======================
+   net    pins   width     x of the centres               pitch        y span
+   =====  =====  ========  =============================  ===========  ======================
+   VSS    16     1.088 um  3.080 um to 165.080 um         10.8 um      1.611 um to 271.089 um
+   VDD    16     1.088 um  4.296 um to 166.296 um         10.8 um      1.611 um to 271.089 um
+   =====  =====  ========  =============================  ===========  ======================
+
+Every VDD pin lies 1.216 um east of a VSS pin (centre to centre), so each pair
+repeats every 10.8 um across the die.
+
+The static drop limit of 3 % per rail in the *Tracker specification*, section
+Sizes and margins, is shared between the levels, because their drops add.
+The block takes 1.5 % from its M7 pins to every cell, and you have the other
+1.5 % from the bump to the block's M7 pins.
+
+.. table:: Static drop per rail, each SRAM at 3 mW
+
+   =======================================  =====  =========================  =========================
+   level                                    limit  VDD                        VSS
+   =======================================  =====  =========================  =========================
+   block, M7 pins to cells (run r16)        1.5 %  1.09 % (7.64 mV)           1.22 % (8.54 mV)
+   top, bump to the block's M7 pins         1.5 %  the top's own analysis     the top's own analysis
+   =======================================  =====  =========================  =========================
+
+The block's figures come from the sign-off's ``ir`` check on the r16 layout.
+They are estimates, because every SRAM is taken at the assumed 3 mW. That
+analysis feeds each rail only where an M8 strap of the top crosses one of its
+M7 pins, with every crossing taken as an ideal supply. Your M8 grid must
+therefore give the block these crossings, with vias down to the M7 pin at each
+one.
+
+.. table:: M8 straps that the top must place over the block
+
+   =====  ===========================  ============================================  ======  ==============
+   net    pitch of the net's straps    strap centres, above the block's south edge   straps  feed points
+   =====  ===========================  ============================================  ======  ==============
+   VDD    21.6 um                      5.4 um, then every 21.6 um up to 264.6 um     13      208
+   VSS    21.6 um                      16.2 um, then every 21.6 um up to 253.8 um    12      192
+   =====  ===========================  ============================================  ======  ==============
+
+VDD and VSS straps therefore alternate every 10.8 um. A denser M8 grid that
+keeps these straps can only lower the block's drop, while a coarser or shifted
+one is not covered by the block's figure.
+
+Clocks and port budgets
+-----------------------
 
 .. table:: Clocks
 
-   ========  ==========================  ==================  ==============================================
-   clock     pin                         period              drives
-   ========  ==========================  ==================  ==============================================
-   ``clk``   west edge, mid-height       667 ps (1.5 GHz)    everything but the APB registers
-   ``pclk``  south edge, with the APB    5 ns (200 MHz)      the APB registers and scan chain 0
-   ========  ==========================  ==================  ==============================================
+   ========  ============================  ===================  ===========================================
+   clock     period, functional mode       period, scan shift   drives
+   ========  ============================  ===================  ===========================================
+   ``clk``   667 ps (1.5 GHz)              10 ns (100 MHz)      everything but the APB registers
+   ``pclk``  5 ns (200 MHz)                10 ns (100 MHz)      the APB registers and scan chain 0
+   ========  ============================  ===================  ===========================================
 
 The two clocks are asynchronous, and the block needs no phase or frequency
-relation between them. In scan shift both run at 100 MHz.
+relation between them. Both carry 20 ps of setup and 8 ps of hold
+uncertainty, and the block is timed with 5 % on-chip variation.
 
-``clk`` enters on the west edge at mid-height, next to the candidate
-registers. The candidate port leaves only about 212 ps inside the block
-(667 ps less the 435 ps outside and 20 ps of setup uncertainty) for clock
-insertion, clock-to-output and the output buffer, so that the block's clock
-tree starts beside those registers. The port budgets are counted from the mean
-clock arrival at the block's registers. The top must add no latency on that
-route, neither on the clock to this pin nor on the candidate wires, which
-carry repeaters only. The budgets of every port are listed in *Tracker
-interface*, section Ports.
+The clock insertion delay below is the mean clock arrival at the block's
+registers, counted from the clock pin with the BUFx4_ASAP7_75t_L driver that
+the constraints assume at every input. It was reported by the whole sign-off
+of run r06.
 
-Resets
-------
+.. table:: Clock insertion delay (run r06)
 
-``rst_n`` (west, beside ``clk``) resets the core, and ``presetn`` (south, with
-the APB pins) resets the APB registers. Both are active low and can be
-asserted at any time, asynchronously to the clocks, because each is
-synchronized inside on its own clock, for assertion as well as release. Both
-clocks must run while either reset is held, because the flip-flops reset
-synchronously. Hold each reset for at least 20 ns. Either can be used alone,
-and they can overlap in any way. What each one does at the ports is given in
-*Tracker interface*, section Resets.
+   ========  ========  ========  ========
+   clock     SS        TT        FF
+   ========  ========  ========  ========
+   ``clk``   250.2 ps  188.3 ps  153.7 ps
+   ``pclk``  126.2 ps  94.0 ps   75.8 ps
+   ========  ========  ========  ========
 
-After ``rst_n`` alone the block reloads ``CONFIG`` from its APB side, so
-firmware need not write it again. After ``presetn``, ``CONFIG`` returns to a
-stripe of 256 by 1080 blocks, and firmware must write it before a stripe of
-any other size. In ``test_mode`` the synchronizers are bypassed and the
-resets act at once.
+The sign-off reports the same figures in scan shift mode.
+
+Every port budget is counted from the mean clock arrival at the block's
+registers, not from the clock pin. Balance your clock tree so that the
+registers next to the block are clocked at the pin arrival plus the insertion
+delay above. The budget is the part of the period that your logic and wires
+take ahead of an input pin or after an output pin. Hold is checked with no
+outside delay (0 ps) on every port. The budgets assume a BUFx4_ASAP7_75t_L
+driving every input and a load of 5 fF on every output.
+
+.. table:: Outside budgets
+
+   ==========================  =========================================  =========  ============  ==============
+   interface                   ports                                      clock      functional    scan shift
+   ==========================  =========================================  =========  ============  ==============
+   candidates                  ``candidate_*``                            ``clk``    435 ps        435 ps
+   track streams               ``track_read_*``, ``track_write_*``        ``clk``    300 ps        300 ps
+   vectors                     ``vector_*``                               ``clk``    265 ps        265 ps
+   APB                         ``apb_*``                                  ``pclk``   2.5 ns        2.5 ns
+   scan                        ``scan_in``, ``scan_out`` bits 15:1        ``clk``    130 ps        2 ns
+   scan                        ``scan_in``, ``scan_out`` bit 0            ``pclk``   130 ps        2 ns
+   ==========================  =========================================  =========  ============  ==============
+
+The candidate port leaves only about 212 ps inside the block (667 ps less the
+435 ps outside and 20 ps of setup uncertainty) for clock-to-output and the
+output buffer. You must add no latency on that route, neither on the clock to
+the ``clk`` pin nor on the candidate wires, which carry repeaters only.
+
+``rst_n`` and ``presetn`` are asynchronous at the pins and need no timing
+relation to either clock. Inside the block each is bounded to one period of
+its own clock, and the paths between ``clk`` and ``pclk`` to one ``clk``
+period, all without a hold check.
 
 Neighbours
 ----------
+
+A word is transferred at a rising edge of ``clk`` when valid and ready were
+both 1 in the cycle that the edge ends. The block can lower ready without a
+transfer, and where it is the source, valid and data stay unchanged until the
+transfer, except in a core reset. Never make one of the block's ports wait
+for a transfer on another, because the streams depend on each other inside.
+See *Tracker interface*, section Handshake.
 
 The motion estimator sends one 290-bit candidate word for each block on the
 west port, ``W x H`` words a stripe in raster order, with the frame-start
@@ -105,64 +227,177 @@ last one (the last 8K stripe is 128 blocks wide). A read of a core register
 after the write, completed before the stripe's first word is offered, makes
 sure that the stripe uses it.
 
-Power
+Resets
+------
+
+``rst_n`` (west, beside ``clk``) resets the core, and ``presetn`` (south, with
+the APB pins) resets the APB registers. Both are active low and can be
+asserted at any time, asynchronously to the clocks, because each is
+synchronized inside on its own clock, for assertion as well as release. Both
+clocks must run while either reset is held, because the flip-flops reset
+synchronously. Hold each reset for at least 20 ns. Either can be used alone,
+and they can overlap in any way. What each one does at the ports is given in
+*Tracker interface*, section Resets, and the minimum length is derived in
+*Tracker specification*, section Clocks and resets.
+
+After ``rst_n`` alone the block reloads ``CONFIG`` from its APB side, so
+firmware need not write it again. After ``presetn``, ``CONFIG`` returns to a
+stripe of 256 by 1080 blocks, and firmware must write it before a stripe of
+any other size. In ``test_mode`` the synchronizers are bypassed and the
+resets act at once.
+
+Views
 -----
 
-The block draws on M1 to M7. M1 and M2 rails follow the rows, M5 and M6
-straps form the grid, and M7 straps running north to south are its VDD and
-VSS pins (0.544 um wide, at a pitch of 10.8 um for each net in the present
-grid). M8 and M9 belong to the top, which can use them over the block for its
-own grid.
+``make views`` writes the hand-off views of a finished layout into
+``build/vct/views/a0``. Each file is its own make target, so a changed input
+rebuilds only the views that depend on it. ``CORNER`` is ``ss``, ``tt`` or
+``ff``, and ``MODE`` is ``func`` or ``shift``.
 
-The static drop limit of 3 % per rail is shared between the levels, because
-their drops add. The block takes 1.5 %, from its M7 pins to every cell, and
-the top has the other 1.5 %, from the bump to the block's M7 pins. The
-block's analysis takes each SRAM at 3 mW and feeds the M7 pins where the
-top's M8 straps cross them. The top must therefore place its M8 straps over
-the block at a pitch no larger than the pitch given in the table below.
+.. table:: Views
 
-.. table:: Requirement on the top's grid (open)
+   ==============================  ===========================================================  ==========================
+   file                            content                                                      written by
+   ==============================  ===========================================================  ==========================
+   ``vct.gds``                     layout stream of the finished block                          copy of the final stream
+   ``vct.lef``                     outline, pins, obstruction of M1 to M7                       ``flow/view_abstract.tcl``
+   ``vct.v``, ``vct.pg.v``         netlist without fill and taps, without and with supply pins  ``flow/view_abstract.tcl``
+   ``vct_CORNER.spef``             parasitics of the routed block                               ``flow/view_parasitics.tcl``
+   ``vct_MODE_CORNER.sdc``         stand-alone constraints of one mode at one corner            ``flow/view_constraints.tcl``
+   ``vct_CORNER.lib``              timing model of the block as one cell, functional mode       ``flow/view_model.tcl``
+   ==============================  ===========================================================  ==========================
 
-   ===================================================  ======================================
-   item                                                 value
-   ===================================================  ======================================
-   M8 strap pitch assumed by the block's drop analysis  open, to be fixed with the routed block
-   ===================================================  ======================================
+.. table:: Targets
+
+   ==================================================  ===============================================================
+   command                                             result
+   ==================================================  ===============================================================
+   ``make views``                                      A0 views from ``build/vct/final`` into ``build/vct/views/a0``
+   ``make views VARIANT=b0 VIEWS_FROM=folder``         B0 views from the folder that holds the B0 layout's ``vct.odb``
+                                                       and ``vct.gds``, into ``build/vct/views/b0``
+   ``make views-check``                                reads every view back (LEF and Liberty in a wrapper top, each
+                                                       SDC with the netlist and SPEF) and fails on a warning while
+                                                       reading or a loaded net without parasitics
+   ``make views-bad``                                  shows the view check failing on edited copies of the views
+   ==================================================  ===============================================================
+
+Note the following when you time the block from its views:
+
+* The Liberty models carry nominal delays, without the constraints' 5 %
+  derates. Apply 0.95 to early and 1.05 to late delays yourself. The SRAM's
+  extra 5 % (0.90 and 1.10 in the block's constraints) is not carried either.
+* The models hold no exception with ``-to`` or ``-through`` inside the block.
+  The only such exceptions in the block's constraints are the bounds on the
+  crossings between ``clk`` and ``pclk``, whose paths start and end inside the
+  block.
+* The three SPEF files are the same, because the kit has one extraction rule
+  set. Only the libraries make the corners differ.
+* Each view SDC sources nothing. In place of the mean clock arrival it names a
+  reference register for each clock, with that register's late and early
+  clock arrival at its corner, and the port delays count from that register's
+  clock pin. The view check requires the routed tree to reach it within
+  0.5 ps of the stated arrival.
+* With the kit's SEQ Liberty files, plain OpenSTA gives the registers behind a
+  clock gate held open by ``SE`` = 1 no clock in shift mode, because it takes
+  the condition of the gate's falling arc for the whole gate. A top that
+  times shift mode must mend this, as the view check does. It copies the SEQ
+  files (LVT and RVT) of the corner, removes the condition
+  ``when : "(ENA) + (!ENA * SE)"`` from every clock gate's
+  ``combinational_fall`` arc, and reads the copies in place of the kit's.
 
 Scan
 ----
 
-Scan uses 16 chains of scan flip-flops, swapped in after the floorplan and
-stitched by location after the first global placement. Chain *i* runs from
-``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds every ``pclk`` flip-flop and
-shifts on ``pclk``, and chains 1 to 15 hold the ``clk`` flip-flops and shift
-on ``clk``, so no chain crosses clocks. Both ends of every chain lie at the
-south edge, and no chain ends on a synchronizer's first stage. Each flip-flop
-feeds the next from its inverting output, so the test program must follow the
-inversions along a chain.
+Scan uses 16 chains of SDFH flip-flops. Chain *i* runs from ``scan_in[i]``
+to ``scan_out[i]``. Chain 0 holds every ``pclk`` flip-flop (the APB
+registers) and shifts on ``pclk``. Chains 1 to 15 hold the ``clk``
+flip-flops and shift on ``clk``, so no chain crosses clocks. The chains are
+stitched by location after the first global placement, and after the clock
+tree each chain is stitched again in order of clock leaf, keeping its
+flip-flops and both ends. Both ends of every chain lie at the south edge, and
+no chain ends on a synchronizer's first stage. Each flip-flop feeds the next
+from its inverting output, so the test program must follow the inversions
+along a chain. In the RTL ``scan_out`` is tied to 0, and the chains exist only
+in the layout.
 
-In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-100 MHz. ``scan_en`` is the test enable of every clock gate, and
-``test_mode`` bypasses the reset synchronizers. In functional mode both are
-held at 0. In the RTL ``scan_out`` is tied to 0, and the chains exist only in
-the layout.
+.. table:: Test controls by mode
 
-Stepping B0 is planned as a metal-only change of this block on pre-placed
-spare cells, with the outline and ports of A0. It makes ``STATUS.FROZEN``
-readable.
+   ==============  ============  ==============  ============================
+   mode            ``scan_en``   ``test_mode``   clocks
+   ==============  ============  ==============  ============================
+   functional      0             0               ``clk`` 1.5 GHz, ``pclk`` 200 MHz
+   scan shift      1             1               both at 100 MHz
+   ==============  ============  ==============  ============================
 
-Not done yet
-------------
+``scan_en`` is the test enable of every clock gate, and ``test_mode`` bypasses
+the reset synchronizers.
 
-These are not delivered yet, so these notes cannot give their figures.
+.. table:: Chain lengths in flip-flops (A0 from run r16)
 
-* The LEF and the timing views (Liberty) at the slow and fast corners, and the
-  SPEF. The routed block and its GDS exist (run r06), but the Makefile does not
-  write the hand-off views yet. The pin positions above are the floorplan's
-  placement rules, not final coordinates.
-* The drop analysis with the top's feed points. Run r06 read 1.22 % with the
-  M7 pins fed over their whole length, so the M8 strap pitch in the table above
-  is still open.
-* The chain definition for the tester (length, order and inversions of each
-  chain). The scan shift check reads them from the database, but they are not
-  written out as a hand-off file.
+   =====  ========  ======  ======
+   chain  clock     A0      B0
+   =====  ========  ======  ======
+   0      ``pclk``  91
+   1      ``clk``   1,106
+   2      ``clk``   1,106
+   3      ``clk``   1,106
+   4      ``clk``   1,106
+   5      ``clk``   1,106
+   6      ``clk``   1,106
+   7      ``clk``   1,106
+   8      ``clk``   1,106
+   9      ``clk``   1,106
+   10     ``clk``   1,106
+   11     ``clk``   1,106
+   12     ``clk``   1,106
+   13     ``clk``   1,106
+   14     ``clk``   1,106
+   15     ``clk``   1,106
+   =====  ========  ======  ======
+
+The B0 lengths are given in the B0 run record.
+
+Spare cells and stepping B0
+---------------------------
+
+Stepping B0 is a metal-only change of this block on the spare cells that A0
+places, with the outline, pins and port timing of A0. It makes
+``STATUS.FROZEN`` readable and changes the tie-break of equal confidences (see
+*Tracker specification*, section Stepping B0, and *Tracker interface*,
+section Steppings).
+
+Each spare cluster holds 15 cells: two SDFHx1 scan flip-flops, two XNOR2x1,
+three NAND2x1, three NOR2x1, two AOI21x1, two INVx1 and one TIELOx1 that holds
+their inputs low. The flip-flops are clocked and sit on the clock tree, and in
+A0 they are on no scan chain. Six clusters are dedicated to the B0 changes:
+two at the P2 select register for the tie-break, one at the track update, one
+at the core status registers and two at the APB registers, whose flip-flops
+run on ``pclk``. The others lie on a 16 um grid over the core outside the
+macros.
+
+.. table:: Spare cells (project spare check, run r16)
+
+   ==================================  ===================  =====================  ===================
+   item                                target               placed layout          final layout
+   ==================================  ===================  =====================  ===================
+   clusters                            at least 93          126 (1,890 cells)      126 (1,890 cells)
+   spare area, share of cell area      at least 1.5 %       248.0 um2, 1.90 %      248.0 um2, 1.82 %
+   farthest logic cell from a spare    at most 20 um        11.66 um               11.69 um
+   ==================================  ===================  =====================  ===================
+
+Open items
+----------
+
+* Global routing of run r16 ends with one gcell edge over its derated
+  capacity by one track (capacity 7, usage 8), at the west edge of the middle
+  channel, and with no edge over its real track count. Detailed routing ends
+  with no marker. The item is listed as open in ``signoff/pending``, and it
+  does not change the pins, the outline or the supply pins.
+* The insertion delays are those of run r06. The sign-off of r16 ran only its
+  ``ir``, ``slack`` and ``electrical`` checks, which report no clock arrival.
+  The clocks check of run r15 read 270.0 ps for ``clk`` and 176.7 ps for
+  ``pclk`` at SS, so the figures move from one layout to the next. Take them
+  from the sign-off of the layout that you receive, whose view SDC also
+  states its own arrival at a reference register.
+* The figures of stepping B0 (chain lengths, timing and drop) come with its
+  run.
