@@ -12,6 +12,7 @@ all: final
 
 include tools/flow.mk
 include tools/equivalence.mk
+include tools/bench.mk
 include flow/views.mk
 include eco/b0.mk
 
