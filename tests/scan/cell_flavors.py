@@ -19,6 +19,23 @@ SCAN_FLOP = """module {cell} (QN, D, SE, SI, CLK);
 endmodule
 """
 
+# Clock gates are sized by the layout, and their kit models are sequential too, so every size gets
+# the latch of tb/models/ICGx1_ASAP7_75t_R.v.
+CLOCK_GATE = """module {cell} (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA;
+    input SE;
+    input CLK;
+    reg enable_latched;
+    /* verilator lint_off LATCH */
+    always @(CLK or ENA or SE)
+        if (!CLK)
+            enable_latched = ENA | SE;
+    /* verilator lint_on LATCH */
+    assign GCLK = CLK & enable_latched;
+endmodule
+"""
+
 
 def kit_modules(files):
     """Map each module of the model files to its ports with directions, and whether it is sequential."""
@@ -60,11 +77,16 @@ def main():
     # The kit models only the RVT cells, and the other flavors share their logic.
     lines = ["// LVT and SLVT cell models, written by tests/scan/cell_flavors.py", ""]
     flops = 0
+    gates = 0
     for cell in used:
         twin = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
         if twin not in modules:
             raise SystemExit(f"cell flavors: {cell} has no RVT model {twin}")
         ports, sequential = modules[twin]
+        if sequential and re.match(r"ICGx\w+_ASAP7", cell) and [port for port, _ in ports] == ["GCLK", "ENA", "SE", "CLK"]:
+            lines.append(CLOCK_GATE.format(cell=cell))
+            gates += 1
+            continue
         if sequential:
             if not re.match(r"SDFHx\d_", cell) or [port for port, _ in ports] != ["QN", "D", "SE", "SI", "CLK"]:
                 raise SystemExit(f"cell flavors: {cell} is sequential and has no plain model here")
@@ -81,7 +103,7 @@ def main():
         lines.append("endmodule")
         lines.append("")
     pathlib.Path(output).write_text("\n".join(lines))
-    print(f"cell flavors: {len(used)} cells written to {output}, {flops} of them scan flip-flops")
+    print(f"cell flavors: {len(used)} cells written to {output}, {flops} of them scan flip-flops, {gates} clock gates")
 
 
 if __name__ == "__main__":
