@@ -49,4 +49,4 @@ bench-random-start: $(POPPY_OUT)/reset_runs.txt
 
 # No control output unknown after reset, and the check seen failing on a floating presetn
 bench-xcheck:
-	BENCH_BUILD=$(BENCH_BUILD) tools/poppy_xcheck.sh
+	BENCH_BUILD=$(BENCH_BUILD) BENCH_FILES=$(or $(BENCH_FILES),tb/bench.f) tools/poppy_xcheck.sh

@@ -19,7 +19,7 @@ equivalence_empty :=
 equivalence_space := $(equivalence_empty) $(equivalence_empty)
 EQUIVALENCE_LIBERTY := $(subst $(equivalence_space),$(equivalence_comma) ,$(strip $(patsubst %,'%',$(EQUIVALENCE_LIBS))))
 
-.PHONY: equivalence equivalence-place equivalence-bad
+.PHONY: equivalence equivalence-place equivalence-bad equivalence-synth equivalence-netlist
 
 # Reference from the RTL, without the scan outputs that only the netlist drives
 # The job lets the unknowns of the RTL take any value, so the rule stops at an x that the RTL writes
@@ -32,7 +32,7 @@ $(BUILD)/equivalence/ref.v: $(RTL_FILES) design.json tools/equivalence.mk tools/
 	set -o pipefail; $(SYNTHESIS) ref --top vct -G LANES=$(LANES) --ignore-assertions \
 	$(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
 	--findings $(@D)/ref.findings -o $@ $(RTL_FILES) 2>&1 | tee $(BUILD)/logs/reference.log
-	set -o pipefail; sed -E 's/:[0-9]+:/:N:/' $(@D)/ref.findings \
+	set -o pipefail; sed -E -e 's/:[0-9]+:/:N:/' -e 's# [^ ]*/(rtl/[^/ ]+\.v):# \1:#' $(@D)/ref.findings \
 	| { grep -Ev '^(wire|file|memory|module|box) '; test $$? -le 1; } \
 	| { grep -vxF -f tools/eqcheck_findings.txt; test $$? -le 1; } > $(@D)/unexpected.txt
 	@if [ -s $(@D)/unexpected.txt ]; then \
@@ -89,3 +89,12 @@ equivalence-bad: $(BUILD)/final/vct.odb $(EQUIVALENCE_DEPENDS) tools/swap_cell.p
 	python3 tools/swap_cell.py $(BUILD)/final/vct.v $(BUILD)/equivalence/bad.v \
 		'$(EQUIVALENCE_BAD_NET)' $(EQUIVALENCE_BAD_FROM) $(EQUIVALENCE_BAD_TO)
 	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/bad.v,bad,,1)
+
+# Synthesized netlist, and a netlist that the caller names
+# These depend on synthesis and the reference alone, so that a stepping's copy under its own BUILD can
+# use them without the layout stages.
+equivalence-synth: $(EQUIVALENCE_DEPENDS)
+	$(call EQUIVALENCE_RUN,$(BUILD)/synth/vct.v,synth,,0)
+
+equivalence-netlist: $(EQUIVALENCE_DEPENDS)
+	$(call EQUIVALENCE_RUN,$(NETLIST),netlist,,0)

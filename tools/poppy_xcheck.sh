@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 out=${BENCH_BUILD:-build/bench}/xcheck
 mkdir -p "$out"
 
-# Use the bench's file list with the X-check top in place of the bench
-grep -v '^tb/vct_tb.sv$' tb/bench.f > "$out/files.f"
+# Use the bench's file list (BENCH_FILES, default tb/bench.f) with the X-check top in place of the bench
+grep -v '^tb/vct_tb.sv$' "${BENCH_FILES:-tb/bench.f}" > "$out/files.f"
 echo tb/vct_xcheck_tb.sv >> "$out/files.f"
 
 # Run one case and print its verdict (PASS, FAIL or NONE)
