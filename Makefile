@@ -4,6 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build/vct
 LANES ?= 8
 SIGNOFF_CONFIG := signoff/vct.toml
+SIGNOFF_CONFIG_B0 := signoff/vct-b0.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci cases bench model signoff-front mutants coverage routed-signoff routed-checks signoff checks bad-inputs clean
@@ -15,6 +16,7 @@ include tools/equivalence.mk
 include tools/bench.mk
 include flow/views.mk
 include eco/b0.mk
+include eco/b0_layout.mk
 
 # Check the reference model and regenerate the committed cases
 cases:
@@ -78,10 +80,17 @@ bad-inputs: $(BUILD)/place/vct.odb
 # Everything CI runs on a landing
 ci: cases signoff-front mutants coverage final equivalence checks early routed-signoff routed-checks
 
-# The whole sign-off from a clean build, outside CI
-signoff: final equivalence checks
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	$(MAKE) routed-checks ROUTED_SPEF=$(SIGNOFF_OUT)/vct-a0/parasitics/SS.spef || status=1; exit $$status
+# The whole sign-off of both steppings from a clean build, outside CI
+# A0 is signed off first, then B0 from its ECO on A0's routed database. Every check runs, and the
+# target fails at the end if any of them failed.
+signoff: final b0 b0-synth b0-tb
+	status=0; \
+	$(MAKE) equivalence checks bench-xcheck || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) routed-checks ROUTED_SPEF=$(SIGNOFF_OUT)/vct-a0/parasitics/SS.spef || status=1; \
+	$(MAKE) b0-equivalence b0-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG_B0) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
