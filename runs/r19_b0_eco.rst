@@ -1,0 +1,79 @@
+r19: stepping B0 as a metal-only ECO on r17
+===========================================
+
+r19 ran ``make b0`` on A0's routed database of run r17 (``build/vct/eco``):
+``flow/b0_eco.tcl`` rewired the spares, routed the changed nets again, and
+``flow/finish.tcl`` and ``flow/gds.py`` filled and streamed the result as they
+do for A0. The ECO adds, moves and resizes no cell. The project's B0 checks
+and the whole B0 sign-off were run on it.
+
+What the ECO built
+------------------
+
+.. table:: Spare cells used
+
+   ==================================  =====================================  ======================
+   change                              cells                                  clusters
+   ==================================  =====================================  ======================
+   resident flip count, from the       24 NAND2, NOR2 and INV                 000, 001, 097, 101, 105
+   registers of the P2 bypass
+   4-bit compare and hook              14 NAND2, NOR2, XNOR2, AOI21 and INV   000, 001, 092, 101, 105
+   ``STATUS.FROZEN`` and its read      1 SDFHx1 and 24 NAND2, NOR2 and INV    003, 004, 005, 012
+   ==================================  =====================================  ======================
+
+The patch's own mapping (11 gates on the bypass multiplexer's output) missed
+setup at SS by 63 to 74 ps in trial placements, because that multiplexer lies
+about 70 um from the P2 clusters and its match flags arrive late. The ECO
+therefore forms the resident's flip count again from the bypass registers
+themselves, next to the select. The A0 netlist keeps no named status-read
+select or write strobe, so the ``FROZEN`` read and clear decode is rebuilt
+from registers too. Both parts need more gates than the requirements'
+estimates (about 15, and under 20 with 4 flops), and both fit the spares.
+
+The ``FROZEN`` flop keeps its clock leaf (``clknet_leaf_106_clk``, driver
+1.2 um away) and joins scan chain 10 ahead of ``u_status_registers/status[1]``,
+0.8 um away, so chain 10 grows from 1,106 to 1,107 flip-flops. The other 15
+chains keep their lengths. 112 nets were routed again, and detailed routing
+ended with no marker.
+
+Timing before and after
+-----------------------
+
+.. table:: The flow's extracted timing (ps)
+
+   ===============================================  ==========  ==========  ==========  ==========
+   endpoint or figure                               A0 setup    A0 hold     B0 setup    B0 hold
+   ===============================================  ==========  ==========  ==========  ==========
+   whole design, SS                                 +8.1        +25.3       +8.1        +25.3
+   whole design, FF                                 +98.0       +8.2        +98.0       +8.2
+   ``u_write_band/p3_replace/D``                    +180.0      +63.3       +104.1      +62.8
+   ``u_status_registers/acknowledge_data[2]/D``     +160.3      +46.0       +93.4       +52.4
+   ``FROZEN`` flop D                                none        none        +172.5      +50.9
+   ===============================================  ==========  ==========  ==========  ==========
+
+The select path after the ECO (``build/b0/eco/select_path.rpt``) runs from
+``u_write_band/p2_match_write`` through eight spare gates and the A0 AO21 into
+``p3_replace``, with 104.1 ps of slack at SS. Of the 150 ps that A0 kept in
+hand for it (203.0 ps measured on the routed A0, run r16), 76 ps were used.
+
+Checks
+------
+
+.. code-block:: text
+
+   check b0_scan_shift: PASS    scan shift: all 16 chains passed
+   check b0_xcheck: PASS        xcheck: PASS
+   check b0_xor: PASS           xor: PASS  base layers EQUAL (72.5 s)
+
+The base-layer XOR compared A0's and B0's streams, flattened, on every layer
+below M1 (``build/b0/xor/base_xor.rpt``):
+
+.. code-block:: text
+
+   layer    name                shapes first  shapes second       texts  XOR shapes    XOR um2   result
+   1/0      well drawing              497548         497548         0/0           0     0.0000    equal
+   2/0      fin drawing              4981020        4981020         0/0           0     0.0000    equal
+   7/0      Gate drawing             1740927        1740927         0/0           0     0.0000    equal
+
+The whole B0 sign-off and the equivalence of the B0 netlists are given in the
+release run's record.

@@ -6,40 +6,58 @@ estimator's eight candidate vectors against the tracks that the previous frame
 of the same direction projected into the block's neighbourhood, keeps the most
 consistent one, updates the block's track and projects it forward for the next
 frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
-256 x 64 bits and eight evaluation lanes.
+256 x 64 bits and eight evaluation lanes. Two steppings are delivered: A0, and
+B0, a metal-only ECO of A0 that adds the flip-count tie-break and the sticky
+`STATUS.FROZEN` bit.
 
 ![Routed block](doc/images/routed_small.png)
 
-The block is not signed off. The whole sign-off (run r06) passes every check
-but one: 12 pins of one net are up to 1.95 ps over the slew limit at the slow
-corner. That miss, the block's share of the IR drop and the global-route
-overflow stand in signoff/pending. The RTL is frozen at commit 7b2d4c2.
+Release 1.0 is the commit that this README describes (see Release below).
+Neither stepping is fully signed off: the sign-off command passes every check
+of A0 and of B0, but two of the project's own checks stand in
+signoff/pending. Global routing leaves 2 gcell edges over their derated
+capacity by one track each, and the equivalence check gives no answer for
+the B0 layout netlist against the B0 RTL within its 30-minute budget (the
+sign-off proves that netlist equal to the B0 synthesis, and the check proves
+the B0 synthesis equal to the B0 RTL). The RTL of A0 is frozen at commit
+7b2d4c2.
 
 ## Targets and results
 
-Figures are from run r06 (see [runs/](runs/runs.rst)) unless the row says
-otherwise. Paths that touch an SRAM are timed with its typical view only, so
-those slacks and the IR drop are estimates.
+A0 figures are from the whole sign-off of run r20 (see [runs/](runs/runs.rst)),
+B0 figures from the same run's B0 sign-off, unless the row says otherwise.
+Paths that touch an SRAM are timed with its typical view only, so those
+slacks and the IR drop are estimates.
 
-| target | limit | result |
-|---|---|---|
-| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +1.7 ps (TT +62.3, FF +93.9; shift +6.94 ns) |
-| hold at FF and SS (routed, extracted) | slack at least 0 | +8.5 ps at FF, +27.2 ps at SS |
-| APB clock | 5 ns | met (shift and func timed at every corner) |
-| throughput, sustained workload (bench run `test=workload`) | at most 3 cycles a block | 2.01 |
-| P2 select reserve for B0 (placed, SS, project script) | at least 150 ps | 204.0 ps |
-| placed cells, sign-off count (without taps and fill) | about 82,000 (an estimate) | 81,881 placed before the clock tree, 90,112 at sign-off (hold and clock buffers included) |
-| utilization at the spares stage (cells, spares, taps, macros over core) | 62 % | 61.8 % (64.8 % at sign-off, after repair, tree and hold buffers) |
-| outline | rectangle 1.6:1, long edges east and west | die 170.478 x 272.7 um, core 168.318 x 269.46 um (1.60:1) |
-| routing layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 |
-| static IR drop per rail | 3 % (1.5 % taken by the block) | 1.22 %, with ideal feeds over the M7 pins (open: feed points at the top's M8 crossings) |
-| SLVT share of cells (project script) | at most 25 % | 0 % |
-| spare clusters (project script) | at least 1.5 % of cell area, 20 um reach | 1.93 % of cell area, farthest logic cell 12.2 um from a spare |
-| scan | 16 chains, full scan | 16 chains shift with the traced length and polarity (project script) |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 |
-| coverage | 90 % of lines and branches | 99.7 % of lines, 99.7 % of branches |
-| router markers, DRC, LVS | none | 0 router markers; DRC and LVS pass |
-| slew at SS | 320 ps | **12 pins up to 321.95 ps (open)** |
+| target | limit | A0 | B0 |
+|---|---|---|---|
+| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | as A0 |
+| shift mode at SS, setup | 10 ns | +6.96 ns | as A0 |
+| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | as A0 |
+| slew, capacitance at every corner and mode | Liberty and SDC limits | none over | none over |
+| throughput, sustained workload (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 |
+| P2 select reserve for B0 (routed, SS, project script) | at least 150 ps in A0 | 203.0 ps (r16), 207.6 ps placed | 104.1 ps left after the ECO (r19) |
+| outline | 46,490 um2, 1.6:1 | 170.478 x 272.7 um, 46,489 um2 | as A0 (frozen) |
+| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS (r17) | as A0 |
+| routing layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | as A0 |
+| router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
+| global-route overflow (project script) | none | **2 edges, 1 track each (open)** | A0's routes |
+| cells added, moved or resized by the ECO | none | | none (frozen check) |
+| base layers against A0 (project XOR) | no difference | | equal on every layer below M1 |
+| scan (project script) | 16 chains | 16 shift, 91 and 15 x 1,106 | 16 shift, chain 10 now 1,107 |
+| four-state check (project script) | no control output unknown | pass | pass |
+| equivalence with the RTL (project script) | proved | proved | synthesis proved, **layout: no answer (open)** |
+| SLVT share of cells (project script) | at most 25 % | 0 % | as A0 |
+| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.7 um (r16 placed) | 63 spare cells used |
+| mutants, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20 | |
+| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | |
+
+## Release
+
+Release 1.0 is this commit. Run r20 ran `make signoff` from a clean checkout
+with `build/` linked to an empty folder, which rebuilt A0 and B0 to GDS and
+ran both sign-offs and every project script; its record gives the verdicts
+and says what was and was not run.
 
 ## Using the repository
 
@@ -49,52 +67,62 @@ The test command, which CI runs on every landing:
 
 It checks the reference model and regenerates the committed cases, runs the
 sign-off groups that need only the sources (lock, design, bench), the mutants
-and coverage, builds the layout at full size to the final database and GDS,
-proves the last netlist equal to the RTL, runs the project's own layout
-checks, the early sign-off on the placed DEF, and the routing and slack checks
-on the routed DEF.
+and coverage, builds the A0 layout at full size to the final database and
+GDS, proves the last netlist equal to the RTL, runs the project's own layout
+checks (floorplan, P2 reserve, SLVT share, spares, utilization, scan shift,
+supply feeds, global-route overflow), the early sign-off on the placed DEF,
+the routing and slack checks on the routed DEF, and the P2 reserve on the
+routed layout.
 
-`make signoff` rebuilds everything and runs the whole sign-off. Other targets
-are `make synth`, `make place`, `make final`, `make checks`, `make bench`,
-`make picture`, `make model` (the Murphi models, outside CI) and
-`make bad-inputs` (each project check shown failing on a bad input). A stage
-is redone when the content of its inputs changes.
+`make signoff` rebuilds A0 and B0 and runs the whole sign-off of each with
+every project script. Other targets:
 
-The project needs the installed `signoff` command (the sign-off), Verilator,
-OpenROAD, KLayout, Python 3 and the team's synthesis, layout, simulation and
+| target | what it does |
+|---|---|
+| `make synth`, `make place`, `make final` | A0 to synthesis, placement, GDS |
+| `make b0` | the B0 ECO on A0's routed database, to GDS |
+| `make b0-rtl`, `make b0-tb`, `make b0-bench` | the B0 copies of RTL and bench, and the B0 bench runs |
+| `make views`, `make views VARIANT=b0 VIEWS_FROM=build/b0/final` | hand-off views: GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF, SDC per mode and corner |
+| `make views-check`, `make views-bad` | the views read back, and that check failing on bad inputs |
+| `make xor XOR_B=build/b0/final/vct.gds` | base-layer XOR of two streams |
+| `make checks`, `make bench-xcheck`, `make equivalence` | the project's own checks of A0 |
+| `make picture`, `make model`, `make bad-inputs` | layout pictures, the Murphi models, each layout check on a bad input |
+
+`tests/unit/evaluation/run.sh` proves an evaluation lane's total with all
+nine tracks valid, split at each track's term and at each level of the adder
+tree (about 8 minutes), and `run.sh --bad` shows that proof failing on a lane
+with one adder input dropped.
+
+A stage is redone when the content of its inputs changes. The project needs
+the installed `signoff` command (the sign-off), Verilator, OpenROAD, KLayout,
+Python 3, SymbiYosys with z3, and the team's synthesis, layout, simulation and
 equivalence tools. [tools/](tools/README.rst) names them, their versions and
 which step each runs. There is one level, so no flat-timing script is needed.
 
 ## Documents
 
 - [Tracker specification](doc/plan.rst): units, pipeline, formats, rules,
-  registers, clocks and resets.
+  registers, clocks, resets and stepping B0.
 - [Tracker interface](doc/interface.rst): ports, handshakes and the outcome
   wherever requests meet.
-- [Integration notes](doc/integration.rst): pins, clocks, power and scan for
-  the chip team.
+- [Integration notes](doc/integration.rst): outline, pins, clocks, power
+  (with the M8 straps the top must place), scan, spares and views.
 - [Design review](doc/design_review.rst): findings and what covers them.
 - [Runs](runs/runs.rst): the table of runs and a record of each that decided
   something.
 
 ## Open items
 
-- Slew at SS on one net (12 pins up to 1.95 ps over 320 ps, r06). The flow's own
-  timing reads about 15 ps there, so its repair sees nothing; the cause of the
-  difference is not found.
-- The block's IR share of 1.5 % is not a setting of the sign-off configuration
-  (the locked limits set 3 %), and the drop is analysed with ideal feeds over the
-  M7 pins. The feed points at the top's M8 crossings and the M8 pitch that the
-  integration notes must state are still to be fixed (design review R7).
-- Global routing leaves 713 gcell edges over their derated capacity (none short
-  of real tracks); detailed routing ends with no marker.
-- Scan chains are stitched by location, not by clock leaf, so about 2,800 hold
-  buffers sit on scan inputs.
-- Not built yet: the hand-off views (LEF, Liberty, SPEF, SDC) from the Makefile,
-  the B0 ECO script and its sign-off, and the clock-path slew script (the SDC
-  sets no clock-path slew limit, so it is not needed yet).
-- The proof of a lane's whole total with all nine tracks valid was undecided
-  after 30 minutes; each track's term is proved alone.
-- Mutant survivors of the last run: a lost reset on `u_candidate_input.ready`,
-  and `u_status_registers.request_active` stuck at 1. They have no better test
-  yet.
+- Global routing ends with 2 gcell edges over their derated capacity by one
+  track each (r17), where the read and drain multiplexers meet in the middle
+  channel; none is short of real tracks, and detailed routing ends with no
+  marker. Six attempts are recorded in runs/r08_route_overflow.rst.
+- The equivalence check gives no answer for the B0 layout netlist against the
+  B0 RTL within 1,800 s. The sign-off's `equiv` check proves the layout equal
+  to the B0 synthesis and its `rtl` check the synthesis equal to the RTL, and
+  the equivalence check proves the B0 synthesis equal to the RTL.
+- The mutant that loses the reset of `u_candidate_input.ready` survives. It
+  changes no port unless a core reset lasts a single clock edge, which the
+  specification rules out (20 ns minimum).
+- The B0 tie-break took 38 spare gates and the `FROZEN` bit one flop and 24
+  gates, more than the requirements' estimates; both fit the spare clusters.
