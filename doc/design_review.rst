@@ -41,7 +41,7 @@ covers each finding, and says so where none exists yet.
      - B0's spare gates in the P2 select need about 140 ps against a reserve of 40 ps.
      - high
      - Select formed as greater or (equal and hook) with a kept tie-low hook, single-load select net, 150 ps reserve in A0, dedicated spare cluster.
-     - project script ``p2_reserve`` on the placed layout (207.6 ps, r16) and on the routed layout with the sign-off's extraction (203.0 ps at SS, r16); the B0 ECO run record gives the select path with the spare gates.
+     - project script ``p2_reserve`` on the placed layout (207.6 ps, r16) and on the routed layout with the sign-off's extraction (203.0 ps at SS, r16); after the B0 ECO the select keeps 104.1 ps at SS with eight spare gates in its path (r19).
    * - R6
      - 14 um write-band channels lost every row to halos, and the valid-vector flops spilled 100 um away.
      - high
@@ -51,7 +51,7 @@ covers each finding, and says so where none exists yet.
      - The whole 3 % static drop was given to the block, though the top's drop adds to it.
      - high
      - The block takes 1.5 % and the top 1.5 %, stated in the integration notes.
-     - sign-off ``ir`` at the 1.5 % limit, fed only where the top's M8 straps cross the M7 pins (every 21.6 um a rail): 1.09 % on VDD and 1.22 % on VSS in r16, after the M7 pins were widened and the M5 straps doubled. The M8 pitch and offset stand in the integration notes.
+     - sign-off ``ir`` at the 1.5 % limit, fed only where the top's M8 straps cross the M7 pins (every 21.6 um a rail): 0.83 % on VDD and 1.04 % on VSS in r17, after the M7 pins were doubled in number and the M5 straps in density. The M8 pitch and offset stand in the integration notes.
    * - R8
      - The clean-bank wait at admission cost 272 cycles a row.
      - medium

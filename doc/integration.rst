@@ -8,14 +8,14 @@ pins from your M8 straps and connect four valid/ready streams, the APB bus and
 the scan ports. What each port carries is given in *Tracker interface*,
 section Ports, and what the block computes in *Tracker specification*.
 
-The layout figures below come from run r16, a routed A0 layout. Each other
-figure names the run that made it.
+The layout figures below come from run r17, the routed A0 layout, and from
+run r19, the B0 ECO on it. Each other figure names the run that made it.
 
 Outline
 -------
 
 The outline was frozen with the RTL and has not changed since run r06. The
-figures are read from the final DEF of run r16.
+figures are read from the final DEF of run r17.
 
 .. table:: Outline
 
@@ -39,11 +39,11 @@ Every signal pin sits on the die edge. Pins on the west and east edges are on
 M4 (0.084 um deep, 0.024 um wide), and pins on the north and south edges are
 on M5 (0.024 um wide, 0.084 um deep). The table gives the range of the pin
 centres, in y on the west and east edges and in x on the north and south
-edges, read from the PINS section of the r16 final DEF. The LEF that
-``make views`` writes carries the same pins. Written from the r16 layout, its
+edges, read from the PINS section of the r17 final DEF. The LEF that
+``make views`` writes carries the same pins. Written from the r17 layout, its
 579 pins (the supply pins included) match the DEF's shape for shape.
 
-.. table:: Signal pins (run r16)
+.. table:: Signal pins (run r17)
 
    ====================  ================================================================  =====  =====  ======================
    interface             pins                                                              edge   layer  centres (um)
@@ -81,17 +81,18 @@ The block's grid has rails on M1 and M2 along the rows, M5 straps every
 the block's VDD and VSS pins. The SRAMs get their own M5 straps across their
 M4 supply stripes.
 
-.. table:: M7 supply pins (run r16)
+.. table:: M7 supply pins (run r17)
 
    =====  =====  ========  =============================  ===========  ======================
    net    pins   width     x of the centres               pitch        y span
    =====  =====  ========  =============================  ===========  ======================
-   VSS    16     1.088 um  3.080 um to 165.080 um         10.8 um      1.611 um to 271.089 um
-   VDD    16     1.088 um  4.296 um to 166.296 um         10.8 um      1.611 um to 271.089 um
+   VSS    31     0.544 um  3.080 um to 165.080 um         5.4 um       1.611 um to 271.089 um
+   VDD    31     0.544 um  3.752 um to 165.752 um         5.4 um       1.611 um to 271.089 um
    =====  =====  ========  =============================  ===========  ======================
 
-Every VDD pin lies 1.216 um east of a VSS pin (centre to centre), so each pair
-repeats every 10.8 um across the die.
+Every VDD pin lies 0.672 um east of a VSS pin (centre to centre), so each pair
+repeats every 5.4 um across the die. The pins are no wider than 0.544 um,
+because the kit allows M7 no wider than 0.64 um.
 
 The static drop limit of 3 % per rail in the *Tracker specification*, section
 Sizes and margins, is shared between the levels, because their drops add.
@@ -103,11 +104,11 @@ The block takes 1.5 % from its M7 pins to every cell, and you have the other
    =======================================  =====  =========================  =========================
    level                                    limit  VDD                        VSS
    =======================================  =====  =========================  =========================
-   block, M7 pins to cells (run r16)        1.5 %  1.09 % (7.64 mV)           1.22 % (8.54 mV)
+   block, M7 pins to cells (run r17)        1.5 %  0.83 % (5.81 mV)           1.04 % (7.28 mV)
    top, bump to the block's M7 pins         1.5 %  the top's own analysis     the top's own analysis
    =======================================  =====  =========================  =========================
 
-The block's figures come from the sign-off's ``ir`` check on the r16 layout.
+The block's figures come from the sign-off's ``ir`` check on the r17 layout.
 They are estimates, because every SRAM is taken at the assumed 3 mW. That
 analysis feeds each rail only where an M8 strap of the top crosses one of its
 M7 pins, with every crossing taken as an ideal supply. Your M8 grid must
@@ -119,8 +120,8 @@ one.
    =====  ===========================  ============================================  ======  ==============
    net    pitch of the net's straps    strap centres, above the block's south edge   straps  feed points
    =====  ===========================  ============================================  ======  ==============
-   VDD    21.6 um                      5.4 um, then every 21.6 um up to 264.6 um     13      208
-   VSS    21.6 um                      16.2 um, then every 21.6 um up to 253.8 um    12      192
+   VDD    21.6 um                      5.4 um, then every 21.6 um up to 264.6 um     13      403
+   VSS    21.6 um                      16.2 um, then every 21.6 um up to 253.8 um    12      372
    =====  ===========================  ============================================  ======  ==============
 
 VDD and VSS straps therefore alternate every 10.8 um. A denser M8 grid that
@@ -145,16 +146,16 @@ uncertainty, and the block is timed with 5 % on-chip variation.
 
 The clock insertion delay below is the mean clock arrival at the block's
 registers, counted from the clock pin with the BUFx4_ASAP7_75t_L driver that
-the constraints assume at every input. It was reported by the whole sign-off
-of run r06.
+the constraints assume at every input. It was reported by the sign-off's
+clocks check of run r17.
 
-.. table:: Clock insertion delay (run r06)
+.. table:: Clock insertion delay (run r17)
 
    ========  ========  ========  ========
    clock     SS        TT        FF
    ========  ========  ========  ========
-   ``clk``   250.2 ps  188.3 ps  153.7 ps
-   ``pclk``  126.2 ps  94.0 ps   75.8 ps
+   ``clk``   245.5 ps  185.8 ps  152.1 ps
+   ``pclk``  93.1 ps   69.3 ps   55.8 ps
    ========  ========  ========  ========
 
 The sign-off reports the same figures in scan shift mode.
@@ -332,30 +333,32 @@ in the layout.
 ``scan_en`` is the test enable of every clock gate, and ``test_mode`` bypasses
 the reset synchronizers.
 
-.. table:: Chain lengths in flip-flops (A0 from run r16)
+.. table:: Chain lengths in flip-flops (A0 from run r17, B0 from run r19)
 
    =====  ========  ======  ======
    chain  clock     A0      B0
    =====  ========  ======  ======
-   0      ``pclk``  91
-   1      ``clk``   1,106
-   2      ``clk``   1,106
-   3      ``clk``   1,106
-   4      ``clk``   1,106
-   5      ``clk``   1,106
-   6      ``clk``   1,106
-   7      ``clk``   1,106
-   8      ``clk``   1,106
-   9      ``clk``   1,106
-   10     ``clk``   1,106
-   11     ``clk``   1,106
-   12     ``clk``   1,106
-   13     ``clk``   1,106
-   14     ``clk``   1,106
-   15     ``clk``   1,106
+   0      ``pclk``  91      91
+   1      ``clk``   1,106   1,106
+   2      ``clk``   1,106   1,106
+   3      ``clk``   1,106   1,106
+   4      ``clk``   1,106   1,106
+   5      ``clk``   1,106   1,106
+   6      ``clk``   1,106   1,106
+   7      ``clk``   1,106   1,106
+   8      ``clk``   1,106   1,106
+   9      ``clk``   1,106   1,106
+   10     ``clk``   1,106   1,107
+   11     ``clk``   1,106   1,106
+   12     ``clk``   1,106   1,106
+   13     ``clk``   1,106   1,106
+   14     ``clk``   1,106   1,106
+   15     ``clk``   1,106   1,106
    =====  ========  ======  ======
 
-The B0 lengths are given in the B0 run record.
+In B0 the ``FROZEN`` flip-flop joins chain 10 ahead of
+``u_status_registers/status[1]``, so that chain is one flip-flop longer and
+has one more inversion.
 
 Spare cells and stepping B0
 ---------------------------
@@ -373,7 +376,8 @@ A0 they are on no scan chain. Six clusters are dedicated to the B0 changes:
 two at the P2 select register for the tie-break, one at the track update, one
 at the core status registers and two at the APB registers, whose flip-flops
 run on ``pclk``. The others lie on a 16 um grid over the core outside the
-macros.
+macros. B0 uses one flip-flop and 62 gates of 11 clusters (run r19), so the
+other clusters stay free for a later stepping.
 
 .. table:: Spare cells (project spare check, run r16)
 
@@ -388,16 +392,12 @@ macros.
 Open items
 ----------
 
-* Global routing of run r16 ends with one gcell edge over its derated
-  capacity by one track (capacity 7, usage 8), at the west edge of the middle
-  channel, and with no edge over its real track count. Detailed routing ends
-  with no marker. The item is listed as open in ``signoff/pending``, and it
-  does not change the pins, the outline or the supply pins.
-* The insertion delays are those of run r06. The sign-off of r16 ran only its
-  ``ir``, ``slack`` and ``electrical`` checks, which report no clock arrival.
-  The clocks check of run r15 read 270.0 ps for ``clk`` and 176.7 ps for
-  ``pclk`` at SS, so the figures move from one layout to the next. Take them
-  from the sign-off of the layout that you receive, whose view SDC also
-  states its own arrival at a reference register.
-* The figures of stepping B0 (chain lengths, timing and drop) come with its
-  run.
+* Global routing of run r17 ends with two gcell edges over their derated
+  capacity by one track each (capacity 26, usage 27), in the middle channel
+  where the read and drain multiplexers meet, and with no edge over its real
+  track count. Detailed routing ends with no marker. The item is listed as
+  open in ``signoff/pending``, and it does not change the pins, the outline
+  or the supply pins.
+* The insertion delays move by some tens of ps from one layout to the next.
+  Take them from the sign-off of the layout that you receive, whose view SDC
+  also states its own arrival at a reference register.
