@@ -81,16 +81,17 @@ bad-inputs: $(BUILD)/place/vct.odb
 ci: cases signoff-front mutants coverage final equivalence checks early routed-signoff routed-checks
 
 # The whole sign-off of both steppings from a clean build, outside CI
-# A0 is signed off first, then B0 from its ECO on A0's routed database. The B0 equivalence runs beside
+# A0 is signed off first, then B0 from its ECO on A0's routed database, each with the release bars,
+# under which nothing may be open. The B0 equivalence runs beside
 # the two sign-offs, once every file it needs is built. Every check runs, and the target fails at the
 # end if any of them failed.
 signoff: final b0 b0-synth b0-tb
 	status=0; \
 	$(MAKE) equivalence checks bench-xcheck b0-checks || status=1; \
 	$(MAKE) b0-equivalence > $(BUILD)/logs/b0-equivalence.log 2>&1 & equivalence=$$!; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release || status=1; \
 	$(MAKE) routed-checks ROUTED_SPEF=$(SIGNOFF_OUT)/vct-a0/parasitics/SS.spef || status=1; \
-	signoff run $(SIGNOFF_CONFIG_B0) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_B0) --release || status=1; \
 	wait $$equivalence || status=1; \
 	tail -n 5 $(BUILD)/logs/b0-equivalence.log; \
 	exit $$status
