@@ -75,5 +75,47 @@ below M1 (``build/b0/xor/base_xor.rpt``):
    2/0      fin drawing              4981020        4981020         0/0           0     0.0000    equal
    7/0      Gate drawing             1740927        1740927         0/0           0     0.0000    equal
 
-The whole B0 sign-off and the equivalence of the B0 netlists are given in the
-release run's record.
+Sign-off
+--------
+
+The whole B0 sign-off (``signoff/vct-b0.toml``, with a ``[frozen]`` table on
+A0's final DEF) passed 29 checks and failed one:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 279 s
+   PASS  equiv        6 of 6 items passed, 240 s     16682 of 16682 registers' next states proved equal to the synthesised netlist
+   PASS  rtl          6 of 6 items passed            16682 of 16682 registers' next states proved equal to the RTL
+   PASS  drc          3 of 3 items passed, 1260 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for vct-b0: run once with --record, and commit it
+   SIGNOFF FAIL vct-b0 (not signed off): 29 passed; failed: record
+
+The record check fails only because runs/signoff.csv held no B0 row yet; the
+next B0 run (r21) writes it. The B0 figures match A0's where the ECO leaves
+them alone.
+
+.. table:: r19 B0 sign-off figures
+
+   ========================================  ==========================================
+   figure                                    value
+   ========================================  ==========================================
+   setup slack, func, SS / TT / FF (ps)      +13.8 / +78.8 / +106.4
+   setup slack, shift, SS (ns)               +6.96
+   hold slack, FF / TT / SS (ps)             +6.4 / +12.4 / +19.7
+   static drop, VDD / VSS                    0.83 % / 1.04 %
+   placed cells (sign-off count)             85,845
+   power, workload at 667 ps                 201.9 mW
+   mutants caught, all / control logic       29 of 30 / 20 of 20
+   coverage, lines / branches                99.7 % / 99.7 %
+   frozen: cells added, moved, resized       0, 0, 0
+   ========================================  ==========================================
+
+The equivalence check proved the B0 synthesis equal to the B0 RTL in 22 s.
+On the B0 layout netlist against the B0 RTL it gave no answer within its
+1,800 s budget (exit 2), with the B0 synthesis stages as hints and, in a
+second attempt, with A0's. A third attempt compared the B0 layout netlist with
+the B0 synthesized netlist instead of the RTL and also gave no answer: the
+checker pairs registers by name, and the ``FROZEN`` flip-flop is the spare
+cell ``spare_012_sdfhx1_1``, with no register of that name in the synthesis.
+That item stands in signoff/pending.
