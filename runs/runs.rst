@@ -30,7 +30,9 @@ slack that reaches an SRAM pin is an estimate.
    r16    M5 straps every 2.7 um                    whole sign-off    +8.5       0           +8.5 (FF)      1 edge         0 router    88,544 placed       45,355
    r17    M7 pins 0.544 um every 5.4 um             DRC, IR, slack    +13.8      0           +6.0 (FF)      2 edges        0 router    not counted         45,355
    r18    valid-vector cells padded too             final, GDS        +12.3 flow 0           +7.7 (FF)      3 edges        0 router    not counted         45,355
-   r19    B0 ECO on r17                             whole sign-off    +13.8      0           +6.0 (FF)      A0's routes    0 router    A0's cells          45,355
+   r19    B0 ECO on r17                             whole sign-off    +13.8      0           +6.4 (FF)      A0's routes    0 router    85,845 placed       45,355
+   r20    A0 of r17, record written                 whole sign-off    +13.8      0           +6.0 (FF)      2 edges        0 router    85,845 placed       45,355
+   r21    B0 of r19, record written                 whole sign-off    +13.8      0           +6.4 (FF)      A0's routes    0 router    85,845 placed       45,355
    =====  ========================================  ================  =========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized

@@ -1,15 +1,29 @@
 name,figure,value
 vct-a0,bench_cycles_per_block,2.01
-vct-a0,cell_area_um2,13662.6
+vct-a0,cell_area_um2,13367.9
 vct-a0,core_area_um2,45355
 vct-a0,die_area_um2,46489.4
 vct-a0,excepted_endpoints,10818
 vct-a0,exceptions,10
-vct-a0,hold_slack_ns,0.008499
+vct-a0,hold_slack_ns,0.006001
 vct-a0,max_delays_ns,15.667
 vct-a0,period_ns,0.667
-vct-a0,power_mw,203.057
-vct-a0,setup_slack_ns,0.008535
+vct-a0,power_mw,201.931
+vct-a0,setup_slack_ns,0.013813
 vct-a0,synth_cells,74636
 vct-a0,timed_endpoints,70350
-vct-a0,wire_length_um,697496
+vct-a0,wire_length_um,695129
+vct-b0,bench_cycles_per_block,2.01
+vct-b0,cell_area_um2,13367.9
+vct-b0,core_area_um2,45355
+vct-b0,die_area_um2,46489.4
+vct-b0,excepted_endpoints,10820
+vct-b0,exceptions,10
+vct-b0,hold_slack_ns,0.006436
+vct-b0,max_delays_ns,15.667
+vct-b0,period_ns,0.667
+vct-b0,power_mw,201.934
+vct-b0,setup_slack_ns,0.013813
+vct-b0,synth_cells,73677
+vct-b0,timed_endpoints,70354
+vct-b0,wire_length_um,696646
