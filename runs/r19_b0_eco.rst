@@ -36,6 +36,49 @@ The ``FROZEN`` flop keeps its clock leaf (``clknet_leaf_106_clk``, driver
 chains keep their lengths. 112 nets were routed again, and detailed routing
 ended with no marker.
 
+Changed nets
+------------
+
+These 112 nets had their wires taken off and routed again (from the ECO's
+own record, ``build/b0/eco/b0_record.txt``):
+
+.. code-block:: text
+
+   _000085_ _000134_ _000135_ _000136_ _000137_ _000138_ _000139_ _000140_ _000141_
+   _000142_ _000143_ _000144_ _000145_ _004088_ _004089_ _004090_ _004091_ _004152_
+   _004153_ _004154_ _004155_ _004216_ _004217_ _004218_ _004219_ _011084_ _011085_
+   _016315_ _016322_ _016323_ _016364_ _016365_ _018630_ _018632_ _018633_ _019110_ net2005
+   net39856 net5455 spare_000_low spare_001_low spare_003_low spare_004_low spare_005_low
+   spare_012_low spare_092_low spare_097_low spare_101_low spare_105_low
+   u_status_registers/answer_next u_status_registers/answer_old_n
+   u_status_registers/frozen_clear_1 u_status_registers/frozen_clear_2
+   u_status_registers/frozen_clear_3 u_status_registers/frozen_event_1
+   u_status_registers/frozen_idle u_status_registers/frozen_keep_1
+   u_status_registers/frozen_n u_status_registers/frozen_next
+   u_status_registers/frozen_read_1 u_status_registers/frozen_read_10
+   u_status_registers/frozen_read_11 u_status_registers/frozen_read_12
+   u_status_registers/frozen_read_13 u_status_registers/frozen_read_14
+   u_status_registers/frozen_read_15 u_status_registers/frozen_read_2
+   u_status_registers/frozen_read_3 u_status_registers/frozen_read_4
+   u_status_registers/frozen_read_5 u_status_registers/frozen_read_6
+   u_status_registers/frozen_read_7 u_status_registers/frozen_read_8
+   u_status_registers/frozen_read_9 u_write_band/flip_above[1] u_write_band/flip_above[3]
+   u_write_band/flip_below_high u_write_band/flip_below_high_n u_write_band/flip_below_low
+   u_write_band/flip_below_low_n u_write_band/flip_below_n[0] u_write_band/flip_below_n[1]
+   u_write_band/flip_below_n[2] u_write_band/flip_below_n[3] u_write_band/flip_differ[2]
+   u_write_band/flip_differ[3] u_write_band/flip_equal_high u_write_band/flip_from_held[0]
+   u_write_band/flip_from_held[1] u_write_band/flip_from_held[2]
+   u_write_band/flip_from_held[3] u_write_band/flip_from_read[0]
+   u_write_band/flip_from_read[1] u_write_band/flip_from_read[2]
+   u_write_band/flip_from_read[3] u_write_band/flip_from_write_n[0]
+   u_write_band/flip_from_write_n[1] u_write_band/flip_from_write_n[2]
+   u_write_band/flip_from_write_n[3] u_write_band/flip_match_hold
+   u_write_band/flip_match_write u_write_band/flip_older_n[0] u_write_band/flip_older_n[1]
+   u_write_band/flip_older_n[2] u_write_band/flip_older_n[3] u_write_band/flip_resident[0]
+   u_write_band/flip_resident[1] u_write_band/flip_resident[2]
+   u_write_band/flip_resident[3] u_write_band/flip_take_held_n
+   u_write_band/flip_take_read_n u_write_band/select_hook
+
 Timing before and after
 -----------------------
 
