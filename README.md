@@ -12,52 +12,58 @@ B0, a metal-only ECO of A0 that adds the flip-count tie-break and the sticky
 
 ![Routed block](doc/images/routed_small.png)
 
-Release 1.0 is the commit that this README describes (see Release below).
-Neither stepping is fully signed off: the sign-off command passes every check
-of A0 and of B0, but two of the project's own checks stand in
-signoff/pending. Global routing leaves 2 gcell edges over their derated
-capacity by one track each, and the equivalence check gives no answer for
-the B0 layout netlist against the B0 RTL within its 30-minute budget (the
-sign-off proves that netlist equal to the B0 synthesis, and the check proves
-the B0 synthesis equal to the B0 RTL). The RTL of A0 is frozen at commit
-7b2d4c2.
+Release 1.0 is commit 3c4df90. Both steppings pass the whole sign-off with
+the release bars (SIGNOFF PASS for vct-a0 and for vct-b0 in run r22), but
+neither is signed off in full, because two of the project's own checks stand
+in signoff/pending: global routing leaves 2 gcell edges over their derated
+capacity by one track each (A0, and B0 keeps A0's routes), and the
+equivalence check gives no answer for the B0 layout netlist against the B0
+RTL within its 30-minute budget (the sign-off proves that netlist equal to
+the B0 synthesis and the synthesis equal to the B0 RTL, and the equivalence
+check proves the B0 synthesis equal to the B0 RTL). The RTL of A0 is frozen
+at commit 7b2d4c2.
 
 ## Targets and results
 
-A0 figures are from the whole sign-off of run r20 (see [runs/](runs/runs.rst)),
-B0 figures from the same run's B0 sign-off, unless the row says otherwise.
+A0 figures are from run r20 and B0 figures from run r21 (see
+[runs/](runs/runs.rst)), whole sign-offs of the same layouts that the release
+run r22 rebuilt and signed off again, unless the row says otherwise.
 Paths that touch an SRAM are timed with its typical view only, so those
 slacks and the IR drop are estimates.
 
 | target | limit | A0 | B0 |
 |---|---|---|---|
-| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | as A0 |
-| shift mode at SS, setup | 10 ns | +6.96 ns | as A0 |
-| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | as A0 |
-| slew, capacitance at every corner and mode | Liberty and SDC limits | none over | none over |
+| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | +13.8 ps (TT +78.8, FF +106.4) |
+| shift mode at SS, setup | 10 ns | +6.96 ns | +6.96 ns |
+| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | +6.4, +12.4, +19.7 ps |
+| slew, capacitance, fanout at every corner and mode | Liberty and SDC limits | none over | none over |
 | throughput, sustained workload (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 |
-| P2 select reserve for B0 (routed, SS, project script) | at least 150 ps in A0 | 203.0 ps (r16), 207.6 ps placed | 104.1 ps left after the ECO (r19) |
+| P2 select reserve (routed, SS, project script) | at least 150 ps in A0 | 195.3 ps (r22; 205.8 ps placed) | 104.1 ps left after the ECO (r19) |
 | outline | 46,490 um2, 1.6:1 | 170.478 x 272.7 um, 46,489 um2 | as A0 (frozen) |
-| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS (r17) | as A0 |
+| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS | 0.83 % VDD, 1.04 % VSS |
 | routing layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | as A0 |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
 | global-route overflow (project script) | none | **2 edges, 1 track each (open)** | A0's routes |
 | cells added, moved or resized by the ECO | none | | none (frozen check) |
-| base layers against A0 (project XOR) | no difference | | equal on every layer below M1 |
-| scan (project script) | 16 chains | 16 shift, 91 and 15 x 1,106 | 16 shift, chain 10 now 1,107 |
-| four-state check (project script) | no control output unknown | pass | pass |
+| base layers against A0 (project XOR) | no difference | | equal on every layer below M1 (r19) |
+| scan shift (project script) | 16 chains | 16 shift (91 and 15 of 1,106) | 16 shift, chain 10 now 1,107 (r19) |
+| four-state check (project script) | no control output unknown | pass | pass (r19) |
 | equivalence with the RTL (project script) | proved | proved | synthesis proved, **layout: no answer (open)** |
 | SLVT share of cells (project script) | at most 25 % | 0 % | as A0 |
-| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.7 um (r16 placed) | 63 spare cells used |
-| mutants, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20 | |
-| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | |
+| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % |
 
 ## Release
 
-Release 1.0 is this commit. Run r20 ran `make signoff` from a clean checkout
-with `build/` linked to an empty folder, which rebuilt A0 and B0 to GDS and
-ran both sign-offs and every project script; its record gives the verdicts
-and says what was and was not run.
+Release 1.0 is commit 3c4df90. Run r22 ran `make signoff` on a clean
+checkout of it, with `build/` linked to an empty folder: it rebuilt A0 and
+B0 to GDS, ran every project script and the whole sign-off of each stepping
+with `--release`, and ended with exit 0, SIGNOFF PASS for vct-a0 and for
+vct-b0, and two own checks missing as listed in signoff/pending
+(`route_overflow`, `b0_equivalence`). Later commits add only documents and
+run records. CI's `.ci/run` passed on a clean clone of d60547d with an empty
+HOME in 26 min 25 s.
 
 ## Using the repository
 
