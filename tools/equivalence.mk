@@ -19,7 +19,8 @@ equivalence_empty :=
 equivalence_space := $(equivalence_empty) $(equivalence_empty)
 EQUIVALENCE_LIBERTY := $(subst $(equivalence_space),$(equivalence_comma) ,$(strip $(patsubst %,'%',$(EQUIVALENCE_LIBS))))
 
-.PHONY: equivalence equivalence-place equivalence-bad equivalence-synth equivalence-netlist
+.PHONY: equivalence equivalence-place equivalence-bad equivalence-synth equivalence-netlist equivalence-mapped \
+	equivalence-mapped-bad
 
 # Reference from the RTL, without the scan outputs that only the netlist drives
 # The job lets the unknowns of the RTL take any value, so the rule stops at an x that the RTL writes
@@ -42,26 +43,28 @@ $(BUILD)/equivalence/ref.v: $(RTL_FILES) design.json tools/equivalence.mk tools/
 	@echo "reference: written, every finding covered"
 
 # Check a netlist in the real build folder, since the checker refuses paths through links
-# The arguments are the netlist, the folder of the run, a further job line and the exit status that
-# passes. Exit 2 (no answer) fails as a difference does.
+# The arguments are the netlist, the folder of the run, a further job line, the exit status that passes
+# and, for a check against a netlist instead of the RTL, that golden netlist, whose registers the job
+# then pairs by name. Exit 2 (no answer) fails as a difference does.
 define EQUIVALENCE_RUN
-	@echo "equivalence: checking $(1) against the RTL"
+	@echo "equivalence: checking $(1) against $(or $(5),the RTL)"
 	@set -o pipefail; \
 	root=$$(realpath $(BUILD)); \
 	work=equivalence/$(2); \
 	rm -rf $$root/$$work; \
 	mkdir -p $$root/$$work; \
 	python3 tools/drop_ports.py $(1) $$root/$$work/net.v scan_out; \
+	$(if $(5),python3 tools/drop_ports.py $(5) $$root/$$work/golden.v scan_out;) \
 	sed -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|" -e "s|@WORK@|$$work|g" -e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" \
-		tools/eqcheck_job.yaml > $$root/$$work/job.yaml; \
+		$(if $(5),tools/eqcheck_paired_job.yaml,tools/eqcheck_job.yaml) > $$root/$$work/job.yaml; \
 	$(if $(3),echo '$(3)' >> $$root/$$work/job.yaml;) \
 	cd $$root; \
 	/usr/bin/time -f 'equivalence $(2): %e s' -a -o logs/times.txt \
 		$(EQUIVALENCE) --config $$work/job.yaml 2>&1 | tee $$work/run.log; \
 	status=$$?; \
 	case $$status in \
-		0) echo "equivalence: $(1) is equal to the RTL" ;; \
-		1) echo "equivalence: $(1) differs from the RTL (exit 1), see $$root/$$work/report.json" ;; \
+		0) echo "equivalence: $(1) is equal to $(or $(5),the RTL)" ;; \
+		1) echo "equivalence: $(1) differs from $(or $(5),the RTL) (exit 1), see $$root/$$work/report.json" ;; \
 		2) echo "equivalence: no answer for $(1) (exit 2)" ;; \
 		*) echo "equivalence: the check of $(1) could not run (exit $$status)" ;; \
 	esac; \
@@ -98,3 +101,21 @@ equivalence-synth: $(EQUIVALENCE_DEPENDS)
 
 equivalence-netlist: $(EQUIVALENCE_DEPENDS)
 	$(call EQUIVALENCE_RUN,$(NETLIST),netlist,,0)
+
+# Netlist that the caller names, with instances renamed from a map first
+# A spare flip-flop that an ECO wires up as a register keeps its spare name, and a register can be named
+# otherwise by another synthesis run, so the search finds no partner for either and gives no answer. The
+# copy takes the names of NETLIST_MAP, the synthesis's own. It is checked against the RTL, and against the
+# synthesized netlist with registers paired by name, under which a wrong map ends in a difference.
+EQUIVALENCE_RENAME = python3 scripts/rename_instances.py $(NETLIST) $(BUILD)/equivalence/$(1).v $(2)
+EQUIVALENCE_MAPPED_DEPENDS := $(EQUIVALENCE_DEPENDS) $(NETLIST) tools/eqcheck_paired_job.yaml scripts/rename_instances.py
+
+equivalence-mapped: $(EQUIVALENCE_MAPPED_DEPENDS) $(NETLIST_MAP)
+	$(call EQUIVALENCE_RENAME,mapped,$(NETLIST_MAP))
+	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/mapped.v,mapped,,0)
+	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/mapped.v,mapped_paired,,0,$(BUILD)/synth/vct.v)
+
+# Bad input: the same netlist renamed from a wrong map, which must end in a difference
+equivalence-mapped-bad: $(EQUIVALENCE_MAPPED_DEPENDS) $(NETLIST_MAP_BAD)
+	$(call EQUIVALENCE_RENAME,mapped_bad,$(NETLIST_MAP_BAD))
+	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/mapped_bad.v,mapped_bad,,1,$(BUILD)/synth/vct.v)
