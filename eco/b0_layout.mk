@@ -42,16 +42,26 @@ b0: $(BUILD_B0)/final/vct.gds
 # Synthesize the B0 RTL for the sign-off's comparison of the B0 layout
 B0_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/b0.design.json"))["files"]))')
 
-.PHONY: b0-synth b0-equivalence b0-checks
+.PHONY: b0-synth b0-equivalence b0-equivalence-bad b0-checks
 
 b0-synth: $(BUILD_B0)/rtl/.patched
 	$(MAKE) synth BUILD=$(BUILD_B0) RTL_FILES="$(B0_RTL_FILES)"
 
 # Prove the B0 netlists equal to the B0 RTL
+# The layout netlist is checked as a copy that takes the B0 synthesis's register names from the map, once
+# against the RTL and once register by register against the B0 synthesis. The layout keeps its own names.
+B0_REGISTER_MAP := eco/b0_register_map.txt
+B0_REGISTER_MAP_BAD := eco/b0_register_map_bad.txt
+
 b0-equivalence: b0-synth $(BUILD_B0)/final/vct.gds
 	$(MAKE) equivalence-synth BUILD=$(BUILD_B0) RTL_FILES="$(B0_RTL_FILES)"
-	scripts/run_check.sh b0_equivalence $(MAKE) equivalence-netlist BUILD=$(BUILD_B0) RTL_FILES="$(B0_RTL_FILES)" \
-	NETLIST=$(BUILD_B0)/final/vct.v
+	scripts/run_check.sh b0_equivalence $(MAKE) equivalence-mapped BUILD=$(BUILD_B0) RTL_FILES="$(B0_RTL_FILES)" \
+	NETLIST=$(BUILD_B0)/final/vct.v NETLIST_MAP=$(B0_REGISTER_MAP)
+
+# Bad input: the map with the names of STATUS.FROZEN and STATUS.DROPPED exchanged, which must differ
+b0-equivalence-bad: b0-synth $(BUILD_B0)/final/vct.gds
+	$(MAKE) equivalence-mapped-bad BUILD=$(BUILD_B0) RTL_FILES="$(B0_RTL_FILES)" \
+	NETLIST=$(BUILD_B0)/final/vct.v NETLIST_MAP_BAD=$(B0_REGISTER_MAP_BAD)
 
 # Own checks of the B0 layout: scan shift with the new chain lengths, the four-state check on the B0
 # RTL, and the base-layer XOR against A0
