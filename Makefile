@@ -65,6 +65,7 @@ checks: $(BUILD)/place/vct.odb $(BUILD)/global_route/vct.odb
 	scripts/run_check.sh power_sources python3 scripts/power_sources.py --def $(CHECK_DEF) $(SUPPLY_FEEDS) \
 	--output signoff/vct.sources.toml --check
 	scripts/run_check.sh route_overflow scripts/route_overflow.sh $(BUILD)/global_route/congestion.rpt
+	scripts/pending_bounds_bad.sh $(BUILD)/global_route/congestion.rpt $(BUILD)/checks/bounds_bad
 
 # P2 select reserve on the routed layout, timed on the sign-off's extraction
 ROUTED_SPEF ?= $(SIGNOFF_OUT)/routed/parasitics/SS.spef
