@@ -7,7 +7,8 @@ SIGNOFF_CONFIG := signoff/vct.toml
 SIGNOFF_CONFIG_B0 := signoff/vct-b0.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases bench model signoff-front mutants coverage routed-signoff routed-checks signoff checks bad-inputs clean
+.PHONY: all ci cases bench model signoff-front mutants coverage mutant-proof routed-signoff routed-checks signoff checks \
+	bad-inputs clean
 
 all: final
 
@@ -40,6 +41,12 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# Prove that the surviving mutant of the candidate input changes no output under resets of the
+# specification's length, and show the proof failing with resets of a single edge
+mutant-proof:
+	tests/unit/candidate_input/run.sh
+	tests/unit/candidate_input/run.sh --bad
 
 # Router markers, opens, shorts and slack of the routed layout
 routed-signoff: final
@@ -83,13 +90,13 @@ ci: cases signoff-front mutants coverage final equivalence checks early routed-s
 
 # The whole sign-off of both steppings from a clean build, outside CI
 # A0 is signed off first, then B0 from its ECO on A0's routed database, each with the release bars,
-# under which nothing may be open. The B0 equivalence runs beside
-# the two sign-offs, once every file it needs is built. Every check runs, and the target fails at the
+# under which nothing may be open. The B0 equivalence and its bad-map run go beside
+# the two sign-offs, once every file they need is built. Every check runs, and the target fails at the
 # end if any of them failed.
 signoff: final b0 b0-synth b0-tb
 	status=0; \
-	$(MAKE) equivalence checks bench-xcheck b0-checks || status=1; \
-	$(MAKE) b0-equivalence > $(BUILD)/logs/b0-equivalence.log 2>&1 & equivalence=$$!; \
+	$(MAKE) equivalence checks bench-xcheck b0-checks mutant-proof || status=1; \
+	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad; } > $(BUILD)/logs/b0-equivalence.log 2>&1 & equivalence=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --release || status=1; \
 	$(MAKE) routed-checks ROUTED_SPEF=$(SIGNOFF_OUT)/vct-a0/parasitics/SS.spef || status=1; \
 	signoff run $(SIGNOFF_CONFIG_B0) --release || status=1; \

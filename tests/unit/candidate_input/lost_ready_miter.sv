@@ -1,0 +1,276 @@
+// Candidate side against the lost-ready mutant
+module lost_ready_miter #(
+    parameter int TEST_MODE   = 0,
+    parameter int RESET_EDGES = 28,
+    parameter int LEMMAS      = 1
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_mode,
+
+    input  logic         candidate_valid,
+    input  logic [289:0] candidate_data,
+
+    input  logic         request_toggle,
+    input  logic [1:0]   request_kind,
+    input  logic [31:0]  request_data,
+    input  logic         apb_reset_async,
+    input  logic         drop_event,
+    input  logic         vector_sent_event,
+    input  logic         frozen_event,
+
+    input  logic         record_offered,
+    input  logic         row_filled,
+    input  logic         fill_complete,
+    input  logic         read_band_empty,
+    input  logic         landing_credit_return,
+    input  logic         vector_credit_return,
+    input  logic         evaluation_busy,
+    input  logic         landing_valid,
+    input  logic         landing_queue_empty,
+    input  logic         write_band_idle
+);
+
+    // Core reset
+    logic reset;
+
+    vct_reset_synchronizer u_core_reset_synchronizer (
+        .clk        (clk),
+        .reset_n_in (rst_n),
+        .test_mode  (test_mode),
+        .reset_out  (reset)
+    );
+
+    // Share the status registers. Their one input from admission,
+    // sync_error_event, is compared in every cycle, so one copy serves both.
+    logic        acknowledge_toggle;
+    logic [31:0] acknowledge_data;
+    logic        pending_config_valid;
+    logic [7:0]  pending_width_minus_one;
+    logic [10:0] pending_height_minus_one;
+    logic        config_loaded;
+
+    vct_status_registers u_status_registers (
+        .clk                      (clk),
+        .core_reset               (reset),
+        .apb_reset_async          (apb_reset_async),
+        .request_toggle           (request_toggle),
+        .request_kind             (request_kind),
+        .request_data             (request_data),
+        .acknowledge_toggle       (acknowledge_toggle),
+        .acknowledge_data         (acknowledge_data),
+        .sync_error_event         (original.sync_error_event),
+        .drop_event               (drop_event),
+        .vector_sent_event        (vector_sent_event),
+        .frozen_event             (frozen_event),
+        .pending_config_valid     (pending_config_valid),
+        .pending_width_minus_one  (pending_width_minus_one),
+        .pending_height_minus_one (pending_height_minus_one),
+        .config_loaded            (config_loaded)
+    );
+
+    // Admission and candidate input, once with the RTL and once with the mutant
+    candidate_side #(.MUTANT(0)) original (.*);
+    candidate_side #(.MUTANT(1)) mutant (.*);
+
+    // Power up both copies in the same state
+    logic first = 1'b1;
+
+    always_ff @(posedge clk)
+        first <= 1'b0;
+
+    always_comb begin
+        if (first) begin
+            assume (original.admission_state == mutant.admission_state);
+            assume (original.input_control == mutant.input_control);
+            assume (original.input_ready == mutant.input_ready);
+            assume (original.entry0 == mutant.entry0);
+            assume (original.entry1 == mutant.entry1);
+        end
+    end
+
+    // Count the edges of each rst_n low run, up to the minimum
+    logic [4:0] low_edges = 5'd0;
+
+    always_ff @(posedge clk) begin
+        if (rst_n)
+            low_edges <= 5'd0;
+        else if (low_edges != 5'(RESET_EDGES))
+            low_edges <= low_edges + 5'd1;
+    end
+
+    // Power up in reset and hold every reset for the minimum
+    always_comb begin
+        assume (test_mode == TEST_MODE[0]);
+        if (first)
+            assume (!rst_n);
+        if (low_edges != 5'd0 && low_edges != 5'(RESET_EDGES))
+            assume (!rst_n);
+    end
+
+    // Mark the power-up release as the core sees it. The synchronizer powers
+    // up in any state and can pulse the core reset for one edge before the
+    // first rst_n sample arrives, so head_valid is compared from here on.
+    logic [2:0] release_seen = 3'b000;
+
+    always_ff @(posedge clk)
+        release_seen <= {release_seen[1:0], release_seen[0] | rst_n};
+
+    wire settled = release_seen[2];
+
+    // Compare what leaves the candidate side in every cycle
+    always_comb begin
+        assert (original.candidate_ready == mutant.candidate_ready);
+        assert (original.stage1_track_reset == mutant.stage1_track_reset);
+        assert (original.e0_candidates == mutant.e0_candidates);
+        assert (original.towards_core == mutant.towards_core);
+    end
+
+    // Compare the unit's outputs once settled
+    always_comb begin
+        if (settled) begin
+            assert (original.head_valid == mutant.head_valid);
+            if (original.head_valid)
+                assert (original.head_flags == mutant.head_flags);
+        end
+    end
+
+    // Lemmas: the copies differ only in ready during a reset, and in empty
+    // entries. Without them the test-mode proof ran past its time limit.
+    always_comb begin
+        if (LEMMAS != 0 && settled) begin
+            assert (original.admission_state == mutant.admission_state);
+            assert (original.input_control == mutant.input_control);
+            if (original.input_ready != mutant.input_ready)
+                assert (reset && !original.ports_open);
+            if (original.entry_valid[1])
+                assert (original.entry1 == mutant.entry1);
+            if (original.entry_valid[0])
+                assert (original.entry0 == mutant.entry0);
+        end
+    end
+
+    // Follow a word taken, a core reset with a word waiting, and a word taken after it
+    logic [1:0] phase = 2'd0;
+
+    always_ff @(posedge clk) begin
+        if (phase == 2'd0 && settled && original.take)
+            phase <= 2'd1;
+        else if (phase == 2'd1 && reset && original.head_valid)
+            phase <= 2'd2;
+        else if (phase == 2'd2 && !reset && original.take)
+            phase <= 2'd3;
+    end
+
+    // Reach that traffic and a ready that differs under the assumptions
+    always_comb begin
+        cover (phase == 2'd2 && original.input_ready != mutant.input_ready);
+        cover (phase == 2'd3);
+    end
+
+endmodule
+
+// Admission and candidate input
+module candidate_side #(
+    parameter int MUTANT = 0
+) (
+    input  logic         clk,
+    input  logic         reset,
+    input  logic         candidate_valid,
+    input  logic [289:0] candidate_data,
+    input  logic         pending_config_valid,
+    input  logic [7:0]   pending_width_minus_one,
+    input  logic [10:0]  pending_height_minus_one,
+    input  logic         config_loaded,
+    input  logic         record_offered,
+    input  logic         row_filled,
+    input  logic         fill_complete,
+    input  logic         read_band_empty,
+    input  logic         landing_credit_return,
+    input  logic         vector_credit_return,
+    input  logic         evaluation_busy,
+    input  logic         landing_valid,
+    input  logic         landing_queue_empty,
+    input  logic         write_band_idle
+);
+
+    logic [7:0]   width_minus_one;
+    logic [10:0]  height_minus_one;
+    logic         ports_open;
+    logic         head_valid;
+    logic         head_frame_start;
+    logic         head_row_start;
+    logic         take;
+    logic         fill_enable;
+    logic         stripe_end;
+    logic         read_enable;
+    logic [7:0]   read_column;
+    logic [1:0]   read_row_low;
+    logic         read_top_enable;
+    logic         read_bottom_enable;
+    logic         read_row_done;
+    logic         window_shift;
+    logic         window_column_first;
+    logic         window_column_last;
+    logic         window_row_first;
+    logic         window_row_last;
+    logic         e0_valid;
+    logic         e0_pass;
+    logic [10:0]  e0_row;
+    logic [7:0]   e0_column;
+    logic         e0_row_last;
+    logic         e0_stripe_last;
+    logic         sync_error_event;
+    logic         candidate_ready;
+    logic         stage1_track_reset;
+    logic [289:0] e0_candidates;
+
+    vct_admission u_admission (.*);
+
+    if (MUTANT) begin : unit
+        vct_candidate_input_mutant u_candidate_input (.*);
+    end else begin : unit
+        vct_candidate_input u_candidate_input (.*);
+    end
+
+    // Outputs of admission that reach the rest of the block
+    wire [63:0] towards_core = {width_minus_one, height_minus_one, fill_enable, stripe_end,
+                                read_enable, read_column, read_row_low, read_top_enable,
+                                read_bottom_enable, read_row_done, window_shift,
+                                window_column_first, window_column_last, window_row_first,
+                                window_row_last, e0_valid, e0_pass, e0_row, e0_column,
+                                e0_row_last, e0_stripe_last, sync_error_event};
+
+    wire [1:0] head_flags = {head_frame_start, head_row_start};
+
+    // Every register of admission
+    wire [132:0] admission_state = {u_admission.width_minus_one, u_admission.height_minus_one,
+                                    u_admission.ports_open, u_admission.window_shift,
+                                    u_admission.window_column_first, u_admission.window_column_last,
+                                    u_admission.window_row_first, u_admission.window_row_last,
+                                    u_admission.e0_valid, u_admission.e0_pass, u_admission.e0_row,
+                                    u_admission.e0_column, u_admission.e0_row_last,
+                                    u_admission.e0_stripe_last, u_admission.sync_error_event,
+                                    u_admission.stripe_state, u_admission.pending_width,
+                                    u_admission.width_minus_two, u_admission.pending_height,
+                                    u_admission.row, u_admission.column, u_admission.rows_available,
+                                    u_admission.slot_done, u_admission.pass_pending,
+                                    u_admission.landing_credits, u_admission.vector_credits,
+                                    u_admission.i1_valid, u_admission.i1_pass, u_admission.i1_row,
+                                    u_admission.i1_column};
+
+    // Registers of the candidate input
+    wire [585:0] input_control = {unit.u_candidate_input.entry_valid,
+                                  unit.u_candidate_input.write_pointer,
+                                  unit.u_candidate_input.read_pointer,
+                                  unit.u_candidate_input.port_ready,
+                                  unit.u_candidate_input.stage1,
+                                  unit.u_candidate_input.stage1_loaded,
+                                  unit.u_candidate_input.e0_candidates};
+
+    wire         input_ready = unit.u_candidate_input.ready;
+    wire [1:0]   entry_valid = unit.u_candidate_input.entry_valid;
+    wire [289:0] entry0 = unit.u_candidate_input.entry0;
+    wire [289:0] entry1 = unit.u_candidate_input.entry1;
+
+endmodule
