@@ -107,3 +107,31 @@ covers each finding, and says so where none exists yet.
      - high
      - ``clk`` enters on the west edge beside the candidate registers, and the budget counts from the mean clock arrival.
      - sign-off ``slack`` and ``clocks`` on the routed layout (r06: port skew 20.2 ps)
+
+Release 1.0 was read again after it landed, and three weaknesses were found
+in its own checks. They changed no design file.
+
+.. list-table:: Findings after release 1.0
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A listed miss passed at any figure: ``route_overflow`` would have passed with 700 edges, or with an edge short of its real tracks.
+     - medium
+     - Each pending row starts with its bound, the check prints its figures, and a miss passes only within the bound.
+     - ``scripts/pending_bounds_bad.sh`` in ``make checks`` (one more edge, two tracks over, short of real tracks, no bound, no figure: each fails)
+   * - V2
+     - The B0 layout netlist had no equivalence proof: two registers carried names that the B0 synthesis did not know, and the search gave no answer.
+     - medium
+     - The check renames a copy of the netlist from ``eco/b0_register_map.txt`` and proves it against the B0 RTL and, paired by name, against the B0 synthesis.
+     - ``make b0-equivalence`` (exit 0, r23) and ``make b0-equivalence-bad`` (a wrong map ends in a difference)
+   * - V3
+     - The claim that the lost-ready mutant is invisible under full-length resets rested on a proof outside the repository.
+     - low
+     - The proof is committed with the real reset synchronizer, status registers and admission in the miter.
+     - ``tests/unit/candidate_input/run.sh`` (PASS) and ``run.sh --bad`` (fails with single-edge resets), in ``make mutant-proof``

@@ -9,32 +9,33 @@ slack that reaches an SRAM pin is an estimate.
 
 .. table:: Runs
 
-   =====  ========================================  ================  =========  ==========  =============  =============  ==========  ==================  ===========
-   run    what changed                              stage reached     WNS (ps)   TNS (ns)    hold (ps)      overflow       DRC         cells               area (um2)
-   =====  ========================================  ================  =========  ==========  =============  =============  ==========  ==================  ===========
-   r01    first full netlist                        placement         -143.4     -10.6       not timed      not routed     not routed  72,577 synthesized  45,148
-   r02    L = 4, synthesis only                     synthesis         none       none        none           none           none        56,179 synthesized  23,503
-   r03    trial routing of r01                      final, GDS        -42.5      -3.3        +5.8 (FF)      229 edges      6 router    87,524 placed       45,148
-   r04    landing queue, hook cell                  placement         -119.1     -10.4       not timed      not routed     not routed  73,675 synthesized  45,148
-   r05    P0 register, valid read                   whole sign-off    +5.5       0           +7.6 (FF)      194 edges      0 router    89,592 placed       45,340
-   r06    stripe-height register                    whole sign-off    +1.7       0           +8.5 (FF)      713 edges      0 router    90,112 placed       45,355
-   r07    test controls free, scan order by leaf    slack, electr.    -4.1       -0.022      +8.9 (FF)      3,710 edges    0 router    not counted         45,355
-   r08    M6 derating, M7 pins 1.088 um             IR                +5.1 flow  0           +8.3 (FF)      23 edges       0 router    not counted         45,355
-   r09    mouths of 3.36 um between tiers           final, GDS        +7.6 flow  0           +9.7 (FF)      8 edges        0 router    not counted         45,355
-   r10    100 global-route rounds                   slack, electr.    pass       0           pass           8 edges        0 router    not counted         45,355
-   r11    density limit at the mouths               placement (fail)  none       none        none           not routed     not routed  not counted         45,355
-   r12    mouths of 5.52 um                         final, GDS        +18.0 flow 0           +8.5 (FF)      9 edges        0 router    not counted         45,355
-   r13    multiplexer cells padded, right           final, GDS        +11.3 flow 0           +8.1 (FF)      9 edges        0 router    not counted         45,355
-   r14    padded on both sides                      final, GDS        +4.8 flow  0           +9.1 (FF)      1 edge         0 router    not counted         45,355
-   r15    two sites on both sides                   slack, IR         pass       0           pass           1 edge         0 router    not counted         45,355
-   r16    M5 straps every 2.7 um                    whole sign-off    +8.5       0           +8.5 (FF)      1 edge         0 router    88,544 placed       45,355
-   r17    M7 pins 0.544 um every 5.4 um             DRC, IR, slack    +13.8      0           +6.0 (FF)      2 edges        0 router    not counted         45,355
-   r18    valid-vector cells padded too             final, GDS        +12.3 flow 0           +7.7 (FF)      3 edges        0 router    not counted         45,355
-   r19    B0 ECO on r17                             whole sign-off    +13.8      0           +6.4 (FF)      A0's routes    0 router    85,845 placed       45,355
-   r20    A0 of r17, record written                 whole sign-off    +13.8      0           +6.0 (FF)      2 edges        0 router    85,845 placed       45,355
-   r21    B0 of r19, record written                 whole sign-off    +13.8      0           +6.4 (FF)      A0's routes    0 router    85,845 placed       45,355
-   r22    release 1.0, clean checkout, --release    A0 and B0         +13.8      0           +6.0 (FF)      2 edges        0 router    85,845 placed       45,355
-   =====  ========================================  ================  =========  ==========  =============  =============  ==========  ==================  ===========
+   =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
+   run    what changed                              stage reached     WNS (ps)    TNS (ns)    hold (ps)      overflow       DRC         cells               area (um2)
+   =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
+   r01    first full netlist                        placement         -143.4      -10.6       not timed      not routed     not routed  72,577 synthesized  45,148
+   r02    L = 4, synthesis only                     synthesis         none        none        none           none           none        56,179 synthesized  23,503
+   r03    trial routing of r01                      final, GDS        -42.5       -3.3        +5.8 (FF)      229 edges      6 router    87,524 placed       45,148
+   r04    landing queue, hook cell                  placement         -119.1      -10.4       not timed      not routed     not routed  73,675 synthesized  45,148
+   r05    P0 register, valid read                   whole sign-off    +5.5        0           +7.6 (FF)      194 edges      0 router    89,592 placed       45,340
+   r06    stripe-height register                    whole sign-off    +1.7        0           +8.5 (FF)      713 edges      0 router    90,112 placed       45,355
+   r07    test controls free, scan order by leaf    slack, electr.    -4.1        -0.022      +8.9 (FF)      3,710 edges    0 router    not counted         45,355
+   r08    M6 derating, M7 pins 1.088 um             IR                +5.1 flow   0           +8.3 (FF)      23 edges       0 router    not counted         45,355
+   r09    mouths of 3.36 um between tiers           final, GDS        +7.6 flow   0           +9.7 (FF)      8 edges        0 router    not counted         45,355
+   r10    100 global-route rounds                   slack, electr.    pass        0           pass           8 edges        0 router    not counted         45,355
+   r11    density limit at the mouths               placement (fail)  none        none        none           not routed     not routed  not counted         45,355
+   r12    mouths of 5.52 um                         final, GDS        +18.0 flow  0           +8.5 (FF)      9 edges        0 router    not counted         45,355
+   r13    multiplexer cells padded, right           final, GDS        +11.3 flow  0           +8.1 (FF)      9 edges        0 router    not counted         45,355
+   r14    padded on both sides                      final, GDS        +4.8 flow   0           +9.1 (FF)      1 edge         0 router    not counted         45,355
+   r15    two sites on both sides                   slack, IR         pass        0           pass           1 edge         0 router    not counted         45,355
+   r16    M5 straps every 2.7 um                    whole sign-off    +8.5        0           +8.5 (FF)      1 edge         0 router    88,544 placed       45,355
+   r17    M7 pins 0.544 um every 5.4 um             DRC, IR, slack    +13.8       0           +6.0 (FF)      2 edges        0 router    not counted         45,355
+   r18    valid-vector cells padded too             final, GDS        +12.3 flow  0           +7.7 (FF)      3 edges        0 router    not counted         45,355
+   r19    B0 ECO on r17                             whole sign-off    +13.8       0           +6.4 (FF)      A0's routes    0 router    85,845 placed       45,355
+   r20    A0 of r17, record written                 whole sign-off    +13.8       0           +6.0 (FF)      2 edges        0 router    85,845 placed       45,355
+   r21    B0 of r19, record written                 whole sign-off    +13.8       0           +6.4 (FF)      A0's routes    0 router    85,845 placed       45,355
+   r22    release 1.0, clean checkout, --release    A0 and B0         +13.8       0           +6.0 (FF)      2 edges        0 router    85,845 placed       45,355
+   r23    B0 layout proved with register map        equivalence       as r21      as r21      as r21         A0's routes    as r21      85,845 placed       45,355
+   =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized
 area (cells and SRAMs) where it did not.

@@ -12,15 +12,13 @@ B0, a metal-only ECO of A0 that adds the flip-count tie-break and the sticky
 
 ![Routed block](doc/images/routed_small.png)
 
-Release 1.0 is commit 3c4df90. Both steppings pass the whole sign-off with
-the release bars (SIGNOFF PASS for vct-a0 and for vct-b0 in run r22), but
-neither is signed off in full, because two of the project's own checks stand
-in signoff/pending: global routing leaves 2 gcell edges over their derated
-capacity by one track each (A0, and B0 keeps A0's routes), and the
-equivalence check gives no answer for the B0 layout netlist against the B0
-RTL within its 30-minute budget (the sign-off proves that netlist equal to
-the B0 synthesis and the synthesis equal to the B0 RTL, and the equivalence
-check proves the B0 synthesis equal to the B0 RTL). The RTL of A0 is frozen
+Both steppings pass the whole sign-off with the release bars (SIGNOFF PASS
+for vct-a0 and for vct-b0), but neither is signed off in full, because one of
+the project's own checks stands in signoff/pending: global routing leaves 2
+gcell edges over their derated capacity by one track each (A0, and B0 keeps
+A0's routes). That row passes only within its bound of 2 edges, one track
+each and none short of real tracks. Every other own check passes, the
+equivalence check of the B0 layout netlist included. The RTL of A0 is frozen
 at commit 7b2d4c2.
 
 ## Targets and results
@@ -43,15 +41,15 @@ slacks and the IR drop are estimates.
 | static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS | 0.83 % VDD, 1.04 % VSS |
 | routing layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | as A0 |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
-| global-route overflow (project script) | none | **2 edges, 1 track each (open)** | A0's routes |
+| global-route overflow (project script) | none | **2 edges, 1 track each (open, bound in the pending list)** | A0's routes |
 | cells added, moved or resized by the ECO | none | | none (frozen check) |
 | base layers against A0 (project XOR) | no difference | | equal on every layer below M1 (r19) |
 | scan shift (project script) | 16 chains | 16 shift (91 and 15 of 1,106) | 16 shift, chain 10 now 1,107 (r19) |
 | four-state check (project script) | no control output unknown | pass | pass (r19) |
-| equivalence with the RTL (project script) | proved | proved | synthesis proved, **layout: no answer (open)** |
+| equivalence with the RTL (project script) | proved | proved | synthesis and layout proved (r23, layout with the register map) |
 | SLVT share of cells (project script) | at most 25 % | 0 % | as A0 |
 | spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) |
-| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20, the survivor proved invisible under full-length resets | 29 of 30 / 20 of 20 |
 | coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % |
 
 ## Release
@@ -92,6 +90,8 @@ every project script. Other targets:
 | `make views-check`, `make views-bad` | the views read back, and that check failing on bad inputs |
 | `make xor XOR_B=build/b0/final/vct.gds` | base-layer XOR of two streams |
 | `make checks`, `make bench-xcheck`, `make equivalence` | the project's own checks of A0 |
+| `make b0-equivalence`, `make b0-equivalence-bad` | the B0 synthesis and layout netlists against the B0 RTL, and the layout check failing with a wrong register map |
+| `make mutant-proof` | the proof for the surviving mutant, and that proof failing with single-edge resets |
 | `make picture`, `make model`, `make bad-inputs` | layout pictures, the Murphi models, each layout check on a bad input |
 
 `tests/unit/evaluation/run.sh` proves an evaluation lane's total with all
@@ -99,9 +99,13 @@ nine tracks valid, split at each track's term and at each level of the adder
 tree (about 8 minutes), and `run.sh --bad` shows that proof failing on a lane
 with one adder input dropped.
 
+A miss of an own check passes only where signoff/pending lists its key with a
+bound at the start of the row, such as `{edges <= 2}`, and the check's printed
+figures stay within it (`scripts/run_check.sh`).
+
 A stage is redone when the content of its inputs changes. The project needs
 the installed `signoff` command (the sign-off), Verilator, OpenROAD, KLayout,
-Python 3, SymbiYosys with z3, and the team's synthesis, layout, simulation and
+Python 3, SymbiYosys with z3 and Yices, and the team's synthesis, layout, simulation and
 equivalence tools. [tools/](tools/README.rst) names them, their versions and
 which step each runs. There is one level, so no flat-timing script is needed.
 
@@ -121,14 +125,18 @@ which step each runs. There is one level, so no flat-timing script is needed.
 
 - Global routing ends with 2 gcell edges over their derated capacity by one
   track each (r17), where the read and drain multiplexers meet in the middle
-  channel; none is short of real tracks, and detailed routing ends with no
-  marker. Six attempts are recorded in runs/r08_route_overflow.rst.
-- The equivalence check gives no answer for the B0 layout netlist against the
-  B0 RTL within 1,800 s. The sign-off's `equiv` check proves the layout equal
-  to the B0 synthesis and its `rtl` check the synthesis equal to the RTL, and
-  the equivalence check proves the B0 synthesis equal to the RTL.
-- The mutant that loses the reset of `u_candidate_input.ready` survives. It
-  changes no port unless a core reset lasts a single clock edge, which the
-  specification rules out (20 ns minimum).
+  channel. None is short of real tracks, and detailed routing ends with no
+  marker. Six attempts are recorded in runs/r08_route_overflow.rst. The row
+  in signoff/pending passes only at or under its bound, and
+  `scripts/pending_bounds_bad.sh` (run by `make checks`) shows the check
+  failing on a report with one more edge.
+- The mutant that loses the reset of `u_candidate_input.ready` survives the
+  bench and stays in the mutant list. `tests/unit/candidate_input/run.sh`
+  (`make mutant-proof`, about 3 minutes) proves that it changes nothing that
+  leaves admission and the candidate input while every `rst_n` lasts the
+  specification's 20 ns (28 `clk` edges, or 2 edges in test mode), and
+  `run.sh --bad` shows it visible after a core reset of a single edge. The
+  step from those outputs to the block's ports is reasoned, not proved: they
+  are read only inside the compared units.
 - The B0 tie-break took 38 spare gates and the `FROZEN` bit one flop and 24
   gates, more than the requirements' estimates; both fit the spare clusters.
