@@ -35,6 +35,7 @@ slack that reaches an SRAM pin is an estimate.
    r21    B0 of r19, record written                 whole sign-off    +13.8       0           +6.4 (FF)      A0's routes    0 router    85,845 placed       45,355
    r22    release 1.0, clean checkout, --release    A0 and B0         +13.8       0           +6.0 (FF)      2 edges        0 router    85,845 placed       45,355
    r23    B0 layout proved with register map        equivalence       as r21      as r21      as r21         A0's routes    as r21      85,845 placed       45,355
+   r24    release 1.1, clean checkout, --release    A0 and B0         +13.8       0           +6.0 (FF)      2 edges        0 router    85,845 placed       45,355
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized

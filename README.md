@@ -25,7 +25,7 @@ at commit 7b2d4c2.
 
 A0 figures are from run r20 and B0 figures from run r21 (see
 [runs/](runs/runs.rst)), whole sign-offs of the same layouts that the release
-run r22 rebuilt and signed off again, unless the row says otherwise.
+runs r22 and r24 rebuilt and signed off again, unless the row says otherwise.
 Paths that touch an SRAM are timed with its typical view only, so those
 slacks and the IR drop are estimates.
 
@@ -54,14 +54,18 @@ slacks and the IR drop are estimates.
 
 ## Release
 
-Release 1.0 is commit 3c4df90. Run r22 ran `make signoff` on a clean
-checkout of it, with `build/` linked to an empty folder: it rebuilt A0 and
-B0 to GDS, ran every project script and the whole sign-off of each stepping
-with `--release`, and ended with exit 0, SIGNOFF PASS for vct-a0 and for
-vct-b0, and two own checks missing as listed in signoff/pending
-(`route_overflow`, `b0_equivalence`). Later commits add only documents and
-run records. CI's `.ci/run` passed on a clean clone of d60547d with an empty
-HOME in 26 min 25 s.
+Release 1.1 is commit 29ef9e7. Run r24 ran `make signoff` on a clean
+checkout of that commit, with `build/` linked to an empty folder: it rebuilt
+A0 and B0 to GDS (byte for byte the layouts of r17 and r19), ran every project
+script and the whole sign-off of each stepping with `--release`, and ended
+with exit 0 in 57 min 36 s, SIGNOFF PASS for vct-a0 and for vct-b0. Every own
+check passed except `route_overflow`, which stayed within the bound of its
+pending row. A0 and B0 are therefore signed off by the sign-off command but
+not in full, because of that one listed miss. Later commits add only
+documents and run records.
+
+Release 1.0 was commit 3c4df90 (run r22). CI's `.ci/run` passed on a clean
+clone of d60547d with an empty HOME in 26 min 25 s.
 
 ## Using the repository
 
