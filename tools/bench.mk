@@ -4,10 +4,11 @@ BENCH_BUILD ?= build/bench
 BENCH_PERIOD_NS ?= 0.667
 POPPY_OUT := $(BENCH_BUILD)/poppy
 
-.PHONY: bench-four-state bench-random-start bench-xcheck
+.PHONY: bench-four-state bench-random-start bench-xcheck bench-runs
 
 # Run one line of plusargs in Poppy and judge its log: the last BENCH line must be BENCH PASS.
-# $(1) label, $(2) extra options, $(3) file with one run's plusargs a line
+# $(1) label, $(2) extra options, $(3) file with one run's plusargs a line, and optionally
+# $(4) file list and $(5) top in place of the bench's
 define poppy_runs
 	@mkdir -p $(POPPY_OUT)
 	@failed=0; \
@@ -17,7 +18,7 @@ define poppy_runs
 	    seed=$${seed:-1}; \
 	    log=$(POPPY_OUT)/$(1).$$name.log; \
 	    start=$$(date +%s.%N); \
-	    poppy sim -f tb/bench.f --top vct_tb --seed $$seed --build-threads 2 $(2) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    poppy sim -f $(or $(4),tb/bench.f) --top $(or $(5),vct_tb) --seed $$seed --build-threads 2 $(2) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	    code=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
@@ -50,3 +51,10 @@ bench-random-start: $(POPPY_OUT)/reset_runs.txt
 # No control output unknown after reset, and the check seen failing on a floating presetn
 bench-xcheck:
 	BENCH_BUILD=$(BENCH_BUILD) BENCH_FILES=$(or $(BENCH_FILES),tb/bench.f) tools/poppy_xcheck.sh
+
+# Runs of another file list and top, such as a stepping's sources under a checker
+# BENCH_FILES names the list, BENCH_TOP the top, BENCH_RUNS a file of plusargs lines and BENCH_LABEL the logs.
+bench-runs:
+	@test -n "$(BENCH_FILES)" -a -n "$(BENCH_TOP)" -a -f "$(BENCH_RUNS)" || \
+	{ echo "bench-runs: set BENCH_FILES, BENCH_TOP and BENCH_RUNS"; exit 1; }
+	$(call poppy_runs,$(or $(BENCH_LABEL),runs),$(BENCH_OPTIONS),$(BENCH_RUNS),$(BENCH_FILES),$(BENCH_TOP))

@@ -16,9 +16,11 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
+# A stepping may run some stages from a folder of its own, set for those targets alone
+STAGE_SCRIPTS := flow
 LAYOUT_RUN = set -o pipefail; mkdir -p $(BUILD)/logs; \
 	/usr/bin/time -f '$(1): %e s' -a -o $(BUILD)/logs/times.txt \
-	$(LAYOUT) -exit -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+	$(LAYOUT) -exit -no_splash -threads $(THREADS) $(STAGE_SCRIPTS)/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 
 .PHONY: synth floorplan place early picture clock_tree global_route detail_route eco final FORCE
 
