@@ -135,3 +135,47 @@ in its own checks. They changed no design file.
      - low
      - The proof is committed with the real reset synchronizer, status registers and admission in the miter.
      - ``tests/unit/candidate_input/run.sh`` (PASS) and ``run.sh --bad`` (fails with single-edge resets), in ``make mutant-proof``
+
+Stepping C0's plan and RTL were reviewed by a reviewer with no part in them,
+working from the requirements, the C0 plan and the change. Three findings were
+shown by runs: C1 and C2 by static timing of a C0 layout from before sign-off,
+at SS and FF, and C3 by the twelve bench runs of the C0 design file, on the C0
+sources and on a copy with a widened SRAM enable. C4 and C5 come from
+reasoning only, C4 with figures read from the Liberty and from A0's power
+report. No finding was of high severity, and no functional fault was found in
+the change.
+
+.. list-table:: Findings of the C0 review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The SRAM gate's enable pin had less than half the setup margin of A0's ``ce_in``: +40.7 ps at SS on write bank 6, against +85.9 ps in A0. Two hold buffers of 46 ps, inserted for the macro's ``ce_in``, sat ahead of the inverter that drives both pins, while the enable pin itself had at least +87 ps of hold at FF.
+     - low
+     - In the C0 layout flow.
+     - C0 run record
+   * - C2
+     - The plan said that the macro's clock arrives as in A0. Each gate hangs on the net that feeds the nearest leaf buffer, and the macros were clocked about 20 ps later than in A0 at SS (287 to 317 ps against 266 to 294 ps). The worst path from ``rd_out`` fell from +68.3 ps to +42.3 ps.
+     - low
+     - In the C0 layout flow. The plan now gives what the tree does (SRAM clock gate under Stepping C0).
+     - C0 run record
+   * - C3
+     - An SRAM enable wider than the accesses changes no output. With the drain term clocking a draining bank in every cycle of back-pressure, all twelve runs passed, and run ``stalls`` (seed 1) read 2,167 words in the write band where 1,325 are needed.
+     - medium
+     - A checker holds every chip-enable cycle of every bank to its reason (landing read, store, drain read, fill or window read) and fails the run on any other, and on an access that is due but not enabled.
+     - ``make c0-access-check`` (12 runs pass, 41,928 accesses on the workload, each with its reason) and ``make c0-access-check-bad`` (the widened enable fails 5 of the 12 runs, which the bench passes)
+   * - C4
+     - The power budget costed the gates as ``ICGx1_ASAP7_75t_R``, though the layout builds ``ICGx8DC_ASAP7_75t_L``, and left out both the gated clock net's switching and A0's 22 ``sram_clock`` buffers, which C0 removes.
+     - low
+     - ``c0/power_budget.py`` reads the gates' cell from the C0 layout netlist, or names the floorplan's cell where no netlist is given, costs it from the Liberty, charges each macro clock net on its accessed edges only and credits A0's buffers (0.596 mW).
+     - ``make c0-power-budget-check`` (saving 78.07 mW, C0 expected 123.9 mW); the C0 run record's power by group
+   * - C5
+     - The SRAM gates' test enable is ``test_mode``, so their enables and latches are open in every test mode, and scan cannot find a fault there, such as an enable stuck at 0. The plan did not say so.
+     - low
+     - The plan states that these enables are covered by the functional bench and the access check only (Clock gating and scan).
+     - ``make c0-bench`` and ``make c0-access-check``

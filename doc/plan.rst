@@ -168,10 +168,10 @@ at or beyond W. A dropped landing sets ``STATUS.DROPPED`` and counts once in
 
 Landings into one position are resolved in block order. A landing replaces the
 resident record when the position is empty or its confidence is higher than
-the resident's. On equal confidence the resident record stays (stepping A0).
-Stepping B0 keeps the landing instead when its flip count is lower than the
-resident's, so on equal confidence and equal flip counts the resident stays in
-both steppings.
+the resident's. On equal confidence the resident record stays in stepping A0.
+Steppings B0 and C0 keep the landing instead when its flip count is lower than
+the resident's, so on equal confidence and equal flip counts the resident stays
+in every stepping.
 
 Row k of the write band holds the landings into row k. It drains to
 ``track_write`` once no more landings can reach it, which is after the last
@@ -186,6 +186,10 @@ Every bank is one ``fakeram_256x64`` behind ``vct_sram_256x64``, holding one
 block row of one band, with the block column as the address. The kit's
 simulation model ORs a write into the old word, so the project's own model
 writes the word plainly, with the kit's ports.
+
+In stepping C0 the wrapper also holds a clock gate in front of the macro's
+clock pin, so a bank is clocked only in the cycles in which it is accessed
+(see Stepping C0). Its ports are unchanged but for ``test_mode``.
 
 .. table:: Bands
 
@@ -255,7 +259,7 @@ takes the resident record, valid bit included, from the first match of:
 The replace decision in P2 is ``greater or (equal and hook)``, where
 ``greater`` and ``equal`` compare the landing's confidence with the
 resident's, and an empty resident always loses. ``hook`` is a kept tie-low
-net in A0. In B0 it is 1 when the landing's flip count is lower than the
+net in A0. In B0 and C0 it is 1 when the landing's flip count is lower than the
 resident's, taken from the resident record after the bypass, so a forwarded
 resident and one read from the bank are compared alike.
 
@@ -348,7 +352,7 @@ error.
    =======  ===============  ======  ======  ============================================================
    0x000    ``ID``           RO      APB     0x5643_5401
    0x004    ``CONFIG``       RW      APB     [7:0] width minus one (reset 255), [26:16] height minus one (reset 1079)
-   0x008    ``STATUS``       W1C     core    [0] SYNC_ERROR, [1] DROPPED, [2] FROZEN (B0 only, reads 0 in A0)
+   0x008    ``STATUS``       W1C     core    [0] SYNC_ERROR, [1] DROPPED, [2] FROZEN (B0 and C0, reads 0 in A0)
    0x00C    ``DROP_COUNT``   RO      core    [15:0] dropped landings, saturating at 65,535
    0x010    ``BLOCK_COUNT``  RO      core    [31:0] vectors sent, wrapping
    =======  ===============  ======  ======  ============================================================
@@ -357,7 +361,7 @@ error.
 flag is 1 anywhere but at block (0, 0) or 0 there, or its row-start flag is 1
 anywhere but in column 0 or 0 there. The tracker does not resynchronize its
 count on a wrong flag. ``DROPPED`` is set
-with each dropped landing. ``FROZEN`` exists in stepping B0 only and is set
+with each dropped landing. ``FROZEN`` exists in steppings B0 and C0 and is set
 with each frozen vector, that is each block whose output vector has its
 frozen bit set. A write of 1 clears a bit, and a set in the same
 cycle as the clear wins, so the bit stays 1. In A0, ``FROZEN`` reads 0 and a
@@ -432,6 +436,19 @@ first global placement. Chain 0 holds the ``pclk`` domain and chains 1 to 15
 the ``clk`` domain, so no chain crosses clocks, and no chain ends on a
 synchronizer's first stage. The scan ports stand in the RTL with their outputs
 tied low.
+
+Stepping C0 adds one gate in each of the 22 SRAM wrappers. Its test enable is
+``test_mode``, not ``scan_en``, so the macros are clocked on every edge in
+both shift and capture. The macros are on no chain.
+
+Scan does not cover the enables of these 22 gates. ``test_mode`` holds every
+gate open in all test modes, so a fault on a gate's enable or in its latch
+changes nothing that the chains capture, even an enable stuck at 0 that would
+stop its bank's clock in function. These enables are covered only by the
+functional bench, which sees a bank that misses an access through its stale
+data, and by the SRAM access check under Stepping C0, which also fails on an
+enable wider than the bank's accesses. The macro's ``ce_in`` was not
+observable by scan in A0 either, because the macro is a black box.
 
 Floorplan
 ---------
@@ -536,6 +553,153 @@ The A0 sources stay as frozen. The patches in ``eco/`` turn a copy of them into
 B0 (``make b0-rtl``, ``make b0-tb``), and ``make b0-bench`` runs the bench on
 that copy with the B0 cases in ``tests/cases/b0``, which the reference model
 writes with its B0 option.
+
+Stepping C0
+-----------
+
+C0 is a full-layer respin built for power. It keeps A0's footprint (outline,
+pin shapes and order, M7 supply pins and port budgets), so the top needs no
+change, while the floorplan, grid, placement and clock tree inside the outline
+may differ. Ports, registers and port timing are those of B0. C0 has B0's two
+changes as ordinary logic, and it gates the clock of every SRAM.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+The C0 sources are the files of ``rtl/`` with the six files of ``c0/rtl/`` in
+place of their A0 versions, as ``c0/c0.design.json`` lists them. A0 and B0 are
+built from their own sources as released.
+
+.. table:: C0 files
+
+   ============================  ===========================================================================
+   file                          change against A0
+   ============================  ===========================================================================
+   ``vct_write_band.v``          tie-break compare in place of the tie-low hook, ``test_mode`` to the banks
+   ``vct_status_registers.v``    ``STATUS.FROZEN``
+   ``vct_track_update.v``        freeze event of U2
+   ``vct_sram_256x64.v``         clock gate ``u_clock_gate`` in front of the macro
+   ``vct_read_band.v``           ``test_mode`` passed to the banks
+   ``vct.v``                     ``test_mode`` passed to both bands
+   ============================  ===========================================================================
+
+The tie-break and ``FROZEN`` follow the B0 logic table above, now synthesized
+with the rest rather than built from spare cells. The select keeps the form
+``greater or (equal and hook)``, and the P2 select reserve is checked on the C0
+layout with the compare in place. C0 places spare clusters by A0's rule, at
+least 1.5 % of cell area with no logic cell farther than 20 um from one.
+
+``make c0-bench`` runs B0's bench (``make b0-tb``) and its twelve runs on the
+C0 sources, with the cases of ``tests/cases/b0``. The bench and cases are
+B0's, unchanged, so C0 must give B0's results, and the workload must take 2.01
+cycles a block. ``make c0-unit-apb`` and ``make c0-unit-write-band`` run B0's
+unit benches on the C0 files, and ``make c0-xcheck`` the four-state check.
+
+SRAM clock gate
+~~~~~~~~~~~~~~~
+
+Each ``vct_sram_256x64`` drives the macro's clock pin from ``u_clock_gate``, a
+``vct_clock_gate``. The gate's enable is the wrapper's ``chip_enable``, which is
+the bank's access in that cycle: the fill write or a window read in the read
+band, and the P3 store, the drain read or the P0 read in the write band. The
+test enable is ``test_mode``. The macro still receives ``chip_enable`` on
+``ce_in``, so the only edges that the gate removes are those on which the macro
+does nothing.
+
+The macro updates ``rd_out`` only on an edge with ``ce_in`` asserted and holds
+it otherwise, as the simulation model does. A bank that is not clocked
+therefore holds its read data exactly as an idle bank did in A0, and the
+window multiplexers, the P1 read register and the drain register see the same
+values in every cycle.
+
+The gate is a latch and an AND. Its latch is open while the clock is low, so
+``chip_enable`` must settle, with the gate's setup time, before the rising
+edge at the gate's clock pin. That edge reaches the gate earlier than the
+macro, by the gate's own delay, so an enable path has less time than the same
+net had in A0 as ``ce_in`` into the macro. Two terms of the enables are
+decided within the cycle: the window read of the read band follows the
+admission's issue, and the P0 read of the write band follows the port rule of
+P0 (``p0_advance``). The other terms come straight from registers. In mode
+``shift``, case analysis holds ``test_mode`` at 1 and the gate is transparent.
+
+The clock tree is built with the gates taken off the clock net, and each gate
+is then hung on the net that feeds the nearest leaf buffer, where A0 hung its
+SRAM clock buffer. The macro is therefore clocked one gate delay after the
+input of that leaf buffer, and the registers of the leaf one buffer delay
+after it. The gate drives the macro's 25 fF clock pin alone, and where its
+delay exceeds the leaf buffer's, the macro is clocked later than the registers
+around it and later than in A0, as on the layout timed in the C0 review
+(finding C2 in the design review). The difference comes off the setup slack of
+the paths from ``rd_out`` into the registers that sample it, and adds to the
+hold slack of the paths into the macro. The C0 run record gives the macro
+clock arrival against the register mean and the worst ``rd_out`` path of the
+signed-off layout.
+
+A bank that is clocked and read without need changes no output, because the
+registers that sample ``rd_out`` take it only in the cycle after their own
+bank's access, and the window marks an outer row that was not read as empty.
+The bench therefore cannot see an enable that is wider than the accesses
+above. ``make c0-access-check`` runs the twelve runs of the design file again,
+with a checker (``c0/access_count.sv``) that holds every chip-enable cycle of
+every bank to its reason:
+
+* in the write band, one P0 read for each landing that advances from P0, one
+  store for each landing stored from P3 and one drain read for each drain word
+  issued, in the bank whose row register holds the landing's or the drain's
+  row,
+* in the read band, a fill write one cycle after the band accepts a record, in
+  the bank of the record's row, or a read of a bank that is one of the window
+  rows of that cycle.
+
+Any other chip-enable cycle fails the run, and so does an access that is due
+while its bank is not enabled. The check starts one edge after the first core
+reset. ``make c0-access-check-bad`` widens the write band's drain term to every
+cycle of a draining bank, under back-pressure too, and passes only if the check
+then fails.
+
+Power budget
+~~~~~~~~~~~~
+
+On the workload run at TT, the A0 sign-off (run r22) counts most of the
+block's power in the SRAMs. Part of it is the fixed 3 mW a macro, which the
+sign-off adds whatever the activity. The rest comes from the SRAM Liberty and
+is almost all the clock pin's internal energy of 1.345 pJ a transition. That
+energy is charged on every edge, so each macro costs 2.69 pJ a clock cycle,
+whether it is accessed or not. Each input pin is charged 0.013 pJ a
+transition, which is small beside it.
+
+With the gate, a bank's clock pin costs 2.69 pJ only in the cycles in which it
+is accessed. The accesses were counted at every clock edge on the workload run
+of the C0 sources (``make c0-access-counts``), and ``c0/power_budget.py``
+derives the tables below from those counts, the Liberty and the A0 power
+report (``make c0-power-budget``). Each gate is costed from the Liberty of its
+cell, which is read from the C0 layout netlist where one is built, and its
+output net is charged on the accessed edges only. C0 does not build A0's 22
+SRAM clock buffers, so their reported power is credited, and the tree drives
+each gate's clock pin in place of a buffer's input.
+
+.. include:: ../c0/power_budget.rst
+
+Only a few of the 22 banks are accessed in a cycle. A write-band bank is
+accessed three times for each block of its row (the landing's read and store
+and the drain's read), which is 5 % to 7 % of the cycles of the run. A
+read-band bank is accessed on about 40 % of them, because each block reads
+three window rows and fills one word. The write band therefore gives most of
+the saving.
+
+The last table lists what else the report shows could be gated or held. The
+register files with a write enable (landing queue store, vector output FIFO
+and candidate skid buffer) would keep only a few percent of their power behind
+per-entry gates, plus an unknown share of the clock tree. C0 does not build
+them, because the SRAM gates alone are expected to meet the 140 mW goal with a
+margin larger than their whole power. Holding the SRAM inputs while a bank is
+idle would save less than the inputs' own power in that table, so C0 does not
+hold them either.
+
+These figures rest on A0's netlist and activity and on the abstract SRAM
+model, so they are estimates. The C0 sign-off configuration sets the 140 mW
+goal on the same run, and the C0 run record gives the split by group that its
+own sign-off reports.
 
 RTL freeze
 ----------
