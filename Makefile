@@ -5,6 +5,7 @@ BUILD ?= build/vct
 LANES ?= 8
 SIGNOFF_CONFIG := signoff/vct.toml
 SIGNOFF_CONFIG_B0 := signoff/vct-b0.toml
+SIGNOFF_CONFIG_C0 := signoff/vct-c0.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci cases bench model signoff-front mutants coverage mutant-proof routed-signoff routed-checks signoff checks \
@@ -18,6 +19,8 @@ include tools/bench.mk
 include flow/views.mk
 include eco/b0.mk
 include eco/b0_layout.mk
+include c0/c0.mk
+include c0/c0_layout.mk
 
 # Check the reference model and regenerate the committed cases
 cases:
@@ -88,20 +91,25 @@ bad-inputs: $(BUILD)/place/vct.odb
 # Everything CI runs on a landing
 ci: cases signoff-front mutants coverage final equivalence checks early routed-signoff routed-checks
 
-# The whole sign-off of both steppings from a clean build, outside CI
-# A0 is signed off first, then B0 from its ECO on A0's routed database, each with the release bars,
-# under which nothing may be open. The B0 equivalence and its bad-map run go beside
-# the two sign-offs, once every file they need is built. Every check runs, and the target fails at the
+# The whole sign-off of the three steppings from a clean build, outside CI
+# A0 is signed off first, then B0 from its ECO on A0's routed database, then C0, each with the release
+# bars, under which nothing may be open. The B0 equivalence with its bad-map run, and C0's, go beside
+# the sign-offs, once every file they need is built. Every check runs, and the target fails at the
 # end if any of them failed.
-signoff: final b0 b0-synth b0-tb
+signoff: final b0 b0-synth b0-tb c0-final
 	status=0; \
 	$(MAKE) equivalence checks bench-xcheck b0-checks mutant-proof || status=1; \
-	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad; } > $(BUILD)/logs/b0-equivalence.log 2>&1 & equivalence=$$!; \
+	$(MAKE) c0-checks c0-final-scan c0-xcheck c0-access-check c0-access-check-bad || status=1; \
+	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence; } \
+		> $(BUILD)/logs/equivalence-steppings.log 2>&1 & equivalence=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --release || status=1; \
 	$(MAKE) routed-checks ROUTED_SPEF=$(SIGNOFF_OUT)/vct-a0/parasitics/SS.spef || status=1; \
+	$(MAKE) c0-power-budget-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG_B0) --release || status=1; \
+	signoff run $(SIGNOFF_CONFIG_C0) --release || status=1; \
+	$(MAKE) c0-routed-checks || status=1; \
 	wait $$equivalence || status=1; \
-	tail -n 5 $(BUILD)/logs/b0-equivalence.log; \
+	grep -E '^(check|equivalence): ' $(BUILD)/logs/equivalence-steppings.log; \
 	exit $$status
 
 clean:

@@ -1,0 +1,288 @@
+# Floorplan of stepping C0
+
+source flow/setup.tcl
+
+# Read the technology and the netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_verilog $build/synth/vct.v
+link_design vct
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set site_width 0.054
+set row_height 0.27
+
+# Measure the synthesized area
+# Every flip-flop is counted at the area of its scan twin, because the swap comes after this step.
+set cell_area 0.0
+set macro_area 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        incr macro_count
+        continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_L$} [$master getName] -> drive]} {
+        set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_L]
+        set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+puts [format "floorplan: %.1f um2 of cells with scan, %d macros of %.1f um2" $cell_area $macro_count $macro_area]
+
+# Take the outline of A0
+# C0 keeps A0's footprint exactly: a core of 3,117 sites by 998 rows inside the same margins.
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {6 * $row_height}]
+set core_sites 3117
+set core_rows 998
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %.1f %% of the core in cells and macros" \
+    $die_width $die_height $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Macro size
+set macro_width 16.72
+set macro_height 42.0
+
+# Create the rows and tracks
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Find the macros by name
+set write_banks {}
+set read_banks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set plain [string map {\\ {}} $name]
+    if {[regexp {^u_write_band/bank\[(\d+)\]\.u_sram/u_macro$} $plain -> bank]} {
+        dict set write_banks $bank $name
+    } elseif {[regexp {^u_read_band/bank\[(\d+)\]\.u_sram/u_macro$} $plain -> bank]} {
+        dict set read_banks $bank $name
+    } else {
+        error "floorplan: macro $plain belongs to neither band"
+    }
+}
+if {[dict size $write_banks] != 18 || [dict size $read_banks] != 4} {
+    error "floorplan: found [dict size $write_banks] write-band and [dict size $read_banks] read-band macros, not 18 and 4"
+}
+
+# Place one macro
+# The left macro of a pair is mirrored so that both face their channel, and every corner lies on the
+# 0.048 um grid in y, which puts the macro pins on the M4 tracks.
+proc place_bank {name x y orientation} {
+    place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation -exact
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setPlacementStatus FIRM
+}
+
+# Centre the middle channel on the core, on a site edge
+# Channel edges lie on sites, so a macro pair that stands back to back takes 621 sites (33.534 um)
+# and a lone macro 310 sites. The 0.094 um left between the backs clears the 0.072 um spacing that
+# M4 needs between the macros' wide obstructions, which 620 sites (0.040 um) broke in the router.
+set core_top [expr {$margin_y + $core_height}]
+set centre [expr {$margin_x + ($core_sites / 2) * $site_width}]
+proc site_x {sites} {
+    global centre site_width
+    expr {$centre + $sites * $site_width}
+}
+
+# Place the write band in the north, three column pairs of three macros
+# Tiers stand 3.36 um apart, which leaves the outer banks' wires a mouth on M2 and M4 between them.
+# Pair 0 is west, 1 the middle and 2 east; bank k sits in pair k / 6, tier (k mod 6) / 2, side k mod 2.
+set tier_pitch 45.36
+set band_top [expr {floor(($core_top - 0.5) / 2.16) * 2.16}]
+set band_bottom [expr {$band_top - 2 * $tier_pitch - $macro_height}]
+set channel_edges [list \
+    [list [site_x -1159] [site_x -825]] \
+    [list [site_x -204] [site_x 204]] \
+    [list [site_x 825] [site_x 1159]]]
+dict for {bank name} $write_banks {
+    set pair [expr {$bank / 6}]
+    set tier [expr {($bank % 6) / 2}]
+    set side [expr {$bank % 2}]
+    lassign [lindex $channel_edges $pair] channel_left channel_right
+    set y [expr {$band_bottom + $tier * $tier_pitch}]
+    if {$side == 0} {
+        place_bank $name [expr {$channel_left - $macro_width}] $y MY
+    } else {
+        place_bank $name $channel_right $y R0
+    }
+}
+
+# Place the read band below it, two facing pairs on both sides of the middle channel
+set read_bottom [expr {$band_bottom - $tier_pitch}]
+set read_channels [list [list [site_x -848] [site_x -514]] [list [site_x 514] [site_x 848]]]
+dict for {bank name} $read_banks {
+    set pair [expr {$bank / 2}]
+    set side [expr {$bank % 2}]
+    lassign [lindex $read_channels $pair] channel_left channel_right
+    if {$side == 0} {
+        place_bank $name [expr {$channel_left - $macro_width}] $read_bottom MY
+    } else {
+        place_bank $name $channel_right $read_bottom R0
+    }
+}
+puts [format "floorplan: write band %.2f to %.2f um, read band from %.2f um" $band_bottom [expr {$band_top}] $read_bottom]
+
+# Cut rows around the macros and insert taps
+# Halos of 37 sites leave 260 sites (14.04 um) of rows in the outer channels. Shorter pieces would get
+# no tap and are dropped, with a limit just under 14 um because the end caps count against it.
+set halo_x [expr {37 * $site_width}]
+# Halos of 1.68 um above and below keep the mouths between tiers free of cells.
+set halo_y 1.68
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 13.5
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set hx [expr {round($halo_x * $dbu)}]
+        set hy [expr {round($halo_y * $dbu)}]
+        $inst setHalo $hx $hy $hx $hy 0
+    }
+}
+
+# Place each SRAM clock gate beside its macro's clock pin
+# The gate drives the pin alone, so it is sized up for the pin's 25 fF and set at the end of a channel
+# row next to the macro, four rows below the pin's row. Fixed there, it stays put through placement and
+# repair. In the pin's own row, among the address, enable and clock pins at the macro's top corner,
+# the gates crowded the mouths between the tiers, and global routing overflowed there.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gate_width [$gate_master getWidth]
+set site [expr {round($site_width * $dbu)}]
+proc overlaps_placed {row_box x0 x1} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
+        if {[$box xMax] > $x0 && [$box xMin] < $x1} { return 1 }
+    }
+    return 0
+}
+foreach macro [concat [dict values $write_banks] [dict values $read_banks]] {
+    set clock_pin [[$block findInst $macro] findITerm clk]
+    set gate ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "floorplan: the clock of $macro does not come from a clock gate"
+    }
+    set pin_box [$clock_pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # Take the row piece four rows below the pin whose end lies nearest the pin
+    set row_pitch [expr {round($row_height * $dbu)}]
+    set core_bottom [[$block getCoreArea] yMin]
+    set gate_y [expr {$core_bottom + ((($pin_y - $core_bottom) / $row_pitch) - 4) * $row_pitch}]
+    set best_row ""
+    set best_distance inf
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $gate_y} continue
+        set distance [expr {min(abs([$box xMin] - $pin_x), abs([$box xMax] - $pin_x))}]
+        if {$distance < $best_distance} {
+            set best_row $row
+            set best_distance $distance
+        }
+    }
+    if {$best_row eq ""} { error "floorplan: no row below the clock pin of $macro" }
+    set row_box [$best_row getBBox]
+
+    # Step away from the macro to the first free sites
+    if {abs([$row_box xMax] - $pin_x) < abs([$row_box xMin] - $pin_x)} {
+        set x [expr {[$row_box xMax] - $gate_width}]
+        set step [expr {-$site}]
+    } else {
+        set x [$row_box xMin]
+        set step $site
+    }
+    while {[overlaps_placed $row_box $x [expr {$x + $gate_width}]]} {
+        incr x $step
+        if {$x < [$row_box xMin] || $x + $gate_width > [$row_box xMax]} {
+            error "floorplan: no room in the row beside $macro"
+        }
+    }
+    $gate swapMaster $gate_master
+    $gate setOrient [$best_row getOrient]
+    $gate setLocation $x [$row_box yMin]
+    $gate setPlacementStatus FIRM
+    $gate setDoNotTouch 1
+    set gate_box [$gate getBBox]
+    set distance [expr {abs(([$gate_box xMin] + [$gate_box xMax]) / 2 - $pin_x) + abs(([$gate_box yMin] + [$gate_box yMax]) / 2 - $pin_y)}]
+    puts [format "floorplan: %s at %.3f %.3f, centre %.2f um from the clock pin" [$gate getName] \
+        [expr {double($x) / $dbu}] [expr {double([$row_box yMin]) / $dbu}] [expr {double($distance) / $dbu}]]
+}
+
+# Constrain the pins by interface and edge, as A0 does
+# The placer draws the cells toward these regions rather than toward the placed pins, so they stay
+# although the pins themselves are taken from A0 below. Without them the APB registers were placed at
+# the west edge, 120 um from their pins.
+set middle_y [expr {$die_height / 2}]
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+    return $names
+}
+set west_channel [lindex $channel_edges 0]
+set east_channel [lindex $channel_edges 2]
+set_io_pin_constraint -pin_names [port_names {candidate_*}] -region left:10-120
+set_io_pin_constraint -pin_names [port_names {track_read_*}] \
+    -region [format "top:%.2f-%.2f" [lindex $west_channel 0] [lindex $west_channel 1]]
+set_io_pin_constraint -pin_names [port_names {track_write_*}] \
+    -region [format "top:%.2f-%.2f" [lindex $east_channel 0] [lindex $east_channel 1]]
+set_io_pin_constraint -pin_names [port_names {vector_*}] \
+    -region [format "right:%.2f-%.2f" [expr {$middle_y - 15}] [expr {$middle_y + 15}]]
+set_io_pin_constraint -pin_names [port_names {pclk presetn apb_*}] \
+    -region [format "bottom:%.2f-%.2f" 10 [expr {0.55 * $die_width}]]
+set_io_pin_constraint -pin_names [port_names {scan_en test_mode scan_in* scan_out*}] \
+    -region [format "bottom:%.2f-%.2f" [expr {0.6 * $die_width}] [expr {$die_width - 10}]]
+
+# Take every signal pin from the floorplan of A0
+# The top is shared with A0, so each pin keeps A0's layer, shape, place and status. The pin placer
+# would put them elsewhere for C0's netlist.
+set pin_def $::env(A0_FLOORPLAN_DEF)
+set file [open $pin_def]
+set text [read $file]
+close $file
+set first [string first "\nPINS " $text]
+set last [string first "\nEND PINS" $text]
+if {$first < 0 || $last < 0} { error "floorplan: no PINS section in $pin_def" }
+set tech [[ord::get_db] getTech]
+set taken 0
+foreach entry [lrange [split [string map [list "\n    - " \x01] [string range $text $first $last]] \x01] 1 end] {
+    set entry [regsub -all {\s+} $entry " "]
+    if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+            $entry -> name layer x0 y0 x1 y1 status x y]} {
+        error "floorplan: cannot read the pin entry '$entry'"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: A0 has pin $name, which C0 lacks" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    # A pin placed by hand is FIRM in the database and FIXED in the DEF
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr taken
+}
+if {$taken != [llength [$block getBTerms]]} {
+    error "floorplan: $taken pins in $pin_def for [llength [$block getBTerms]] ports"
+}
+puts "floorplan: $taken pins taken from $pin_def"
+
+save_stage floorplan
+puts "floorplan: saved"
