@@ -157,13 +157,13 @@ the change.
    * - C1
      - The SRAM gate's enable pin had less than half the setup margin of A0's ``ce_in``: +40.7 ps at SS on write bank 6, against +85.9 ps in A0. Two hold buffers of 46 ps, inserted for the macro's ``ce_in``, sat ahead of the inverter that drives both pins, while the enable pin itself had at least +87 ps of hold at FF.
      - low
-     - In the C0 layout flow.
-     - C0 run record
+     - Not made. The enable keeps its driver shared with ``ce_in``, and its setup passes (+53 ps worst at SS, flow extraction of run r25). Open.
+     - run r25 record
    * - C2
      - The plan said that the macro's clock arrives as in A0. Each gate hangs on the net that feeds the nearest leaf buffer, and the macros were clocked about 20 ps later than in A0 at SS (287 to 317 ps against 266 to 294 ps). The worst path from ``rd_out`` fell from +68.3 ps to +42.3 ps.
      - low
-     - In the C0 layout flow. The plan now gives what the tree does (SRAM clock gate under Stepping C0).
-     - C0 run record
+     - The plan now gives what the tree does (SRAM clock gate under Stepping C0). The gates were not moved up the tree. Open.
+     - run r25 record (macros about 28 ps after the register mean at SS; sign-off slack passes)
    * - C3
      - An SRAM enable wider than the accesses changes no output. With the drain term clocking a draining bank in every cycle of back-pressure, all twelve runs passed, and run ``stalls`` (seed 1) read 2,167 words in the write band where 1,325 are needed.
      - medium

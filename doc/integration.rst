@@ -389,6 +389,43 @@ other clusters stay free for a later stepping.
    farthest logic cell from a spare    at most 20 um        11.66 um               11.69 um
    ==================================  ===================  =====================  ===================
 
+Stepping C0
+-----------
+
+C0 is a full-layer respin of this block with B0's function and clock gates
+on the SRAMs (*Tracker specification*, section Stepping C0). It keeps A0's
+footprint, so nothing at your top changes: outline, pin shapes, layers and
+order, M7 supply pins, the M8 straps and feed points, the port budgets and
+the constraints are those of A0. The sign-off's frozen check of C0 against
+A0's final DEF passes for ports, pins, pin order and outline (run r25). The
+following differ from A0, with C0 figures from the sign-off of run r25.
+
+.. table:: C0 against A0
+
+   ===================================  =====================  =====================
+   item                                 A0 (r20)               C0 (r25)
+   ===================================  =====================  =====================
+   ``clk`` insertion, SS / TT / FF      245.5 / 185.8 / 152.1  252.2 / 189.3 / 153.7 ps
+   ``pclk`` insertion, SS / TT / FF     93.1 / 69.3 / 55.8     121.0 / 90.2 / 72.6 ps
+   port skew                            16.7 ps                29.1 ps
+   power at TT, workload run            201.9 mW               125.4 mW
+   static drop, worst rail              1.04 %                 0.96 %
+   registers on the chains              16,681                 16,682
+   ===================================  =====================  =====================
+
+The chains are ordered by clock leaf as in A0, with 91 flip-flops on chain 0
+(``pclk``), 1,106 on chains 1 to 14 and 1,107 on chain 15, where C0's
+``FROZEN`` register lies. The 22 SRAM clock gates hold no flip-flop and their
+test enable is ``test_mode``, so in both test modes the macros are clocked on
+every edge, as in A0. The spare clusters are A0's (1.92 % of cell area,
+farthest logic cell 12.2 um on the placed C0 layout).
+
+``make views VARIANT=c0 VIEWS_FROM=build/c0/final`` writes C0's views into
+``build/vct/views/c0`` with the same files as A0's, and ``make views-check``
+with the same variables reads them back. The views of C0 carry its own
+insertion delays, so balance your tree to the C0 figures above when you
+integrate C0.
+
 Open items
 ----------
 

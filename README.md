@@ -6,9 +6,11 @@ estimator's eight candidate vectors against the tracks that the previous frame
 of the same direction projected into the block's neighbourhood, keeps the most
 consistent one, updates the block's track and projects it forward for the next
 frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
-256 x 64 bits and eight evaluation lanes. Two steppings are delivered: A0, and
+256 x 64 bits and eight evaluation lanes. Three steppings are delivered: A0;
 B0, a metal-only ECO of A0 that adds the flip-count tie-break and the sticky
-`STATUS.FROZEN` bit.
+`STATUS.FROZEN` bit; and C0, a full-layer respin in A0's footprint that has
+B0's function as ordinary logic and gates the clock of every SRAM, which takes
+the block's power on the workload from 201.9 mW to 125.4 mW.
 
 ![Routed block](doc/images/routed_small.png)
 
@@ -18,39 +20,43 @@ the project's own checks stands in signoff/pending: global routing leaves 2
 gcell edges over their derated capacity by one track each (A0, and B0 keeps
 A0's routes). That row passes only within its bound of 2 edges, one track
 each and none short of real tracks. Every other own check passes, the
-equivalence check of the B0 layout netlist included. The RTL of A0 is frozen
-at commit 7b2d4c2.
+equivalence check of the B0 layout netlist included. C0 passes the whole
+sign-off too (run r25), with its own global-route miss of one edge by one
+track listed in the same way. The RTL of A0 is frozen at commit 7b2d4c2.
 
 ## Targets and results
 
 A0 figures are from run r20 and B0 figures from run r21 (see
 [runs/](runs/runs.rst)), whole sign-offs of the same layouts that the release
-runs r22 and r24 rebuilt and signed off again, unless the row says otherwise.
+runs r22 and r24 rebuilt and signed off again, and C0 figures from run r25
+at the commit that added C0, unless the row says otherwise.
 Paths that touch an SRAM are timed with its typical view only, so those
 slacks and the IR drop are estimates.
 
-| target | limit | A0 | B0 |
-|---|---|---|---|
-| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | +13.8 ps (TT +78.8, FF +106.4) |
-| shift mode at SS, setup | 10 ns | +6.96 ns | +6.96 ns |
-| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | +6.4, +12.4, +19.7 ps |
-| slew, capacitance, fanout at every corner and mode | Liberty and SDC limits | none over | none over |
-| throughput, sustained workload (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 |
-| P2 select reserve (routed, SS, project script) | at least 150 ps in A0 | 195.3 ps (r22; 205.8 ps placed) | 104.1 ps left after the ECO (r19) |
-| outline | 46,490 um2, 1.6:1 | 170.478 x 272.7 um, 46,489 um2 | as A0 (frozen) |
-| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS | 0.83 % VDD, 1.04 % VSS |
-| routing layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | as A0 |
-| router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
-| global-route overflow (project script) | none | **2 edges, 1 track each (open, bound in the pending list)** | A0's routes |
-| cells added, moved or resized by the ECO | none | | none (frozen check) |
-| base layers against A0 (project XOR) | no difference | | equal on every layer below M1 (r19) |
-| scan shift (project script) | 16 chains | 16 shift (91 and 15 of 1,106) | 16 shift, chain 10 now 1,107 (r19) |
-| four-state check (project script) | no control output unknown | pass | pass (r19) |
-| equivalence with the RTL (project script) | proved | proved | synthesis and layout proved (r23, layout with the register map) |
-| SLVT share of cells (project script) | at most 25 % | 0 % | as A0 |
-| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) |
-| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20, the survivor proved invisible under full-length resets | 29 of 30 / 20 of 20 |
-| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % |
+| target | limit | A0 | B0 | C0 |
+|---|---|---|---|---|
+| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | +13.8 ps (TT +78.8, FF +106.4) | +13.8 ps (TT +78.2, FF +107.5) |
+| shift mode at SS, setup | 10 ns | +6.96 ns | +6.96 ns | +6.92 ns |
+| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | +6.4, +12.4, +19.7 ps | +7.8, +12.8, +22.4 ps |
+| slew, capacitance, fanout at every corner and mode | Liberty and SDC limits | none over | none over | none over |
+| throughput, sustained workload (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 |
+| P2 select reserve (routed, SS, project script) | at least 150 ps in A0 | 195.3 ps (r22; 205.8 ps placed) | 104.1 ps left after the ECO (r19) | 177.0 ps with the tie-break in the select (210.6 ps placed) |
+| outline | 46,490 um2, 1.6:1 | 170.478 x 272.7 um, 46,489 um2 | as A0 (frozen) | as A0 (frozen ports, pins, pin order, outline) |
+| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS | 0.83 % VDD, 1.04 % VSS | 0.66 % VDD, 0.96 % VSS |
+| routing layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | as A0 | as A0 |
+| router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| global-route overflow (project script) | none | **2 edges, 1 track each (open, bound in the pending list)** | A0's routes | **1 edge, 1 track (open, bound in the pending list)** |
+| cells added, moved or resized by the ECO | none | | none (frozen check) |  |
+| base layers against A0 (project XOR) | no difference | | equal on every layer below M1 (r19) |  |
+| scan shift (project script) | 16 chains | 16 shift (91 and 15 of 1,106) | 16 shift, chain 10 now 1,107 (r19) | 16 shift after the tree, chain 15 now 1,107 |
+| four-state check (project script) | no control output unknown | pass | pass (r19) | pass |
+| equivalence with the RTL (project script) | proved | proved | synthesis and layout proved (r23, layout with the register map) | synthesis and layout proved |
+| SLVT share of cells (project script) | at most 25 % | 0 % | as A0 | 0 % |
+| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) | 1.92 %, 12.2 um (placed) |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20, the survivor proved invisible under full-length resets | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % |
+| power at TT on the workload run (sign-off) | C0 goal: at most 140 mW | 201.9 mW | 201.9 mW | 125.4 mW |
+| SRAM enables held to their accesses (project script) | every access with its reason | | | 12 runs pass, a widened enable fails |
 
 ## Release
 
@@ -67,6 +73,25 @@ documents and run records.
 Release 1.0 was commit 3c4df90 (run r22). CI's `.ci/run` passed on a clean
 clone of d60547d with an empty HOME in 26 min 25 s.
 
+## Steppings and their sources
+
+The three steppings are built from one tree, each from its own sources, so
+that make can rebuild A0 byte for byte while B0 and C0 change.
+
+| stepping | sources | layout | sign-off configuration |
+|---|---|---|---|
+| A0 | `rtl/` (frozen), `design.json` | `flow/` from synthesis, in `build/vct` | `signoff/vct.toml` |
+| B0 | a copy of `rtl/` with `eco/b0_rtl.patch` applied, `eco/b0.design.json` | `flow/b0_eco.tcl` on A0's routed database, in `build/b0` | `signoff/vct-b0.toml`, frozen against A0 |
+| C0 | the files of `c0/rtl/` in place of theirs in `rtl/`, `c0/c0.design.json` | `flow/` with the floorplan and clock tree of `c0/flow/`, from synthesis, in `build/c0` | `signoff/vct-c0.toml`, with A0's boundary frozen |
+
+B0 is a patch because it is a metal-only change of A0's layout, and the patch
+is what the ECO implements. C0 is a full-layer respin, so it has real
+sources. Only the six files that differ are in `c0/rtl/`, and
+`c0/c0.design.json` takes the others from `rtl/`, so a reader sees C0's whole
+change as a diff against A0. C0's make targets are in `c0/c0.mk` (bench,
+access check, power budget, front sign-off) and `c0/c0_layout.mk` (layout and
+own checks). B0 and C0 are judged by B0's bench and cases.
+
 ## Using the repository
 
 The test command, which CI runs on every landing:
@@ -82,7 +107,12 @@ supply feeds, global-route overflow), the early sign-off on the placed DEF,
 the routing and slack checks on the routed DEF, and the P2 reserve on the
 routed layout.
 
-`make signoff` rebuilds A0 and B0 and runs the whole sign-off of each with
+CI lays out A0 only, because A0 is the stepping that B0 and C0 are frozen
+against and its layout with every own check fits CI's time limit. B0 and C0
+are laid out and signed off by `make signoff`, which takes about an hour and a
+half.
+
+`make signoff` rebuilds A0, B0 and C0 and runs the whole sign-off of each with
 every project script. Other targets:
 
 | target | what it does |
@@ -95,6 +125,10 @@ every project script. Other targets:
 | `make xor XOR_B=build/b0/final/vct.gds` | base-layer XOR of two streams |
 | `make checks`, `make bench-xcheck`, `make equivalence` | the project's own checks of A0 |
 | `make b0-equivalence`, `make b0-equivalence-bad` | the B0 synthesis and layout netlists against the B0 RTL, and the layout check failing with a wrong register map |
+| `make c0-final`, `make c0-checks`, `make c0-equivalence` | C0 to GDS, its own layout checks, its netlists against the C0 RTL |
+| `make c0-bench`, `make c0-access-check`, `make c0-access-check-bad` | B0's bench runs on the C0 sources, every SRAM access held to its reason, and that check failing on a widened enable |
+| `make c0-power-budget`, `make c0-power-budget-check` | the expected power of C0 from the access counts, written into the specification |
+| `make views VARIANT=c0 VIEWS_FROM=build/c0/final` | C0's hand-off views |
 | `make mutant-proof` | the proof for the surviving mutant, and that proof failing with single-edge resets |
 | `make picture`, `make model`, `make bad-inputs` | layout pictures, the Murphi models, each layout check on a bad input |
 
@@ -142,5 +176,13 @@ which step each runs. There is one level, so no flat-timing script is needed.
   `run.sh --bad` shows it visible after a core reset of a single edge. The
   step from those outputs to the block's ports is reasoned, not proved: they
   are read only inside the compared units.
+- C0's global routing also ends one edge over its derated capacity by one
+  track (`c0_route_overflow`, bound in signoff/pending), at A0's hot spot.
+  The count moved between 1 and 45 edges with the gates' placement.
+- Two findings of the C0 review are not acted on: the SRAM gates' enables
+  share a driver and two hold buffers with the macros' `ce_in` (C1, worst
+  enable setup +53 ps at SS by the flow's extraction), and the macros are
+  clocked about 28 ps after the register mean (C2). Both pass.
+- C0's port skew is 29.1 ps, close to its 30 ps limit.
 - The B0 tie-break took 38 spare gates and the `FROZEN` bit one flop and 24
   gates, more than the requirements' estimates; both fit the spare clusters.
