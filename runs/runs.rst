@@ -37,6 +37,7 @@ slack that reaches an SRAM pin is an estimate.
    r23    B0 layout proved with register map        equivalence       as r21      as r21      as r21         A0's routes    as r21      85,845 placed       45,355
    r24    release 1.1, clean checkout, --release    A0 and B0         +13.8       0           +6.0 (FF)      2 edges        0 router    85,845 placed       45,355
    r25    C0, SRAM clock gates, --record            whole sign-off    +13.8       0           +7.8 (FF)      1 edge         0 router    86,790 placed       45,355
+   r26    release 1.2, clean checkout, --release    A0, B0 and C0     +13.8       0           +6.0 (FF)      2 and 1 edges  0 router    as r17, r25         45,355
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized

@@ -60,15 +60,24 @@ slacks and the IR drop are estimates.
 
 ## Release
 
-Release 1.1 is commit 29ef9e7. Run r24 ran `make signoff` on a clean
+Release 1.2 is commit 2a0e1b6. Run r26 ran `make signoff` on a clean
+checkout of that commit, with `build/` linked to an empty folder: it rebuilt
+A0, B0 and C0 to GDS (byte for byte the layouts of r17, r19 and r25), ran
+every project script and the whole sign-off of each stepping with
+`--release`, and ended with exit 0 in 1 h 10 min 31 s, SIGNOFF PASS for
+vct-a0, vct-b0 and vct-c0, with C0 at 125.4 mW against its 140 mW goal. Every
+own check passed except `route_overflow` (A0, and B0 with A0's routes) and
+`c0_route_overflow` (C0), each within the bound of its pending row. So each
+stepping is signed off by the sign-off command, and none in full, because of
+those listed misses. Later commits add only documents and run records.
+
+Release 1.1 was commit 29ef9e7. Run r24 ran `make signoff` on a clean
 checkout of that commit, with `build/` linked to an empty folder: it rebuilt
 A0 and B0 to GDS (byte for byte the layouts of r17 and r19), ran every project
 script and the whole sign-off of each stepping with `--release`, and ended
 with exit 0 in 57 min 36 s, SIGNOFF PASS for vct-a0 and for vct-b0. Every own
 check passed except `route_overflow`, which stayed within the bound of its
-pending row. A0 and B0 are therefore signed off by the sign-off command but
-not in full, because of that one listed miss. Later commits add only
-documents and run records.
+pending row.
 
 Release 1.0 was commit 3c4df90 (run r22). CI's `.ci/run` passed on a clean
 clone of d60547d with an empty HOME in 26 min 25 s.
@@ -109,8 +118,8 @@ routed layout.
 
 CI lays out A0 only, because A0 is the stepping that B0 and C0 are frozen
 against and its layout with every own check fits CI's time limit. B0 and C0
-are laid out and signed off by `make signoff`, which takes about an hour and a
-half.
+are laid out and signed off by `make signoff`, which took 71 minutes in run
+r26.
 
 `make signoff` rebuilds A0, B0 and C0 and runs the whole sign-off of each with
 every project script. Other targets:
