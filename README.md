@@ -28,8 +28,9 @@ track listed in the same way. The RTL of A0 is frozen at commit 7b2d4c2.
 
 A0 figures are from run r20 and B0 figures from run r21 (see
 [runs/](runs/runs.rst)), whole sign-offs of the same layouts that the release
-runs r22 and r24 rebuilt and signed off again, and C0 figures from run r25
-at the commit that added C0, unless the row says otherwise.
+runs r22, r24 and r26 rebuilt and signed off again, and C0 figures from run
+r25, a whole sign-off of the C0 layout that release run r26 rebuilt byte for
+byte at commit 2a0e1b6 and signed off again, unless the row says otherwise.
 Paths that touch an SRAM are timed with its typical view only, so those
 slacks and the IR drop are estimates.
 
