@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working from the requirements and the plan alone. Each finding below was
+The plan was reviewed independently before design work, from the
+requirements and the plan alone. Each finding below was
 shown with a failing case, and the plan was fixed before the RTL. A second
 set of cases (S1 to S6) came from a later reading of the plan and the
 requirements, with nothing run. The last column names the test or run that
@@ -136,8 +136,8 @@ in its own checks. They changed no design file.
      - The proof is committed with the real reset synchronizer, status registers and admission in the miter.
      - ``tests/unit/candidate_input/run.sh`` (PASS) and ``run.sh --bad`` (fails with single-edge resets), in ``make mutant-proof``
 
-Stepping C0's plan and RTL were reviewed by a reviewer with no part in them,
-working from the requirements, the C0 plan and the change. Three findings were
+Stepping C0's plan and RTL were reviewed independently, from the
+requirements, the C0 plan and the change. Three findings were
 shown by runs: C1 and C2 by static timing of a C0 layout from before sign-off,
 at SS and FF, and C3 by the twelve bench runs of the C0 design file, on the C0
 sources and on a copy with a widened SRAM enable. C4 and C5 come from

@@ -55,7 +55,7 @@ in the map and must end in a difference.
    check b0_equivalence: PASS
    equivalence: build/b0/equivalence/mapped_bad.v differs from build/b0/synth/vct.v (exit 1)
 
-In the lead build the target took 51 s (against the RTL 25 s, paired 4 s).
+In the working build the target took 51 s (against the RTL 25 s, paired 4 s).
 Against the RTL a wrong map does not give a difference, because there the
 names only guide the search: the bad map ended with no answer at 1,246 s.
 The bad-map run therefore uses the paired check. The paired job leaves out

@@ -63,7 +63,7 @@ the largest part that activity sets; the register files with a write enable
 (landing queue store, vector output FIFO, candidate skid buffer) would save
 about 4 mW more with gates of their own, which C0 does not build.
 
-Own checks of the same layout, each from a make target in the lead build:
+Own checks of the same layout, each from a make target in the working build:
 
 ::
 
