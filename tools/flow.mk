@@ -43,6 +43,13 @@ $(BUILD)/synth/vct.v: $(STAMPS)/synth.sum
 	set -o pipefail; /usr/bin/time -f 'synth: %e s' -o $(BUILD)/logs/times.txt \
 	$(SYNTHESIS) tools/synth.tcl $(@D) $(LANES) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(BUILD)/logs/synth.log
 
+# Files that a layout stage writes into its folder
+# A stage removes them before it runs, so that no check reads a report or database of an earlier run that
+# this one did not write again. The stream in the final folder stays, because its own rule redoes it
+# whenever the final database changes.
+STAGE_FILES := vct.odb vct.def vct.v *.rpt *.spef *.tsv *.txt
+clear_stage = rm -f $(addprefix $(1)/,$(STAGE_FILES))
+
 # Layout stages, each from the database of the one before
 # stage folder, script, inputs
 define layout_stage
@@ -50,6 +57,7 @@ $(STAMPS)/$(1).sum: $(3) flow/setup.tcl tools/layout_hooks.tcl FORCE
 	$$(refresh_stamp)
 
 $(BUILD)/$(1)/vct.odb: $(STAMPS)/$(1).sum
+	$$(call clear_stage,$(BUILD)/$(1))
 	$$(call LAYOUT_RUN,$(2))
 endef
 
