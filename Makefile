@@ -13,6 +13,9 @@ SIGNOFF_OUT := build/signoff
 
 all: final
 
+# Delete a target whose recipe failed, so that a later run never takes a half-written stage for a whole one
+.DELETE_ON_ERROR:
+
 include tools/flow.mk
 include tools/equivalence.mk
 include tools/bench.mk
@@ -74,15 +77,16 @@ checks: $(BUILD)/place/vct.odb $(BUILD)/global_route/vct.odb
 	scripts/run_check.sh scan_shift env SCAN_DIR=$(BUILD)/checks/scan_shift scripts/scan_shift.sh $(CHECK_DEF)
 	scripts/run_check.sh power_sources python3 scripts/power_sources.py --def $(CHECK_DEF) $(SUPPLY_FEEDS) \
 	--output signoff/vct.sources.toml --check
-	scripts/run_check.sh route_overflow scripts/route_overflow.sh $(BUILD)/global_route/congestion.rpt
-	scripts/pending_bounds_bad.sh $(BUILD)/global_route/congestion.rpt $(BUILD)/checks/bounds_bad
+	scripts/run_check.sh route_overflow scripts/route_overflow.sh $(BUILD)/global_route
+	scripts/pending_bounds_bad.sh $(BUILD)/global_route $(BUILD)/checks/bounds_bad
+	scripts/stale_reports_bad.sh $(BUILD) $(BUILD)/checks/stale_reports
 
 # P2 select reserve on the routed layout, timed on the sign-off's extraction
 ROUTED_SPEF ?= $(SIGNOFF_OUT)/routed/parasitics/SS.spef
 
 routed-checks:
-	scripts/run_check.sh p2_reserve_routed env P2_DEF=$(BUILD)/final/vct.def P2_SPEF=$(ROUTED_SPEF) P2_CLOCK_TREE=1 \
-	openroad -exit -no_splash scripts/p2_reserve.tcl
+	scripts/run_check.sh p2_reserve_routed env P2_DEF=$(BUILD)/final/vct.def P2_SPEF=$(ROUTED_SPEF) P2_RUN=vct-a0 \
+	P2_CLOCK_TREE=1 openroad -exit -no_splash scripts/p2_reserve.tcl
 
 # Show each own check failing on a bad input, outside CI
 bad-inputs: $(BUILD)/place/vct.odb

@@ -21,7 +21,7 @@ ifneq ($(abspath $(BUILD)),$(abspath $(BUILD_C0)))
 $(BUILD_C0)/synth/vct.v: FORCE
 	$(MAKE) synth BUILD=$(BUILD_C0) RTL_FILES="$(C0_RTL_FILES)"
 
-# Layout stages, each from the database of the one before
+# Layout stages, each from the database of the one before, clearing its old files as A0's do
 # The stage scripts take their build folder from BUILD and BUILD_DIR, so both point at BUILD_C0 for
 # these targets alone.
 # stage folder, script, folder of the script, inputs
@@ -33,6 +33,7 @@ $(BUILD_C0)/$(1)/vct.odb: private override BUILD = $(BUILD_C0)
 $(BUILD_C0)/$(1)/vct.odb: private export BUILD_DIR = $(BUILD_C0)
 $(BUILD_C0)/$(1)/vct.odb: private STAGE_SCRIPTS = $(3)
 $(BUILD_C0)/$(1)/vct.odb: $(C0_STAMPS)/$(1).sum
+	$$(call clear_stage,$(BUILD_C0)/$(1))
 	$$(call LAYOUT_RUN,$(2))
 endef
 
@@ -49,19 +50,8 @@ $(eval $(call c0_stage,place,repair_place,flow,$(BUILD_C0)/spares/vct.odb flow/r
 $(eval $(call c0_stage,clock_tree,clock_tree,c0/flow,$(BUILD_C0)/place/vct.odb c0/flow/clock_tree.tcl \
 	flow/scan_order.tcl flow/corners.tcl))
 
-# The router writes the congestion report only when some gcell edge is over capacity, so the old
-# report is removed first and a run that ends without one leaves an empty report.
-$(C0_STAMPS)/global_route.sum: $(BUILD_C0)/clock_tree/vct.odb flow/global_route.tcl flow/corners.tcl flow/setup.tcl \
-	tools/layout_hooks.tcl FORCE
-	$(refresh_stamp)
-
-$(BUILD_C0)/global_route/vct.odb: private override BUILD = $(BUILD_C0)
-$(BUILD_C0)/global_route/vct.odb: private export BUILD_DIR = $(BUILD_C0)
-$(BUILD_C0)/global_route/vct.odb: $(C0_STAMPS)/global_route.sum
-	rm -f $(BUILD_C0)/global_route/congestion.rpt
-	$(call LAYOUT_RUN,global_route)
-	test -f $(BUILD_C0)/global_route/congestion.rpt || : > $(BUILD_C0)/global_route/congestion.rpt
-
+$(eval $(call c0_stage,global_route,global_route,flow,$(BUILD_C0)/clock_tree/vct.odb flow/global_route.tcl \
+	flow/corners.tcl))
 $(eval $(call c0_stage,detail_route,detail_route,flow,$(BUILD_C0)/global_route/vct.odb flow/detail_route.tcl))
 $(eval $(call c0_stage,eco,eco,flow,$(BUILD_C0)/detail_route/vct.odb flow/eco.tcl flow/corners.tcl))
 $(eval $(call c0_stage,final,finish,flow,$(BUILD_C0)/eco/vct.odb flow/finish.tcl))
@@ -109,14 +99,14 @@ c0-checks: $(BUILD_C0)/place/vct.odb $(BUILD_C0)/global_route/vct.odb
 	scripts/run_check.sh c0_scan_shift env SCAN_DIR=$(BUILD_C0)/checks/scan_shift scripts/scan_shift.sh $(C0_CHECK_DEF)
 	scripts/run_check.sh c0_power_sources python3 scripts/power_sources.py --def $(C0_CHECK_DEF) $(SUPPLY_FEEDS) \
 	--output signoff/vct.sources.toml --check
-	scripts/run_check.sh c0_route_overflow scripts/route_overflow.sh $(BUILD_C0)/global_route/congestion.rpt
+	scripts/run_check.sh c0_route_overflow scripts/route_overflow.sh $(BUILD_C0)/global_route
 
 # P2 select reserve on the routed layout, timed on the sign-off's extraction
 C0_ROUTED_SPEF ?= $(SIGNOFF_OUT)/vct-c0/parasitics/SS.spef
 
 c0-routed-checks: $(BUILD_C0)/final/vct.gds
 	scripts/run_check.sh c0_p2_reserve_routed env P2_DEF=$(BUILD_C0)/final/vct.def P2_SPEF=$(C0_ROUTED_SPEF) \
-	P2_CLOCK_TREE=1 openroad -exit -no_splash scripts/p2_reserve.tcl
+	P2_RUN=vct-c0 P2_CLOCK_TREE=1 openroad -exit -no_splash scripts/p2_reserve.tcl
 
 # Scan shift of the final chains, as the tree left them
 c0-final-scan: $(BUILD_C0)/final/vct.gds

@@ -1,7 +1,7 @@
 # Stepping B0 layout
 
 # B0 is a metal-only ECO on the A0 routed database, filled and streamed as A0 is. The stage folders
-# under BUILD_B0 hold the B0 runs of the same stage scripts.
+# under BUILD_B0 hold the B0 runs of the same stage scripts, and each stage removes its old files first.
 BUILD_B0 ?= build/b0
 A0_ROUTED := $(BUILD)/eco/vct.odb
 B0_STAMPS := $(BUILD_B0)/stamps
@@ -18,6 +18,7 @@ $(BUILD_B0)/eco/vct.odb: private override BUILD = $(BUILD_B0)
 $(BUILD_B0)/eco/vct.odb: private export BUILD_DIR = $(BUILD_B0)
 $(BUILD_B0)/eco/vct.odb: private export B0_START = $(A0_ROUTED)
 $(BUILD_B0)/eco/vct.odb: $(B0_STAMPS)/eco.sum
+	$(call clear_stage,$(BUILD_B0)/eco)
 	$(call LAYOUT_RUN,b0_eco)
 
 # Fill and write the final views
@@ -27,6 +28,7 @@ $(B0_STAMPS)/final.sum: $(BUILD_B0)/eco/vct.odb flow/finish.tcl flow/setup.tcl F
 $(BUILD_B0)/final/vct.odb: private override BUILD = $(BUILD_B0)
 $(BUILD_B0)/final/vct.odb: private export BUILD_DIR = $(BUILD_B0)
 $(BUILD_B0)/final/vct.odb: $(B0_STAMPS)/final.sum
+	$(call clear_stage,$(BUILD_B0)/final)
 	$(call LAYOUT_RUN,finish)
 
 # Stream the layout

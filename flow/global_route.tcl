@@ -35,7 +35,22 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
+# Remove the first report, since the router writes one again at the end only where some edge is still over
+file delete $build/global_route/congestion.rpt
 global_route -end_incremental
+
+# State the overflow of the last routing, none included
+# This run states the count itself, and the overflow check reads it with the router's report.
+set edges 0
+if {[file exists $build/global_route/congestion.rpt]} {
+    set report [open $build/global_route/congestion.rpt]
+    set edges [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+set summary [open $build/global_route/overflow.rpt w]
+puts $summary "edges over derated capacity: $edges"
+close $summary
+puts "global route: $edges gcell edges over their derated capacity"
 
 # Report the routed timing
 estimate_parasitics -global_routing

@@ -69,6 +69,7 @@ XOR_PYTHON ?= python3
 
 xor: $(XOR_A) $(XOR_B)
 	@test -n "$(XOR_B)" || { echo "xor: FAIL  name the second stream, XOR_B=FILE"; exit 1; }
+	rm -f $(XOR_DIR)/base_xor.rpt
 	$(XOR_PYTHON) scripts/xor_base.py $(XOR_A) $(XOR_B) --report $(XOR_DIR)/base_xor.rpt
 
 # Show the XOR failing on a copy of A with one cell moved and one swapped, and passing on one with
@@ -77,6 +78,7 @@ xor-bad: $(XOR_A)
 	@mkdir -p $(XOR_DIR)/bad
 	@misses=0; \
 	for kind in renamed moved swapped; do \
+		rm -f $(XOR_DIR)/bad/$$kind.rpt; \
 		$(XOR_PYTHON) scripts/xor_base.py --bad-copy $$kind $(XOR_A) $(XOR_DIR)/bad/$$kind.gds || exit 1; \
 		$(XOR_PYTHON) scripts/xor_base.py $(XOR_A) $(XOR_DIR)/bad/$$kind.gds \
 			--report $(XOR_DIR)/bad/$$kind.rpt > $(XOR_DIR)/bad/$$kind.log 2>&1; \

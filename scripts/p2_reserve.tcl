@@ -1,6 +1,21 @@
 # P2 select setup reserve
 # Run from the project root: P2_DEF=build/vct/place/vct.def openroad -exit -no_splash scripts/p2_reserve.tcl
 # Give P2_SPEF to time on extracted wires; without it the wires are estimated from placement.
+# P2_SPEF is a sign-off extraction, and P2_RUN names the sign-off run that wrote it, such as vct-a0.
+
+# Take an extraction only from a finished sign-off run on this very layout
+if {[info exists ::env(P2_SPEF)]} {
+    if {![info exists ::env(P2_RUN)]} {
+        puts "p2 reserve: FAIL  P2_SPEF is given without P2_RUN, the sign-off run that wrote it"
+        exit 1
+    }
+    if {[catch {exec python3 scripts/spef_source.py --run $::env(P2_RUN) $::env(P2_DEF) $::env(P2_SPEF)} message]} {
+        puts $message
+        puts "p2 reserve: FAIL  $::env(P2_SPEF) is not an extraction of $::env(P2_DEF) as it is now"
+        exit 1
+    }
+    puts $message
+}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM

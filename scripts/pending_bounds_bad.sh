@@ -1,11 +1,12 @@
 #!/bin/bash
 # Bad-input runs of the pending list's bounds
-# Run from the project root: scripts/pending_bounds_bad.sh build/vct/global_route/congestion.rpt [folder]
+# Run from the project root: scripts/pending_bounds_bad.sh build/vct/global_route [folder]
 # A listed miss must pass within its row's bound and fail outside it. The global-route overflow check runs
-# on its real report, which must pass as a listed miss, and on edited copies, each of which must fail.
+# on the stage's real reports, which must pass as a listed miss, and on edited copies, each of which must fail.
 set -uo pipefail
-report=${1:?congestion report}
-work=$(realpath -m "${2:-$(dirname "$report")/bounds_bad}")
+stage=$(realpath -m "${1:?global route folder}")
+work=$(realpath -m "${2:-$stage/../checks/bounds_bad}")
+report=$stage/congestion.rpt
 [ -f "$report" ] || { echo "bounds: FAIL  no congestion report at $report"; exit 1; }
 rm -rf "$work"
 mkdir -p "$work"
@@ -25,6 +26,23 @@ run_listed() {
     fi
 }
 
+# Copy the stage's reports beside links to its database and inputs, with their times kept
+# The copy of the router's report takes the edit given, and the stage's count follows its entries.
+copy_stage() {
+    local name=$1 edit=$2
+    local folder=$work/$name
+    mkdir -p "$folder/global_route" "$folder/clock_tree" "$folder/stamps"
+    ln -s "$stage/vct.odb" "$folder/global_route/vct.odb"
+    ln -s "$stage/../clock_tree/vct.odb" "$folder/clock_tree/vct.odb"
+    ln -s "$stage/../stamps/global_route.sum" "$folder/stamps/global_route.sum"
+    sed -E "$edit" "$report" > "$folder/global_route/congestion.rpt"
+    echo "edges over derated capacity: $(grep -c '^violation type:' "$folder/global_route/congestion.rpt")" \
+        > "$folder/global_route/overflow.rpt"
+    touch -r "$report" "$folder/global_route/congestion.rpt"
+    touch -r "$stage/overflow.rpt" "$folder/global_route/overflow.rpt"
+    echo "$folder/global_route"
+}
+
 # Take the first entry of the report, for the edits below
 entry=$(awk '/^violation type:/ { n++ } n == 1' "$report")
 if [ -z "$entry" ]; then
@@ -32,24 +50,24 @@ if [ -z "$entry" ]; then
     exit 1
 fi
 
-# Run the real report, which the pending row lists
-run_listed listed pass scripts/route_overflow.sh "$report"
+# Run the real reports, which the pending row lists
+run_listed listed pass scripts/route_overflow.sh "$stage"
 
 # Add one more edge
-{ cat "$report"; printf '%s\n' "$entry" | sed -E 's/^(	bbox = \()[0-9.]+/\1 1.0000/'; } > "$work/one_more_edge.rpt"
-run_listed one_more_edge fail scripts/route_overflow.sh "$work/one_more_edge.rpt"
+printf '%s\n' "$entry" | sed -E 's/^(	bbox = \()[0-9.]+/\1 1.0000/' > "$work/entry.rpt"
+run_listed one_more_edge fail scripts/route_overflow.sh "$(copy_stage one_more_edge "\$r $work/entry.rpt")"
 
 # Put one edge two tracks over
-sed -E '0,/usage:27 congestion:1$/s//usage:28 congestion:2/' "$report" > "$work/two_tracks.rpt"
-run_listed two_tracks fail scripts/route_overflow.sh "$work/two_tracks.rpt"
+run_listed two_tracks fail scripts/route_overflow.sh \
+    "$(copy_stage two_tracks '0,/usage:27 congestion:1$/s//usage:28 congestion:2/')"
 
 # Put one edge past its real tracks: a capacity of 8 derated by at least 0.10 leaves at most 8.9 real
-sed -E '0,/capacity:[0-9]+ usage:[0-9]+ congestion:1$/s//capacity:8 usage:9 congestion:1/' "$report" > "$work/real_short.rpt"
-run_listed real_short fail scripts/route_overflow.sh "$work/real_short.rpt"
+run_listed real_short fail scripts/route_overflow.sh \
+    "$(copy_stage real_short '0,/capacity:[0-9]+ usage:[0-9]+ congestion:1$/s//capacity:8 usage:9 congestion:1/')"
 
 # Drop the bound from the row, and list a check that prints no figure
 sed -E 's/^(route_overflow\s+)\{[^}]*\} /\1/' signoff/pending > "$work/pending_no_bound"
-PENDING_FILE=$work/pending_no_bound run_listed no_bound fail scripts/route_overflow.sh "$report"
+PENDING_FILE=$work/pending_no_bound run_listed no_bound fail scripts/route_overflow.sh "$stage"
 run_listed no_figure fail false
 
 if [ $misses -ne 0 ]; then
