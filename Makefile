@@ -9,7 +9,7 @@ SIGNOFF_CONFIG_C0 := signoff/vct-c0.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci cases bench model signoff-front mutants coverage mutant-proof routed-signoff routed-checks signoff checks \
-	bad-inputs clean
+	bad-inputs port-skew-bad clean
 
 all: final
 
@@ -91,6 +91,24 @@ routed-checks:
 # Show each own check failing on a bad input, outside CI
 bad-inputs: $(BUILD)/place/vct.odb
 	scripts/bad_inputs.sh
+
+# Show the port-skew goal failing on a copy of the C0 layout with one port register clocked late, outside CI
+# A buffer before that register's clock pin puts it just over 30 ps after the mean clock arrival at SS,
+# which the sign-off's own bar of 5 % of the period still passes. The target passes only where the
+# sign-off run fails the goal.
+PORT_SKEW_BAD := $(BUILD_C0)/bad/port_skew
+PORT_SKEW_BAD_OUT := $(SIGNOFF_OUT)/port-skew-bad
+
+port-skew-bad: $(BUILD_C0)/final/vct.gds
+	rm -rf $(PORT_SKEW_BAD)
+	mkdir -p $(PORT_SKEW_BAD)/synth
+	ln -s $(abspath $(BUILD_C0)/synth/vct.v) $(PORT_SKEW_BAD)/synth/vct.v
+	set -o pipefail; env BUILD_DIR=$(BUILD_C0) SDC_FILE=constraints/func.sdc BAD_DIR=$(PORT_SKEW_BAD) \
+	$(LAYOUT) -exit -no_splash -threads $(THREADS) scripts/port_skew_bad.tcl 2>&1 | tee $(PORT_SKEW_BAD)/layout.log
+	set -o pipefail; $(STREAM) -zz -r flow/gds.py -rd def_path=$(PORT_SKEW_BAD)/final/vct.def \
+	-rd gds_path=$(PORT_SKEW_BAD)/final/vct.gds 2>&1 | tee $(PORT_SKEW_BAD)/gds.log
+	signoff run $(SIGNOFF_CONFIG_C0) --only clocks,goals -D c0=$(PORT_SKEW_BAD) --out $(PORT_SKEW_BAD_OUT); \
+	python3 scripts/goal_result.py $(PORT_SKEW_BAD_OUT)/report.json port_skew_ns fail
 
 # Everything CI runs on a landing
 ci: cases signoff-front mutants coverage final equivalence checks early routed-signoff routed-checks

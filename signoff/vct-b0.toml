@@ -18,6 +18,11 @@ gds = "$b0/final/vct.gds"
 start = "$a0/final/vct.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
+# Port registers within 30 ps of the mean clock arrival (Tracker specification, Floorplan)
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

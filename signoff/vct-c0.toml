@@ -25,6 +25,11 @@ reason = "C0 keeps A0's outline, pin shapes and pin order, so the top needs no c
 figure = "power_mw"
 max = 140
 
+# Port registers within 30 ps of the mean clock arrival (Tracker specification, Floorplan)
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

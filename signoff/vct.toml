@@ -11,6 +11,11 @@ synth = "build/vct/synth/vct.v"
 def = "build/vct/final/vct.def"
 gds = "build/vct/final/vct.gds"
 
+# Port registers within 30 ps of the mean clock arrival (Tracker specification, Floorplan)
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
