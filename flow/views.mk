@@ -12,7 +12,7 @@ VIEW_FILES := $(VIEWS)/vct.gds $(VIEWS)/vct.lef $(VIEWS)/vct.v $(VIEWS)/vct.pg.v
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vct_$(corner).lib $(VIEWS)/vct_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vct_$(mode)_$(corner).sdc))
 
-.PHONY: views views-check views-bad xor xor-bad
+.PHONY: views views-check views-bad views-all xor xor-bad
 
 views: $(VIEW_FILES)
 	@echo "views: $(VARIANT) from $(VIEWS_FROM) in $(VIEWS)"
@@ -27,17 +27,25 @@ VIEW_RUN = set -o pipefail; mkdir -p $(VIEWS)/logs; \
 
 VIEW_SCRIPTS := flow/view_setup.tcl
 
+# Stamp the layout that the views are written from
+# Every view depends on the stamp, which is rewritten only when the folder or the content of its
+# database or stream changes, and the view check requires the layout to match it.
+VIEW_SOURCE := $(VIEWS)/source.sum
+
+$(VIEW_SOURCE): private STAMP_EXTRA = views of $(VARIANT)
+$(VIEW_SOURCE): $(VIEWS_FROM)/vct.odb $(VIEWS_FROM)/vct.gds FORCE
+	$(refresh_stamp)
+
 # Copy the layout stream
-$(VIEWS)/vct.gds: $(VIEWS_FROM)/vct.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS)/vct.gds: $(VIEW_SOURCE)
+	cp $(VIEWS_FROM)/vct.gds $@
 
 # Write the abstract and the netlists
-$(VIEWS)/vct.lef $(VIEWS)/vct.v $(VIEWS)/vct.pg.v &: $(VIEWS_FROM)/vct.odb flow/view_abstract.tcl $(VIEW_SCRIPTS)
+$(VIEWS)/vct.lef $(VIEWS)/vct.v $(VIEWS)/vct.pg.v &: $(VIEW_SOURCE) flow/view_abstract.tcl $(VIEW_SCRIPTS)
 	$(call VIEW_RUN,abstract,,view_abstract)
 
 # Extract each corner
-$(VIEWS)/vct_%.spef: $(VIEWS_FROM)/vct.odb flow/view_parasitics.tcl $(VIEW_SCRIPTS)
+$(VIEWS)/vct_%.spef: $(VIEW_SOURCE) flow/view_parasitics.tcl $(VIEW_SCRIPTS)
 	$(call VIEW_RUN,parasitics_$*,VIEW_CORNER=$*,view_parasitics)
 
 # Restate the constraints of each mode at each corner
@@ -60,6 +68,16 @@ views-check: $(VIEW_FILES)
 # Show the view check failing on edited copies of the views, outside CI
 views-bad: $(VIEW_FILES)
 	scripts/check_views.sh --bad-inputs $(VIEWS)
+
+# Write and read back the views of every stepping from one build, after its sign-off
+VIEW_STEPPINGS = a0:$(BUILD)/final b0:$(BUILD_B0)/final c0:$(BUILD_C0)/final
+
+views-all: final b0 c0-final
+	status=0; \
+	for stepping in $(VIEW_STEPPINGS); do \
+		$(MAKE) views views-check VARIANT=$${stepping%%:*} VIEWS_FROM=$${stepping#*:} || status=1; \
+	done; \
+	exit $$status
 
 # Base-layer XOR of two steppings' streams, A0 against B0
 XOR_A ?= $(BUILD)/final/vct.gds

@@ -25,6 +25,20 @@ done
 [ -d "$views" ] || { echo "check views: FAIL  no views folder $views"; exit 1; }
 mkdir -p "$work"
 
+# Require the views of the layout as it is now
+# The stamp holds the checksums of the database and stream that the views were written from, and no
+# view may be older than it.
+source_stamp=$views/source.sum
+[ -f "$source_stamp" ] || { echo "check views: FAIL  no source stamp $source_stamp, so make views did not write them"; exit 1; }
+if ! tail -n +2 "$source_stamp" | sha256sum --check --strict --quiet; then
+    echo "check views: FAIL  the layout named in $source_stamp has changed since the views were written"
+    exit 1
+fi
+for file in "$views"/vct*; do
+    [ "$file" -ot "$source_stamp" ] && { echo "check views: FAIL  $file is older than $source_stamp"; exit 1; }
+done
+echo "check views: $(head -1 "$source_stamp") from $(tail -n +2 "$source_stamp" | awk '{ print $2 }' | xargs), as it is now"
+
 # Run a session and fail on a warning while it reads a view
 # A region of reading starts at a line with ': reading ' and ends at the next one that reports the
 # view read or linked.
@@ -174,12 +188,13 @@ bad_case() {
     local folder=$work/bad/$name
     rm -rf "$folder"
     mkdir -p "$folder"
-    ln -s "$views"/vct* "$folder"/
+    ln -s "$views"/vct* "$views/source.sum" "$folder"/
     rm "$folder/$file"
     if [ -n "$edit" ]; then
         python3 -c "$edit" "$views/$file" "$folder/$file" || { echo "bad input: FAIL  could not edit $file"; exit 1; }
         cmp -s "$views/$file" "$folder/$file" && { echo "bad input: FAIL  the edit changed nothing in $file"; exit 1; }
     fi
+    [ -n "${5:-}" ] && touch -d "$5" "$folder/$file"
     echo "bad input: $name ($file, part $part)"
     CHECK_VIEWS_DIR=$folder/check scripts/check_views.sh --only "$part" "$folder" > "$folder.log" 2>&1
     local status=$?
@@ -209,6 +224,10 @@ bad_case sdc_port_misspelled timing:func:ss vct_func_ss.sdc "$(edit "text.replac
 bad_case sdc_arrival_off timing:func:ff vct_func_ff.sdc "$(edit "re.sub(r'(set clk_arrival_late )(\S+)', lambda m: m.group(1) + '%.3f' % (float(m.group(2)) + 5), text, count=1)")"
 bad_case spef_net_dropped timing:func:tt vct_tt.spef "$(edit "re.sub(r'\n\*D_NET .*?\*END\n', '\n', text, count=1, flags=re.S)")"
 bad_case spef_missing timing:shift:ss vct_ss.spef ""
+bad_case source_missing files source.sum ""
+bad_case source_changed files source.sum "$(edit "re.sub(r'^[0-9a-f]{64}', '0' * 64, text, count=1, flags=re.M)")"
+stamped=$(stat -c %Y "$views/source.sum")
+bad_case view_older_than_source files vct_tt.lib "$(edit "text + '\\n'")" "@$((stamped - 60))"
 
 if [ $misses -ne 0 ]; then
     echo "bad input: FAIL  $misses cases passed a bad input (logs in $work/bad)"
