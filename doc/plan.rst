@@ -622,18 +622,35 @@ admission's issue, and the P0 read of the write band follows the port rule of
 P0 (``p0_advance``). The other terms come straight from registers. In mode
 ``shift``, case analysis holds ``test_mode`` at 1 and the gate is transparent.
 
-The clock tree is built with the gates taken off the clock net, and each gate
-is then hung on the net that feeds the nearest leaf buffer, where A0 hung its
-SRAM clock buffer. The macro is therefore clocked one gate delay after the
-input of that leaf buffer, and the registers of the leaf one buffer delay
-after it. The gate drives the macro's 25 fF clock pin alone, and where its
-delay exceeds the leaf buffer's, the macro is clocked later than the registers
-around it and later than in A0, as on the layout timed in the C0 review
-(finding C2 in the design review). The difference comes off the setup slack of
-the paths from ``rd_out`` into the registers that sample it, and adds to the
-hold slack of the paths into the macro. The C0 run record gives the macro
-clock arrival against the register mean and the worst ``rd_out`` path of the
-signed-off layout.
+Each macro must be clocked between 5 ps before and 30 ps after the mean clock
+arrival of the registers at SS. A later macro clock gives the paths into the
+macro (``ce_in``, ``we_in``, ``addr_in`` and ``wd_in``) more time and takes
+the same time from the read data out of it, among them the read-modify-write
+path from the write band through the bank multiplexer into the P1 read
+register. Timed as if every macro were clocked at the mean, the layout of run
+r25 had 34 ps of setup slack at SS on the worst path into a macro (the P3
+write data from ``p3_replace``) and 78 ps on the worst path out of one
+(``rd_out`` into the write band's registers), so the two sides balance with
+the macro about 20 ps late. Repair reshapes both sides on every layout, and
+the balance point moved by up to 30 ps between the three C0 layouts timed so
+far, so the window is centred a little earlier, near 12 ps. At its late end
+the read data out of the macros still kept about 35 ps in each of them. Hold
+into the macros (about 50 ps at FF) is met by delay on each input, which a
+later clock lengthens.
+
+The tree is built to that target. The gates are taken off the clock net before
+the tree is built, and each gate is then driven by a buffer of its own, with
+the cell and place of the nearest leaf buffer and on the net that feeds it.
+The tree therefore sees each gate as one more leaf buffer. Its clock pin loads
+a net like five leaf buffers, and hung straight on that net, as many as six
+gates on one net made every leaf below it late, with the port registers of the
+track streams. A macro that the placement estimate clocks more than 25 ps
+after the mean takes its buffer from the net one level higher, about one
+buffer delay earlier, which leaves 5 ps of the window to the routed wires.
+Because the gate's enable and ``ce_in`` are one signal, ``ce_in`` gets a
+buffer of its own ahead of its hold delay, so the hold delay does not come off
+the enable's setup. The C0 clock run record gives the macro clock arrivals and
+the worst paths on both sides of the signed-off layout.
 
 A bank that is clocked and read without need changes no output, because the
 registers that sample ``rd_out`` take it only in the cycle after their own

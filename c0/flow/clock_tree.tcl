@@ -28,9 +28,9 @@ foreach inst [$block getInsts] {
     set clock_input [$gate findITerm CLK]
     $gate setDoNotTouch 0
     $clock_input disconnect
-    lappend gate_clocks $clock_input
+    lappend gate_clocks $clock_input $inst
 }
-puts "clock tree: [llength $gate_clocks] SRAM clock gates taken off the tree"
+puts "clock tree: [expr {[llength $gate_clocks] / 2}] SRAM clock gates taken off the tree"
 
 # Build the trees
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -65,12 +65,16 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 puts "clock tree: [dict size $leaves] ungated leaf nets"
 
-# Hang each SRAM clock gate on the net that feeds the nearest leaf buffer
-# The gate then takes the place of A0's own SRAM buffer, so its macro is clocked about as late as a
-# leaf register. The gate itself is clocked a leaf buffer's delay earlier, which its enable must allow for.
+# Hang each SRAM clock gate on a buffer of its own beside the nearest leaf buffer
+# The gate's clock pin loads a net like five leaf buffers. Hung straight on the net that feeds the
+# leaf buffers, as many as six gates on one net made every leaf below it late, and with them the port
+# registers of the track streams. The buffer takes the leaf buffer's cell and place, so the gate is
+# clocked about as a leaf register is, and its macro one gate delay later.
 set dbu [$block getDefUnits]
-foreach iterm $gate_clocks {
-    set box [[$iterm getInst] getBBox]
+set sram_buffers {}
+foreach {iterm macro} $gate_clocks {
+    set gate [$iterm getInst]
+    set box [$gate getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
@@ -86,8 +90,12 @@ foreach iterm $gate_clocks {
     }
     set parent [[$best findITerm A] getNet]
     $iterm connect $parent
-    [$iterm getInst] setDoNotTouch 1
-    puts [format "clock tree: %s beside %s on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    lassign [$best getLocation] bx by
+    set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [sta::db_to_sta_pin $iterm] \
+        -buffer_name sram_clock -net_name sram_clock -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]]
+    dict set sram_buffers [sta::db_to_sta_inst $macro] [sta::sta_to_db_inst $buffer]
+    $gate setDoNotTouch 1
+    puts [format "clock tree: %s beside %s on %s, %.1f um away" [$gate getName] [$best getName] \
         [$parent getName] [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
@@ -101,6 +109,45 @@ report_clock_latency -scenes ss
 report_clock_skew -scenes ss
 report_corners tree
 
+# Give the late clock arrival at a pin against the mean of the registers, in ps
+proc register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[get_property [get_property $pin instance] ref_name] eq "fakeram_256x64"} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Move the latest macro clocks one level up the tree
+# A macro clocked more than 25 ps after the register mean at SS takes its buffer from the net one
+# level up, which clocks it about one buffer delay earlier. The limit shares the margin between the
+# write data into the macros and the read data out of them.
+set mean [register_mean]
+set moved 0
+dict for {macro buffer} $sram_buffers {
+    set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
+    set offset [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+    set input [$buffer findITerm A]
+    set driver [net_driver [$input getNet]]
+    if {$offset <= 25 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    incr moved
+    puts [format "clock tree: %s %+.1f ps from the mean, buffer moved to %s" [get_full_name $macro] $offset \
+        [$upper getName]]
+}
+if {$moved} { estimate_parasitics -placement }
+set mean [register_mean]
+dict for {macro buffer} $sram_buffers {
+    set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
+    set offset [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+    puts [format "clock tree: %s clocked %+.1f ps from the register mean" [get_full_name $macro] $offset]
+}
+
 # Order the scan chains by clock leaf
 source flow/scan_order.tcl
 estimate_parasitics -placement
@@ -110,6 +157,33 @@ report_corners scan_order
 # The 150 ps stay in hand for the tie-break change, on top of the normal uncertainty.
 set select_register [get_cells {u_write_band/p3_replace*}]
 set_clock_uncertainty -setup 170 [get_pins -of_objects $select_register -filter "name == CLK"]
+
+# Give each SRAM's ce_in a branch of its own, with its hold delay on it
+# The gate's enable and ce_in are one signal. Hold repair would delay the shared driver for ce_in
+# and take the delay off the enable's setup, so ce_in gets a buffer of its own here, kept through
+# repair, and more in front of the pin until its hold at FF has 15 ps in hand.
+set macros [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
+foreach macro $macros {
+    set split [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+        -load_pins [get_pins -of_objects $macro -filter "name == ce_in"] -buffer_name sram_enable -net_name sram_enable]
+    [sta::sta_to_db_inst $split] setDoNotTouch 1
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+    set short {}
+    foreach macro $macros {
+        set pin [get_pins -of_objects $macro -filter "name == ce_in"]
+        if {[get_property $pin slack_min] < 15} { lappend short $pin }
+    }
+    if {![llength $short]} break
+    foreach pin $short {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name sram_enable -net_name sram_enable
+    }
+    estimate_parasitics -placement
+    puts "clock tree: [llength $short] SRAM enables given more hold delay"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Repair slew and setup at the slow corner, then hold at both corners
 report_limits tree
