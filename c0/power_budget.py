@@ -185,10 +185,14 @@ if arguments.netlist:
     if missing or len(placed) != len(banks):
         fail(f"{arguments.netlist} has {len(placed)} SRAM clock gates, and lacks {', '.join(missing) or 'none'}")
     gate_cells = {instance: placed[name] for instance, name in gate_name.items()}
+    kept_buffers = re.findall(r"^\s*(\S+)\s+\\?(sram_clock\d+)\s*\(", read_text(arguments.netlist), re.M)
+    if len(kept_buffers) not in (0, len(banks)):
+        fail(f"{arguments.netlist} has {len(kept_buffers)} SRAM clock buffers, neither none nor one a gate")
     names = sorted(set(gate_cells.values()))
     gate_source = (f"The SRAM clock gates are costed as {' and '.join(names)}, "
                    f"the cell of the 22 gates in the C0 layout netlist.")
 else:
+    kept_buffers = []
     match = re.search(r"set gate_master \[\[ord::get_db\] findMaster (\S+)\]", open(arguments.floorplan).read())
     if match is None:
         fail(f"{arguments.floorplan} sets no cell on the SRAM clock gates")
@@ -231,8 +235,10 @@ if len(valid_gates) != 18:
     fail(f"found {len(valid_gates)} valid vector clock gates in the A0 report, expected 18")
 gate_mw = sum(mw(row) for row in valid_gates) / len(valid_gates)
 
-# A0's SRAM clock buffers, which C0 removes
+# A0's SRAM clock buffers, which C0 removes or keeps in front of its gates
 # Each drove one macro clock net on every edge, so its switching power gives that net's capacitance.
+# Where the C0 netlist keeps them, each drives its gate's clock pin in place of that net, and the tree
+# still drives the buffer's input.
 clock_hz = cycles / (run_ns * 1e-9)
 buffers = [row for row in instances if re.fullmatch(r"sram_clock\d+", row["instance"])]
 if len(buffers) != len(banks):
@@ -264,7 +270,8 @@ for instance, reads, writes in banks:
         "internal": (share * open_fj + (1 - share) * closed_fj) * 1e-15 * clock_hz * 1e3 + leakage_pw * 1e-9,
         "enable": 2 * share * enable_fj * 1e-15 * clock_hz * 1e3,
         "net": share * net_ff * 1e-15 * voltage ** 2 * clock_hz * 1e3,
-        "tree": (float(attribute(pins["CLK"], "capacitance")) - buffer_input_ff) * 1e-15 * voltage ** 2 * clock_hz * 1e3,
+        "tree": 0.0 if kept_buffers else
+        (float(attribute(pins["CLK"], "capacitance")) - buffer_input_ff) * 1e-15 * voltage ** 2 * clock_hz * 1e3,
         "clock_ff": float(attribute(pins["CLK"], "capacitance")),
     })
 gates_total = sum(row["internal"] for row in gate_rows)
@@ -274,7 +281,14 @@ tree_total = sum(row["tree"] for row in gate_rows)
 gate_names = " and ".join(sorted(set(gate_cells.values())))
 gate_clock_ff = sum(row["clock_ff"] for row in gate_rows) / len(gate_rows)
 
-clock_change = -buffers_total + gates_total + enables_total + nets_total + tree_total
+if kept_buffers:
+    buffer_label = (f"22 SRAM clock buffers kept ({', '.join(sorted({cell for cell, _ in kept_buffers}))}), "
+                    f"load {gate_clock_ff:.2f} fF for {net_ff:.1f} fF")
+    buffers_change = -len(banks) * (net_ff - gate_clock_ff) * 1e-15 * voltage ** 2 * clock_hz * 1e3
+else:
+    buffer_label = f"22 SRAM clock buffers of A0 ({', '.join(buffer_names)})"
+    buffers_change = -buffers_total
+clock_change = buffers_change + gates_total + enables_total + nets_total + tree_total
 saving = before_total - after_total - clock_change
 expected = figures["power_mw"] - saving
 
@@ -335,11 +349,13 @@ text.append(table(
     ["item", "change (mW)"],
     [("macro clock pins, every edge", f"{-before_total:.2f}"),
      ("macro clock pins, accessed edges only", f"{after_total:+.2f}"),
-     (f"22 SRAM clock buffers of A0 ({', '.join(buffer_names)})", f"{-buffers_total:.3f}"),
+     (buffer_label, f"{buffers_change:+.3f}"),
      (f"22 clock gates ({gate_names}), internal and leakage", f"{gates_total:+.3f}"),
      ("gate enable pins, two transitions an access at most", f"{enables_total:+.3f}"),
      ("macro clock nets, accessed edges only", f"{nets_total:+.3f}"),
-     (f"tree load, gate clock pin ({gate_clock_ff:.2f} fF) for buffer input ({buffer_input_ff:.2f} fF)", f"{tree_total:+.3f}"),
+     (("tree load, as in A0" if kept_buffers else
+       f"tree load, gate clock pin ({gate_clock_ff:.2f} fF) for buffer input ({buffer_input_ff:.2f} fF)"),
+      f"{tree_total:+.3f}"),
      ("saving", f"{saving:.2f}"),
      ("A0 on the workload run", f"{figures['power_mw']:.1f}"),
      ("C0 expected", f"{expected:.1f}")]))

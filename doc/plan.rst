@@ -691,9 +691,11 @@ of the C0 sources (``make c0-access-counts``), and ``c0/power_budget.py``
 derives the tables below from those counts, the Liberty and the A0 power
 report (``make c0-power-budget``). Each gate is costed from the Liberty of its
 cell, which is read from the C0 layout netlist where one is built, and its
-output net is charged on the accessed edges only. C0 does not build A0's 22
-SRAM clock buffers, so their reported power is credited, and the tree drives
-each gate's clock pin in place of a buffer's input.
+output net is charged on the accessed edges only. C0 keeps A0's 22 SRAM clock
+buffers, each in front of its gate, so only the change of their load is
+credited, from the macro clock net to the gate's clock pin. The wire from a
+buffer to its gate is not counted. With a netlist that has no such buffers,
+the script credits their whole reported power instead.
 
 .. include:: ../c0/power_budget.rst
 
