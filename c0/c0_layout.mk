@@ -38,7 +38,12 @@ $(BUILD_C0)/$(1)/vct.odb: $(C0_STAMPS)/$(1).sum
 endef
 
 # The floorplan takes A0's pins from A0's floorplan
+# C0_GATE_ROWS sets each SRAM clock gate that many rows below its macro's clock pin. The stamp holds
+# it, so a new value redoes the floorplan.
+C0_GATE_ROWS ?= 4
+$(C0_STAMPS)/floorplan.sum: private STAMP_EXTRA = GATE_ROWS=$(C0_GATE_ROWS)
 $(BUILD_C0)/floorplan/vct.odb: private export A0_FLOORPLAN_DEF = $(A0_FLOORPLAN:.odb=.def)
+$(BUILD_C0)/floorplan/vct.odb: private export GATE_ROWS = $(C0_GATE_ROWS)
 $(eval $(call c0_stage,floorplan,floorplan,c0/flow,$(BUILD_C0)/synth/vct.v $(A0_FLOORPLAN) c0/flow/floorplan.tcl \
 	$(SDC_FILES)))
 $(eval $(call c0_stage,grid,power_grid,flow,$(BUILD_C0)/floorplan/vct.odb flow/power_grid.tcl))

@@ -101,9 +101,96 @@ proc site_x {sites} {
     expr {$centre + $sites * $site_width}
 }
 
+# Group the write-band banks by the gates that their read data share
+# Synthesis builds the read and drain multiplexers from gates that each take the read data of two or
+# three banks, and it groups the banks alike for most bits. Banks that share gates go into one pair,
+# and within a pair the couple (the two facing banks of a tier) that shares most with the other two
+# takes the middle tier. The first level of both multiplexers then stays in each pair's own channel,
+# and only its outputs cross to the middle channel. In run r25 bank k sat in pair k / 6, so that four of
+# the six three-bank groups spanned two pairs and their gates gathered in the middle channel.
+set gate_couples {}
+dict for {bank name} $write_banks {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { dict lappend gate_couples [[$load getInst] getName] [expr {$bank / 2}] }
+        }
+    }
+}
+if {[dict size $gate_couples] == 0} { error "floorplan: the write band's read data reach no gate" }
+
+# Count the gates that each two couples share
+for {set a 0} {$a < 9} {incr a} {
+    for {set b 0} {$b < 9} {incr b} { set shared($a,$b) 0 }
+}
+dict for {gate couples} $gate_couples {
+    set couples [lsort -unique -integer $couples]
+    foreach a $couples {
+        foreach b $couples {
+            if {$a != $b} { incr shared($a,$b) }
+        }
+    }
+}
+proc shared_with {couple others} {
+    upvar #0 shared shared
+    set count 0
+    foreach other $others {
+        if {$other != $couple} { incr count $shared($couple,$other) }
+    }
+    return $count
+}
+proc shared_within {couples} {
+    set count 0
+    foreach couple $couples { incr count [shared_with $couple $couples] }
+    expr {$count / 2}
+}
+proc without {items taken} {
+    lmap item $items { if {$item in $taken} continue; set item }
+}
+
+# Try every split of the nine couples into three pairs
+set best_score -1
+set rest {1 2 3 4 5 6 7 8}
+for {set i 0} {$i < 8} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < 8} {incr j} {
+        set first [list 0 [lindex $rest $i] [lindex $rest $j]]
+        set others [without $rest $first]
+        for {set k 1} {$k < 6} {incr k} {
+            for {set l [expr {$k + 1}]} {$l < 6} {incr l} {
+                set second [list [lindex $others 0] [lindex $others $k] [lindex $others $l]]
+                set third [without $others $second]
+                set score [expr {[shared_within $first] + [shared_within $second] + [shared_within $third]}]
+                if {$score > $best_score} {
+                    set best_score $score
+                    set best_pairs [list $first $second $third]
+                }
+            }
+        }
+    }
+}
+set r25_score [expr {[shared_within {0 1 2}] + [shared_within {3 4 5}] + [shared_within {6 7 8}]}]
+puts "floorplan: $best_score gates shared within pairs, against $r25_score with bank k in pair k / 6"
+
+# Put the couple that shares most with the others of its pair in the middle tier
+set slot_of {}
+set pair 0
+foreach couples [lsort -integer -index 0 $best_pairs] {
+    set middle [lindex $couples 0]
+    foreach couple $couples {
+        if {[shared_with $couple $couples] > [shared_with $middle $couples]} { set middle $couple }
+    }
+    set outer [lsort -integer [without $couples $middle]]
+    foreach couple [list [lindex $outer 0] $middle [lindex $outer 1]] tier {0 1 2} {
+        dict set slot_of [expr {2 * $couple}] [list $pair $tier 0]
+        dict set slot_of [expr {2 * $couple + 1}] [list $pair $tier 1]
+    }
+    puts "floorplan: pair $pair holds couples [lindex $outer 0], $middle and [lindex $outer 1] from tier 0 up"
+    incr pair
+}
+
 # Place the write band in the north, three column pairs of three macros
 # Tiers stand 3.36 um apart, which leaves the outer banks' wires a mouth on M2 and M4 between them.
-# Pair 0 is west, 1 the middle and 2 east; bank k sits in pair k / 6, tier (k mod 6) / 2, side k mod 2.
+# Pair 0 is west, 1 the middle and 2 east. Side 0 of a tier is the mirrored west macro.
 set tier_pitch 45.36
 set band_top [expr {floor(($core_top - 0.5) / 2.16) * 2.16}]
 set band_bottom [expr {$band_top - 2 * $tier_pitch - $macro_height}]
@@ -112,9 +199,7 @@ set channel_edges [list \
     [list [site_x -204] [site_x 204]] \
     [list [site_x 825] [site_x 1159]]]
 dict for {bank name} $write_banks {
-    set pair [expr {$bank / 6}]
-    set tier [expr {($bank % 6) / 2}]
-    set side [expr {$bank % 2}]
+    lassign [dict get $slot_of $bank] pair tier side
     lassign [lindex $channel_edges $pair] channel_left channel_right
     set y [expr {$band_bottom + $tier * $tier_pitch}]
     if {$side == 0} {
@@ -157,9 +242,11 @@ foreach inst [$block getInsts] {
 
 # Place each SRAM clock gate beside its macro's clock pin
 # The gate drives the pin alone, so it is sized up for the pin's 25 fF and set at the end of a channel
-# row next to the macro, four rows below the pin's row. Fixed there, it stays put through placement and
-# repair. In the pin's own row, among the address, enable and clock pins at the macro's top corner,
-# the gates crowded the mouths between the tiers, and global routing overflowed there.
+# row next to the macro, GATE_ROWS rows below the pin's row (the make file passes it). Fixed there, it
+# stays put through placement and repair. In the pin's own row, among the address, enable and clock
+# pins at the macro's top corner, the gates crowded the mouths between the tiers.
+set gate_rows $::env(GATE_ROWS)
+if {![string is integer -strict $gate_rows] || $gate_rows < 0} { error "floorplan: GATE_ROWS '$gate_rows' is no row count" }
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set gate_width [$gate_master getWidth]
 set site [expr {round($site_width * $dbu)}]
@@ -185,10 +272,10 @@ foreach macro [concat [dict values $write_banks] [dict values $read_banks]] {
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    # Take the row piece four rows below the pin whose end lies nearest the pin
+    # Take the row piece GATE_ROWS rows below the pin whose end lies nearest the pin
     set row_pitch [expr {round($row_height * $dbu)}]
     set core_bottom [[$block getCoreArea] yMin]
-    set gate_y [expr {$core_bottom + ((($pin_y - $core_bottom) / $row_pitch) - 4) * $row_pitch}]
+    set gate_y [expr {$core_bottom + ((($pin_y - $core_bottom) / $row_pitch) - $gate_rows) * $row_pitch}]
     set best_row ""
     set best_distance inf
     foreach row [$block getRows] {
