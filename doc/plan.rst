@@ -425,6 +425,11 @@ core as little as 28 ``clk`` cycles of reset, while the APB end can clear its
 request toggle up to 20 ns after the core reset starts, so the core end of the
 handshake stays in reset for 7 ``clk`` cycles after its reset ends.
 
+In stepping C0 every SRAM macro is clocked between 5 ps before and 30 ps
+after the mean clock arrival of the registers at SS, for the reason given
+under Stepping C0 (SRAM clock gate). In A0 and B0 the macros hang on the
+register tree with no window of their own.
+
 Clock gating and scan
 ---------------------
 
@@ -589,6 +594,14 @@ with the rest rather than built from spare cells. The select keeps the form
 layout with the compare in place. C0 places spare clusters by A0's rule, at
 least 1.5 % of cell area with no logic cell farther than 20 um from one.
 
+C0's write band keeps A0's six columns and three tiers, but its banks are
+paired by the multiplexer gates that their read data share, as synthesis
+builds them, so that the first level of the read and drain multiplexers stays
+in each pair's channel. The floorplan derives the order from the netlist. On
+the C0 netlist it puts the facing couples {0, 1}, {16, 17} and {4, 5} from
+tier 0 up in the west pair, {2, 3}, {8, 9} and {6, 7} in the middle pair and
+{10, 11}, {12, 13} and {14, 15} in the east pair. Run r27 gives the reason.
+
 ``make c0-bench`` runs B0's bench (``make b0-tb``) and its twelve runs on the
 C0 sources, with the cases of ``tests/cases/b0``. The bench and cases are
 B0's, unchanged, so C0 must give B0's results, and the workload must take 2.01
@@ -649,8 +662,8 @@ after the mean takes its buffer from the net one level higher, about one
 buffer delay earlier, which leaves 5 ps of the window to the routed wires.
 Because the gate's enable and ``ce_in`` are one signal, ``ce_in`` gets a
 buffer of its own ahead of its hold delay, so the hold delay does not come off
-the enable's setup. The C0 clock run record gives the macro clock arrivals and
-the worst paths on both sides of the signed-off layout.
+the enable's setup. Runs r28 and r29 give the macro clock arrivals and the
+worst paths on both sides, r29 on the signed-off layout.
 
 A bank that is clocked and read without need changes no output, because the
 registers that sample ``rd_out`` take it only in the cycle after their own
