@@ -115,9 +115,11 @@ Not done or not met
 * ``c0_route_overflow`` is met only within its bound (3 edges), and the
   count is 0 with the gates two rows either way (run r27).
 * ``pclk``'s insertion rose again, to 149.6 ps at SS against A0's 93.1 ps.
-  From the same tree command, the tree builder gave ``pclk``'s 95 sinks,
-  within about 10 um of each other at the south edge, seven levels and 33
-  buffers, where A0 got three levels and 10 buffers. Its port registers lie
+  From the same tree command, and with its 95 sinks over about the same
+  area as in A0 (15 by 58 um above the south edge), the tree builder gave
+  ``pclk`` seven levels and 33 buffers, most of them driving a single buffer
+  within 10 um of the pin, where A0 got three levels and 10 buffers (r25:
+  five levels, 26 buffers). The cause was not found. Its port registers lie
   within 0.8 ps of their mean, so port timing is unaffected, but a top that
   integrates C0 must balance ``pclk`` to C0's figure.
 * The worst setup at SS fell from +13.8 to +6.8 ps, on a port path.
