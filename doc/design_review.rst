@@ -157,13 +157,13 @@ the change.
    * - C1
      - The SRAM gate's enable pin had less than half the setup margin of A0's ``ce_in``: +40.7 ps at SS on write bank 6, against +85.9 ps in A0. Two hold buffers of 46 ps, inserted for the macro's ``ce_in``, sat ahead of the inverter that drives both pins, while the enable pin itself had at least +87 ps of hold at FF.
      - low
-     - Not made. The enable keeps its driver shared with ``ce_in``, and its setup passes (+53 ps worst at SS, flow extraction of run r25). Open.
-     - run r25 record
+     - The clock tree stage gives every ``ce_in`` a buffer of its own (``sram_enable``), kept through repair, and puts the macro's hold delay behind it, so no hold buffer lies ahead of a gate's enable. The enable and ``ce_in`` stay one signal. Closed.
+     - runs r28 and r29 (worst enable setup at SS +62.5 ps in r25, +80.3 ps in r29, sign-off extraction); ``make c0-equivalence`` (layout netlist equal to the C0 RTL)
    * - C2
      - The plan said that the macro's clock arrives as in A0. Each gate hangs on the net that feeds the nearest leaf buffer, and the macros were clocked about 20 ps later than in A0 at SS (287 to 317 ps against 266 to 294 ps). The worst path from ``rd_out`` fell from +68.3 ps to +42.3 ps.
      - low
-     - The plan now gives what the tree does (SRAM clock gate under Stepping C0). The gates were not moved up the tree. Open.
-     - run r25 record (macros about 28 ps after the register mean at SS; sign-off slack passes)
+     - The specification sets the macro clock window at 5 ps before to 30 ps after the register mean at SS, from the worst paths into and out of the macros (Clocks and resets, and SRAM clock gate under Stepping C0). Each gate has a buffer of its own, moved one level up the tree where the placement estimate clocks its macro more than 25 ps late. Closed.
+     - runs r28 and r29 (r29: macros -1.7 to +19.1 ps from the register mean at SS, worst setup into a macro +79.9 ps and out of one +31.3 ps, worst hold into one +13.1 ps at FF)
    * - C3
      - An SRAM enable wider than the accesses changes no output. With the drain term clocking a draining bank in every cycle of back-pressure, all twelve runs passed, and run ``stalls`` (seed 1) read 2,167 words in the write band where 1,325 are needed.
      - medium
@@ -172,8 +172,8 @@ the change.
    * - C4
      - The power budget costed the gates as ``ICGx1_ASAP7_75t_R``, though the layout builds ``ICGx8DC_ASAP7_75t_L``, and left out both the gated clock net's switching and A0's 22 ``sram_clock`` buffers, which C0 removes.
      - low
-     - ``c0/power_budget.py`` reads the gates' cell from the C0 layout netlist, or names the floorplan's cell where no netlist is given, costs it from the Liberty, charges each macro clock net on its accessed edges only and credits A0's buffers (0.596 mW).
-     - ``make c0-power-budget-check`` (saving 78.07 mW, C0 expected 123.9 mW); the C0 run record's power by group
+     - ``c0/power_budget.py`` reads the gates' cell from the C0 layout netlist, or names the floorplan's cell where no netlist is given, costs it from the Liberty, charges each macro clock net on its accessed edges only and credits A0's buffers (0.596 mW). Since run r29 the layout keeps the buffers in front of the gates, and the script then credits only the change of their load (0.310 mW).
+     - ``make c0-power-budget-check`` (saving 77.86 mW, C0 expected 124.1 mW on the r29 netlist); the power by group of runs r25 and r29
    * - C5
      - The SRAM gates' test enable is ``test_mode``, so their enables and latches are open in every test mode, and scan cannot find a fault there, such as an enable stuck at 0. The plan did not say so.
      - low

@@ -280,6 +280,7 @@ rebuilds only the views that depend on it. ``CORNER`` is ``ss``, ``tt`` or
                                                        SDC with the netlist and SPEF) and fails on a warning while
                                                        reading or a loaded net without parasitics
    ``make views-bad``                                  shows the view check failing on edited copies of the views
+   ``make views-all``                                  views of A0, B0 and C0 from one build, each read back
    ==================================================  ===============================================================
 
 Note the following when you time the block from its views:
@@ -293,6 +294,10 @@ Note the following when you time the block from its views:
   block.
 * The three SPEF files are the same, because the kit has one extraction rule
   set. Only the libraries make the corners differ.
+* Each corner's timing model is written in a session that loads only that
+  corner's libraries, so the fast model never takes the slow clock-to-output,
+  and from the functional constraints without their ``set_driving_cell``, so
+  no outside driver is counted into its arcs.
 * Each view SDC sources nothing. In place of the mean clock arrival it names a
   reference register for each clock, with that register's late and early
   clock arrival at its corner, and the port delays count from that register's
@@ -397,19 +402,19 @@ on the SRAMs (*Tracker specification*, section Stepping C0). It keeps A0's
 footprint, so nothing at your top changes: outline, pin shapes, layers and
 order, M7 supply pins, the M8 straps and feed points, the port budgets and
 the constraints are those of A0. The sign-off's frozen check of C0 against
-A0's final DEF passes for ports, pins, pin order and outline (run r25). The
-following differ from A0, with C0 figures from the sign-off of run r25.
+A0's final DEF passes for ports, pins, pin order and outline (run r29). The
+following differ from A0, with C0 figures from the sign-off of run r29.
 
 .. table:: C0 against A0
 
    ===================================  =====================  =====================
-   item                                 A0 (r20)               C0 (r25)
+   item                                 A0 (r20)               C0 (r29)
    ===================================  =====================  =====================
-   ``clk`` insertion, SS / TT / FF      245.5 / 185.8 / 152.1  252.2 / 189.3 / 153.7 ps
-   ``pclk`` insertion, SS / TT / FF     93.1 / 69.3 / 55.8     121.0 / 90.2 / 72.6 ps
-   port skew                            16.7 ps                29.1 ps
-   power at TT, workload run            201.9 mW               125.4 mW
-   static drop, worst rail              1.04 %                 0.96 %
+   ``clk`` insertion, SS / TT / FF      245.5 / 185.8 / 152.1  264.3 / 196.9 / 158.8 ps
+   ``pclk`` insertion, SS / TT / FF     93.1 / 69.3 / 55.8     149.6 / 111.8 / 90.3 ps
+   port skew                            16.7 ps                19.5 ps
+   power at TT, workload run            201.9 mW               125.5 mW
+   static drop, worst rail              1.04 %                 0.61 %
    registers on the chains              16,681                 16,682
    ===================================  =====================  =====================
 
@@ -418,11 +423,14 @@ The chains are ordered by clock leaf as in A0, with 91 flip-flops on chain 0
 ``FROZEN`` register lies. The 22 SRAM clock gates hold no flip-flop and their
 test enable is ``test_mode``, so in both test modes the macros are clocked on
 every edge, as in A0. The spare clusters are A0's (1.92 % of cell area,
-farthest logic cell 12.2 um on the placed C0 layout).
+farthest logic cell 11.7 um on the placed C0 layout). C0's write-band banks
+stand in other places than A0's (paired by their multiplexer groups), which
+changes nothing at the block's pins.
 
 ``make views VARIANT=c0 VIEWS_FROM=build/c0/final`` writes C0's views into
 ``build/vct/views/c0`` with the same files as A0's, and ``make views-check``
-with the same variables reads them back. The views of C0 carry its own
+with the same variables reads them back. ``make views-all`` builds and checks
+the views of A0, B0 and C0 from one build. The views of C0 carry its own
 insertion delays, so balance your tree to the C0 figures above when you
 integrate C0.
 
@@ -434,7 +442,12 @@ Open items
   where the read and drain multiplexers meet, and with no edge over its real
   track count. Detailed routing ends with no marker. The item is listed as
   open in ``signoff/pending``, and it does not change the pins, the outline
-  or the supply pins.
+  or the supply pins. C0's global routing (run r29) ends with three such
+  edges by one track each, at the mouth between the first two tiers of its
+  middle channel, listed in the same way.
+* C0's ``pclk`` insertion (149.6 ps at SS) is 56 ps longer than A0's, from
+  a deeper tree near the pin. Balance ``pclk`` to the figure of the stepping
+  that you integrate.
 * The insertion delays move by some tens of ps from one layout to the next.
   Take them from the sign-off of the layout that you receive, whose view SDC
   also states its own arrival at a reference register.
