@@ -6,57 +6,61 @@ estimator's eight candidate vectors against the tracks that the previous frame
 of the same direction projected into the block's neighbourhood, keeps the most
 consistent one, updates the block's track and projects it forward for the next
 frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
-256 x 64 bits and eight evaluation lanes. Three steppings are delivered: A0;
-B0, a metal-only ECO of A0 that adds the flip-count tie-break and the sticky
-`STATUS.FROZEN` bit; and C0, a full-layer respin in A0's footprint that has
-B0's function as ordinary logic and gates the clock of every SRAM, which takes
-the block's power on the workload from 201.9 mW to 125.4 mW.
+256 x 64 bits and eight evaluation lanes.
+
+## Steppings
+
+| stepping | what it is | sign-off with the release bars | signed off in full |
+|---|---|---|---|
+| A0 | the first layout, RTL frozen at commit 7b2d4c2 | SIGNOFF PASS (vct-a0) | no: `route_overflow` is a listed miss |
+| B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | SIGNOFF PASS (vct-b0) | no: B0 keeps A0's routes, and with them `route_overflow` |
+| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic and a clock gate on every SRAM, 125.5 mW on the workload against A0's 201.9 mW | SIGNOFF PASS (vct-c0) | no: `c0_route_overflow` is a listed miss |
+
+No stepping is signed off in full. Each passes the whole sign-off, and every
+project check passes except the global-route overflow check of its layout:
+A0's global routing leaves 2 gcell edges over their derated capacity by one
+track each, C0's 3, none short of real tracks, and detailed routing of every
+layout ends with no marker. Each of those checks stands in signoff/pending
+and passes only within the bound at the start of its row. C0 is the stepping
+for volume.
 
 ![Routed block](doc/images/routed_small.png)
-
-Both steppings pass the whole sign-off with the release bars (SIGNOFF PASS
-for vct-a0 and for vct-b0), but neither is signed off in full, because one of
-the project's own checks stands in signoff/pending: global routing leaves 2
-gcell edges over their derated capacity by one track each (A0, and B0 keeps
-A0's routes). That row passes only within its bound of 2 edges, one track
-each and none short of real tracks. Every other own check passes, the
-equivalence check of the B0 layout netlist included. C0 passes the whole
-sign-off too (run r25), with its own global-route miss of one edge by one
-track listed in the same way. The RTL of A0 is frozen at commit 7b2d4c2.
 
 ## Targets and results
 
 A0 figures are from run r20 and B0 figures from run r21 (see
 [runs/](runs/runs.rst)), whole sign-offs of the same layouts that the release
 runs r22, r24 and r26 rebuilt and signed off again, and C0 figures from run
-r25, a whole sign-off of the C0 layout that release run r26 rebuilt byte for
-byte at commit 2a0e1b6 and signed off again, unless the row says otherwise.
+r29, a whole sign-off of the C0 layout of release 1.3, unless the row says
+otherwise.
 Paths that touch an SRAM are timed with its typical view only, so those
 slacks and the IR drop are estimates.
 
 | target | limit | A0 | B0 | C0 |
 |---|---|---|---|---|
-| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | +13.8 ps (TT +78.8, FF +106.4) | +13.8 ps (TT +78.2, FF +107.5) |
-| shift mode at SS, setup | 10 ns | +6.96 ns | +6.96 ns | +6.92 ns |
-| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | +6.4, +12.4, +19.7 ps | +7.8, +12.8, +22.4 ps |
+| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | +13.8 ps (TT +78.8, FF +106.4) | +6.8 ps (TT +67.8, FF +98.9) |
+| shift mode at SS, setup | 10 ns | +6.96 ns | +6.96 ns | +6.91 ns |
+| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | +6.4, +12.4, +19.7 ps | +9.1, +15.9, +29.5 ps |
 | slew, capacitance, fanout at every corner and mode | Liberty and SDC limits | none over | none over | none over |
 | throughput, sustained workload (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 |
-| P2 select reserve (routed, SS, project script) | at least 150 ps in A0 | 195.3 ps (r22; 205.8 ps placed) | 104.1 ps left after the ECO (r19) | 177.0 ps with the tie-break in the select (210.6 ps placed) |
+| P2 select reserve (routed, SS, project script) | at least 150 ps in A0 | 195.3 ps (r22; 205.8 ps placed) | 104.1 ps left after the ECO (r19) | 183.2 ps with the tie-break in the select (195.4 ps placed) |
 | outline | 46,490 um2, 1.6:1 | 170.478 x 272.7 um, 46,489 um2 | as A0 (frozen) | as A0 (frozen ports, pins, pin order, outline) |
-| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS | 0.83 % VDD, 1.04 % VSS | 0.66 % VDD, 0.96 % VSS |
+| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS | 0.83 % VDD, 1.04 % VSS | 0.61 % VDD, 0.57 % VSS |
 | routing layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | as A0 | as A0 |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| global-route overflow (project script) | none | **2 edges, 1 track each (open, bound in the pending list)** | A0's routes | **1 edge, 1 track (open, bound in the pending list)** |
+| global-route overflow (project script) | none | **2 edges, 1 track each (open, bound in the pending list)** | A0's routes | **3 edges, 1 track each (open, bound in the pending list)** |
 | cells added, moved or resized by the ECO | none | | none (frozen check) |  |
 | base layers against A0 (project XOR) | no difference | | equal on every layer below M1 (r19) |  |
 | scan shift (project script) | 16 chains | 16 shift (91 and 15 of 1,106) | 16 shift, chain 10 now 1,107 (r19) | 16 shift after the tree, chain 15 now 1,107 |
 | four-state check (project script) | no control output unknown | pass | pass (r19) | pass |
 | equivalence with the RTL (project script) | proved | proved | synthesis and layout proved (r23, layout with the register map) | synthesis and layout proved |
 | SLVT share of cells (project script) | at most 25 % | 0 % | as A0 | 0 % |
-| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) | 1.92 %, 12.2 um (placed) |
+| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) | 1.92 %, 11.7 um (placed) |
 | mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20, the survivor proved invisible under full-length resets | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
 | coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % |
-| power at TT on the workload run (sign-off) | C0 goal: at most 140 mW | 201.9 mW | 201.9 mW | 125.4 mW |
+| port registers from the mean clock arrival, every corner (sign-off goal) | 30 ps | 16.7 ps | 16.7 ps | 19.5 ps |
+| SRAM clocks against the register mean at SS (project script) | C0: 5 ps before to 30 ps after | | | -1.7 to +19.1 ps |
+| power at TT on the workload run (sign-off) | C0 goal: at most 140 mW | 201.9 mW | 201.9 mW | 125.5 mW |
 | SRAM enables held to their accesses (project script) | every access with its reason | | | 12 runs pass, a widened enable fails |
 
 ## Release
@@ -139,8 +143,11 @@ every project script. Other targets:
 | `make c0-bench`, `make c0-access-check`, `make c0-access-check-bad` | B0's bench runs on the C0 sources, every SRAM access held to its reason, and that check failing on a widened enable |
 | `make c0-power-budget`, `make c0-power-budget-check` | the expected power of C0 from the access counts, written into the specification |
 | `make views VARIANT=c0 VIEWS_FROM=build/c0/final` | C0's hand-off views |
+| `make views-all` | the views of A0, B0 and C0 from one build, each read back |
+| `make port-skew-bad` | the sign-off's port-register goal failing on a copy of C0 with one port register clocked late |
 | `make mutant-proof` | the proof for the surviving mutant, and that proof failing with single-edge resets |
 | `make picture`, `make model`, `make bad-inputs` | layout pictures, the Murphi models, each layout check on a bad input |
+| `python3 scripts/route_hotspot.py DB` | global-route edges at and over their derated capacity, and the net groups through a window |
 
 `tests/unit/evaluation/run.sh` proves an evaluation lane's total with all
 nine tracks valid, split at each track's term and at each level of the adder
@@ -150,6 +157,14 @@ with one adder input dropped.
 A miss of an own check passes only where signoff/pending lists its key with a
 bound at the start of the row, such as `{edges <= 2}`, and the check's printed
 figures stay within it (`scripts/run_check.sh`).
+
+Each layout stage removes the databases and reports that it writes before it
+runs, and the global-route stage writes `overflow.rpt` with its count of
+edges over, 0 included, since the router writes its own report only on
+overflow. The overflow check fails on a missing report and on one older than
+the clock tree's database, and the routed P2 check on an extraction that
+another run or another layout made. `scripts/stale_reports_bad.sh` (run by
+`make checks`) shows each of these failing.
 
 A stage is redone when the content of its inputs changes. The project needs
 the installed `signoff` command (the sign-off), Verilator, OpenROAD, KLayout,
@@ -186,13 +201,24 @@ which step each runs. There is one level, so no flat-timing script is needed.
   `run.sh --bad` shows it visible after a core reset of a single edge. The
   step from those outputs to the block's ports is reasoned, not proved: they
   are read only inside the compared units.
-- C0's global routing also ends one edge over its derated capacity by one
-  track (`c0_route_overflow`, bound in signoff/pending), at A0's hot spot.
-  The count moved between 1 and 45 edges with the gates' placement.
-- Two findings of the C0 review are not acted on: the SRAM gates' enables
-  share a driver and two hold buffers with the macros' `ce_in` (C1, worst
-  enable setup +53 ps at SS by the flow's extraction), and the macros are
-  clocked about 28 ps after the register mean (C2). Both pass.
-- C0's port skew is 29.1 ps, close to its 30 ps limit.
+- C0's global routing ends with 3 gcell edges over their derated capacity by
+  one track each (`c0_route_overflow`, bound in signoff/pending), at the west
+  end of the mouth between the first two tiers of the middle channel. Six
+  floorplan and placement attempts are recorded in runs/r27_c0_hotspot.rst:
+  pairing the banks by their multiplexer groups (kept) took 60 % of the bank
+  read data out of that mouth, but valid vectors make half of its crossings,
+  and with the SRAM clock gates two rows either way the count is 0, so the
+  count is set by chance and the channel has no margin.
+- C0's `pclk` insertion is 149.6 ps at SS against A0's 93.1 ps: from the same
+  tree command, the tree builder gave it seven levels where A0 got three. Its
+  port registers lie within 0.8 ps of their mean. The cause was not found.
+- C0's worst setup at SS is +6.8 ps (r25: +13.8 ps), on the candidate input
+  port, and its worst path out of an SRAM fell from +60.0 to +31.3 ps.
+- The global placement of A0 and C0 runs with `-skip_io`, which the layout
+  tool's own help says turns its timing and routability aims off. A0 keeps it
+  to rebuild as released; a C0 run without it (r27, A5) routed no better.
+- The layout checks judge a report's freshness by file times against the
+  stage's database. The checks of the placed DEF have no freshness test of
+  their own and rely on each stage removing its old files before it runs.
 - The B0 tie-break took 38 spare gates and the `FROZEN` bit one flop and 24
   gates, more than the requirements' estimates; both fit the spare clusters.
