@@ -38,13 +38,20 @@ slack that reaches an SRAM pin is an estimate.
    r24    release 1.1, clean checkout, --release    A0 and B0         +13.8       0           +6.0 (FF)      2 edges        0 router    85,845 placed       45,355
    r25    C0, SRAM clock gates, --record            whole sign-off    +13.8       0           +7.8 (FF)      1 edge         0 router    86,790 placed       45,355
    r26    release 1.2, clean checkout, --release    A0, B0 and C0     +13.8       0           +6.0 (FF)      2 and 1 edges  0 router    as r17, r25         45,355
+   r27    C0 banks paired by multiplexer groups     slack, routing    +2.6        0           +8.7 (FF)      0 edges        0 router    not counted         45,355
+   r28    C0 gates on own buffers, ce_in split      timing groups     +14.2       0           +7.4 (FF)      1 edge         0 router    not counted         45,355
+   r29    C0 with r27 floorplan and r28 tree        whole sign-off    +6.8        0           +9.1 (FF)      3 edges        0 router    89,161 placed       45,355
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized
 area (cells and SRAMs) where it did not.
 
 Overflow counts global-route edges over their derated capacity; no edge of
-r03 or of r05 to r18 was over its real track count. Slacks are the sign-off
+r03 or of r05 to r18 was over its real track count. Up to r26 the count is
+that of the router's report, which its incremental route rewrote only when it
+still overflowed, so r25's edge came from the first route. From r27 on it is
+the global-route stage's own count of its last route. r28's count is of the
+old kind. Slacks are the sign-off
 command's, at SS in ``func``, except where marked ``flow`` (the flow's own
 extraction after the ECO stage) and where only ``pass`` of the slack check was
 noted. "slack, electr." and the like name the sign-off groups that were run.
