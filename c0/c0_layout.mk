@@ -91,6 +91,8 @@ c0-picture: $(BUILD_C0)/place/vct.odb $(BUILD_C0)/final/vct.odb
 	$(VIEWER) -exit -no_splash flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_C0)/final/vct.def PICTURE_FILE=$(BUILD_C0)/pictures/routed.png \
 	$(VIEWER) -exit -no_splash flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_C0)/final/vct.def PICTURE_FILE=doc/images/c0_routed_small.png \
+	PICTURE_RESOLUTION=0.6 $(VIEWER) -exit -no_splash flow/picture.tcl
 
 # Own checks of the placed layout, as A0's
 C0_CHECK_DEF ?= $(BUILD_C0)/place/vct.def

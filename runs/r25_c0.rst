@@ -99,8 +99,8 @@ extraction. Both pass, and neither was changed; they are listed as open.
 Picture
 -------
 
-``doc/images/c0_routed_small.png`` is the routed C0 layout, written by
+``doc/images/c0_r25_routed_small.png`` is the routed C0 layout, written by
 ``flow/picture.tcl`` from ``build/c0/final/vct.def`` at a resolution of 0.6
 (as ``make picture`` writes A0's small picture).
 
-.. image:: ../doc/images/c0_routed_small.png
+.. image:: ../doc/images/c0_r25_routed_small.png

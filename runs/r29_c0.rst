@@ -125,3 +125,13 @@ Not done or not met
 * The worst setup at SS fell from +13.8 to +6.8 ps, on a port path.
 * The C0 bench, the access check and the four-state check were not rerun for
   this run: the C0 RTL did not change since r25. They run in the release.
+
+Picture
+-------
+
+``doc/images/c0_routed_small.png`` is this routed layout, written by
+``make c0-picture`` (``flow/picture.tcl`` from ``build/c0/final/vct.def`` at
+a resolution of 0.6). r25's picture is kept as
+``doc/images/c0_r25_routed_small.png``.
+
+.. image:: ../doc/images/c0_routed_small.png
