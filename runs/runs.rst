@@ -41,6 +41,7 @@ slack that reaches an SRAM pin is an estimate.
    r27    C0 banks paired by multiplexer groups     slack, routing    +2.6        0           +8.7 (FF)      0 edges        0 router    not counted         45,355
    r28    C0 gates on own buffers, ce_in split      timing groups     +14.2       0           +7.4 (FF)      1 edge         0 router    not counted         45,355
    r29    C0 with r27 floorplan and r28 tree        whole sign-off    +6.8        0           +9.1 (FF)      3 edges        0 router    89,161 placed       45,355
+   r30    release 1.3, clean checkout, --release    A0, B0 and C0     +13.8       0           +6.0 (FF)      2 and 3 edges  0 router    as r17, r29         45,355
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized

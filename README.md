@@ -65,7 +65,19 @@ slacks and the IR drop are estimates.
 
 ## Release
 
-Release 1.2 is commit 2a0e1b6. Run r26 ran `make signoff` on a clean
+Release 1.3 is commit 6f09fe0. Run r30 ran `make signoff` on a clean
+checkout of that commit, beside the lock folder, with `build/` linked to an
+empty folder: it rebuilt A0, B0 and C0 to GDS (A0 and B0 byte for byte the
+layouts of r17 and r19, C0 that of r29), ran every project script and the
+whole sign-off of each stepping with `--release`, and ended with exit 0 in
+1 h 15 min 57 s, SIGNOFF PASS for vct-a0, vct-b0 and vct-c0. Every own check
+passed except `route_overflow` and `c0_route_overflow`, each within the bound
+of its pending row. `make views-all` in the same build then built and read
+back the hand-off views of all three steppings (exit 0, 12 min 38 s). CI's
+`.ci/run` on a clean clone of the same commit, with an empty environment,
+passed in 24 min 28 s. Later commits add only documents and run records.
+
+Release 1.2 was commit 2a0e1b6. Run r26 ran `make signoff` on a clean
 checkout of that commit, with `build/` linked to an empty folder: it rebuilt
 A0, B0 and C0 to GDS (byte for byte the layouts of r17, r19 and r25), ran
 every project script and the whole sign-off of each stepping with
@@ -74,7 +86,7 @@ vct-a0, vct-b0 and vct-c0, with C0 at 125.4 mW against its 140 mW goal. Every
 own check passed except `route_overflow` (A0, and B0 with A0's routes) and
 `c0_route_overflow` (C0), each within the bound of its pending row. So each
 stepping is signed off by the sign-off command, and none in full, because of
-those listed misses. Later commits add only documents and run records.
+those listed misses.
 
 Release 1.1 was commit 29ef9e7. Run r24 ran `make signoff` on a clean
 checkout of that commit, with `build/` linked to an empty folder: it rebuilt
@@ -123,8 +135,8 @@ routed layout.
 
 CI lays out A0 only, because A0 is the stepping that B0 and C0 are frozen
 against and its layout with every own check fits CI's time limit. B0 and C0
-are laid out and signed off by `make signoff`, which took 71 minutes in run
-r26.
+are laid out and signed off by `make signoff`, which took 76 minutes in run
+r30.
 
 `make signoff` rebuilds A0, B0 and C0 and runs the whole sign-off of each with
 every project script. Other targets:
