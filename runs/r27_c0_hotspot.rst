@@ -1,5 +1,5 @@
 r27: C0 hot spot, write-band pairs chosen by the multiplexer groups
-==================================================================
+===================================================================
 
 The global route of C0 in run r25 ended with one gcell edge over its derated
 capacity (capacity 21, usage 22, vertical, at 90.63, 181.83 um). That edge is

@@ -93,25 +93,25 @@ Results
 
 .. table:: r25 against this run (sign-off extraction)
 
-   ===============================================  ========================  ========================
-   figure                                           r25                       this run
-   ===============================================  ========================  ========================
-   gate enable setup, SS worst                      +62.5 (read bank 3)       +83.9 (read bank 0)
-   gate enable setup, SS worst in the write band    +80.3 (bank 11)           +92.2 (bank 4)
-   macro clock against the register mean, SS       -0.4 to +29.8, mean +16.1  -3.8 to +25.5, mean +11.6
-   macro clock against the register mean, FF       -1.1 to +19.5, mean +8.9  -2.8 to +17.6, mean +6.0
-   setup into the macros, SS worst                  +48.4 (``wd_in``)         +96.6 (``addr_in``)
-   setup out of the macros, SS worst                +60.0 (drain register)    +45.3 (read register)
-   read-modify-write into the read register, SS     +60.5 (write bank 4)      +45.3 (write bank 0)
-   hold into the macros, FF worst                   +13.5 (``ce_in``)         +15.3 (``addr_in``)
-   ``clk`` insertion, SS                            252.2 ps                  252.4 ps
-   ``pclk`` insertion, SS                           121.0 ps                  120.9 ps
-   clock skew (``clock_skew_ns``)                   44.2 ps                   29.0 ps
-   port skew (``port_skew_ns``)                     29.1 ps                   15.9 ps
-   setup SS / TT / FF, ``func``                     +13.8 / +78.2 / +107.5    +14.2 / +78.4 / +105.3 ps
-   hold FF / TT / SS                                +7.8 / +12.8 / +22.4      +7.4 / +12.3 / +17.2 ps
-   clock-pin slew, TT                               23.7 ps                   23.1 ps
-   ===============================================  ========================  ========================
+   ===============================================  =========================  =========================
+   figure                                           r25                        this run
+   ===============================================  =========================  =========================
+   gate enable setup, SS worst                      +62.5 (read bank 3)        +83.9 (read bank 0)
+   gate enable setup, SS worst in the write band    +80.3 (bank 11)            +92.2 (bank 4)
+   macro clock against the register mean, SS        -0.4 to +29.8, mean +16.1  -3.8 to +25.5, mean +11.6
+   macro clock against the register mean, FF        -1.1 to +19.5, mean +8.9   -2.8 to +17.6, mean +6.0
+   setup into the macros, SS worst                  +48.4 (``wd_in``)          +96.6 (``addr_in``)
+   setup out of the macros, SS worst                +60.0 (drain register)     +45.3 (read register)
+   read-modify-write into the read register, SS     +60.5 (write bank 4)       +45.3 (write bank 0)
+   hold into the macros, FF worst                   +13.5 (``ce_in``)          +15.3 (``addr_in``)
+   ``clk`` insertion, SS                            252.2 ps                   252.4 ps
+   ``pclk`` insertion, SS                           121.0 ps                   120.9 ps
+   clock skew (``clock_skew_ns``)                   44.2 ps                    29.0 ps
+   port skew (``port_skew_ns``)                     29.1 ps                    15.9 ps
+   setup SS / TT / FF, ``func``                     +13.8 / +78.2 / +107.5     +14.2 / +78.4 / +105.3 ps
+   hold FF / TT / SS                                +7.8 / +12.8 / +22.4       +7.4 / +12.3 / +17.2 ps
+   clock-pin slew, TT                               23.7 ps                    23.1 ps
+   ===============================================  =========================  =========================
 
 The r25 record gave +53 ps for the worst enable from the flow's own extraction
 after the ECO stage; the table reads both layouts on the sign-off's extraction.
