@@ -339,8 +339,6 @@ module vct_write_band (
     // P3 write word
     assign store_word = p3_replace ? p3_landing : p3_resident;
 
-    wire [255:0] p3_column_decode = 256'd1 << p3_column;
-
     // P3 to P4
     always @(posedge clk) begin
         if (reset)
@@ -541,6 +539,7 @@ module vct_write_band (
             // The group select is registered per bank from the next drain and P0 state, so the read
             // starts at a local register.
             reg [3:0] read_group_select;
+            reg [7:0] set_column;
 
             always @(posedge clk) begin
                 if (drain_bank_next[b] & drain_open_next)
@@ -549,13 +548,22 @@ module vct_write_band (
                     read_group_select <= p0_group_next;
             end
 
+            // Hold the column of a landing into this bank for its store
+            // Each bank decodes its own copy of the column, so no decode net leaves the bank's vector
+            // and the other banks' copies do not toggle. The copies differ in their load enables, so
+            // synthesis cannot merge them into one shared decode.
+            always @(posedge clk) begin
+                if (p2_bank[b])
+                    set_column <= p2_column;
+            end
+
             vct_write_band_valid_vector u_valid_vector (
                 .clk               (clk),
                 .reset             (reset),
                 .scan_en           (scan_en),
                 .set               (p3_bank[b]),
                 .clear             (bank_clear[b]),
-                .set_decode        (p3_column_decode),
+                .set_column        (set_column),
                 .read_group_select (read_group_select),
                 .read_group        (bank_read_group[16*b +: 16])
             );
