@@ -80,6 +80,7 @@ checks: $(BUILD)/place/vct.odb $(BUILD)/global_route/vct.odb
 	scripts/run_check.sh route_overflow scripts/route_overflow.sh $(BUILD)/global_route
 	scripts/pending_bounds_bad.sh $(BUILD)/global_route $(BUILD)/checks/bounds_bad
 	scripts/stale_reports_bad.sh $(BUILD) $(BUILD)/checks/stale_reports
+	scripts/vector_decode_bad.sh $(BUILD)/synth/vct.v $(BUILD)/checks/vector_decode_bad
 
 # P2 select reserve on the routed layout, timed on the sign-off's extraction
 ROUTED_SPEF ?= $(SIGNOFF_OUT)/routed/parasitics/SS.spef
@@ -121,7 +122,7 @@ ci: cases signoff-front mutants coverage final equivalence checks early routed-s
 signoff: final b0 b0-synth b0-tb c0-final
 	status=0; \
 	$(MAKE) equivalence checks bench-xcheck b0-checks mutant-proof || status=1; \
-	$(MAKE) c0-checks c0-final-scan c0-xcheck c0-access-check c0-access-check-bad || status=1; \
+	$(MAKE) c0-checks c0-final-scan c0-vector-decode c0-xcheck c0-access-check c0-access-check-bad || status=1; \
 	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence; } \
 		> $(BUILD)/logs/equivalence-steppings.log 2>&1 & equivalence=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --release || status=1; \

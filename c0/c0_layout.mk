@@ -8,7 +8,7 @@ A0_FLOORPLAN := $(BUILD)/floorplan/vct.odb
 C0_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("c0/c0.design.json"))["files"]))')
 
 .PHONY: c0-synth c0-floorplan c0-place c0-clock-tree c0-global-route c0-detail-route c0-eco c0-final \
-	c0-early c0-picture c0-checks c0-routed-checks c0-final-scan c0-equivalence
+	c0-early c0-picture c0-checks c0-routed-checks c0-final-scan c0-vector-decode c0-equivalence
 
 # Synthesize the C0 RTL with A0's script and settings
 # The synthesis runs in a make of its own with BUILD at BUILD_C0, which must not read the C0 rules
@@ -119,6 +119,14 @@ c0-routed-checks: $(BUILD_C0)/final/vct.gds
 c0-final-scan: $(BUILD_C0)/final/vct.gds
 	scripts/run_check.sh c0_scan_shift_final env SCAN_DIR=$(BUILD_C0)/checks/scan_shift_final scripts/scan_shift.sh \
 	$(BUILD_C0)/final/vct.def
+
+# Keep each bank's valid-vector set logic to its own bank, in the synthesis netlist and the final layout
+c0-vector-decode: $(BUILD_C0)/final/vct.gds
+	mkdir -p $(BUILD_C0)/checks
+	scripts/run_check.sh c0_vector_decode env DECODE_NETLIST=$(BUILD_C0)/synth/vct.v \
+	DECODE_TABLE=$(BUILD_C0)/checks/vector_decode_synth.tsv openroad -exit -no_splash scripts/vector_decode.tcl
+	scripts/run_check.sh c0_vector_decode_final env DECODE_DEF=$(BUILD_C0)/final/vct.def \
+	DECODE_TABLE=$(BUILD_C0)/checks/vector_decode_final.tsv openroad -exit -no_splash scripts/vector_decode.tcl
 
 # Prove the C0 synthesis and layout netlists equal to the C0 RTL
 c0-equivalence: $(BUILD_C0)/final/vct.gds
