@@ -108,16 +108,63 @@ proc site_x {sites} {
 # takes the middle tier. The first level of both multiplexers then stays in each pair's own channel,
 # and only its outputs cross to the middle channel. In run r25 bank k sat in pair k / 6, so that four of
 # the six three-bank groups spanned two pairs and their gates gathered in the middle channel.
-set gate_couples {}
+# Synthesis may also start a bit's multiplexer with gates that take one bank alone, so the read data are
+# followed through up to four gate levels, and a gate counts where two couples' data first meet.
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 1 }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getName] eq "CLK"} { return 1 }
+    }
+    return 0
+}
+
+# Follow each bank's read data forward and note the couples that reach each gate
+set reach {}
+set frontier {}
 dict for {bank name} $write_banks {
     foreach iterm [[$block findInst $name] getITerms] {
         if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} { dict lappend gate_couples [[$load getInst] getName] [expr {$bank / 2}] }
-        }
+        lappend frontier [list [$iterm getNet] [expr {$bank / 2}]]
     }
 }
-if {[dict size $gate_couples] == 0} { error "floorplan: the write band's read data reach no gate" }
+for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach entry $frontier {
+        lassign $entry net couple
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set gate [$load getInst]
+            if {[is_sequential $gate]} continue
+            set gate_name [$gate getName]
+            if {[dict exists $reach $gate_name] && $couple in [dict get $reach $gate_name]} continue
+            dict lappend reach $gate_name $couple
+            foreach output [$gate getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [list [$output getNet] $couple]
+                }
+            }
+        }
+    }
+    set frontier $next
+}
+
+# Keep the gates where two couples meet and no gate before them merges couples
+set gate_couples {}
+dict for {gate_name couples} $reach {
+    if {[llength $couples] < 2} continue
+    set first 1
+    foreach iterm [[$block findInst $gate_name] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set driver_name [[$driver getInst] getName]
+            if {[dict exists $reach $driver_name] && [llength [dict get $reach $driver_name]] > 1} { set first 0 }
+        }
+    }
+    if {$first} { dict set gate_couples $gate_name $couples }
+}
+if {[dict size $gate_couples] == 0} { error "floorplan: the read data of no two couples meet in a gate" }
 
 # Count the gates that each two couples share
 for {set a 0} {$a < 9} {incr a} {
