@@ -571,22 +571,23 @@ changes as ordinary logic, and it gates the clock of every SRAM.
 Sources and build
 ~~~~~~~~~~~~~~~~~
 
-The C0 sources are the files of ``rtl/`` with the six files of ``c0/rtl/`` in
+The C0 sources are the files of ``rtl/`` with the seven files of ``c0/rtl/`` in
 place of their A0 versions, as ``c0/c0.design.json`` lists them. A0 and B0 are
 built from their own sources as released.
 
 .. table:: C0 files
 
-   ============================  ===========================================================================
-   file                          change against A0
-   ============================  ===========================================================================
-   ``vct_write_band.v``          tie-break compare in place of the tie-low hook, ``test_mode`` to the banks
-   ``vct_status_registers.v``    ``STATUS.FROZEN``
-   ``vct_track_update.v``        freeze event of U2
-   ``vct_sram_256x64.v``         clock gate ``u_clock_gate`` in front of the macro
-   ``vct_read_band.v``           ``test_mode`` passed to the banks
-   ``vct.v``                     ``test_mode`` passed to both bands
-   ============================  ===========================================================================
+   =================================  ======================================================================================================
+   file                               change against A0
+   =================================  ======================================================================================================
+   ``vct_write_band.v``               tie-break compare in place of the tie-low hook, ``test_mode`` to the banks, a column register per bank
+   ``vct_write_band_valid_vector.v``  set from the bank's own column through a predecode
+   ``vct_status_registers.v``         ``STATUS.FROZEN``
+   ``vct_track_update.v``             freeze event of U2
+   ``vct_sram_256x64.v``              clock gate ``u_clock_gate`` in front of the macro
+   ``vct_read_band.v``                ``test_mode`` passed to the banks
+   ``vct.v``                          ``test_mode`` passed to both bands
+   =================================  ======================================================================================================
 
 The tie-break and ``FROZEN`` follow the B0 logic table above, now synthesized
 with the rest rather than built from spare cells. The select keeps the form
@@ -595,12 +596,27 @@ layout with the compare in place. C0 places spare clusters by A0's rule, at
 least 1.5 % of cell area with no logic cell farther than 20 um from one.
 
 C0's write band keeps A0's six columns and three tiers, but its banks are
-paired by the multiplexer gates that their read data share, as synthesis
-builds them, so that the first level of the read and drain multiplexers stays
-in each pair's channel. The floorplan derives the order from the netlist. On
-the C0 netlist it puts the facing couples {0, 1}, {16, 17} and {4, 5} from
-tier 0 up in the west pair, {2, 3}, {8, 9} and {6, 7} in the middle pair and
-{10, 11}, {12, 13} and {14, 15} in the east pair. Run r27 gives the reason.
+paired by the multiplexer gates where their read data first meet, as
+synthesis builds them, so that the first level of the read and drain
+multiplexers stays in each pair's channel. The floorplan derives the order
+from the netlist, following each macro's read data through up to four gate
+levels, and it stops when no two couples' data meet. On the C0 netlist it puts
+the facing couples {2, 3}, {0, 1} and {16, 17} from tier 0 up in the west
+pair, {4, 5}, {6, 7} and {8, 9} in the middle pair and {10, 11}, {12, 13} and
+{14, 15} in the east pair. Runs r27 and r31 give the reason.
+
+Each bank sets its valid vector from its own copy of the stored column. The
+copy is a register in the bank, loaded with P2's column when a landing into
+that bank moves to P3, and the vector predecodes it into 16 group lines and 16
+bit lines, so each bit takes one AND-OR. A0 decodes P3's column once for all
+18 vectors, so every decode net reaches one bit's set logic in every bank,
+4,608 bits in all, and the placer pulls the vectors towards each other and
+into the write band's channel mouths (run r27). The copies differ in their load
+enables, so synthesis cannot merge them, and the other 17 copies do not toggle
+on a landing. ``make c0-vector-decode`` checks the synthesis netlist and the
+final layout: no net or cell of one bank's set logic may reach the set logic
+of another bank, other than the core reset and the drain's row-done term that
+every bank's clear takes.
 
 ``make c0-bench`` runs B0's bench (``make b0-tb``) and its twelve runs on the
 C0 sources, with the cases of ``tests/cases/b0``. The bench and cases are
