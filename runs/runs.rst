@@ -7,6 +7,8 @@ clocks and placement wire estimates; routed slacks come from the sign-off
 command's own extraction. The SRAM has only a typical timing view, so every
 slack that reaches an SRAM pin is an estimate.
 
+Each release, with its commit and release run, is described in `Releases <releases.rst>`_.
+
 .. table:: Runs
 
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========

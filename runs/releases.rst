@@ -1,0 +1,75 @@
+Releases
+========
+
+A release is a commit on which ``make signoff`` rebuilt every stepping to GDS
+and gave SIGNOFF PASS for each with ``--release``, under which the sign-off
+compares its figures with runs/signoff.csv and nothing may be open. Every
+release so far had own checks standing as listed misses in signoff/pending,
+so no stepping is signed off in full.
+
+.. table:: Releases
+
+   =======  =======  ===========  ==========  ================  ======================================
+   release  commit   release run  steppings   ``make signoff``  listed misses
+   =======  =======  ===========  ==========  ================  ======================================
+   1.0      3c4df90  r22          A0, B0      40 min 14 s       ``route_overflow``, ``b0_equivalence``
+   1.1      29ef9e7  r24          A0, B0      57 min 36 s       ``route_overflow``
+   1.2      2a0e1b6  r26          A0, B0, C0  1 h 10 min 31 s   ``route_overflow``, ``c0_route_overflow``
+   1.3      6f09fe0  r30          A0, B0, C0  1 h 15 min 57 s   ``route_overflow``, ``c0_route_overflow``
+   =======  =======  ===========  ==========  ================  ======================================
+
+Release 1.0
+-----------
+
+Release 1.0 was commit 3c4df90, signed off by run `r22 <r22_release.rst>`_.
+A0 and B0 were built at commit 1b30159, byte for byte the layouts of r17 and
+r19, and the checkout was then moved to 3c4df90, which adds only documents
+and runs/signoff.csv, so no stage was redone. ``make signoff`` then ended
+with exit 0 in 40 min 14 s, with SIGNOFF PASS for vct-a0 and vct-b0. Two own
+checks stood in signoff/pending: ``route_overflow`` (2 gcell edges over their
+derated capacity by one track) and ``b0_equivalence`` (no answer for the B0
+layout netlist within 1,800 s), which run `r23 <r23_b0_equivalence.rst>`_
+closed. CI's ``.ci/run`` passed on a clean clone of d60547d with an empty
+HOME in 26 min 25 s. That CI run has no record of its own.
+
+Release 1.1
+-----------
+
+Release 1.1 was commit 29ef9e7, signed off by run `r24 <r24_release.rst>`_,
+which ran ``make signoff`` on a clean checkout of that commit with ``build/``
+linked to an empty folder. It rebuilt A0 and B0 to GDS, byte for byte the
+layouts of r17 and r19, ran every project script and the whole sign-off of
+each stepping with ``--release``, and ended with exit 0 in 57 min 36 s, with
+SIGNOFF PASS for vct-a0 and vct-b0. Every own check passed except
+``route_overflow``, which stayed within the bound of its pending row. The
+clone had no lock folder beside it, so the sign-off's ``lock`` group was not
+applicable in this run.
+
+Release 1.2
+-----------
+
+Release 1.2 was commit 2a0e1b6, signed off by run `r26 <r26_release.rst>`_,
+which ran ``make signoff`` on a clean checkout of that commit beside the lock
+folder, with ``build/`` linked to an empty folder. It rebuilt A0, B0 and C0
+to GDS, byte for byte the layouts of r17, r19 and r25, ran every project
+script and the whole sign-off of each stepping with ``--release``, and ended
+with exit 0 in 1 h 10 min 31 s, with SIGNOFF PASS for vct-a0, vct-b0 and
+vct-c0. C0 drew 125.4 mW against its goal of 140 mW. Every own check passed
+except ``route_overflow`` (A0, and B0 with A0's routes) and
+``c0_route_overflow`` (C0), each within the bound of its pending row.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 6f09fe0, signed off by run `r30 <r30_release.rst>`_,
+which ran ``make signoff`` on a clean checkout of that commit beside the lock
+folder, with ``build/`` linked to an empty folder. It rebuilt A0, B0 and C0
+to GDS, A0 and B0 byte for byte the layouts of r17 and r19 and C0 that of
+`r29 <r29_c0.rst>`_, ran every project script and the whole sign-off of each
+stepping with ``--release``, and ended with exit 0 in 1 h 15 min 57 s, with
+SIGNOFF PASS for vct-a0, vct-b0 and vct-c0. Every own check passed except
+``route_overflow`` and ``c0_route_overflow``, each within the bound of its
+pending row. ``make views-all`` in the same build then wrote and read back the
+hand-off views of all three steppings (exit 0, 12 min 38 s). CI's ``.ci/run``
+on a clean clone of the same commit, with an empty environment, passed in
+24 min 28 s.
