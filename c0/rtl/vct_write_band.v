@@ -550,11 +550,20 @@ module vct_write_band (
 
             // Hold the column of a landing into this bank for its store
             // Each bank decodes its own copy of the column, so no decode net leaves the bank's vector
-            // and the other banks' copies do not toggle. The copies differ in their load enables, so
-            // synthesis cannot merge them into one shared decode.
-            always @(posedge clk) begin
-                if (p2_bank[b])
-                    set_column <= p2_column;
+            // and the other banks' copies do not toggle. The copies differ in their clock gates, so
+            // synthesis cannot merge them into one shared decode, and a copy is clocked only when a
+            // landing into its bank moves to P3.
+            wire column_clk;
+
+            vct_clock_gate u_column_gate (
+                .clk       (clk),
+                .enable    (p2_bank[b]),
+                .scan_en   (scan_en),
+                .gated_clk (column_clk)
+            );
+
+            always @(posedge column_clk) begin
+                set_column <= p2_column;
             end
 
             vct_write_band_valid_vector u_valid_vector (
