@@ -33,8 +33,13 @@ foreach inst [$block getInsts] {
 puts "clock tree: [expr {[llength $gate_clocks] / 2}] SRAM clock gates taken off the tree"
 
 # Build the trees
+# The skew limit is 35 ps, not A0's 25. On C0's placement a limit of 25 ps or less makes the tree builder
+# pad every tree of the command to about 5 ps of its own skew, which gave pclk seven levels of single
+# buffers and clk one more level. The padded clk tree was later by about 20 ps, and the port paths pay
+# early and late derates on all of that latency, at setup and through their hold buffers. At 35 ps the
+# trees are built as A0's are, and the limit stays below the 48 ps at which the builder may use useful skew.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_buffer BUFx12_ASAP7_75t_L -max_skew 25
+    -sink_clustering_buffer BUFx12_ASAP7_75t_L -max_skew 35
 
 # Find the driver instance of a net, or nothing for a port
 proc net_driver {net} {
@@ -141,6 +146,27 @@ dict for {macro buffer} $sram_buffers {
         [$upper getName]]
 }
 if {$moved} { estimate_parasitics -placement }
+
+# Give each macro clocked before the register mean a second buffer
+# A level of the tree is about 35 ps, so a macro moved up can land before the window's lower edge
+# of 5 ps, and sign-off reads it up to 5 ps away from this estimate. A buffer of the same cell ahead
+# of its own clocks it about 20 ps later.
+set mean [register_mean]
+set delayed 0
+dict for {macro buffer} $sram_buffers {
+    set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
+    set offset [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+    if {$offset >= 0} continue
+    lassign [$buffer getLocation] bx by
+    insert_buffer -buffer_cell [[$buffer getMaster] getName] -load_pins [sta::db_to_sta_pin [$buffer findITerm A]] \
+        -buffer_name sram_clock -net_name sram_clock -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
+    incr delayed
+    puts [format "clock tree: %s %+.1f ps from the mean, a buffer added ahead of its own" [get_full_name $macro] $offset]
+}
+if {$delayed} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 set mean [register_mean]
 dict for {macro buffer} $sram_buffers {
     set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
