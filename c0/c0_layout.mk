@@ -55,10 +55,19 @@ $(eval $(call c0_stage,place,repair_place,flow,$(BUILD_C0)/spares/vct.odb flow/r
 $(eval $(call c0_stage,clock_tree,clock_tree,c0/flow,$(BUILD_C0)/place/vct.odb c0/flow/clock_tree.tcl \
 	flow/scan_order.tcl flow/corners.tcl))
 
-$(eval $(call c0_stage,global_route,global_route,flow,$(BUILD_C0)/clock_tree/vct.odb flow/global_route.tcl \
-	flow/corners.tcl))
+# The repairs of the global route and the ECO keep C0_READ_MARGIN ps of setup margin, on top of the
+# uncertainty, on the paths out of the write-band SRAMs. The stamps hold it, so a new value redoes both.
+# It stays at 0, which gives the layout without the margin. At 40 to 60 ps the worst path out of an SRAM
+# gained up to 38 ps at SS, but the global route then left gcell edges beside the middle pair's west
+# macros over their real tracks.
+C0_READ_MARGIN ?= 0
+$(C0_STAMPS)/global_route.sum $(C0_STAMPS)/eco.sum: private STAMP_EXTRA = READ_MARGIN=$(C0_READ_MARGIN)
+$(BUILD_C0)/global_route/vct.odb $(BUILD_C0)/eco/vct.odb: private export READ_MARGIN = $(C0_READ_MARGIN)
+$(eval $(call c0_stage,global_route,global_route,c0/flow,$(BUILD_C0)/clock_tree/vct.odb c0/flow/global_route.tcl \
+	c0/flow/read_margin.tcl flow/corners.tcl))
 $(eval $(call c0_stage,detail_route,detail_route,flow,$(BUILD_C0)/global_route/vct.odb flow/detail_route.tcl))
-$(eval $(call c0_stage,eco,eco,flow,$(BUILD_C0)/detail_route/vct.odb flow/eco.tcl flow/corners.tcl))
+$(eval $(call c0_stage,eco,eco,c0/flow,$(BUILD_C0)/detail_route/vct.odb c0/flow/eco.tcl c0/flow/read_margin.tcl \
+	flow/corners.tcl))
 $(eval $(call c0_stage,final,finish,flow,$(BUILD_C0)/eco/vct.odb flow/finish.tcl))
 
 c0-floorplan: $(BUILD_C0)/grid/vct.odb
