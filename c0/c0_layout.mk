@@ -57,10 +57,9 @@ $(eval $(call c0_stage,clock_tree,clock_tree,c0/flow,$(BUILD_C0)/place/vct.odb c
 
 # The repairs of the global route and the ECO keep C0_READ_MARGIN ps of setup margin, on top of the
 # uncertainty, on the paths out of the write-band SRAMs. The stamps hold it, so a new value redoes both.
-# It stays at 0, which gives the layout without the margin. At 40 to 60 ps the worst path out of an SRAM
-# gained up to 38 ps at SS, but the global route then left gcell edges beside the middle pair's west
-# macros over their real tracks.
-C0_READ_MARGIN ?= 0
+# The macros have a typical timing view alone, and the logic behind them slows by a third from TT to
+# SS, so 60 ps covers a read that slows alike. C0_READ_MARGIN=0 gives the layout without the margin.
+C0_READ_MARGIN ?= 60
 $(C0_STAMPS)/global_route.sum $(C0_STAMPS)/eco.sum: private STAMP_EXTRA = READ_MARGIN=$(C0_READ_MARGIN)
 $(BUILD_C0)/global_route/vct.odb $(BUILD_C0)/eco/vct.odb: private export READ_MARGIN = $(C0_READ_MARGIN)
 $(eval $(call c0_stage,global_route,global_route,c0/flow,$(BUILD_C0)/clock_tree/vct.odb c0/flow/global_route.tcl \
