@@ -186,8 +186,8 @@ if arguments.netlist:
         fail(f"{arguments.netlist} has {len(placed)} SRAM clock gates, and lacks {', '.join(missing) or 'none'}")
     gate_cells = {instance: placed[name] for instance, name in gate_name.items()}
     kept_buffers = re.findall(r"^\s*(\S+)\s+\\?(sram_clock\d+)\s*\(", read_text(arguments.netlist), re.M)
-    if len(kept_buffers) not in (0, len(banks)):
-        fail(f"{arguments.netlist} has {len(kept_buffers)} SRAM clock buffers, neither none nor one a gate")
+    if kept_buffers and not len(banks) <= len(kept_buffers) <= 2 * len(banks):
+        fail(f"{arguments.netlist} has {len(kept_buffers)} SRAM clock buffers, neither none nor one or two a gate")
     names = sorted(set(gate_cells.values()))
     gate_source = (f"The SRAM clock gates are costed as {' and '.join(names)}, "
                    f"the cell of the 22 gates in the C0 layout netlist.")
@@ -281,10 +281,18 @@ tree_total = sum(row["tree"] for row in gate_rows)
 gate_names = " and ".join(sorted(set(gate_cells.values())))
 gate_clock_ff = sum(row["clock_ff"] for row in gate_rows) / len(gate_rows)
 
+# Cost a delay buffer ahead of a kept one like an A0 buffer that drives one buffer input
+# The tree stage adds one where a macro would be clocked before the register mean.
+delay_buffers = len(kept_buffers) - len(banks) if kept_buffers else 0
+buffer_own_mw = sum(float(row["internal_w"]) + float(row["leakage_w"]) for row in buffers) / len(buffers) * 1e3
+delay_mw = delay_buffers * (buffer_own_mw + buffer_input_ff * 1e-15 * voltage ** 2 * clock_hz * 1e3)
+
 if kept_buffers:
     buffer_label = (f"22 SRAM clock buffers kept ({', '.join(sorted({cell for cell, _ in kept_buffers}))}), "
                     f"load {gate_clock_ff:.2f} fF for {net_ff:.1f} fF")
-    buffers_change = -len(banks) * (net_ff - gate_clock_ff) * 1e-15 * voltage ** 2 * clock_hz * 1e3
+    if delay_buffers:
+        buffer_label += f", and {delay_buffers} delay buffers ahead of them"
+    buffers_change = -len(banks) * (net_ff - gate_clock_ff) * 1e-15 * voltage ** 2 * clock_hz * 1e3 + delay_mw
 else:
     buffer_label = f"22 SRAM clock buffers of A0 ({', '.join(buffer_names)})"
     buffers_change = -buffers_total
