@@ -44,6 +44,10 @@ Each release, with its commit and release run, is described in `Releases <releas
    r28    C0 gates on own buffers, ce_in split      timing groups     +14.2       0           +7.4 (FF)      1 edge         0 router    not counted         45,355
    r29    C0 with r27 floorplan and r28 tree        whole sign-off    +6.8        0           +9.1 (FF)      3 edges        0 router    89,161 placed       45,355
    r30    release 1.3, clean checkout, --release    A0, B0 and C0     +13.8       0           +6.0 (FF)      2 and 3 edges  0 router    as r17, r29         45,355
+   r31    C0 valid vectors decoded per bank         timing groups     +6.5        0           +9.5 (FF)      0 edges        0 router    76,236 synthesized  45,355
+   r32    C0 trees unpadded (r29 placement)         timing groups     +17.5       0           +6.0 (FF)      2 edges        0 router    not counted         45,355
+   r33    C0 SRAM read margin (r29 placement)       timing groups     +3.9        0           +9.4 (FF)      2 edges        0 router    88,237 placed       45,355
+   r34    C0 with r31 decode, r32 tree, margin      whole sign-off    +9.0        0           +8.3 (FF)      0 edges        0 router    90,742 placed       45,355
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized

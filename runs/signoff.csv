@@ -28,16 +28,16 @@ vct-b0,synth_cells,73677
 vct-b0,timed_endpoints,70354
 vct-b0,wire_length_um,696646
 vct-c0,bench_cycles_per_block,2.01
-vct-c0,cell_area_um2,13725.9
+vct-c0,cell_area_um2,14074.3
 vct-c0,core_area_um2,45355
 vct-c0,die_area_um2,46489.4
 vct-c0,excepted_endpoints,10820
 vct-c0,exceptions,10
-vct-c0,hold_slack_ns,0.009108
+vct-c0,hold_slack_ns,0.008333
 vct-c0,max_delays_ns,15.667
 vct-c0,period_ns,0.667
-vct-c0,power_mw,125.479
-vct-c0,setup_slack_ns,0.006779
-vct-c0,synth_cells,75580
-vct-c0,timed_endpoints,70398
-vct-c0,wire_length_um,697571
+vct-c0,power_mw,126.412
+vct-c0,setup_slack_ns,0.008971
+vct-c0,synth_cells,76236
+vct-c0,timed_endpoints,71010
+vct-c0,wire_length_um,620229

@@ -1,5 +1,5 @@
-Draft: C0 clock trees built without padding
-===========================================
+r32: C0 clock trees built without padding
+=========================================
 
 C0 was rebuilt from the clock-tree stage on, from the placement of run r29,
 with a new ``c0/flow/clock_tree.tcl`` (``make c0-final``, 8 threads). The
@@ -84,16 +84,16 @@ new limit moved write bank 12 from 28.6 ps after the mean to 9.6 ps before it
 on the placement estimate, and sign-off read 5.1 ps before the mean, outside
 the window. The stage now gives every macro that the estimate clocks before
 the register mean a second buffer of the same cell ahead of its own (banks 3,
-12 and 13 in this build). Sign-off then reads every macro between 7.4 ps and
+12 and 13 in r32). Sign-off then reads every macro between 7.4 ps and
 28.7 ps after the mean.
 
 Results
 -------
 
-.. table:: r29 against this build (sign-off figures unless stated)
+.. table:: r29 against r32 (sign-off figures unless stated)
 
    =========================================  ==================================  =========================================================
-   figure                                     r29                                 this build
+   figure                                     r29                                 r32
    =========================================  ==================================  =========================================================
    ``clk`` insertion SS / TT / FF             264.3 / 196.9 / 158.8 ps            242.5 / 182.0 / 147.4 ps
    ``pclk`` insertion SS / TT / FF            149.6 / 111.8 / 90.3 ps             104.6 / 78.1 / 63.0 ps
@@ -137,7 +137,10 @@ Failed and not checked
   skew rose to 37.1 ps. Both pass their checks.
 * Write bank 7 is clocked 28.7 ps after the mean, 1.3 ps inside the window.
   The stage holds the window on the placement estimate, which sign-off read
-  from 2.8 ps earlier to 6.7 ps later for single macros in this build.
+  from 2.8 ps earlier to 6.7 ps later for single macros in r32.
 * The whole C0 sign-off and the C0 bench were not run. The layout starts
   from r29's placement, so the RTL change of the valid-vector decode is not
   in it.
+
+Run r34 builds this tree on the placement of run r31's netlist. There ``pclk``
+gets 8 buffers in 3 levels, and two read-band macros get the second buffer.

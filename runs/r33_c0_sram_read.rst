@@ -1,5 +1,5 @@
-Draft: C0 paths out of the write-band SRAMs
-===========================================
+r33: C0 paths out of the write-band SRAMs
+=========================================
 
 These runs read the worst setup paths out of the SRAMs of C0's r29 layout
 again and tried a setup margin on the registers that take write-band read
@@ -72,24 +72,24 @@ INVx4 driving the 130 um wire to ``drain_register[2]``).
 
 .. table:: r29 against a margin of 60 ps at the global route and the ECO (sign-off extraction)
 
-   =================================================  ================================  ================================
-   figure                                             r29                               margin 60 ps
-   =================================================  ================================  ================================
-   worst path out of any SRAM, SS                     +31.3 ps (bank 4, drain register) +69.8 ps (bank 5, read register)
-   worst path out of any SRAM, TT                     +128.0 ps                         +160.5 ps
-   into the read register, SS worst                   +40.8 ps (bank 14)                +69.8 ps (bank 5)
-   into the drain register, SS worst                  +31.3 ps (bank 4)                 +82.5 ps (bank 4)
-   multiplexer on those paths, SS (read, drain)       303.0, 328.1 ps                   283.0, 272.6 ps
-   read and drain register ends under 75 ps, SS       13 and 15 of 64                   1 and 0 of 64
-   setup SS / TT / FF, ``func``                       +6.8 / +67.8 / +98.9 ps           +3.9 / +65.6 / +98.7 ps
-   hold FF / TT / SS                                  +9.1 / +15.9 / +29.5 ps           +9.4 / +16.3 / +26.3 ps
-   clock skew, port skew                              28.9, 19.5 ps                     33.5, 20.5 ps
-   macro clocks against the register mean, SS         -1.7 to +19.1 ps                  -2.4 to +21.1 ps
-   P2 select reserve, placed / routed                 195.4 / 183.2 ps                  195.4 / 177.3 ps
-   global-route overflow (project script)             3 edges, none short of real       2 edges, 2 short of real
-   cells, buffers                                     89,161, 7,061                     88,237, 7,239
-   cell area at the ECO stage                         29,360 um2                        29,274 um2
-   =================================================  ================================  ================================
+   ============================================  =================================  ================================
+   figure                                        r29                                margin 60 ps
+   ============================================  =================================  ================================
+   worst path out of any SRAM, SS                +31.3 ps (bank 4, drain register)  +69.8 ps (bank 5, read register)
+   worst path out of any SRAM, TT                +128.0 ps                          +160.5 ps
+   into the read register, SS worst              +40.8 ps (bank 14)                 +69.8 ps (bank 5)
+   into the drain register, SS worst             +31.3 ps (bank 4)                  +82.5 ps (bank 4)
+   multiplexer on those paths, SS (read, drain)  303.0, 328.1 ps                    283.0, 272.6 ps
+   read and drain register ends under 75 ps, SS  13 and 15 of 64                    1 and 0 of 64
+   setup SS / TT / FF, ``func``                  +6.8 / +67.8 / +98.9 ps            +3.9 / +65.6 / +98.7 ps
+   hold FF / TT / SS                             +9.1 / +15.9 / +29.5 ps            +9.4 / +16.3 / +26.3 ps
+   clock skew, port skew                         28.9, 19.5 ps                      33.5, 20.5 ps
+   macro clocks against the register mean, SS    -1.7 to +19.1 ps                   -2.4 to +21.1 ps
+   P2 select reserve, placed / routed            195.4 / 183.2 ps                   195.4 / 177.3 ps
+   global-route overflow (project script)        3 edges, none short of real        2 edges, 2 short of real
+   cells, buffers                                89,161, 7,061                      88,237, 7,239
+   cell area at the ECO stage                    29,360 um2                         29,274 um2
+   ============================================  =================================  ================================
 
 The sign-off's timing groups passed at 60 ps (SIGNOFF PARTIAL, 8 groups),
 but ``c0_route_overflow`` failed outside its bound:
@@ -151,3 +151,7 @@ Not done or not met
   less cell area than r29.
 * The margin of 60 ps rests on the TT to SS ratio of the logic, not on a
   slow view of the macro, which the kit does not have.
+
+On the netlist of run r31, whose valid vectors no longer crowd the channel
+mouths, the margin of 60 ps at the global route and the ECO routes with no
+edge over at 2, 4 and 6 rows, so run r34 keeps it (``C0_READ_MARGIN ?= 60``).
