@@ -402,29 +402,29 @@ on the SRAMs (*Tracker specification*, section Stepping C0). It keeps A0's
 footprint, so nothing at your top changes: outline, pin shapes, layers and
 order, M7 supply pins, the M8 straps and feed points, the port budgets and
 the constraints are those of A0. The sign-off's frozen check of C0 against
-A0's final DEF passes for ports, pins, pin order and outline (run r29). The
-following differ from A0, with C0 figures from the sign-off of run r29.
+A0's final DEF passes for ports, pins, pin order and outline (run r34). The
+following differ from A0, with C0 figures from the sign-off of run r34.
 
 .. table:: C0 against A0
 
-   ===================================  =====================  =====================
-   item                                 A0 (r20)               C0 (r29)
-   ===================================  =====================  =====================
-   ``clk`` insertion, SS / TT / FF      245.5 / 185.8 / 152.1  264.3 / 196.9 / 158.8 ps
-   ``pclk`` insertion, SS / TT / FF     93.1 / 69.3 / 55.8     149.6 / 111.8 / 90.3 ps
-   port skew                            16.7 ps                19.5 ps
-   power at TT, workload run            201.9 mW               125.5 mW
-   static drop, worst rail              1.04 %                 0.61 %
-   registers on the chains              16,681                 16,682
-   ===================================  =====================  =====================
+   ===================================  =====================  ========================
+   item                                 A0 (r20)               C0 (r34)
+   ===================================  =====================  ========================
+   ``clk`` insertion, SS / TT / FF      245.5 / 185.8 / 152.1  229.0 / 170.9 / 138.5 ps
+   ``pclk`` insertion, SS / TT / FF     93.1 / 69.3 / 55.8     81.0 / 60.5 / 49.0 ps
+   port skew                            16.7 ps                18.1 ps
+   power at TT, workload run            201.9 mW               126.4 mW
+   static drop, worst rail              1.04 %                 0.52 %
+   registers on the chains              16,681                 16,826
+   ===================================  =====================  ========================
 
 The chains are ordered by clock leaf as in A0, with 91 flip-flops on chain 0
-(``pclk``), 1,106 on chains 1 to 14 and 1,107 on chain 15, where C0's
-``FROZEN`` register lies. The 22 SRAM clock gates hold no flip-flop and their
+(``pclk``) and 1,115 or 1,116 on chains 1 to 15. C0 adds the ``FROZEN``
+register and a column register of 8 flip-flops in each write-band bank. The 22 SRAM clock gates hold no flip-flop and their
 test enable is ``test_mode``, so in both test modes the macros are clocked on
 every edge, as in A0. The spare clusters are A0's (1.92 % of cell area,
-farthest logic cell 11.7 um on the placed C0 layout). C0's write-band banks
-stand in other places than A0's (paired by their multiplexer groups), which
+farthest logic cell 12.4 um on the placed C0 layout). C0's write-band banks
+stand in other places than A0's (paired by their multiplexer gates), which
 changes nothing at the block's pins.
 
 ``make views VARIANT=c0 VIEWS_FROM=build/c0/final`` writes C0's views into
@@ -442,12 +442,10 @@ Open items
   where the read and drain multiplexers meet, and with no edge over its real
   track count. Detailed routing ends with no marker. The item is listed as
   open in ``signoff/pending``, and it does not change the pins, the outline
-  or the supply pins. C0's global routing (run r29) ends with three such
-  edges by one track each, at the mouth between the first two tiers of its
-  middle channel, listed in the same way.
-* C0's ``pclk`` insertion (149.6 ps at SS) is 56 ps longer than A0's, from
-  a deeper tree near the pin. Balance ``pclk`` to the figure of the stepping
-  that you integrate.
+  or the supply pins. C0's global routing (run r34) ends with no edge over.
+* C0's ``pclk`` insertion (81.0 ps at SS) is 12 ps shorter than A0's, and its
+  ``clk`` insertion 16 ps shorter. Balance both clocks to the figures of the
+  stepping that you integrate.
 * The insertion delays move by some tens of ps from one layout to the next.
   Take them from the sign-off of the layout that you receive, whose view SDC
   also states its own arrival at a reference register.

@@ -675,11 +675,21 @@ a net like five leaf buffers, and hung straight on that net, as many as six
 gates on one net made every leaf below it late, with the port registers of the
 track streams. A macro that the placement estimate clocks more than 25 ps
 after the mean takes its buffer from the net one level higher, about one
-buffer delay earlier, which leaves 5 ps of the window to the routed wires.
-Because the gate's enable and ``ce_in`` are one signal, ``ce_in`` gets a
+buffer delay earlier, which leaves 5 ps of the window to the routed wires. A
+macro that it clocks before the mean gets a second buffer of the same cell
+ahead of its own, about 20 ps later. Both clocks' trees are built with a skew
+limit of 35 ps: at 25 ps or less the tree builder pads every tree of the
+command to a few picoseconds of skew, which gave ``pclk`` seven levels of
+single buffers in run r29 (run r32). Because the gate's enable and ``ce_in`` are one signal, ``ce_in`` gets a
 buffer of its own ahead of its hold delay, so the hold delay does not come off
 the enable's setup. Runs r28 and r29 give the macro clock arrivals and the
-worst paths on both sides, r29 on the signed-off layout.
+worst paths on both sides, and r34 those of the signed-off layout.
+
+C0's global route and ECO repair the paths out of the write-band SRAMs to a
+setup margin of 60 ps beyond the constraints' uncertainty. The macros have a
+typical timing view alone, and the multiplexers behind them slow by a third
+from TT to SS, so a read that slows alike would take about 52 ps more than it
+is timed (run r33).
 
 A bank that is clocked and read without need changes no output, because the
 registers that sample ``rd_out`` take it only in the cycle after their own

@@ -14,49 +14,50 @@ frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
 |---|---|---|---|
 | A0 | the first layout, RTL frozen at commit 7b2d4c2 | SIGNOFF PASS (vct-a0) | no: `route_overflow` is a listed miss |
 | B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | SIGNOFF PASS (vct-b0) | no: B0 keeps A0's routes, and with them `route_overflow` |
-| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic and a clock gate on every SRAM, 125.5 mW on the workload against A0's 201.9 mW | SIGNOFF PASS (vct-c0) | no: `c0_route_overflow` is a listed miss |
+| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, 126.4 mW on the workload against A0's 201.9 mW | SIGNOFF PASS (vct-c0) | yes: every project check passes, none is pending |
 
-No stepping is signed off in full. Each passes the whole sign-off and every
-project check except the global-route overflow check of its own layout, which
-stands in signoff/pending and passes only within the bound at the start of its
-row, such as `{edges <= 2}` (see Open items). C0 is the stepping for volume.
+C0, the stepping for volume, is signed off in full. A0 and B0 pass the whole
+sign-off and every project check except A0's global-route overflow check,
+which stands in signoff/pending and passes only within the bound at the start
+of its row, `{edges <= 2, ...}` (see Open items).
 
-![Routed block](doc/images/routed_small.png)
+![Routed block, A0](doc/images/routed_small.png) ![Routed block, C0](doc/images/c0_routed_small.png)
 
 ## Targets and results
 
-A0 figures are from run r20, B0 figures from r21 and C0 figures from r29
+A0 figures are from run r20, B0 figures from r21 and C0 figures from r34
 ([runs](runs/runs.rst)), whole sign-offs of the layouts that the release runs
-rebuilt byte for byte (A0 and B0 in r22, r24, r26 and r30, C0 in r30), unless
-the row says otherwise. Paths that touch an SRAM are timed with its typical
+rebuilt byte for byte (A0 and B0 in r22, r24, r26 and r30), unless the row
+says otherwise. Paths that touch an SRAM are timed with its typical
 view only, so those slacks and the IR drop are estimates.
 
 | target | limit | A0 | B0 | C0 |
 |---|---|---|---|---|
-| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | +13.8 ps (TT +78.8, FF +106.4) | +6.8 ps (TT +67.8, FF +98.9) |
-| shift mode at SS, setup | 10 ns | +6.96 ns | +6.96 ns | +6.91 ns |
-| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | +6.4, +12.4, +19.7 ps | +9.1, +15.9, +29.5 ps |
+| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | +13.8 ps (TT +78.8, FF +106.4) | +9.0 ps (TT +70.6, FF +101.0) |
+| shift mode at SS, setup | 10 ns | +6.96 ns | +6.96 ns | +6.97 ns |
+| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | +6.4, +12.4, +19.7 ps | +8.3, +12.6, +24.5 ps |
 | slew, capacitance, fanout at every corner and mode | Liberty and SDC limits | none over | none over | none over |
 | throughput, sustained workload (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 |
-| P2 select reserve (routed, SS, project script) | at least 150 ps in A0 | 195.3 ps (r22; 205.8 ps placed) | 104.1 ps left after the ECO (r19) | 183.2 ps with the tie-break in the select (195.4 ps placed) |
+| P2 select reserve (routed, SS, project script) | at least 150 ps in A0 | 195.3 ps (r22; 205.8 ps placed) | 104.1 ps left after the ECO (r19) | 186.7 ps with the tie-break in the select (207.1 ps placed) |
 | outline | 46,490 um2, 1.6:1 | 170.478 x 272.7 um, 46,489 um2 | as A0 (frozen) | as A0 (frozen ports, pins, pin order, outline) |
-| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS | 0.83 % VDD, 1.04 % VSS | 0.61 % VDD, 0.57 % VSS |
+| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS | 0.83 % VDD, 1.04 % VSS | 0.52 % VDD, 0.52 % VSS |
 | routing layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | as A0 | as A0 |
 | router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| global-route overflow (project script) | none | **2 edges, 1 track each (open, within its pending bound)** | A0's routes | **3 edges, 1 track each (open, within its pending bound)** |
+| global-route overflow (project script) | none | **2 edges, 1 track each (open, within its pending bound)** | A0's routes | none, with the SRAM clock gates 2, 4 or 6 rows below the clock pin |
 | cells added, moved or resized by the ECO | none | | none (frozen check) |  |
 | base layers against A0 (project XOR) | no difference | | equal on every layer below M1 (r19) |  |
-| scan shift (project script) | 16 chains | 16 shift (91 and 15 of 1,106) | 16 shift, chain 10 now 1,107 (r19) | 16 shift after the tree, chain 15 now 1,107 |
+| scan shift (project script) | 16 chains | 16 shift (91 and 15 of 1,106) | 16 shift, chain 10 now 1,107 (r19) | 16 shift after the tree, 91 and 15 of 1,115 or 1,116 |
 | four-state check (project script) | no control output unknown | pass | pass (r19) | pass |
 | equivalence with the RTL (project script) | proved | proved | synthesis and layout proved (r23, with the register map) | synthesis and layout proved |
 | SLVT share of cells (project script) | at most 25 % | 0 % | as A0 | 0 % |
-| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) | 1.92 %, 11.7 um (placed) |
-| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20, the survivor proved invisible under full-length resets | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) | 1.88 %, 12.4 um (placed) |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20, the survivor proved invisible under full-length resets | 29 of 30 / 20 of 20 | 29 of 30 / 19 of 20, the second survivor's proof cut short (r34) |
 | coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % |
-| port registers from the mean clock arrival, every corner (sign-off goal) | 30 ps | 16.7 ps | 16.7 ps | 19.5 ps |
-| SRAM clocks against the register mean at SS (project script) | C0: 5 ps before to 30 ps after | | | -1.7 to +19.1 ps |
-| power at TT on the workload run (sign-off) | C0 goal: at most 140 mW | 201.9 mW | 201.9 mW | 125.5 mW |
+| port registers from the mean clock arrival, every corner (sign-off goal) | 30 ps | 16.7 ps | 16.7 ps | 18.1 ps |
+| SRAM clocks against the register mean at SS (project script) | C0: 5 ps before to 30 ps after | | | +3.7 to +28.8 ps |
+| power at TT on the workload run (sign-off) | C0 goal: at most 140 mW | 201.9 mW | 201.9 mW | 126.4 mW |
 | SRAM enables held to their accesses (project script) | every access with its reason | | | 12 runs pass, a widened enable fails |
+| valid-vector set logic of each bank (project script) | C0: no net or cell shared with another bank but the reset and the clear's row-done term | 314 nets shared (the bad input) | | none, in synthesis and layout |
 
 ## Release
 
@@ -78,7 +79,7 @@ records. [Releases](runs/releases.rst) describes every release.
 
 Each stepping has its own sources, so make rebuilds A0 byte for byte while B0
 and C0 change. B0 is a patch, which the ECO implements in A0's metal.
-`c0/rtl/` holds only the six files in which C0 differs from A0, so its change
+`c0/rtl/` holds only the seven files in which C0 differs from A0, so its change
 reads as a diff against A0, and C0's targets are in `c0/c0.mk` and
 `c0/c0_layout.mk`. B0 and C0 are judged by B0's bench and cases.
 
@@ -104,7 +105,7 @@ every project script (76 minutes in run r30).
 | `make b0-bench`, `make c0-bench`, `make bench-xcheck` | the bench runs on the B0 and C0 sources, and the four-state check |
 | `make views-all` | GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF and SDC per mode and corner of A0, B0 and C0, each read back |
 | `make views views-check VARIANT=c0 VIEWS_FROM=build/c0/final` | the views of one stepping (A0 without the variables) |
-| `make checks`, `make c0-checks` | the project's own layout checks of A0 and of C0 |
+| `make checks`, `make c0-checks`, `make c0-vector-decode` | the project's own layout checks of A0 and of C0, and the per-bank valid-vector check of C0 |
 | `make equivalence`, `make b0-equivalence`, `make c0-equivalence` | each stepping's netlists against its RTL |
 | `make c0-access-check`, `make c0-power-budget`, `make c0-power-budget-check` | every C0 SRAM access held to its reason, and C0's expected power from the access counts, written into the specification and checked against it |
 | `make xor XOR_B=build/b0/final/vct.gds` | base-layer XOR of two streams |
@@ -131,22 +132,28 @@ There is one level, so no flat-timing script is needed.
 ## Open items
 
 - A0's global routing ends with 2 gcell edges over their derated capacity by
-  one track each (r17), where the read and drain multiplexers meet in the
-  middle channel. None is short of real tracks, detailed routing ends with no
-  marker, and six attempts are in [run r08](runs/r08_route_overflow.rst).
+  one track each (r17), in the middle channel just above the mouth between
+  the first two tiers. None is short of real tracks, detailed routing ends
+  with no marker, and six attempts are in [run r08](runs/r08_route_overflow.rst).
+  Run r31 found the cause: A0's one column decode feeds all 18 valid vectors
+  and pulls them into that channel (29 of the 41 routes at the first edge's
+  gcell), and A0's bank order splits the multiplexer groups over the pairs.
+  C0 removed both, and A0 stays as released.
   `scripts/pending_bounds_bad.sh` shows the check failing at one edge more.
-- C0's global routing ends with 3 such edges (`c0_route_overflow`), at the
-  west end of the mouth between the first two tiers of the middle channel.
-  Of six floorplan and placement attempts ([run r27](runs/r27_c0_hotspot.rst)),
-  pairing the banks by their multiplexer groups (kept) took 60 % of the bank
-  read data out of that mouth, but valid vectors make half of its crossings.
-  With the SRAM clock gates two rows either way the count is 0, so the count
-  is set by chance and the channel has no margin.
-- C0's `pclk` insertion is 149.6 ps at SS against A0's 93.1 ps, with seven
-  tree levels where A0 got three from the same command. Its port registers
-  lie within 0.8 ps of their mean. The cause was not found.
-- C0's worst setup at SS is +6.8 ps (r25: +13.8 ps), on the candidate input
-  port, and its worst path out of an SRAM fell from +60.0 to +31.3 ps.
+- C0's worst setup at SS is +9.0 ps against A0's +13.8 ps, on the candidate
+  input port, whose budget loses 40 ps to the early and late derates of the
+  tree and carries two hold buffers for the same spread at FF
+  ([run r34](runs/r34_c0.rst)). Without the 60 ps read margin behind the SRAMs
+  it was +11.9 ps.
+- C0's power rose from 125.5 to 126.4 mW: the per-bank decode saved 0.8 mW,
+  the unpadded clock tree costs 1.0 mW in more leaf buffers and the read
+  margin 0.5 mW. The tree's sink clustering was not tuned.
+- C0's valid vectors are not beside their macros (mean 58.5 um away, run r31),
+  because nothing wires a vector to its macro and the RTL merges their read
+  groups by A0's pairs. Global routing has no edge over regardless.
+- In r34's whole sign-off the C0 mutant that holds `~fill_valid` at 1 in the
+  read band's `empty` survived because its equivalence proof was cut short,
+  while the mutants group run alone proved it equivalent.
 - The mutant that loses the reset of `u_candidate_input.ready` survives the
   bench. `make mutant-proof` (about 3 minutes) proves that it changes nothing
   that leaves admission and the candidate input while every `rst_n` lasts the
