@@ -3,9 +3,9 @@ Releases
 
 A release is a commit on which ``make signoff`` rebuilt every stepping to GDS
 and gave SIGNOFF PASS for each with ``--release``, under which the sign-off
-compares its figures with runs/signoff.csv and nothing may be open. Every
-release so far had own checks standing as listed misses in signoff/pending,
-so no stepping is signed off in full.
+compares its figures with runs/signoff.csv and nothing may be open. Up to
+release 1.3 every stepping had an own check standing as a listed miss in
+signoff/pending. From release 1.4 C0 has none and is signed off in full.
 
 .. table:: Releases
 
@@ -16,6 +16,7 @@ so no stepping is signed off in full.
    1.1      29ef9e7  r24          A0, B0      57 min 36 s       ``route_overflow``
    1.2      2a0e1b6  r26          A0, B0, C0  1 h 10 min 31 s   ``route_overflow``, ``c0_route_overflow``
    1.3      6f09fe0  r30          A0, B0, C0  1 h 15 min 57 s   ``route_overflow``, ``c0_route_overflow``
+   1.4      d3f1db1  r35          A0, B0, C0  1 h 16 min 58 s   ``route_overflow`` (A0 and B0)
    =======  =======  ===========  ==========  ================  ======================================
 
 Release 1.0
@@ -73,3 +74,21 @@ pending row. ``make views-all`` in the same build then wrote and read back the
 hand-off views of all three steppings (exit 0, 12 min 38 s). CI's ``.ci/run``
 on a clean clone of the same commit, with an empty environment, passed in
 24 min 28 s.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit d3f1db1, signed off by run `r35 <r35_release.rst>`_,
+which ran ``make signoff`` on a clean checkout of that commit beside the lock
+folder, with ``build/`` linked to an empty folder. It rebuilt A0, B0 and C0 to
+GDS (A0 and B0 byte for byte the layouts of r17 and r19, C0 that of
+`r34 <r34_c0.rst>`_) and ended with exit 0 in 1 h 16 min 58 s, with SIGNOFF
+PASS for vct-a0, vct-b0 and vct-c0 under ``--release``. C0 sets each
+write-band bank's valid vector from a column register of its own (run
+`r31 <r31_c0_vector_decode.rst>`_), builds its trees without padding (run
+`r32 <r32_c0_tree.rst>`_) and keeps a setup margin behind the write-band SRAMs
+(run `r33 <r33_c0_sram_read.rst>`_). Every C0 project check passed with no
+pending row, so C0 is signed off in full. ``route_overflow`` (A0, 2 edges)
+stayed within its bound. ``make views-all`` in the same build passed in
+13 min 6 s, and CI's ``.ci/run`` on a clean clone of the same commit, with an
+empty environment, passed in 25 min 40 s.

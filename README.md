@@ -27,8 +27,8 @@ of its row, `{edges <= 2, ...}` (see Open items).
 
 A0 figures are from run r20, B0 figures from r21 and C0 figures from r34
 ([runs](runs/runs.rst)), whole sign-offs of the layouts that the release runs
-rebuilt byte for byte (A0 and B0 in r22, r24, r26 and r30), unless the row
-says otherwise. Paths that touch an SRAM are timed with its typical
+rebuilt byte for byte (A0 and B0 in r22, r24, r26, r30 and r35, C0 in r35),
+unless the row says otherwise. Paths that touch an SRAM are timed with its typical
 view only, so those slacks and the IR drop are estimates.
 
 | target | limit | A0 | B0 | C0 |
@@ -51,7 +51,7 @@ view only, so those slacks and the IR drop are estimates.
 | equivalence with the RTL (project script) | proved | proved | synthesis and layout proved (r23, with the register map) | synthesis and layout proved |
 | SLVT share of cells (project script) | at most 25 % | 0 % | as A0 | 0 % |
 | spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) | 1.88 %, 12.4 um (placed) |
-| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20, the survivor proved invisible under full-length resets | 29 of 30 / 20 of 20 | 29 of 30 / 19 of 20, the second survivor's proof cut short (r34) |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20, the survivor proved invisible under full-length resets | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (r35; r34 counted 19 of 20 after a proof was cut short) |
 | coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % |
 | port registers from the mean clock arrival, every corner (sign-off goal) | 30 ps | 16.7 ps | 16.7 ps | 18.1 ps |
 | SRAM clocks against the register mean at SS (project script) | C0: 5 ps before to 30 ps after | | | +3.7 to +28.8 ps |
@@ -61,12 +61,12 @@ view only, so those slacks and the IR drop are estimates.
 
 ## Release
 
-Release 1.3 (commit 6f09fe0) is the last release. In run r30, `make signoff`
+Release 1.4 (commit d3f1db1) is the last release. In run r35, `make signoff`
 on a clean checkout of it, beside the lock folder and with `build/` linked to
-an empty folder, rebuilt the layouts of r17, r19 and r29 byte for byte and gave
+an empty folder, rebuilt the layouts of r17, r19 and r34 byte for byte and gave
 SIGNOFF PASS for vct-a0, vct-b0 and vct-c0 with `--release`. Every own check
-passed except the two listed misses, each within its bound. `make views-all`
-and CI passed on the same commit, and later commits add only documents and run
+passed except A0's listed miss, within its bound. `make views-all` and CI
+passed on the same commit, and later commits add only documents and run
 records. [Releases](runs/releases.rst) describes every release.
 
 ## Steppings and their sources
@@ -153,7 +153,8 @@ There is one level, so no flat-timing script is needed.
   groups by A0's pairs. Global routing has no edge over regardless.
 - In r34's whole sign-off the C0 mutant that holds `~fill_valid` at 1 in the
   read band's `empty` survived because its equivalence proof was cut short,
-  while the mutants group run alone proved it equivalent.
+  while the mutants group alone and the release run r35 proved it
+  equivalent. The outcome depends on the machine's load.
 - The mutant that loses the reset of `u_candidate_input.ready` survives the
   bench. `make mutant-proof` (about 3 minutes) proves that it changes nothing
   that leaves admission and the candidate input while every `rst_n` lasts the
