@@ -24,6 +24,7 @@ include eco/b0.mk
 include eco/b0_layout.mk
 include c0/c0.mk
 include c0/c0_layout.mk
+include d0/d0_layout.mk
 
 # Check the reference model and regenerate the committed cases
 cases:
