@@ -1,8 +1,9 @@
 # Utilization by stage
-# Run from the project root: [BUILD_DIR=build/vct] [CHECK_DEF=DEF] openroad -exit -no_splash scripts/utilization.tcl
+# Run from the project root: [BUILD_DIR=build/vct] [CHECK_DEF=DEF] [UTILIZATION_TARGET=62] [UTILIZATION_TOLERANCE=1]
+#   openroad -exit -no_splash scripts/utilization.tcl
 
-set target 62.0
-set tolerance 1.0
+set target [expr {[info exists ::env(UTILIZATION_TARGET)] ? double($::env(UTILIZATION_TARGET)) : 62.0}]
+set tolerance [expr {[info exists ::env(UTILIZATION_TOLERANCE)] ? double($::env(UTILIZATION_TOLERANCE)) : 1.0}]
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/vct"}]
 set stages {floorplan grid scan_swap global_place scan_stitch spares place clock_tree global_route detail_route eco final}
 
