@@ -1,5 +1,12 @@
 # Floorplan and scan check
-# Run from the project root: CHECK_DEF=build/vct/place/vct.def openroad -exit -no_splash scripts/check_floorplan.tcl
+# Run from the project root: CHECK_DEF=build/vct/place/vct.def [FLOORPLAN_PROFILE=a0|d0] openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Choose the values: A0's, which B0 and C0 share, or the compact outline of D0
+set profile [expr {[info exists ::env(FLOORPLAN_PROFILE)] ? $::env(FLOORPLAN_PROFILE) : "a0"}]
+if {$profile ni {a0 d0}} {
+    puts "check: FAIL  floorplan profile '$profile' unknown (a0 or d0)"
+    exit 1
+}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -36,6 +43,10 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set ratio [expr {$die_height / $die_width}]
 check [expr {abs($ratio - 1.6) < 0.005}] [format "die %.3f x %.3f um, height over width %.4f (1.6)" $die_width $die_height $ratio]
+if {$profile eq "d0"} {
+    set die_area [expr {$die_width * $die_height}]
+    check [expr {$die_area <= 41200.0}] [format "die area %.1f um2 (at most 41,200)" $die_area]
+}
 
 # Utilization: cells, spares, taps and macros over the core
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -47,7 +58,12 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend macros $inst }
 }
 set utilization [expr {$used / $core_area}]
-check [expr {$utilization >= 0.59 && $utilization <= 0.65}] [format "utilization %.1f %% (62 %% from synthesis, 59 to 65 %% once placed)" [expr {100 * $utilization}]]
+if {$profile eq "d0"} {
+    check [expr {$utilization >= 0.67 && $utilization <= 0.74}] \
+        [format "utilization %.1f %% (70 %% at the spares stage, 67 to 74 %% once placed)" [expr {100 * $utilization}]]
+} else {
+    check [expr {$utilization >= 0.59 && $utilization <= 0.65}] [format "utilization %.1f %% (62 %% from synthesis, 59 to 65 %% once placed)" [expr {100 * $utilization}]]
+}
 
 # Macros: count, bands, orientation, grid
 set write_band {}
@@ -84,6 +100,7 @@ proc columns {band} {
 set write_columns [columns $write_band]
 set read_columns [columns $read_band]
 set read_top [tcl::mathfunc::max {*}[lmap entry $read_band { lindex $entry 5 }]]
+set read_bottom [tcl::mathfunc::min {*}[lmap entry $read_band { lindex $entry 3 }]]
 set write_bottom [tcl::mathfunc::min {*}[lmap entry $write_band { lindex $entry 3 }]]
 check [expr {[llength $write_columns] == 6 && [lsort -unique [lmap column $write_columns { llength $column }]] eq 3}] \
     "write band: six columns of three macros"
@@ -102,7 +119,7 @@ proc pair_check {columns label widths} {
         incr index
     }
 }
-pair_check $write_columns "write band" {18.0 22.0 18.0}
+pair_check $write_columns "write band" [expr {$profile eq "d0" ? {18.0 21.6 18.0} : {18.0 22.0 18.0}}]
 pair_check $read_columns "read band" {18.0 18.0}
 
 # Pairs stand back to back with halos only
@@ -188,6 +205,24 @@ set rules [list \
     {rst_n} left [list [expr {$middle - 5}] [expr {$middle + 5}]] \
     {apb_*} bottom {} {pclk} bottom {} {presetn} bottom {} \
     {scan_*} bottom {} {test_mode} bottom {}]
+
+# Take D0's windows from its own tiers, since mid-height lies behind the write band's lowest tier there
+# Clock and reset enter just below that tier, the vectors level with the read band, and the candidates
+# from the south up to the clock window.
+if {$profile eq "d0"} {
+    set clock_window [list [expr {$write_bottom - 5}] $write_bottom]
+    set candidate_window [list 10 [expr {$write_bottom - 5}]]
+    set vector_window [list $read_bottom $read_top]
+    set rules [list \
+        {candidate_*} left $candidate_window \
+        {track_read_*} top $west_channel \
+        {track_write_*} top $east_channel \
+        {vector_*} right $vector_window \
+        {clk} left $clock_window \
+        {rst_n} left $clock_window \
+        {apb_*} bottom {} {pclk} bottom {} {presetn} bottom {} \
+        {scan_*} bottom {} {test_mode} bottom {}]
+}
 set misplaced {}
 set high_pins 0
 set counted 0
@@ -208,7 +243,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 check [expr {$counted == [llength [$block getBTerms]] - 2}] "pins with a side rule: $counted"
-check [expr {[llength $misplaced] == 0}] "pins off their edge or span: [llength $misplaced] [lrange $misplaced 0 4]"
+if {$profile eq "d0"} {
+    check [expr {[llength $misplaced] == 0}] [format "pins off their edge or span: %s (clk and rst_n at y %.2f to %.2f, vector_* %.2f to %.2f, candidate_* %.2f to %.2f um)" \
+        [string trim "[llength $misplaced] [lrange $misplaced 0 4]"] {*}$clock_window {*}$vector_window {*}$candidate_window]
+} else {
+    check [expr {[llength $misplaced] == 0}] "pins off their edge or span: [llength $misplaced] [lrange $misplaced 0 4]"
+}
 check [expr {$high_pins == 0}] "signal pins above M7: $high_pins"
 
 # Power grid: M1, M2, M5, M6 and M7 only, with M7 block pins
@@ -482,8 +522,14 @@ foreach row [$block getRows] {
 }
 set south_density [expr {$south_area / $south_rows}]
 set north_density [expr {$north_area / $north_rows}]
-check [expr {$south_density < 0.8 && $north_density < 0.8}] [format "row density: south of the read band %.1f %%, north %.1f %% (under 80 %%)" \
-    [expr {100 * $south_density}] [expr {100 * $north_density}]]
+if {$profile eq "d0"} {
+    check [expr {$south_density < 0.75 && $north_density < 0.8}] \
+        [format "row density: south of the read band %.1f %% (under 75 %%), north %.1f %% (under 80 %%)" \
+        [expr {100 * $south_density}] [expr {100 * $north_density}]]
+} else {
+    check [expr {$south_density < 0.8 && $north_density < 0.8}] [format "row density: south of the read band %.1f %%, north %.1f %% (under 80 %%)" \
+        [expr {100 * $south_density}] [expr {100 * $north_density}]]
+}
 
 if {$failures} {
     puts "check: $failures failed"
