@@ -280,7 +280,7 @@ proc loads_through {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master] && ![string match spare_* [$inst getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master] && ![string match spare_* [$inst getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
                 }
