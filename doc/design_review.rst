@@ -6,7 +6,9 @@ requirements and the plan alone. Each finding below was
 shown with a failing case, and the plan was fixed before the RTL. A second
 set of cases (S1 to S6) came from a later reading of the plan and the
 requirements, with nothing run. The last column names the test or run that
-covers each finding, and says so where none exists yet.
+covers each finding, and says so where none exists yet. The rows of derivative
+D0 (D1 and D2) were worked from D0's floorplan and the plan before its first
+layout was judged.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -179,3 +181,32 @@ the change.
      - low
      - The plan states that these enables are covered by the functional bench and the access check only (Clock gating and scan).
      - ``make c0-bench`` and ``make c0-access-check``
+
+Derivative D0 changes the outline, the floorplan, the pin windows and the
+supply feeds, so its plan was reviewed again with concrete cases: pin counts
+against each edge at the layer pitch, the candidate port's 212 ps, the P2
+select reserve, the static drop with fewer feed points, spare reach, the rows
+beside the read band and the south region's density. The cases were counted on
+the D0 floorplan and on the first D0 placement, with the project's own checks
+and the static timer at SS on placement parasitics. Most cases held, and the
+two that failed are below. Neither needs a change of the floorplan.
+
+.. list-table:: Findings of the D0 review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - D0's sign-off configuration takes its supply feeds from ``signoff/vct-d0.sources.toml``, which the project neither holds nor writes. The only rule writes A0's list from A0's layout, whose 31 pins a rail (x up to 165.75 um) and VDD straps up to 264.6 um lie partly outside D0's die of 160.38 um x 256.5 um. D0's own pins with the same straps give 29 M7 pins and 12 M8 straps a rail, 348 feed points on VDD and 348 on VSS (A0: 403 and 372).
+     - medium
+     - A D0 rule writes D0's list from D0's placed layout with the same strap pitch and offsets, and D0's checks compare the committed list with it, as A0's checks do.
+     - power sources check on D0's placed layout and sign-off ``ir``, D0 layout runs
+   * - D2
+     - The floorplan check's scan enable rule fails on D0's placed layout: ``scan_en`` reaches 16,590 of 16,878 shift pins. Timing-driven global placement put a ``CKINVDCx20_ASAP7_75t_L`` into the ``scan_en`` tree ahead of 288 shift pins (valid vector of write bank 12 and the landing queue), and the rule follows only ``BUF``, ``INV`` and ``HB`` cells. The same placement of C0 has no such cell there and passes.
+     - low
+     - The rule also follows clock buffers and inverters, and it still fails on a layout with one shift pin cut from the tree.
+     - D0's floorplan check and scan shift check, D0 layout runs
