@@ -7,7 +7,7 @@ shown with a failing case, and the plan was fixed before the RTL. A second
 set of cases (S1 to S6) came from a later reading of the plan and the
 requirements, with nothing run. The last column names the test or run that
 covers each finding, and says so where none exists yet. The rows of derivative
-D0 (D1 and D2) were worked from D0's floorplan and the plan before its first
+D0 (D1 to D3) were worked from D0's floorplan and the plan before its first
 layout was judged.
 
 .. list-table:: Findings
@@ -210,3 +210,8 @@ two that failed are below. Neither needs a change of the floorplan.
      - low
      - The rule also follows clock buffers and inverters, and it still fails on a layout with one shift pin cut from the tree.
      - D0's floorplan check and scan shift check, D0 layout runs
+   * - D3
+     - The south pins take A0's x scaled by 160.38 / 170.478 and rounded to M5 tracks each on its own, which sets 13 pairs one track apart (0.048 um, such as ``apb_pwdata[14]`` and ``apb_pwdata[15]``, ``scan_out[1]`` and ``scan_out[12]``), while no two pins of A0 on any edge stand closer than 0.096 um. The pairs meet the M5 spacing of 0.024 um, but the top and the block's router see a denser pin row than A0's.
+     - low
+     - The floorplan places the south pins in A0's order at least two tracks apart, moving a pin by one track where the rounding closes a pair.
+     - D0's floorplan check (pin spacing by edge) and detailed routing, D0 layout runs
