@@ -573,7 +573,8 @@ Sources and build
 
 The C0 sources are the files of ``rtl/`` with the seven files of ``c0/rtl/`` in
 place of their A0 versions, as ``c0/c0.design.json`` lists them. A0 and B0 are
-built from their own sources as released.
+built from their own sources as released. Derivative D0 uses the C0 files as
+they are.
 
 .. table:: C0 files
 
@@ -758,6 +759,158 @@ These figures rest on A0's netlist and activity and on the abstract SRAM
 model, so they are estimates. The C0 sign-off configuration sets the 140 mW
 goal on the same run, and the C0 run record gives the split by group that its
 own sign-off reports.
+
+Derivative D0
+-------------
+
+D0 is C0's tracker in a smaller outline, for a top that has less room for it.
+Its function, sources and netlist are C0's: the files of ``c0/rtl/`` over
+``rtl/`` with L = 8, the 22 ``fakeram_256x64`` behind their wrappers with the
+SRAM clock gates, the per-bank valid-vector decode and B0's function. The
+layout starts from C0's synthesis netlist, and C0's bench, cases and checks
+apply to it. Ports, port order by edge, clocks, modes and port budgets are
+A0's, and every target of C0 stands for D0. The die is at most 41,200 um2,
+11 % less than C0's.
+
+Outline
+~~~~~~~
+
+D0 keeps A0's rule for the outline, a rectangle 1.6 times as tall as it is
+wide with the long edges east and west, and A0's margins of 20 sites and 6 rows
+around the core. At 1.6:1 and 41,200 um2 the core is about 158.3 um wide, while
+C0's write band takes 158.6 um, so the band sets the core's width and fills
+it. The channels are sized from what each must hold now that the decode bus is
+gone. With the decode in each bank (run r31), the valid-vector crossings fell
+by 40 %, the bank read data by 95 % and the layer edges at capacity from
+12,782 to 3,374.
+
+* The outer channels keep 334 sites (18.036 um), because inside halos of 37
+  sites that leaves rows of 260 sites (14.04 um), just above the 14 um under
+  which a row gets no tap.
+* The middle channel goes from 408 sites (22.032 um) to 400 sites (21.6 um),
+  with rows of 326 sites (17.604 um). It keeps the read and drain multiplexers
+  where they meet, and the decode bus no longer crosses it.
+
+The outer macros stand flush with the core's west and east edges and the
+inner pairs back to back, 0.094 um apart as in C0, so the core is
+2 x (200 + 621 + 334 + 310) = 2,930 sites (158.22 um) wide. The height is 1.6
+times the die's width rounded to rows, 938 rows, so the die is 160.38 um x
+256.5 um (41,137.5 um2, a ratio of 1.5993). A middle channel of 402 sites
+would give 939 rows and a die of 41,208.5 um2, over the cap.
+
+Floorplan
+~~~~~~~~~
+
+The cut falls almost wholly on the lane array. The write band keeps C0's
+three tiers at a pitch of 45.36 um and C0's pairing of the banks by their
+multiplexer gates. The read band stands one tier below, as two facing pairs
+with channels of 18.036 um at C0's distance from the centre line, and the five
+strips beside it hold rows 14.04 um to 18.036 um wide. The south region is the
+rows south of the read band, which hold the lanes, the window, the candidate
+input and most of the units that follow the lanes.
+
+.. table:: D0 floorplan (run r36)
+
+   ==============================  ===========================================================
+   item                            value
+   ==============================  ===========================================================
+   die                             160.38 um x 256.5 um, 41,137.5 um2
+   core                            158.22 um x 253.26 um (2,930 sites x 938 rows), 40,071 um2,
+                                   from (1.08, 1.62)
+   utilization, spares stage       71.27 % (cells 12,713 um2, spares 218.5 um2 in 111
+                                   clusters, taps 176.1 um2, macros 15,449 um2)
+   write band                      six columns of three macros, tiers at y = 120.00, 165.36 and
+                                   210.72 um, top at 252.72 um
+   write band channels             west x = 17.82 to 35.856 um, middle 69.39 to 90.99 um, east
+                                   124.524 to 142.56 um, with 1,914, 2,400 and 1,914 um2 of rows
+   read band                       y = 74.64 to 116.64 um, macros -1158 to -848 and -514 to
+                                   -204 sites from the centre line (x = 80.19 um), mirrored east,
+                                   3,277 um2 of rows in the strips beside it
+   south region                    rows from y = 1.62 to 72.96 um, 11,420 um2
+   south region density            63.8 % at placement, 66.5 % after the clock tree (aim: under
+                                   75 %)
+   ==============================  ===========================================================
+
+The south region's rows shrink from 15,068 um2 in A0's and C0's floorplans to
+11,420 um2, while A0 placed its cells there at 50.8 % (review R12). Its density
+(cells, spares and taps over its rows) must stay under 75 % at placement and
+after the clock tree. Timing- and routability-driven placement moves the units
+that the data flow allows out of it: about half of the landing queue, which feeds
+the write band, and most of the vector output FIFO, next to the ``vector_*``
+pins, go into the strips beside the read band. The table gives the region's
+cells by unit at placement, and the share of each unit's cells that stand in
+it.
+
+.. table:: South region cells by unit (run r36, placed layout)
+
+   ====================================  =========  ===========
+   unit                                  um2        of the unit
+   ====================================  =========  ===========
+   lanes (``u_evaluation/lane*``)        4,609.0    89 %
+   ``u_candidate_input``                 599.0      88 %
+   ``u_landing_queue``                   520.8      54 %
+   ``u_window``                          443.8      96 %
+   ``u_evaluation/u_track_update``       412.4      99 %
+   ``u_evaluation/u_winner_select``      129.3      100 %
+   spares                                106.3      49 %
+   ``u_vector_output``                   104.3      30 %
+   ``u_admission``                       92.6       100 %
+   ``u_status_registers``                77.4       100 %
+   ``u_write_band``                      54.9       1 %
+   ``u_apb_registers``                   51.4       98 %
+   taps                                  40.4       23 %
+   ``u_read_band``                       30.3       36 %
+   others                                10.2
+   all, over 11,420.2 um2 of rows        7,282.0    63.8 %
+   ====================================  =========  ===========
+
+A cell that synthesis named without its hierarchy, or that repair inserted,
+counts in the unit of the first named cell that it feeds.
+
+Pins
+~~~~
+
+The pins keep A0's layers, shapes and order by edge. Their windows follow
+D0's own tiers rather than A0's mid-height rule, because in D0 mid-height
+(128.25 um) lies behind the lowest write tier, where there are no rows and M1
+to M4 are blocked. ``clk`` and ``rst_n`` therefore enter just below that tier,
+A0's distance below it, and ``vector_*`` beside the read band at A0's height
+above the read tier's bottom. The ``candidate_*`` pins keep A0's window, and
+the north pins stay over their channels.
+
+.. table:: D0 pins
+
+   =====  ==============================================  ======  ===========================
+   edge   pins                                            layer   window of the centres (um)
+   =====  ==============================================  ======  ===========================
+   west   ``candidate_*`` (292)                           M4      y = 11.532 to 80.940
+   west   ``rst_n``, ``clk``                              M4      y = 117.084, 119.052
+   north  ``track_read_*`` (66), over the west channel    M5      x = 29.580 to 35.820
+   north  ``track_write_*`` (66), over the east channel   M5      x = 127.164 to 140.412
+   east   ``vector_*`` (34)                               M4      y = 104.076 to 107.244
+   south  APB, ``pclk``, ``presetn`` (83)                 M5      x = 9.516 to 88.188
+   south  ``scan_*``, ``test_mode`` (34)                  M5      x = 96.300 to 150.924
+   =====  ==============================================  ======  ===========================
+
+The west, north and east pins keep A0's spacing of at least 0.096 um, two
+tracks. The south pins take A0's x scaled by 160.38 / 170.478 and rounded to
+tracks, which leaves 13 pairs one track apart (review D3).
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+.. table:: D0 derived sizes (run r36)
+
+   ==========================  ======================================================================
+   item                        derivation
+   ==========================  ======================================================================
+   spare clusters              at least 0.015 x 12,946 / 1.968 = 99 clusters; the 16 um grid over
+                               the free core places 111 (1.69 % of cell area, farthest logic cell
+                               12.7 um away on the placed layout)
+   static drop                 A0's grid and feed pitch on D0's pins: 29 M7 pins and 12 M8 straps a
+                               rail, 348 feed points on VDD and 348 on VSS (A0: 403 and 372)
+   P2 select reserve           150 ps as in C0; 207.3 ps at placement, 185.1 ps after the clock tree
+   ==========================  ======================================================================
 
 RTL freeze
 ----------
