@@ -434,6 +434,101 @@ the views of A0, B0 and C0 from one build. The views of C0 carry its own
 insertion delays, so balance your tree to the C0 figures above when you
 integrate C0.
 
+Derivative D0
+-------------
+
+D0 is C0's block in a smaller outline, for a top that has less room for it
+(*Tracker specification*, section Derivative D0). Its ports, pin layers and
+shapes, pin order along each edge, port budgets and constraints are A0's, and
+its function is C0's. The outline, the pins' places, the M7 supply pins and
+the M8 straps that feed them are its own, so the top must place D0 by the
+tables below rather than A0's. D0's figures come from its floorplan and its
+first placement (run r36), and its timing and power from its release run.
+
+.. table:: D0 outline
+
+   ====================  ===========================================================
+   item                  value
+   ====================  ===========================================================
+   die                   160.38 um x 256.5 um (41,137.5 um2), origin at the south-west corner
+   core (rows)           158.22 um x 253.26 um, from (1.08, 1.62) to (159.30, 254.88)
+   aspect                1.5993, long edges east and west
+   layers of the block   M1 to M7
+   layers of the top     M8 and M9, also over the block
+   ====================  ===========================================================
+
+The pins have A0's layers and shapes: M4 on the west and east edges, M5 on the
+north and south edges. Their windows follow D0's own tiers. ``clk`` and
+``rst_n`` enter just below the lowest write-band tier, and ``vector_*`` beside
+the read band.
+
+.. table:: D0 signal pins (run r36)
+
+   ====================  ================================================================  =====  =====  ======================
+   interface             pins                                                              edge   layer  centres (um)
+   ====================  ================================================================  =====  =====  ======================
+   core clock            ``clk``                                                           west   M4     y = 119.052
+   core reset            ``rst_n``                                                         west   M4     y = 117.084
+   candidates            ``candidate_data[289:0]``, ``candidate_valid``,                   west   M4     y = 11.532 to 80.940
+                         ``candidate_ready``
+   track read            ``track_read_data[63:0]``, ``track_read_valid``,                  north  M5     x = 29.580 to 35.820
+                         ``track_read_ready``
+   track write           ``track_write_data[63:0]``, ``track_write_valid``,                north  M5     x = 127.164 to 140.412
+                         ``track_write_ready``
+   vectors               ``vector_data[31:0]``, ``vector_valid``, ``vector_ready``         east   M4     y = 104.076 to 107.244
+   APB                   ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,             south  M5     x = 80.412 to 88.188
+                         ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_prdata[31:0]``,
+                         ``apb_pready``, ``apb_pslverr``, ``apb_pwdata`` bits 11:0 and
+                         26:16
+   APB, unused bits      ``apb_pwdata`` bits 15:12 and 31:27                               south  M5     x = 9.516 to 10.236
+   test mode             ``test_mode``                                                     south  M5     x = 96.300
+   scan enable           ``scan_en``                                                       south  M5     x = 118.956
+   scan input 0          ``scan_in[0]``                                                    south  M5     x = 96.396
+   scan inputs 15 to 1   ``scan_in[15:1]``                                                 south  M5     x = 148.476 to 150.924
+   scan outputs          ``scan_out[15:0]``                                                south  M5     x = 114.108 to 115.452
+   ====================  ================================================================  =====  =====  ======================
+
+The grid is A0's on the smaller die: M1 and M2 rails, M5 straps every 2.7 um,
+M6 straps every 5.4 um and the M7 pins every 5.4 um, which the top feeds from
+its M8 straps at A0's pitch and offsets.
+
+.. table:: D0 M7 supply pins (run r36)
+
+   =====  =====  ========  =============================  ===========  ======================
+   net    pins   width     x of the centres               pitch        y span
+   =====  =====  ========  =============================  ===========  ======================
+   VSS    29     0.544 um  3.080 um to 154.280 um         5.4 um       1.611 um to 254.889 um
+   VDD    29     0.544 um  3.752 um to 154.952 um         5.4 um       1.611 um to 254.889 um
+   =====  =====  ========  =============================  ===========  ======================
+
+.. table:: M8 straps that the top must place over D0
+
+   =====  ===========================  ============================================  ======  ==============
+   net    pitch of the net's straps    strap centres, above the block's south edge   straps  feed points
+   =====  ===========================  ============================================  ======  ==============
+   VDD    21.6 um                      5.4 um, then every 21.6 um up to 243.0 um     12      348
+   VSS    21.6 um                      16.2 um, then every 21.6 um up to 253.8 um    12      348
+   =====  ===========================  ============================================  ======  ==============
+
+The block's share of the static drop stays 1.5 % per rail, and the sign-off's
+``ir`` check feeds D0 only at these 348 crossings a rail, against A0's 403 and
+372. The scan chains are C0's: 91 flip-flops on chain 0 (``pclk``) and 1,115
+or 1,116 on chains 1 to 15, 16,826 in all on the placed layout of run r36.
+
+.. table:: D0 against C0
+
+   ===================================  ========================  ========================
+   item                                 C0 (r34)                  D0
+   ===================================  ========================  ========================
+   die                                  46,489 um2                41,137.5 um2
+   ``clk`` insertion, SS / TT / FF      229.0 / 170.9 / 138.5 ps  see runs
+   ``pclk`` insertion, SS / TT / FF     81.0 / 60.5 / 49.0 ps     see runs
+   port skew                            18.1 ps                   see runs
+   power at TT, workload run            126.4 mW                  see runs
+   static drop, VDD / VSS               0.52 / 0.52 %             see runs
+   registers on the chains              16,826                    16,826
+   ===================================  ========================  ========================
+
 Open items
 ----------
 
