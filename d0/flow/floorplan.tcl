@@ -430,11 +430,31 @@ puts [format "floorplan: pins move %.3f um with the bands, %.3f and %.3f um with
 set first [string first "\nPINS " $text]
 set last [string first "\nEND PINS" $text]
 if {$first < 0 || $last < 0} { error "floorplan: no PINS section in $pin_def" }
+set entries [lrange [split [string map [list "\n    - " \x01] [string range $text $first $last]] \x01] 1 end]
+
+# Scale the south pins in A0's order, at least two tracks apart as A0's closest pins are
+# Rounded each on its own, 13 pairs fell one track apart.
+set south {}
+foreach entry $entries {
+    if {[regexp {^(\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} [regsub -all {\s+} $entry " "] -> name x y] && $y <= 100} {
+        lappend south [list $name $x]
+    }
+}
+set step [expr {round($track * $dbu)}]
+set previous -inf
+foreach pin [lsort -integer -index 1 $south] {
+    lassign $pin name x
+    set nx [expr {round([tracks [expr {double($x) / $dbu * $south_scale}]] * $dbu) + ($x % $step)}]
+    if {$nx < $previous + 2 * $step} { set nx [expr {$previous + 2 * $step}] }
+    dict set south_x $name $nx
+    set previous $nx
+}
+
 set tech [[ord::get_db] getTech]
 set die_x [expr {round($die_width * $dbu)}]
 set die_y [expr {round($die_height * $dbu)}]
 set taken 0
-foreach entry [lrange [split [string map [list "\n    - " \x01] [string range $text $first $last]] \x01] 1 end] {
+foreach entry $entries {
     set entry [regsub -all {\s+} $entry " "]
     if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
             $entry -> name layer x0 y0 x1 y1 status x y]} {
@@ -455,7 +475,7 @@ foreach entry [lrange [split [string map [list "\n    - " \x01] [string range $t
         set ny [expr {round(($uy + $band_shift) * $dbu)}]
     } elseif {$y <= 100} {
         # South edge
-        set nx [expr {round([tracks [expr {$ux * $south_scale}]] * $dbu) + ($x % round($track * $dbu))}]
+        set nx [dict get $south_x $name]
         set ny $y
     } elseif {$y >= $a0_die_y - 100} {
         # North edge
