@@ -49,18 +49,30 @@ $(eval $(call d0_stage,global_place,global_place,d0/flow,$(BUILD_D0)/scan_swap/v
 $(eval $(call d0_stage,scan_stitch,scan_stitch,flow,$(BUILD_D0)/global_place/vct.odb flow/scan_stitch.tcl))
 $(eval $(call d0_stage,spares,spares,flow,$(BUILD_D0)/scan_stitch/vct.odb flow/spares.tcl))
 $(eval $(call d0_stage,place,repair_place,flow,$(BUILD_D0)/spares/vct.odb flow/repair_place.tcl flow/corners.tcl))
-$(eval $(call d0_stage,clock_tree,clock_tree,c0/flow,$(BUILD_D0)/place/vct.odb c0/flow/clock_tree.tcl \
+# D0_SINK_CLUSTER_SIZE and D0_SINK_CLUSTER_DIAMETER set the tree's leaf clusters (sinks, um), or leave
+# them to the tree builder as C0 does with "default". The stamp holds them.
+D0_SINK_CLUSTER_SIZE ?= 64
+D0_SINK_CLUSTER_DIAMETER ?= 50
+$(D0_STAMPS)/clock_tree.sum: private STAMP_EXTRA = SINK_CLUSTER_SIZE=$(D0_SINK_CLUSTER_SIZE) \
+	SINK_CLUSTER_DIAMETER=$(D0_SINK_CLUSTER_DIAMETER)
+$(BUILD_D0)/clock_tree/vct.odb: private export SINK_CLUSTER_SIZE = $(D0_SINK_CLUSTER_SIZE)
+$(BUILD_D0)/clock_tree/vct.odb: private export SINK_CLUSTER_DIAMETER = $(D0_SINK_CLUSTER_DIAMETER)
+$(eval $(call d0_stage,clock_tree,clock_tree,d0/flow,$(BUILD_D0)/place/vct.odb d0/flow/clock_tree.tcl \
 	flow/scan_order.tcl flow/corners.tcl))
 
 # The repairs of the global route and the ECO keep D0_READ_MARGIN ps of setup margin on the paths out
 # of the write-band SRAMs, as C0's do
 D0_READ_MARGIN ?= 60
-$(D0_STAMPS)/global_route.sum $(D0_STAMPS)/eco.sum: private STAMP_EXTRA = READ_MARGIN=$(D0_READ_MARGIN)
+$(D0_STAMPS)/global_route.sum: private STAMP_EXTRA = READ_MARGIN=$(D0_READ_MARGIN)
 $(BUILD_D0)/global_route/vct.odb $(BUILD_D0)/eco/vct.odb: private export READ_MARGIN = $(D0_READ_MARGIN)
 $(eval $(call d0_stage,global_route,global_route,c0/flow,$(BUILD_D0)/clock_tree/vct.odb c0/flow/global_route.tcl \
 	c0/flow/read_margin.tcl flow/corners.tcl))
 $(eval $(call d0_stage,detail_route,detail_route,flow,$(BUILD_D0)/global_route/vct.odb flow/detail_route.tcl))
-$(eval $(call d0_stage,eco,eco,c0/flow,$(BUILD_D0)/detail_route/vct.odb c0/flow/eco.tcl c0/flow/read_margin.tcl \
+# D0_HOLD_MARGIN is the hold margin of the ECO's repair, in ps. The stamp holds it.
+D0_HOLD_MARGIN ?= 10
+$(D0_STAMPS)/eco.sum: private STAMP_EXTRA = READ_MARGIN=$(D0_READ_MARGIN) HOLD_MARGIN=$(D0_HOLD_MARGIN)
+$(BUILD_D0)/eco/vct.odb: private export HOLD_MARGIN = $(D0_HOLD_MARGIN)
+$(eval $(call d0_stage,eco,eco,d0/flow,$(BUILD_D0)/detail_route/vct.odb d0/flow/eco.tcl c0/flow/read_margin.tcl \
 	flow/corners.tcl))
 $(eval $(call d0_stage,final,finish,flow,$(BUILD_D0)/eco/vct.odb flow/finish.tcl))
 
