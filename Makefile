@@ -6,6 +6,7 @@ LANES ?= 8
 SIGNOFF_CONFIG := signoff/vct.toml
 SIGNOFF_CONFIG_B0 := signoff/vct-b0.toml
 SIGNOFF_CONFIG_C0 := signoff/vct-c0.toml
+SIGNOFF_CONFIG_D0 := signoff/vct-d0.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci cases bench model signoff-front mutants coverage mutant-proof routed-signoff routed-checks signoff checks \
@@ -25,6 +26,7 @@ include eco/b0_layout.mk
 include c0/c0.mk
 include c0/c0_layout.mk
 include d0/d0_layout.mk
+include d0/d0.mk
 
 # Check the reference model and regenerate the committed cases
 cases:
@@ -115,25 +117,29 @@ port-skew-bad: $(BUILD_C0)/final/vct.gds
 # Everything CI runs on a landing
 ci: cases signoff-front mutants coverage final equivalence checks early routed-signoff routed-checks
 
-# The whole sign-off of the three steppings from a clean build, outside CI
-# A0 is signed off first, then B0 from its ECO on A0's routed database, then C0, each with the release
-# bars, under which nothing may be open. The B0 equivalence with its bad-map run, and C0's, go beside
-# the sign-offs, once every file they need is built. Every check runs, and the target fails at the
-# end if any of them failed.
-signoff: final b0 b0-synth b0-tb c0-final
+# The whole sign-off of the three steppings and derivative D0 from a clean build, outside CI
+# A0 is signed off first, then B0 from its ECO on A0's routed database, then C0 and D0, each with the
+# release bars, under which nothing may be open. The equivalence checks of B0 with its bad-map run, C0
+# and D0 run before the sign-offs, so that no sign-off shares the machine with them: under load a
+# mutant's equivalence proof was cut short once (run r34). Every check runs, and the target fails at
+# the end if any of them failed.
+
+signoff: final b0 b0-synth b0-tb c0-final d0-final
 	status=0; \
 	$(MAKE) equivalence checks bench-xcheck b0-checks mutant-proof || status=1; \
 	$(MAKE) c0-checks c0-final-scan c0-vector-decode c0-xcheck c0-access-check c0-access-check-bad || status=1; \
-	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence; } \
-		> $(BUILD)/logs/equivalence-steppings.log 2>&1 & equivalence=$$!; \
+	$(MAKE) d0-checks d0-final-scan d0-vector-decode d0-bad-inputs || status=1; \
+	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence && $(MAKE) d0-equivalence; } \
+		> $(BUILD)/logs/equivalence-steppings.log 2>&1 || status=1; \
+	grep -E '^(check|equivalence): ' $(BUILD)/logs/equivalence-steppings.log; \
 	signoff run $(SIGNOFF_CONFIG) --release || status=1; \
 	$(MAKE) routed-checks ROUTED_SPEF=$(SIGNOFF_OUT)/vct-a0/parasitics/SS.spef || status=1; \
 	$(MAKE) c0-power-budget-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG_B0) --release || status=1; \
 	signoff run $(SIGNOFF_CONFIG_C0) --release || status=1; \
 	$(MAKE) c0-routed-checks || status=1; \
-	wait $$equivalence || status=1; \
-	grep -E '^(check|equivalence): ' $(BUILD)/logs/equivalence-steppings.log; \
+	signoff run $(SIGNOFF_CONFIG_D0) --release || status=1; \
+	$(MAKE) d0-routed-checks || status=1; \
 	exit $$status
 
 clean:
