@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import zlib
 
 import numpy as np
 
@@ -221,6 +222,37 @@ def classify(nets, instances):
     return groups
 
 
+def write_map(path, two_d, rows, columns, scale=3):
+    """Draw each gcell by the fuller of its two 2D edges, north up: black where no edge is open,
+    blue to green up to 70 % of derated capacity, yellow up to 90 %, orange at 90 to 100 %,
+    red at capacity and white over it."""
+    fullest = np.full((rows, columns), -1.0)
+    for used, capacity in two_d.values():
+        ratio = np.where(capacity > 0, used / np.maximum(capacity, 1), -1.0)
+        fullest = np.maximum(fullest, ratio)
+    colours = np.zeros((rows, columns, 3), dtype=np.uint8)
+    low = (fullest >= 0) & (fullest < 0.7)
+    share = np.clip(fullest / 0.7, 0, 1)
+    colours[low] = np.stack([np.zeros_like(share), 60 + 140 * share, 160 - 100 * share], axis=-1)[low]
+    colours[(fullest >= 0.7) & (fullest < 0.9)] = (230, 220, 40)
+    colours[(fullest >= 0.9) & (fullest < 1.0)] = (250, 140, 20)
+    colours[fullest == 1.0] = (220, 20, 20)
+    colours[fullest > 1.0] = (255, 255, 255)
+    image = np.repeat(np.repeat(colours[::-1], scale, axis=0), scale, axis=1)
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return (len(data).to_bytes(4, "big") + kind + data
+                + (zlib.crc32(kind + data) & 0xFFFFFFFF).to_bytes(4, "big"))
+
+    header = width.to_bytes(4, "big") + height.to_bytes(4, "big") + bytes([8, 2, 0, 0, 0])
+    with open(path, "wb") as file:
+        file.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
+                   + chunk(b"IEND", b""))
+    print(f"route hotspot: map of {columns} x {rows} gcells written to {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", help="global-routed database, e.g. build/c0/global_route/vct.odb")
@@ -232,6 +264,7 @@ def main():
     parser.add_argument("--setup", default="flow/setup.tcl", help="script that holds the layer adjustments")
     parser.add_argument("--dump", help="folder for the dump (default: checks/route_hotspot beside the stage)")
     parser.add_argument("--reuse", action="store_true", help="count an existing dump again")
+    parser.add_argument("--map", help="PNG file for a map of the 2D edges' use against derated capacity")
     arguments = parser.parse_args()
 
     database = arguments.database
@@ -319,6 +352,9 @@ def main():
     print(f"figure edges_over_capacity_3d {totals['over']}")
     print(f"figure edges_at_capacity_2d {at_2d}")
     print(f"figure edges_over_capacity_2d {over_2d}")
+
+    if arguments.map:
+        write_map(arguments.map, two_d, len(grid_y), len(grid_x))
 
     # List the fullest 2D edges
     print()
