@@ -251,6 +251,29 @@ if {$profile eq "d0"} {
 }
 check [expr {$high_pins == 0}] "signal pins above M7: $high_pins"
 
+# Pin spacing: D0 keeps A0's closest spacing of two tracks (0.096 um) along every edge
+if {$profile eq "d0"} {
+    set along_edge {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        lassign [pin_box $bterm] layer x0 y0 x1 y1
+        set edge [edge_of $x0 $y0 $x1 $y1]
+        dict lappend along_edge $edge [list [expr {$edge in {left right} ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}] [$bterm getName]]
+    }
+    set closest inf
+    set close_pairs {}
+    dict for {edge pins} $along_edge {
+        set pins [lsort -real -index 0 $pins]
+        foreach first [lrange $pins 0 end-1] second [lrange $pins 1 end] {
+            set gap [expr {[lindex $second 0] - [lindex $first 0]}]
+            set closest [expr {min($closest, $gap)}]
+            if {$gap < 0.0955} { lappend close_pairs "[lindex $first 1]/[lindex $second 1]" }
+        }
+    }
+    check [expr {[llength $close_pairs] == 0}] [format "pins closer than 0.096 um along an edge: %s, closest %.3f um" \
+        [string trim "[llength $close_pairs] [lrange $close_pairs 0 2]"] $closest]
+}
+
 # Power grid: M1, M2, M5, M6 and M7 only, with M7 block pins
 set grid_layers {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {

@@ -64,6 +64,10 @@ def move_pins(pattern, y=None, dy=0):
     found = re.compile(r"(^    - (" + pattern + r") \+ NET .*\n(?:.*\n){2}\s+\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)", re.M)
     return found.sub(lambda m: m.group(1) + str(int(y) if y is not None else int(m.group(3)) + int(dy)), text)
 
+def move_pins_x(pattern, dx):
+    found = re.compile(r"(^    - (" + pattern + r") \+ NET .*\n(?:.*\n){2}\s+\+ (?:PLACED|FIXED) \( )(-?\d+)", re.M)
+    return found.sub(lambda m: m.group(1) + str(int(m.group(3)) + int(dx)), text)
+
 def die(x1, y1):
     return re.sub(r"^DIEAREA \( 0 0 \) \( \d+ \d+ \) ;", f"DIEAREA ( 0 0 ) ( {x1} {y1} ) ;", text, count=1, flags=re.M)
 
@@ -80,7 +84,7 @@ def crowd_south(every, bottom, x, y):
         return match.group(1) + f"( {x} {y} )"
     return re.sub(r"^(    - (\S+) \S+ (?:\+ SOURCE \S+ )?\+ PLACED )\( -?\d+ (-?\d+) \)", move, text, flags=re.M)
 
-edits = {"move_pins": move_pins, "die": die, "crowd_south": crowd_south}
+edits = {"move_pins": move_pins, "move_pins_x": move_pins_x, "die": die, "crowd_south": crowd_south}
 keywords = dict(argument.split("=", 1) for argument in arguments if "=" in argument)
 positional = [argument for argument in arguments if "=" not in argument]
 edited = edits[edit](*positional, **keywords)
@@ -116,6 +120,10 @@ expect_failure vector_middle 'FAIL  pins off their edge or span: [0-9]+ \{vector
 edit_def "$placed" "$work/candidate_high.def" move_pins 'candidate_data\[0\]' y=117500
 expect_failure candidate_high 'FAIL  pins off their edge or span: 1 \{candidate_data' \
     floorplan_check d0 "$work/candidate_high.def"
+
+# Move one south pin a track toward its neighbour, one track apart as r36's rounding left 13 pairs
+edit_def "$placed" "$work/pins_close.def" move_pins_x 'apb_pwdata\[13\]' dx=-48
+expect_failure pins_close 'FAIL  pins closer than 0.096 um along an edge: 1 ' floorplan_check d0 "$work/pins_close.def"
 
 # Grow the die to 161.0 x 257.6 um, 41,473.6 um2 at a ratio of 1.6
 edit_def "$placed" "$work/die_large.def" die 161000 257600
