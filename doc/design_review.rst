@@ -7,8 +7,9 @@ shown with a failing case, and the plan was fixed before the RTL. A second
 set of cases (S1 to S6) came from a later reading of the plan and the
 requirements, with nothing run. The last column names the test or run that
 covers each finding, and says so where none exists yet. The rows of derivative
-D0 (D1 to D3) were worked from D0's floorplan and the plan before its first
-layout was judged.
+D0 (D1 to D3) were worked from D0's floorplan, the plan and the first
+placement of run r36, while that run's layouts were being built, and before
+any of them was judged.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -189,7 +190,8 @@ select reserve, the static drop with fewer feed points, spare reach, the rows
 beside the read band and the south region's density. The cases were counted on
 the D0 floorplan and on the first D0 placement, with the project's own checks
 and the static timer at SS on placement parasitics. Most cases held, and the
-two that failed are below. Neither needs a change of the floorplan.
+three that failed are below. Only D3 needed a change of the floorplan. The
+static drop was estimated, not run, until run r36's sign-off.
 
 .. list-table:: Findings of the D0 review
    :header-rows: 1
@@ -204,14 +206,14 @@ two that failed are below. Neither needs a change of the floorplan.
      - D0's sign-off configuration takes its supply feeds from ``signoff/vct-d0.sources.toml``, which the project neither holds nor writes. The only rule writes A0's list from A0's layout, whose 31 pins a rail (x up to 165.75 um) and VDD straps up to 264.6 um lie partly outside D0's die of 160.38 um x 256.5 um. D0's own pins with the same straps give 29 M7 pins and 12 M8 straps a rail, 348 feed points on VDD and 348 on VSS (A0: 403 and 372).
      - medium
      - A D0 rule writes D0's list from D0's placed layout with the same strap pitch and offsets, and D0's checks compare the committed list with it, as A0's checks do.
-     - power sources check on D0's placed layout and sign-off ``ir``, D0 layout runs
+     - power sources check on D0's placed layout (``make d0-checks``) and sign-off ``ir``, runs r36 and r37 (0.59 % VDD, 0.67 % VSS in r37)
    * - D2
      - The floorplan check's scan enable rule fails on D0's placed layout: ``scan_en`` reaches 16,590 of 16,878 shift pins. Timing-driven global placement put a ``CKINVDCx20_ASAP7_75t_L`` into the ``scan_en`` tree ahead of 288 shift pins (valid vector of write bank 12 and the landing queue), and the rule follows only ``BUF``, ``INV`` and ``HB`` cells. The same placement of C0 has no such cell there and passes.
      - low
-     - The rule also follows clock buffers and inverters, and it still fails on a layout with one shift pin cut from the tree.
-     - D0's floorplan check and scan shift check, D0 layout runs
+     - The rule also follows clock buffers and inverters. D0 keeps the ``-skip_io`` placement (run r36), whose layouts have no clock cell in the ``scan_en`` tree. The rule compares the shift pins reached with the flip-flop count, and spares and clock gates add 52 pins, so it does not fail on a layout with a few shift pins cut; the scan shift check does, since every chain must shift.
+     - D0's floorplan check (``scan_en`` reaches 16,878 shift pins in r37) and the scan shift check on the placed and final layouts, runs r36 and r37
    * - D3
      - The south pins take A0's x scaled by 160.38 / 170.478 and rounded to M5 tracks each on its own, which sets 13 pairs one track apart (0.048 um, such as ``apb_pwdata[14]`` and ``apb_pwdata[15]``, ``scan_out[1]`` and ``scan_out[12]``), while no two pins of A0 on any edge stand closer than 0.096 um. The pairs meet the M5 spacing of 0.024 um, but the top and the block's router see a denser pin row than A0's.
      - low
      - The floorplan places the south pins in A0's order at least two tracks apart, moving a pin by one track where the rounding closes a pair.
-     - D0's floorplan check (pin spacing by edge) and detailed routing, D0 layout runs
+     - D0's floorplan check (pins closer than 0.096 um along an edge: 0 in r37, 13 on r36's floorplan; a pin moved one track toward its neighbour fails it in ``make d0-bad-inputs``), run r37

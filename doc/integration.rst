@@ -442,8 +442,8 @@ D0 is C0's block in a smaller outline, for a top that has less room for it
 shapes, pin order along each edge, port budgets and constraints are A0's, and
 its function is C0's. The outline, the pins' places, the M7 supply pins and
 the M8 straps that feed them are its own, so the top must place D0 by the
-tables below rather than A0's. D0's figures come from its floorplan and its
-first placement (run r36), and its timing and power from its release run.
+tables below rather than A0's. D0's figures come from its layout of run r37,
+which the release run rebuilds byte for byte.
 
 .. table:: D0 outline
 
@@ -462,7 +462,7 @@ north and south edges. Their windows follow D0's own tiers. ``clk`` and
 ``rst_n`` enter just below the lowest write-band tier, and ``vector_*`` beside
 the read band.
 
-.. table:: D0 signal pins (run r36)
+.. table:: D0 signal pins (run r37)
 
    ====================  ================================================================  =====  =====  ======================
    interface             pins                                                              edge   layer  centres (um)
@@ -476,23 +476,23 @@ the read band.
    track write           ``track_write_data[63:0]``, ``track_write_valid``,                north  M5     x = 127.164 to 140.412
                          ``track_write_ready``
    vectors               ``vector_data[31:0]``, ``vector_valid``, ``vector_ready``         east   M4     y = 104.076 to 107.244
-   APB                   ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,             south  M5     x = 80.412 to 88.188
+   APB                   ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,             south  M5     x = 80.412 to 88.572
                          ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_prdata[31:0]``,
                          ``apb_pready``, ``apb_pslverr``, ``apb_pwdata`` bits 11:0 and
                          26:16
-   APB, unused bits      ``apb_pwdata`` bits 15:12 and 31:27                               south  M5     x = 9.516 to 10.236
+   APB, unused bits      ``apb_pwdata`` bits 15:12 and 31:27                               south  M5     x = 9.516 to 10.284
    test mode             ``test_mode``                                                     south  M5     x = 96.300
    scan enable           ``scan_en``                                                       south  M5     x = 118.956
    scan input 0          ``scan_in[0]``                                                    south  M5     x = 96.396
-   scan inputs 15 to 1   ``scan_in[15:1]``                                                 south  M5     x = 148.476 to 150.924
-   scan outputs          ``scan_out[15:0]``                                                south  M5     x = 114.108 to 115.452
+   scan inputs 15 to 1   ``scan_in[15:1]``                                                 south  M5     x = 148.476 to 151.020
+   scan outputs          ``scan_out[15:0]``                                                south  M5     x = 114.108 to 115.548
    ====================  ================================================================  =====  =====  ======================
 
 The grid is A0's on the smaller die: M1 and M2 rails, M5 straps every 2.7 um,
 M6 straps every 5.4 um and the M7 pins every 5.4 um, which the top feeds from
 its M8 straps at A0's pitch and offsets.
 
-.. table:: D0 M7 supply pins (run r36)
+.. table:: D0 M7 supply pins (run r37)
 
    =====  =====  ========  =============================  ===========  ======================
    net    pins   width     x of the centres               pitch        y span
@@ -513,19 +513,19 @@ its M8 straps at A0's pitch and offsets.
 The block's share of the static drop stays 1.5 % per rail, and the sign-off's
 ``ir`` check feeds D0 only at these 348 crossings a rail, against A0's 403 and
 372. The scan chains are C0's: 91 flip-flops on chain 0 (``pclk``) and 1,115
-or 1,116 on chains 1 to 15, 16,826 in all on the placed layout of run r36.
+or 1,116 on chains 1 to 15, 16,826 in all on the placed layout of run r37.
 
 .. table:: D0 against C0
 
    ===================================  ========================  ========================
-   item                                 C0 (r34)                  D0
+   item                                 C0 (r34)                  D0 (r37)
    ===================================  ========================  ========================
    die                                  46,489 um2                41,137.5 um2
-   ``clk`` insertion, SS / TT / FF      229.0 / 170.9 / 138.5 ps  see runs
-   ``pclk`` insertion, SS / TT / FF     81.0 / 60.5 / 49.0 ps     see runs
-   port skew                            18.1 ps                   see runs
-   power at TT, workload run            126.4 mW                  see runs
-   static drop, VDD / VSS               0.52 / 0.52 %             see runs
+   ``clk`` insertion, SS / TT / FF      229.0 / 170.9 / 138.5 ps  238.6 / 178.4 / 144.4 ps
+   ``pclk`` insertion, SS / TT / FF     81.0 / 60.5 / 49.0 ps     63.0 / 47.1 / 38.1 ps
+   port skew                            18.1 ps                   12.3 ps
+   power at TT, workload run            126.4 mW                  124.4 mW
+   static drop, VDD / VSS               0.52 / 0.52 %             0.59 / 0.67 %
    registers on the chains              16,826                    16,826
    ===================================  ========================  ========================
 

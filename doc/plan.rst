@@ -798,6 +798,13 @@ times the die's width rounded to rows, 938 rows, so the die is 160.38 um x
 256.5 um (41,137.5 um2, a ratio of 1.5993). A middle channel of 402 sites
 would give 939 rows and a die of 41,208.5 um2, over the cap.
 
+The outline sets D0's utilization. C0's netlist with scan, spares and taps and
+the macros come to 62.35 % of C0's core of 45,355 um2 at the spares stage (run
+r34, ``scripts/utilization.tcl``), and to 70.48 % of D0's core of 40,071 um2
+(run r37). D0's checks therefore hold the spares stage to 70 % +- 1 % and the
+placed layout to 67 % to 74 %, where A0 to C0 keep 62 % +- 1 % and 59 % to
+65 %.
+
 Floorplan
 ~~~~~~~~~
 
@@ -809,7 +816,7 @@ strips beside it hold rows 14.04 um to 18.036 um wide. The south region is the
 rows south of the read band, which hold the lanes, the window, the candidate
 input and most of the units that follow the lanes.
 
-.. table:: D0 floorplan (run r36)
+.. table:: D0 floorplan (run r37)
 
    ==============================  ===========================================================
    item                            value
@@ -817,7 +824,7 @@ input and most of the units that follow the lanes.
    die                             160.38 um x 256.5 um, 41,137.5 um2
    core                            158.22 um x 253.26 um (2,930 sites x 938 rows), 40,071 um2,
                                    from (1.08, 1.62)
-   utilization, spares stage       71.27 % (cells 12,713 um2, spares 218.5 um2 in 111
+   utilization, spares stage       70.48 % (cells 12,399 um2, spares 218.5 um2 in 111
                                    clusters, taps 176.1 um2, macros 15,449 um2)
    write band                      six columns of three macros, tiers at y = 120.00, 165.36 and
                                    210.72 um, top at 252.72 um
@@ -827,41 +834,39 @@ input and most of the units that follow the lanes.
                                    -204 sites from the centre line (x = 80.19 um), mirrored east,
                                    3,277 um2 of rows in the strips beside it
    south region                    rows from y = 1.62 to 72.96 um, 11,420 um2
-   south region density            63.8 % at placement, 66.5 % after the clock tree (aim: under
-                                   75 %)
+   south region density            66.1 % at placement (aim: under 75 %)
    ==============================  ===========================================================
 
 The south region's rows shrink from 15,068 um2 in A0's and C0's floorplans to
 11,420 um2, while A0 placed its cells there at 50.8 % (review R12). Its density
 (cells, spares and taps over its rows) must stay under 75 % at placement and
-after the clock tree. Timing- and routability-driven placement moves the units
-that the data flow allows out of it: about half of the landing queue, which feeds
-the write band, and most of the vector output FIFO, next to the ``vector_*``
-pins, go into the strips beside the read band. The table gives the region's
-cells by unit at placement, and the share of each unit's cells that stand in
-it.
+after the clock tree. The placer moves the units that the data flow allows out
+of it: more than half of the landing queue, which feeds the write band, goes
+into the strips beside the read band, and a third of the vector output FIFO,
+next to the ``vector_*`` pins. The table gives the region's cells by unit at
+placement, and the share of each unit's cells that stand in it.
 
-.. table:: South region cells by unit (run r36, placed layout)
+.. table:: South region cells by unit (run r37, placed layout)
 
    ====================================  =========  ===========
    unit                                  um2        of the unit
    ====================================  =========  ===========
-   lanes (``u_evaluation/lane*``)        4,609.0    89 %
-   ``u_candidate_input``                 599.0      88 %
-   ``u_landing_queue``                   520.8      54 %
-   ``u_window``                          443.8      96 %
-   ``u_evaluation/u_track_update``       412.4      99 %
-   ``u_evaluation/u_winner_select``      129.3      100 %
+   lanes (``u_evaluation/lane*``)        4,815.4    90 %
+   ``u_candidate_input``                 664.0      95 %
+   ``u_window``                          447.9      96 %
+   ``u_landing_queue``                   394.6      41 %
+   ``u_evaluation/u_track_update``       390.8      94 %
+   ``u_vector_output``                   219.8      64 %
+   ``u_evaluation/u_winner_select``      139.1      100 %
    spares                                106.3      49 %
-   ``u_vector_output``                   104.3      30 %
-   ``u_admission``                       92.6       100 %
-   ``u_status_registers``                77.4       100 %
-   ``u_write_band``                      54.9       1 %
-   ``u_apb_registers``                   51.4       98 %
+   ``u_admission``                       91.0       100 %
+   ``u_status_registers``                78.1       100 %
+   ``u_write_band``                      57.7       1 %
+   ``u_apb_registers``                   51.6       100 %
    taps                                  40.4       23 %
-   ``u_read_band``                       30.3       36 %
-   others                                10.2
-   all, over 11,420.2 um2 of rows        7,282.0    63.8 %
+   ``u_read_band``                       40.0       44 %
+   others                                10.5
+   all, over 11,420.2 um2 of rows        7,547.1    66.1 %
    ====================================  =========  ===========
 
 A cell that synthesis named without its hierarchy, or that repair inserted,
@@ -888,28 +893,34 @@ the north pins stay over their channels.
    north  ``track_read_*`` (66), over the west channel    M5      x = 29.580 to 35.820
    north  ``track_write_*`` (66), over the east channel   M5      x = 127.164 to 140.412
    east   ``vector_*`` (34)                               M4      y = 104.076 to 107.244
-   south  APB, ``pclk``, ``presetn`` (83)                 M5      x = 9.516 to 88.188
-   south  ``scan_*``, ``test_mode`` (34)                  M5      x = 96.300 to 150.924
+   south  APB, ``pclk``, ``presetn`` (83)                 M5      x = 9.516 to 88.572
+   south  ``scan_*``, ``test_mode`` (34)                  M5      x = 96.300 to 151.020
    =====  ==============================================  ======  ===========================
 
-The west, north and east pins keep A0's spacing of at least 0.096 um, two
-tracks. The south pins take A0's x scaled by 160.38 / 170.478 and rounded to
-tracks, which leaves 13 pairs one track apart (review D3).
+Every edge keeps A0's spacing of at least 0.096 um, two tracks. The south
+pins take A0's x scaled by 160.38 / 170.478 and rounded to tracks, in A0's
+order, and a pin moves by one track where the rounding would close a pair
+(review D3).
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-.. table:: D0 derived sizes (run r36)
+.. table:: D0 derived sizes (run r37)
 
    ==========================  ======================================================================
    item                        derivation
    ==========================  ======================================================================
-   spare clusters              at least 0.015 x 12,946 / 1.968 = 99 clusters; the 16 um grid over
+   spare clusters              at least 0.015 x 12,906 / 1.968 = 99 clusters; the 16 um grid over
                                the free core places 111 (1.69 % of cell area, farthest logic cell
-                               12.7 um away on the placed layout)
+                               12.3 um away on the placed layout)
    static drop                 A0's grid and feed pitch on D0's pins: 29 M7 pins and 12 M8 straps a
                                rail, 348 feed points on VDD and 348 on VSS (A0: 403 and 372)
-   P2 select reserve           150 ps as in C0; 207.3 ps at placement, 185.1 ps after the clock tree
+   P2 select reserve           150 ps as in C0; 216.1 ps at placement, 187.8 ps routed
+   clock tree                  leaf clusters of up to 64 sinks within 50 um, which give 473 leaf
+                               buffers for ``clk`` where the builder's own clusters gave 539 on
+                               the same placement, and 9.4 mW of clock power (C0: 681, 11.5 mW)
+   hold margin of the ECO      10 ps, where C0 keeps 3 ps: with 3 ps, D0's APB inputs held +6.7 ps
+                               at FF (run r36)
    ==========================  ======================================================================
 
 RTL freeze
