@@ -41,3 +41,17 @@ vct-c0,setup_slack_ns,0.008971
 vct-c0,synth_cells,76236
 vct-c0,timed_endpoints,71010
 vct-c0,wire_length_um,620229
+vct-d0,bench_cycles_per_block,2.01
+vct-d0,cell_area_um2,13753.2
+vct-d0,core_area_um2,40070.8
+vct-d0,die_area_um2,41137.5
+vct-d0,excepted_endpoints,10820
+vct-d0,exceptions,10
+vct-d0,hold_slack_ns,0.011049
+vct-d0,max_delays_ns,15.667
+vct-d0,period_ns,0.667
+vct-d0,power_mw,124.366
+vct-d0,setup_slack_ns,0.014863
+vct-d0,synth_cells,76236
+vct-d0,timed_endpoints,71010
+vct-d0,wire_length_um,586671
