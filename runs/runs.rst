@@ -49,6 +49,8 @@ Each release, with its commit and release run, is described in `Releases <releas
    r33    C0 SRAM read margin (r29 placement)       timing groups     +3.9        0           +9.4 (FF)      2 edges        0 router    88,237 placed       45,355
    r34    C0 with r31 decode, r32 tree, margin      whole sign-off    +9.0        0           +8.3 (FF)      0 edges        0 router    90,742 placed       45,355
    r35    release 1.4, clean checkout, --release    A0, B0 and C0     +13.8       0           +6.0 (FF)      2 and 0 edges  0 router    as r17, r34         45,355
+   r36    D0 outline, placement forms compared      whole sign-off    +11.5       0           +6.7 (FF)      0 edges        0 router    86,591 placed       40,071
+   r37    D0 pins spaced, leaf clusters, hold       whole sign-off    +14.9       0           +11.0 (FF)     0 edges        0 router    87,599 placed       40,071
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized
