@@ -15,49 +15,51 @@ frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
 | A0 | the first layout, RTL frozen at commit 7b2d4c2 | SIGNOFF PASS (vct-a0) | no: `route_overflow` is a listed miss |
 | B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | SIGNOFF PASS (vct-b0) | no: B0 keeps A0's routes, and with them `route_overflow` |
 | C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, 126.4 mW on the workload against A0's 201.9 mW | SIGNOFF PASS (vct-c0) | yes: every project check passes, none is pending |
+| D0 | C0's design in a compact outline of 41,137.5 um2 (11.5 % less than C0) at 70.5 % utilization, with A0's ports and pin order | SIGNOFF PASS (vct-d0) | yes: every project check passes, none is pending |
 
-C0, the stepping for volume, is signed off in full. A0 and B0 pass the whole
+C0, the stepping for volume, and D0, its derivative for a smaller top, are
+signed off in full. A0 and B0 pass the whole
 sign-off and every project check except A0's global-route overflow check,
 which stands in signoff/pending and passes only within the bound at the start
 of its row, `{edges <= 2, ...}` (see Open items).
 
-![Routed block, A0](doc/images/routed_small.png) ![Routed block, C0](doc/images/c0_routed_small.png)
+![Routed block, A0](doc/images/routed_small.png) ![Routed block, C0](doc/images/c0_routed_small.png) ![Routed block, D0](doc/images/d0_routed_small.png)
 
 ## Targets and results
 
-A0 figures are from run r20, B0 figures from r21 and C0 figures from r34
-([runs](runs/runs.rst)), whole sign-offs of the layouts that the release runs
-rebuilt byte for byte (A0 and B0 in r22, r24, r26, r30 and r35, C0 in r35),
-unless the row says otherwise. Paths that touch an SRAM are timed with its typical
+A0 figures are from run r20, B0 figures from r21, C0 figures from r34 and D0
+figures from r37 ([runs](runs/runs.rst)), whole sign-offs of the layouts that
+the release runs rebuilt byte for byte (A0 and B0 in r22, r24, r26, r30, r35
+and r38, C0 in r35 and r38, D0 in r38), unless the row says otherwise. Paths that touch an SRAM are timed with its typical
 view only, so those slacks and the IR drop are estimates.
 
-| target | limit | A0 | B0 | C0 |
-|---|---|---|---|---|
-| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | +13.8 ps (TT +78.8, FF +106.4) | +9.0 ps (TT +70.6, FF +101.0) |
-| shift mode at SS, setup | 10 ns | +6.96 ns | +6.96 ns | +6.97 ns |
-| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | +6.4, +12.4, +19.7 ps | +8.3, +12.6, +24.5 ps |
-| slew, capacitance, fanout at every corner and mode | Liberty and SDC limits | none over | none over | none over |
-| throughput, sustained workload (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 |
-| P2 select reserve (routed, SS, project script) | at least 150 ps in A0 | 195.3 ps (r22; 205.8 ps placed) | 104.1 ps left after the ECO (r19) | 186.7 ps with the tie-break in the select (207.1 ps placed) |
-| outline | 46,490 um2, 1.6:1 | 170.478 x 272.7 um, 46,489 um2 | as A0 (frozen) | as A0 (frozen ports, pins, pin order, outline) |
-| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS | 0.83 % VDD, 1.04 % VSS | 0.52 % VDD, 0.52 % VSS |
-| routing layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | as A0 | as A0 |
-| router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| global-route overflow (project script) | none | **2 edges, 1 track each (open, within its pending bound)** | A0's routes | none, with the SRAM clock gates 2, 4 or 6 rows below the clock pin |
-| cells added, moved or resized by the ECO | none | | none (frozen check) |  |
-| base layers against A0 (project XOR) | no difference | | equal on every layer below M1 (r19) |  |
-| scan shift (project script) | 16 chains | 16 shift (91 and 15 of 1,106) | 16 shift, chain 10 now 1,107 (r19) | 16 shift after the tree, 91 and 15 of 1,115 or 1,116 |
-| four-state check (project script) | no control output unknown | pass | pass (r19) | pass |
-| equivalence with the RTL (project script) | proved | proved | synthesis and layout proved (r23, with the register map) | synthesis and layout proved |
-| SLVT share of cells (project script) | at most 25 % | 0 % | as A0 | 0 % |
-| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) | 1.88 %, 12.4 um (placed) |
-| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20, the survivor proved invisible under full-length resets | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (r35; r34 counted 19 of 20 after a proof was cut short) |
-| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % |
-| port registers from the mean clock arrival, every corner (sign-off goal) | 30 ps | 16.7 ps | 16.7 ps | 18.1 ps |
-| SRAM clocks against the register mean at SS (project script) | C0: 5 ps before to 30 ps after | | | +3.7 to +28.8 ps |
-| power at TT on the workload run (sign-off) | C0 goal: at most 140 mW | 201.9 mW | 201.9 mW | 126.4 mW |
-| SRAM enables held to their accesses (project script) | every access with its reason | | | 12 runs pass, a widened enable fails |
-| valid-vector set logic of each bank (project script) | C0: no net or cell shared with another bank but the reset and the clear's row-done term | 314 nets shared (the bad input) | | none, in synthesis and layout |
+| target | limit | A0 | B0 | C0 | D0 |
+|---|---|---|---|---|---|
+| core clock at SS, setup (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps (TT +79.1, FF +106.0) | +13.8 ps (TT +78.8, FF +106.4) | +9.0 ps (TT +70.6, FF +101.0) | +14.9 ps (TT +71.6, FF +98.4) |
+| shift mode at SS, setup | 10 ns | +6.96 ns | +6.96 ns | +6.97 ns | +6.96 ns |
+| hold at FF, TT and SS, both modes | slack at least 0 | +6.0, +12.6, +19.1 ps | +6.4, +12.4, +19.7 ps | +8.3, +12.6, +24.5 ps | +11.0, +18.1, +23.8 ps |
+| slew, capacitance, fanout at every corner and mode | Liberty and SDC limits | none over | none over | none over | none over |
+| throughput, sustained workload (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 | 2.01 |
+| P2 select reserve (routed, SS, project script) | at least 150 ps in A0 | 195.3 ps (r22; 205.8 ps placed) | 104.1 ps left after the ECO (r19) | 186.7 ps with the tie-break in the select (207.1 ps placed) | 187.8 ps (216.1 ps placed) |
+| outline | 1.6:1; 46,490 um2 (D0: 41,200 um2) | 170.478 x 272.7 um, 46,489 um2 | as A0 (frozen) | as A0 (frozen ports, pins, pin order, outline) | 160.38 x 256.5 um, 41,137.5 um2 (limit 41,200), A0's ports and pin order |
+| static IR drop per rail, fed at the top's M8 crossings | 1.5 % (the block's share of 3 %) | 0.83 % VDD, 1.04 % VSS | 0.83 % VDD, 1.04 % VSS | 0.52 % VDD, 0.52 % VSS | 0.59 % VDD, 0.67 % VSS |
+| routing layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | as A0 | as A0 | as A0 |
+| router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| global-route overflow (project script) | none | **2 edges, 1 track each (open, within its pending bound)** | A0's routes | none, with the SRAM clock gates 2, 4 or 6 rows below the clock pin | none |
+| cells added, moved or resized by the ECO | none | | none (frozen check) |  | |
+| base layers against A0 (project XOR) | no difference | | equal on every layer below M1 (r19) |  | |
+| scan shift (project script) | 16 chains | 16 shift (91 and 15 of 1,106) | 16 shift, chain 10 now 1,107 (r19) | 16 shift after the tree, 91 and 15 of 1,115 or 1,116 | 16 shift after the tree, as C0 |
+| four-state check (project script) | no control output unknown | pass | pass (r19) | pass | C0's RTL |
+| equivalence with the RTL (project script) | proved | proved | synthesis and layout proved (r23, with the register map) | synthesis and layout proved | layout netlist proved against C0's RTL |
+| SLVT share of cells (project script) | at most 25 % | 0 % | as A0 | 0 % | 0 % |
+| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um (r22, placed) | 1 flip-flop and 62 gates used (r19) | 1.88 %, 12.4 um (placed) | 1.69 %, 12.3 um (placed) |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20, the survivor proved invisible under full-length resets | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (r35; r34 counted 19 of 20 after a proof was cut short) | 29 of 30 / 20 of 20 |
+| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % |
+| port registers from the mean clock arrival, every corner (sign-off goal) | 30 ps | 16.7 ps | 16.7 ps | 18.1 ps | 12.3 ps |
+| SRAM clocks against the register mean at SS (project script) | C0, D0: 5 ps before to 30 ps after | | | +3.7 to +28.8 ps | -2.1 to +21.7 ps |
+| power at TT on the workload run (sign-off) | C0 and D0 goal: at most 140 mW | 201.9 mW | 201.9 mW | 126.4 mW | 124.4 mW |
+| SRAM enables held to their accesses (project script) | every access with its reason | | | 12 runs pass, a widened enable fails | C0's RTL |
+| valid-vector set logic of each bank (project script) | C0, D0: no net or cell shared with another bank but the reset and the clear's row-done term | 314 nets shared (the bad input) | | none, in synthesis and layout | none, in synthesis and layout |
 
 ## Release
 
@@ -76,17 +78,20 @@ records. [Releases](runs/releases.rst) describes every release.
 | A0 | `rtl/` (frozen), `design.json` | `flow/` from synthesis, in `build/vct` | `signoff/vct.toml` |
 | B0 | a copy of `rtl/` with `eco/b0_rtl.patch` applied, `eco/b0.design.json` | `flow/b0_eco.tcl` on A0's routed database, in `build/b0` | `signoff/vct-b0.toml`, frozen against A0 |
 | C0 | the files of `c0/rtl/` in place of theirs in `rtl/`, `c0/c0.design.json` | `flow/` with the floorplan and clock tree of `c0/flow/`, from synthesis, in `build/c0` | `signoff/vct-c0.toml`, with A0's boundary frozen |
+| D0 | C0's, as they are | C0's synthesis netlist through `flow/` and `c0/flow/` with the floorplan, placement, clock tree and ECO of `d0/flow/`, in `build/d0` | `signoff/vct-d0.toml`, with D0's own limits and A0's ports and pin order frozen |
 
 Each stepping has its own sources, so make rebuilds A0 byte for byte while B0
 and C0 change. B0 is a patch, which the ECO implements in A0's metal.
 `c0/rtl/` holds only the seven files in which C0 differs from A0, so its change
 reads as a diff against A0, and C0's targets are in `c0/c0.mk` and
-`c0/c0_layout.mk`. B0 and C0 are judged by B0's bench and cases.
+`c0/c0_layout.mk`, D0's in `d0/d0_layout.mk` and `d0/d0.mk`. B0, C0 and D0
+are judged by B0's bench and cases.
 
 ## Using the repository
 
 Every target writes under `build/`, which is not committed. Link it to an
-empty folder with room for the three layouts before the first run
+empty folder with room for the four layouts (about 30 GB with their sign-offs)
+before the first run
 (`ln -s /path/to/folder build`).
 
 `make ci` runs what CI runs on every landing. It checks the reference model
@@ -94,24 +99,24 @@ and the committed cases, runs the sign-off groups that need only the sources
 (lock, design, bench), mutants and coverage, lays A0 out at full size to GDS,
 proves its last netlist equal to the RTL and runs the project's layout checks, the
 early sign-off on the placed DEF and the routing, slack and P2 checks on the
-routed layout. CI lays out A0 only, because B0 and C0 are frozen against it
-and A0 with every own check fits CI's time limit.
-`make signoff` rebuilds A0, B0 and C0 and runs the whole sign-off of each with
-every project script (76 minutes in run r30).
+routed layout. CI lays out A0 only, because B0, C0 and D0 are frozen against
+it and A0 with every own check fits CI's time limit.
+`make signoff` rebuilds A0, B0, C0 and D0 and runs the whole sign-off of each
+with every project script.
 
 | target | what it does |
 |---|---|
-| `make final`, `make b0`, `make c0-final` | A0, B0 (the ECO on A0's routed database) and C0 to GDS, and `make synth`, `make place` and the like to a stage |
+| `make final`, `make b0`, `make c0-final`, `make d0-final` | A0, B0 (the ECO on A0's routed database), C0 and D0 to GDS, and `make synth`, `make place`, `make d0-global-route` and the like to a stage |
 | `make b0-bench`, `make c0-bench`, `make bench-xcheck` | the bench runs on the B0 and C0 sources, and the four-state check |
-| `make views-all` | GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF and SDC per mode and corner of A0, B0 and C0, each read back |
+| `make views-all` | GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF and SDC per mode and corner of A0, B0, C0 and D0, each read back |
 | `make views views-check VARIANT=c0 VIEWS_FROM=build/c0/final` | the views of one stepping (A0 without the variables) |
-| `make checks`, `make c0-checks`, `make c0-vector-decode` | the project's own layout checks of A0 and of C0, and the per-bank valid-vector check of C0 |
-| `make equivalence`, `make b0-equivalence`, `make c0-equivalence` | each stepping's netlists against its RTL |
+| `make checks`, `make c0-checks`, `make d0-checks`, `make c0-vector-decode` | the project's own layout checks of A0, C0 and D0 (with D0's values), and the per-bank valid-vector check of C0 (`d0-vector-decode` for D0) |
+| `make equivalence`, `make b0-equivalence`, `make c0-equivalence`, `make d0-equivalence` | each stepping's netlists against its RTL |
 | `make c0-access-check`, `make c0-power-budget`, `make c0-power-budget-check` | every C0 SRAM access held to its reason, and C0's expected power from the access counts, written into the specification and checked against it |
 | `make xor XOR_B=build/b0/final/vct.gds` | base-layer XOR of two streams |
-| `make bad-inputs`, `make views-bad`, `make b0-equivalence-bad`, `make c0-access-check-bad`, `make port-skew-bad` | each check failing on a bad input |
+| `make bad-inputs`, `make d0-bad-inputs`, `make views-bad`, `make b0-equivalence-bad`, `make c0-access-check-bad`, `make port-skew-bad` | each check failing on a bad input |
 | `make mutant-proof`, `tests/unit/evaluation/run.sh [--bad]` | the proof for the surviving mutant, and that of a lane's total with all nine tracks valid (about 8 minutes), each also shown failing on a bad input |
-| `make picture`, `make c0-picture`, `make model` | layout pictures, the Murphi models |
+| `make picture`, `make c0-picture`, `make d0-picture`, `make model` | layout pictures, the Murphi models |
 
 The installed `signoff` command is required, because it is the project's
 sign-off. The project also needs Verilator, OpenROAD, KLayout, Python 3,
@@ -123,7 +128,7 @@ There is one level, so no flat-timing script is needed.
 
 ## Documents
 
-- [Tracker specification](doc/plan.rst), with the floorplan, clocks and steppings B0 and C0
+- [Tracker specification](doc/plan.rst), with the floorplan, clocks, steppings B0 and C0 and derivative D0
 - [Tracker interface](doc/interface.rst), the ports and the outcome wherever requests meet
 - [Integration notes](doc/integration.rst), for the top: pins, clocks, power, scan and views
 - [Design review](doc/design_review.rst)
@@ -147,7 +152,17 @@ There is one level, so no flat-timing script is needed.
   it was +11.9 ps.
 - C0's power rose from 125.5 to 126.4 mW: the per-bank decode saved 0.8 mW,
   the unpadded clock tree costs 1.0 mW in more leaf buffers and the read
-  margin 0.5 mW. The tree's sink clustering was not tuned.
+  margin 0.5 mW. C0's tree keeps the builder's own leaf clusters; D0's
+  clusters of up to 64 sinks within 50 um (473 leaf buffers against C0's 681)
+  take its clock power to 9.4 mW against C0's 11.5 mW ([run r37](runs/r37_d0.rst)).
+- D0's worst path out of an SRAM is +66.4 ps, 10 ps under C0's +76.4 ps: bank
+  11's macro is clocked 27 ps after the register mean (inside the window) and
+  the drain register's leaf 18 ps before it, and the last multiplexer gate
+  drives the register with a slow edge. A read margin of 75 ps in place of 60
+  left it at +66.8 ps and missed setup on the candidate port (r37). Setup,
+  hold and the P2 reserve are above C0's.
+- D0's plan was reviewed (rows D1 to D3) while the first D0 layouts of run r36
+  were being built, not before them; only D3 changed the floorplan.
 - C0's valid vectors are not beside their macros (mean 58.5 um away, run r31),
   because nothing wires a vector to its macro and the RTL merges their read
   groups by A0's pairs. Global routing has no edge over regardless.
@@ -162,9 +177,15 @@ There is one level, so no flat-timing script is needed.
   visible after a single-edge core reset. The step from those outputs to the
   block's ports is reasoned, not proved, because they are read only inside
   the compared units.
-- Global placement of A0 and C0 runs with `-skip_io`, which the layout tool's
-  help says turns its timing and routability aims off. A0 keeps it to rebuild
-  as released, and a C0 run without it (r27, A5) routed no better.
+- Global placement of A0, C0 and D0 runs with `-skip_io`, which the layout
+  tool's help says turns its timing and routability aims off. A0 keeps it to
+  rebuild as released, and a C0 run without it (r27, A5) routed no better. On
+  D0 the driven form lost setup and overflowed on r36's floorplan, and on
+  r37's it left fewer edges at capacity but missed setup by 3.4 ps at sign-off
+  and lost the buffer on `candidate_valid` (runs r36, r37).
+- Two makes run side by side in one checkout race on C0's synthesis stamp,
+  which the D0 targets also check, and one of them stops with an error. Run
+  one make at a time in a build.
 - Each layout stage removes its old databases and reports before it runs, and
   the global-route stage writes `overflow.rpt` with its count, 0 included,
   since the router reports only an overflow. The overflow check fails on a
