@@ -34,6 +34,8 @@ every count at global route:
    of those: read / drain multiplexer                         8,964 / 7,588     6,493 / 4,517
    of those: valid vectors                                    3,203             2,797
    cells at the spares stage                                  12,712.8 um2      12,398.8 um2
+   utilization at the spares stage                            71.27 %           70.48 %
+   row density placed, south / north of the read band         63.9 / 61.3 %     64.4 / 61.8 %
    =========================================================  ================  ================
 
 Power was not compared here, because the sign-off's workload power needs a

@@ -42,6 +42,11 @@ Results
    ================================================  =========================  =========================
    die                                               46,489 um2                 41,137.5 um2
    utilization at the spares stage                   62.35 %                    70.48 %
+   cells, spares and taps over the core less the     44.8 / 47.7 %              54.0 / 56.4 %
+   macros, placed / global route
+   row density placed, south / north of the read     56.1 / 49.7 %              66.2 / 60.4 %
+   band (floorplan check)
+   layer edges at / over derated capacity            3,690 / 0                  4,202 / 0
    setup SS / TT / FF, ``func``                      +9.0 / +70.6 / +101.0 ps   +14.9 / +71.6 / +98.4 ps
    setup SS, ``shift``                               +6.97 ns                   +6.96 ns
    hold FF / TT / SS                                 +8.3 / +12.6 / +24.5 ps    +11.0 / +18.1 / +23.8 ps
