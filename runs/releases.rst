@@ -5,19 +5,21 @@ A release is a commit on which ``make signoff`` rebuilt every stepping to GDS
 and gave SIGNOFF PASS for each with ``--release``, under which the sign-off
 compares its figures with runs/signoff.csv and nothing may be open. Up to
 release 1.3 every stepping had an own check standing as a listed miss in
-signoff/pending. From release 1.4 C0 has none and is signed off in full.
+signoff/pending. From release 1.4 C0 has none and is signed off in full, and
+from release 1.5 so is derivative D0.
 
 .. table:: Releases
 
-   =======  =======  ===========  ==========  ================  ======================================
-   release  commit   release run  steppings   ``make signoff``  listed misses
-   =======  =======  ===========  ==========  ================  ======================================
-   1.0      3c4df90  r22          A0, B0      40 min 14 s       ``route_overflow``, ``b0_equivalence``
-   1.1      29ef9e7  r24          A0, B0      57 min 36 s       ``route_overflow``
-   1.2      2a0e1b6  r26          A0, B0, C0  1 h 10 min 31 s   ``route_overflow``, ``c0_route_overflow``
-   1.3      6f09fe0  r30          A0, B0, C0  1 h 15 min 57 s   ``route_overflow``, ``c0_route_overflow``
-   1.4      d3f1db1  r35          A0, B0, C0  1 h 16 min 58 s   ``route_overflow`` (A0 and B0)
-   =======  =======  ===========  ==========  ================  ======================================
+   =======  =======  ===========  ==============  ================  ======================================
+   release  commit   release run  steppings       ``make signoff``  listed misses
+   =======  =======  ===========  ==============  ================  ======================================
+   1.0      3c4df90  r22          A0, B0          40 min 14 s       ``route_overflow``, ``b0_equivalence``
+   1.1      29ef9e7  r24          A0, B0          57 min 36 s       ``route_overflow``
+   1.2      2a0e1b6  r26          A0, B0, C0      1 h 10 min 31 s   ``route_overflow``, ``c0_route_overflow``
+   1.3      6f09fe0  r30          A0, B0, C0      1 h 15 min 57 s   ``route_overflow``, ``c0_route_overflow``
+   1.4      d3f1db1  r35          A0, B0, C0      1 h 16 min 58 s   ``route_overflow`` (A0 and B0)
+   1.5      022ad64  r38          A0, B0, C0, D0  1 h 37 min 43 s   ``route_overflow`` (A0 and B0)
+   =======  =======  ===========  ==============  ================  ======================================
 
 Release 1.0
 -----------
@@ -92,3 +94,22 @@ pending row, so C0 is signed off in full. ``route_overflow`` (A0, 2 edges)
 stayed within its bound. ``make views-all`` in the same build passed in
 13 min 6 s, and CI's ``.ci/run`` on a clean clone of the same commit, with an
 empty environment, passed in 25 min 40 s.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 022ad64, signed off by run `r38 <r38_release.rst>`_,
+which ran ``make signoff`` on a clean checkout of that commit beside the lock
+folder, with ``build/`` linked to an empty folder and no other run on the
+machine. It adds derivative D0, C0's design in a compact outline of
+41,137.5 um2 under the cap of 41,200 um2 (runs `r36 <r36_d0_first.rst>`_ and
+`r37 <r37_d0.rst>`_). It rebuilt A0, B0, C0 and D0 to GDS, byte for byte the
+layouts of r17, r19, r34 and r37, and ended with exit 0 in 1 h 37 min 43 s,
+with SIGNOFF PASS for vct-a0, vct-b0, vct-c0 and vct-d0 under ``--release``.
+Every D0 project check passed with no pending row, so D0 is signed off in
+full, as C0 is. ``route_overflow`` (A0, 2 edges) stayed within its bound.
+``make views-all`` in the same build passed in 15 min 2 s, and CI's
+``.ci/run`` on a clean clone of the same commit passed in 23 min 27 s with an
+environment that held only PATH. With no environment at all it failed in the
+bench, because PATH was not exported to the compiler, which the next commit
+mends in ``.ci/run`` alone.

@@ -63,13 +63,15 @@ view only, so those slacks and the IR drop are estimates.
 
 ## Release
 
-Release 1.4 (commit d3f1db1) is the last release. In run r35, `make signoff`
+Release 1.5 (commit 022ad64) is the last release. In run r38, `make signoff`
 on a clean checkout of it, beside the lock folder and with `build/` linked to
-an empty folder, rebuilt the layouts of r17, r19 and r34 byte for byte and gave
-SIGNOFF PASS for vct-a0, vct-b0 and vct-c0 with `--release`. Every own check
-passed except A0's listed miss, within its bound. `make views-all` and CI
-passed on the same commit, and later commits add only documents and run
-records. [Releases](runs/releases.rst) describes every release.
+an empty folder, rebuilt the layouts of r17, r19, r34 and r37 byte for byte
+and gave SIGNOFF PASS for vct-a0, vct-b0, vct-c0 and vct-d0 with `--release`.
+Every own check passed except A0's listed miss, within its bound. `make
+views-all` and CI passed on the same commit, and later commits add only
+documents, run records and the export of PATH in CI's entry, without which CI
+started with no environment fails (run r38). [Releases](runs/releases.rst) describes every
+release.
 
 ## Steppings and their sources
 
@@ -150,11 +152,11 @@ There is one level, so no flat-timing script is needed.
   tree and carries two hold buffers for the same spread at FF
   ([run r34](runs/r34_c0.rst)). Without the 60 ps read margin behind the SRAMs
   it was +11.9 ps.
-- C0's power rose from 125.5 to 126.4 mW: the per-bank decode saved 0.8 mW,
-  the unpadded clock tree costs 1.0 mW in more leaf buffers and the read
-  margin 0.5 mW. C0's tree keeps the builder's own leaf clusters; D0's
-  clusters of up to 64 sinks within 50 um (473 leaf buffers against C0's 681)
-  take its clock power to 9.4 mW against C0's 11.5 mW ([run r37](runs/r37_d0.rst)).
+- C0's power rose from 125.5 to 126.4 mW in release 1.4 (decode -0.8 mW,
+  unpadded tree +1.0 mW, read margin +0.5 mW). C0 keeps the tree builder's
+  own leaf clusters; D0's clusters of up to 64 sinks within 50 um give 473
+  leaf buffers against C0's 681 and 9.4 mW of clock power against 11.5 mW
+  ([run r37](runs/r37_d0.rst)).
 - D0's worst path out of an SRAM is +66.4 ps, 10 ps under C0's +76.4 ps: bank
   11's macro is clocked 27 ps after the register mean (inside the window) and
   the drain register's leaf 18 ps before it, and the last multiplexer gate
@@ -171,12 +173,10 @@ There is one level, so no flat-timing script is needed.
   while the mutants group alone and the release run r35 proved it
   equivalent. The outcome depends on the machine's load.
 - The mutant that loses the reset of `u_candidate_input.ready` survives the
-  bench. `make mutant-proof` (about 3 minutes) proves that it changes nothing
-  that leaves admission and the candidate input while every `rst_n` lasts the
-  specification's 20 ns (28 `clk` edges, or 2 in test mode), and shows it
-  visible after a single-edge core reset. The step from those outputs to the
-  block's ports is reasoned, not proved, because they are read only inside
-  the compared units.
+  bench. `make mutant-proof` proves it invisible at the outputs of admission
+  and the candidate input under resets of the specification's 20 ns, and
+  visible after a single-edge reset. The step from there to the block's ports
+  is reasoned, not proved.
 - Global placement of A0, C0 and D0 runs with `-skip_io`, which the layout
   tool's help says turns its timing and routability aims off. A0 keeps it to
   rebuild as released, and a C0 run without it (r27, A5) routed no better. On
@@ -186,12 +186,9 @@ There is one level, so no flat-timing script is needed.
 - Two makes run side by side in one checkout race on C0's synthesis stamp,
   which the D0 targets also check, and one of them stops with an error. Run
   one make at a time in a build.
-- Each layout stage removes its old databases and reports before it runs, and
-  the global-route stage writes `overflow.rpt` with its count, 0 included,
-  since the router reports only an overflow. The overflow check fails on a
-  missing report or one older than the clock tree's database by file time,
-  and the routed P2 check on an extraction from another run or layout
-  (`scripts/stale_reports_bad.sh`, in `make checks`). The checks of the placed
-  DEF have no freshness test of their own and rely on that clearing.
+- The overflow check fails on a missing or stale `overflow.rpt`, and the
+  routed P2 check on another run's extraction (`scripts/stale_reports_bad.sh`).
+  The checks of the placed DEF have no freshness test of their own and rely
+  on each stage clearing its old reports before it runs.
 - The B0 tie-break took 38 spare gates and the `FROZEN` bit one flop and 24
   gates, more than the requirements' estimates. Both fit the spare clusters.
