@@ -86,6 +86,6 @@ and runs its own checks.
 Started with no environment at all (``env -i``), as in r35, the same run
 failed in the bench group after 25 s: bash sets PATH for itself without
 exporting it, and the C++ compiler that builds the bench then found none of
-its own programs (``cannot execute 'cc1plus'``). The commit after the release
-exports PATH in ``.ci/run``; the run on the final commit of the session
-passed with no environment (see the runs table).
+its own programs (``cannot execute 'cc1plus'``). Commit 07d5401 after the
+release exports PATH in ``.ci/run``, and CI on a clean clone of commit d8fead1,
+started with no environment, then ended with exit 0 in 24 min 15 s.
