@@ -217,3 +217,37 @@ static drop was estimated, not run, until run r36's sign-off.
      - low
      - The floorplan places the south pins in A0's order at least two tracks apart, moving a pin by one track where the rounding closes a pair.
      - D0's floorplan check (pins closer than 0.096 um along an edge: 0 in r37, 13 on r36's floorplan; a pin moved one track toward its neighbour fails it in ``make d0-bad-inputs``), run r37
+
+The plan of steppings C1 and D1 was reviewed before the change was built,
+from the plan, the C0 RTL and the C0 run records. Its four findings are
+below.
+
+.. list-table:: Findings of the C1 and D1 review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A write to a core address leaves the APB end as a read request unless it is a ``STATUS`` clear, so a new core register would never receive its data, and sending the write as a clear would clear ``SYNC_ERROR``.
+     - high
+     - The bit is carried in ``CONFIG``, on registers that exist at both ends of the configuration load.
+     - C1 bench (the bit written, read back and seen by the core, ``STATUS`` unchanged by a ``CONFIG`` write) and the equivalence of each ECO netlist with the C1 RTL
+   * - E2
+     - 0x014 is unlisted and the bench writes all ones there and expects 0, so a register there would change C0's visible behaviour.
+     - medium
+     - 0x014 stays unlisted. The C1 bench adds bit 8 to ``CONFIG``'s mask and runs the periodic cases with the bit at 0 and at 1.
+     - C1 bench on the C1 sources and the mutants of the C1 RTL
+   * - E3
+     - ``u1_alias_hit`` in the track update was C0's worst path in run r32 (+17.5 ps at SS), and B0's patch cost 76 ps in run r19, so a spare gate there misses setup.
+     - medium
+     - The gate goes at the D input of ``s2_periodic``, which feeds only the freeze term.
+     - slack into the gated D pin at SS and hold at FF on both routed databases before and after the ECO, in the run record, and the sign-off timing of C1 and D1
+   * - E4
+     - A bit reset by ``rst_n`` would turn freezing back on after a core reset before firmware could write it again.
+     - low
+     - The bit lives in ``CONFIG`` and returns to the core with the reload.
+     - C1 bench (``rst_n`` alone while the bit is 1, then a periodic stripe with no frozen vector; ``presetn`` alone, after which the bit reads 0)

@@ -260,8 +260,9 @@ follows:
 * All 12 address bits are decoded, so an unaligned address is an unlisted
   one. It reads 0, ignores a write and completes without an error.
 * A write to ``ID`` is ignored.
-* ``CONFIG`` holds bits 7:0 and 26:16. The other bits read 0. A read right
-  after a write returns the new value.
+* ``CONFIG`` holds bits 7:0 and 26:16, and bit 8 (``FREEZE_OFF``) in
+  steppings C1 and D1. The other bits read 0. A read right after a write
+  returns the new value.
 * A write to ``STATUS`` sends ``apb_pwdata`` to the core as the clear mask.
   Stepping A0 uses bits 1:0, and bit 2 reads 0. Stepping B0 uses bits 2:0.
 * A write to ``DROP_COUNT`` or ``BLOCK_COUNT`` has the wait states and the
@@ -296,6 +297,35 @@ some cycles before the vector is offered on ``vector_data``. A read or a clear
 of ``STATUS`` in progress at that time can take the event either way, as for
 any event during an access (see Ordering), so a clear that completes before
 the frozen vector is transferred may already have cleared it.
+
+Steppings C1 and D1 differ from C0 and D0 in one register bit, and with the
+bit at 0 in nothing that you can see at the ports.
+
+.. table:: What C1 and D1 change at the ports
+
+   ======================  ================================================================================
+   port or register        C1 and D1 behaviour
+   ======================  ================================================================================
+   ``CONFIG`` bit 8        ``FREEZE_OFF``, RW, reset 0 by ``presetn``, kept through ``rst_n``. It reaches
+                           the core with the configuration load and applies from the next stripe start,
+                           as ``W`` and ``H`` do. In C0 and D0 it reads 0 and a write has no effect.
+   ``vector_data``         In a stripe to which ``FREEZE_OFF`` = 1 applies, bit 23 is never set. A block
+                           whose winner aliases its track takes the agree or disagree rule instead of the
+                           freeze, so bits 22:0 can differ too.
+   ``track_write_data``    The drained records of such a stripe follow the same rules, so the next field of
+                           the same direction reads them.
+   ``STATUS`` bit 2        Not set by a stripe to which ``FREEZE_OFF`` = 1 applies.
+   ======================  ================================================================================
+
+To turn freezing off for a field, write ``CONFIG`` with bit 8 set and the
+field's width and height, then read a core register (``STATUS``, for example)
+before you offer the stripe's first candidate word or record, as for any
+configuration. A stripe then runs wholly with one value of the bit. A write
+during a stripe applies from the next stripe. Without the read, a write made
+shortly before a stripe starts applies to that stripe or to the next one.
+After ``rst_n`` the reload restores the bit in the core before the first
+stripe. After ``presetn`` it reads 0, and the core applies 0 from its next
+stripe start.
 
 Resets
 ------

@@ -151,6 +151,11 @@ record N and the output vector follow from these rules, in this order:
    N.valid = 1
    vector = N.tracked, frozen, N.conf[9:2]
 
+In steppings C1 and D1, ``periodic`` is taken as 0 for every block of a stripe
+to which ``CONFIG.FREEZE_OFF`` = 1 applies, so the freeze rule never fires
+there and the winner goes through the agree and disagree rules. The lanes'
+alias test, which makes the distance 255, does not change.
+
 Projection
 ----------
 
@@ -351,7 +356,7 @@ error.
    offset   name             access  domain  content
    =======  ===============  ======  ======  ============================================================
    0x000    ``ID``           RO      APB     0x5643_5401
-   0x004    ``CONFIG``       RW      APB     [7:0] width minus one (reset 255), [26:16] height minus one (reset 1079)
+   0x004    ``CONFIG``       RW      APB     [7:0] width minus one (reset 255), [8] FREEZE_OFF (C1 and D1, reset 0), [26:16] height minus one (reset 1079)
    0x008    ``STATUS``       W1C     core    [0] SYNC_ERROR, [1] DROPPED, [2] FROZEN (B0 and C0, reads 0 in A0)
    0x00C    ``DROP_COUNT``   RO      core    [15:0] dropped landings, saturating at 65,535
    0x010    ``BLOCK_COUNT``  RO      core    [31:0] vectors sent, wrapping
@@ -370,6 +375,10 @@ write to it has no effect.
 A write to ``CONFIG`` takes effect in the APB domain at once and is read back
 at once. The core receives it as a pending configuration and applies it at the
 next stripe start.
+
+``FREEZE_OFF`` exists in steppings C1 and D1. While the core applies it at 1,
+no vector is frozen (see Steppings C1 and D1). In A0 to D0 bit 8 reads 0 and a
+write to it has no effect.
 
 Clocks and resets
 -----------------
@@ -922,6 +931,104 @@ Sizes and margins
    hold margin of the ECO      10 ps, where C0 keeps 3 ps: with 3 ps, D0's APB inputs held +6.7 ps
                                at FF (run r36)
    ==========================  ======================================================================
+
+Steppings C1 and D1
+-------------------
+
+C1 and D1 are metal-only respins of C0 and D0 with one change: ``CONFIG``
+bit 8, ``FREEZE_OFF``, turns the freeze rule of the track update off, for
+content in which the periodic-structure detection misfires. C1 is built on
+C0's routed database and D1 on D0's, from the spare cells that each places,
+so neither needs new base layers. Both have one netlist function, C1's, and
+keep their start's outline, pins, ports, clocks, modes and port budgets.
+With ``FREEZE_OFF`` at 0 every output equals C0's, cycle for cycle.
+
+Function
+~~~~~~~~
+
+``FREEZE_OFF`` is read and written like the other ``CONFIG`` fields. It is
+reset to 0 by ``presetn`` alone, is written at the edge that ends the access
+phase and reads back at once. The configuration load carries it to the core
+in bit 8 of the held data, which in A0 to D0 is 0 in a load. The core keeps
+it as a pending value beside the pending width and height, and applies all
+three together at the next stripe start, so every block of a stripe sees one
+value of the bit.
+
+While the applied value is 1, the track update takes ``periodic`` as 0.
+``alias_t`` is then never true, a winner that aliases its own track goes
+through the agree and disagree rules, no vector has its frozen bit (23) set
+and ``STATUS.FROZEN`` is never set. The lanes still score an alias with the
+distance 255, so the winner does not change. The records drained on
+``track_write`` change wherever the freeze rule would have held the track,
+and with them the next field of the same direction.
+
+.. table:: Where a new ``FREEZE_OFF`` value takes effect
+
+   ==========================================  ==============================================================
+   ``CONFIG`` write                            first block that sees the new value
+   ==========================================  ==============================================================
+   before a stripe, with a core-register read  block (0, 0) of that stripe
+   between it and the stripe's first
+   candidate word or record
+   during a stripe                             block (0, 0) of the next stripe
+   shortly before a stripe, with no read       block (0, 0) of that stripe or of the next one. The order is
+   between                                     free, as for ``W`` and ``H``, and no stripe mixes the values.
+   ==========================================  ==============================================================
+
+A frozen vector that the track update formed before the change still sets
+``STATUS.FROZEN`` as it leaves, since that happens before the stripe ends.
+
+Resets
+~~~~~~
+
+``rst_n`` clears the core's pending and applied values and keeps ``CONFIG``.
+The reload that follows every core reset carries ``FREEZE_OFF`` back to the
+core before the stream ports open, so the first stripe after ``rst_n`` uses
+the value that ``CONFIG`` holds. ``presetn`` clears ``CONFIG.FREEZE_OFF`` with
+the rest of ``CONFIG``. Its reload sends the reset value, which the core
+applies at its next stripe start, as it does for ``W`` and ``H``.
+
+Logic and spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+The bit travels in ``CONFIG`` because a write to a core address leaves the
+APB end as a read request unless it is a ``STATUS`` clear, so a new core
+register would never receive its data (design review E1). It uses registers
+at both ends of the existing configuration load, and no new address, so
+0x014 stays unlisted.
+
+.. table:: C1 logic
+
+   ==================================  ============================================================  ============================
+   register or pin                     logic                                                         spare cells (estimate)
+   ==================================  ============================================================  ============================
+   ``CONFIG.FREEZE_OFF`` (``pclk``)    loaded with ``apb_pwdata[8]`` on a ``CONFIG`` write, 0 on     1 flip-flop, 6 gates
+                                       ``presetn``
+   load data, bit 8                    ``FREEZE_OFF`` in a configuration load                        3 gates
+   ``CONFIG`` read, bit 8              ``FREEZE_OFF`` in the local read of ``CONFIG``                about 20 gates
+   pending value (``clk``)             ``request_data_held[8]`` when a configuration arrives         1 flip-flop, 5 gates
+   applied value (``clk``)             at the configuration's apply point, as ``W`` and ``H``        1 flip-flop, 8 gates
+   ``s2_periodic``                     ``(period != 0) and not applied FREEZE_OFF``                  1 gate
+   ==================================  ============================================================  ============================
+
+The gate goes at the D input of ``s2_periodic``, which feeds only the freeze
+term, and not at ``u1_alias_hit``, whose path was C0's worst at SS in run r32
+(design review E3). ``s2_periodic`` loads every cycle, and the applied value
+changes only while the core is idle at a stripe boundary, so the gate adds
+one gate delay to a path that starts at the period registers of S1.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+C0's sources stay as released. ``make c1-rtl`` copies them and applies the
+RTL patch of ``eco/``, and the bench and reference model are patched the
+same way, so that C0 and D0 rebuild from their own files. The C1 cases lie
+in ``tests/cases/c1``. Each layout comes from one ECO script, run on C0's
+routed database for C1 and on D0's for D1. The script wires spare cells and
+tie-offs only, adds, moves and resizes no cell, and joins each used spare
+flip-flop to its nearest clock leaf of its own clock and to a scan chain.
+Every layer below M1 equals the start's, and every target of C0 stands for
+C1 and every target of D0 for D1.
 
 RTL freeze
 ----------
