@@ -113,3 +113,9 @@ full, as C0 is. ``route_overflow`` (A0, 2 edges) stayed within its bound.
 environment that held only PATH. With no environment at all it failed in the
 bench, because PATH was not exported to the compiler, which the next commit
 mends in ``.ci/run`` alone.
+
+Release 1.5 is not confirmed in full. Run `r39 <r39_release_check.rst>`_,
+``make signoff`` on a clean checkout of d57ca79 on another machine, gave
+SIGNOFF PASS for all four steppings with byte-for-byte layouts, but exited 2
+because the survivor proof's ``functional`` task timed out at 480 s with one
+output undecided.
