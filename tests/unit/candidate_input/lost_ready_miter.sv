@@ -73,12 +73,16 @@ module lost_ready_miter #(
     candidate_side #(.MUTANT(0)) original (.*);
     candidate_side #(.MUTANT(1)) mutant (.*);
 
-    // Power up both copies in the same state
-    logic first = 1'b1;
+    // Count the edges since power-up, up to four
+    logic [2:0] power_up_edges = 3'd0;
 
     always_ff @(posedge clk)
-        first <= 1'b0;
+        if (power_up_edges != 3'd4)
+            power_up_edges <= power_up_edges + 3'd1;
 
+    wire first = (power_up_edges == 3'd0);
+
+    // Power up both copies in the same state
     always_comb begin
         if (first) begin
             assume (original.admission_state == mutant.admission_state);
@@ -135,10 +139,37 @@ module lost_ready_miter #(
         end
     end
 
-    // Lemmas: the copies differ only in ready during a reset, and in empty
-    // entries. Without them the test-mode proof ran past its time limit.
+    // Lemmas on the reset history. In functional mode the synchronizer holds
+    // the last three rst_n samples, so a core reset that starts while the
+    // ports are open lasts a second edge. In test mode the reset is rst_n
+    // itself, and open ports mean that the last edge saw no reset.
+    wire [2:0] chain = u_core_reset_synchronizer.stage;
+
     always_comb begin
-        if (LEMMAS != 0 && settled) begin
+        if (LEMMAS != 0) begin
+            if (first)
+                assert (low_edges == 5'd0 && release_seen == 3'b000);
+            if (TEST_MODE == 0) begin
+                if (!chain[0])
+                    assert (low_edges == 5'd0);
+                if (!first && chain[0] && !chain[1])
+                    assert (low_edges == 5'd1);
+                if (!first && chain[1] && !chain[2])
+                    assert (chain[0]);
+                if (power_up_edges >= 3'd2 && chain[2] && original.ports_open)
+                    assert (chain[1]);
+            end else begin
+                if (original.ports_open)
+                    assert (low_edges == 5'd0);
+            end
+        end
+    end
+
+    // Lemmas on the copies: they differ only in ready during a reset and in
+    // empty entries. They start at the fourth edge, once the power-up reset
+    // has cleared what a pulse of the synchronizer may have let differ.
+    always_comb begin
+        if (LEMMAS != 0 && power_up_edges == 3'd4) begin
             assert (original.admission_state == mutant.admission_state);
             assert (original.input_control == mutant.input_control);
             if (original.input_ready != mutant.input_ready)

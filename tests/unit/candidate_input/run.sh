@@ -24,7 +24,7 @@ $root/rtl/vct_admission.v
 $root/rtl/vct_candidate_input.v"
 
 # Fail on a missing source or tool rather than skip the check
-for tool in sby yosys yosys-abc yices-smt2 z3; do
+for tool in sby yosys yosys-smtbmc yices-smt2 z3; do
     if ! command -v "$tool" > /dev/null; then
         echo "candidate input: missing tool $tool" >&2
         exit 1
@@ -71,11 +71,13 @@ start() {
     (cd "$work" && sby -f -d "$build/$1" lost_ready.sby "$1") > "$build/$1.log" 2>&1 &
 }
 
-# Wait for a task and print its result and time
+# Wait for a task and print its result and time against the limit
+limit=$(sed -n 's/^timeout *\([0-9]*\)$/\1/p' "$here/lost_ready.sby")
 finish() {
     wait "$1" || true
-    echo "candidate input: $2, $(grep -o 'DONE ([A-Z]*' "$build/$2.log" | tail -1 | cut -c7-), \
-$(grep -o 'Elapsed clock time.*' "$build/$2.log" | tail -1 | sed 's/.*(\([0-9]*\))/\1/') s"
+    result=$(grep -o 'DONE ([A-Z]*' "$build/$2.log" | tail -1 | cut -c7-)
+    seconds=$(grep -o 'Elapsed clock time.*' "$build/$2.log" | tail -1 | sed 's/.*(\([0-9]*\))/\1/')
+    echo "candidate input: $2, ${result:-no result}, ${seconds:-?} s of the ${limit:-?} s limit"
 }
 
 if [ "$mode" = bad ]; then
@@ -105,17 +107,20 @@ if [ "$mode" = bad ]; then
     exit 1
 fi
 
-# Prove both reset paths and show that the assumptions leave traffic reachable
+# Prove both reset paths. Each proof runs its base case and its induction
+# side by side, so the covers wait, to keep the run to four processes.
 start functional
 functional_pid=$!
 start test
 test_pid=$!
+finish "$functional_pid" functional
+finish "$test_pid" test
+
+# Show that the assumptions leave traffic reachable
 start reach
 reach_pid=$!
 start reach_test
 reach_test_pid=$!
-finish "$functional_pid" functional
-finish "$test_pid" test
 finish "$reach_pid" reach
 finish "$reach_test_pid" reach_test
 
