@@ -137,7 +137,7 @@ in its own checks. They changed no design file.
      - The claim that the lost-ready mutant is invisible under full-length resets rested on a proof outside the repository.
      - low
      - The proof is committed with the real reset synchronizer, status registers and admission in the miter.
-     - ``tests/unit/candidate_input/run.sh`` (PASS) and ``run.sh --bad`` (fails with single-edge resets), in ``make mutant-proof``
+     - ``tests/unit/candidate_input/run.sh`` (PASS by induction over 4 steps, each task's time printed against its 480 s limit) and ``run.sh --bad`` (fails at steps 5 and 4 with single-edge resets), in ``make mutant-proof``. Until release 1.6 the proof ran abc pdr and timed out on a slower machine (run r39).
 
 Stepping C0's plan and RTL were reviewed independently, from the
 requirements, the C0 plan and the change. Three findings were
