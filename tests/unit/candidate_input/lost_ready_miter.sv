@@ -2,7 +2,8 @@
 module lost_ready_miter #(
     parameter int TEST_MODE   = 0,
     parameter int RESET_EDGES = 28,
-    parameter int LEMMAS      = 1
+    parameter int LEMMAS      = 1,
+    parameter int FREEZE_OFF  = 0
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -48,30 +49,20 @@ module lost_ready_miter #(
     logic        pending_config_valid;
     logic [7:0]  pending_width_minus_one;
     logic [10:0] pending_height_minus_one;
+    logic        pending_freeze_off;
     logic        config_loaded;
 
+    // Connect the rest by name, so that pending_freeze_off joins only where the
+    // registers have it. Without it, the net stays undriven and unread.
     vct_status_registers u_status_registers (
-        .clk                      (clk),
-        .core_reset               (reset),
-        .apb_reset_async          (apb_reset_async),
-        .request_toggle           (request_toggle),
-        .request_kind             (request_kind),
-        .request_data             (request_data),
-        .acknowledge_toggle       (acknowledge_toggle),
-        .acknowledge_data         (acknowledge_data),
-        .sync_error_event         (original.sync_error_event),
-        .drop_event               (drop_event),
-        .vector_sent_event        (vector_sent_event),
-        .frozen_event             (frozen_event),
-        .pending_config_valid     (pending_config_valid),
-        .pending_width_minus_one  (pending_width_minus_one),
-        .pending_height_minus_one (pending_height_minus_one),
-        .config_loaded            (config_loaded)
+        .core_reset       (reset),
+        .sync_error_event (original.sync_error_event),
+        .*
     );
 
     // Admission and candidate input, once with the RTL and once with the mutant
-    candidate_side #(.MUTANT(0)) original (.*);
-    candidate_side #(.MUTANT(1)) mutant (.*);
+    candidate_side #(.MUTANT(0), .FREEZE_OFF(FREEZE_OFF)) original (.*);
+    candidate_side #(.MUTANT(1), .FREEZE_OFF(FREEZE_OFF)) mutant (.*);
 
     // Count the edges since power-up, up to four
     logic [2:0] power_up_edges = 3'd0;
@@ -203,7 +194,8 @@ endmodule
 
 // Admission and candidate input
 module candidate_side #(
-    parameter int MUTANT = 0
+    parameter int MUTANT     = 0,
+    parameter int FREEZE_OFF = 0
 ) (
     input  logic         clk,
     input  logic         reset,
@@ -212,6 +204,7 @@ module candidate_side #(
     input  logic         pending_config_valid,
     input  logic [7:0]   pending_width_minus_one,
     input  logic [10:0]  pending_height_minus_one,
+    input  logic         pending_freeze_off,
     input  logic         config_loaded,
     input  logic         record_offered,
     input  logic         row_filled,
@@ -227,6 +220,7 @@ module candidate_side #(
 
     logic [7:0]   width_minus_one;
     logic [10:0]  height_minus_one;
+    logic         freeze_off;
     logic         ports_open;
     logic         head_valid;
     logic         head_frame_start;
@@ -264,9 +258,18 @@ module candidate_side #(
         vct_candidate_input u_candidate_input (.*);
     end
 
+    // Take the freeze-off registers and output where the admission has them
+    if (FREEZE_OFF) begin : freeze
+        wire [1:0] state = {u_admission.pending_freeze, u_admission.freeze_off};
+        wire       applied = freeze_off;
+    end else begin : freeze
+        wire [1:0] state = 2'b00;
+        wire       applied = 1'b0;
+    end
+
     // Outputs of admission that reach the rest of the block
-    wire [63:0] towards_core = {width_minus_one, height_minus_one, fill_enable, stripe_end,
-                                read_enable, read_column, read_row_low, read_top_enable,
+    wire [64:0] towards_core = {freeze.applied, width_minus_one, height_minus_one, fill_enable,
+                                stripe_end, read_enable, read_column, read_row_low, read_top_enable,
                                 read_bottom_enable, read_row_done, window_shift,
                                 window_column_first, window_column_last, window_row_first,
                                 window_row_last, e0_valid, e0_pass, e0_row, e0_column,
@@ -275,8 +278,9 @@ module candidate_side #(
     wire [1:0] head_flags = {head_frame_start, head_row_start};
 
     // Every register of admission
-    wire [132:0] admission_state = {u_admission.width_minus_one, u_admission.height_minus_one,
-                                    u_admission.ports_open, u_admission.window_shift,
+    wire [134:0] admission_state = {freeze.state, u_admission.width_minus_one,
+                                    u_admission.height_minus_one, u_admission.ports_open,
+                                    u_admission.window_shift,
                                     u_admission.window_column_first, u_admission.window_column_last,
                                     u_admission.window_row_first, u_admission.window_row_last,
                                     u_admission.e0_valid, u_admission.e0_pass, u_admission.e0_row,

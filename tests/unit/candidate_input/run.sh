@@ -2,26 +2,38 @@
 # Candidate input unit test: the lost-ready mutant proof
 set -eu
 
-# Run only the single-edge reset proofs with --bad
-mode=all
-case "${1:-}" in
-    "") ;;
-    --bad) mode=bad ;;
-    *)
-        echo "usage: $0 [--bad]" >&2
-        exit 1
-        ;;
-esac
-
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/candidate_input}
 
-rtl="$root/rtl/vct_reset_synchronizer.v
-$root/rtl/vct_synchronizer.v
-$root/rtl/vct_status_registers.v
-$root/rtl/vct_admission.v
-$root/rtl/vct_candidate_input.v"
+# Run only the single-edge reset proofs with --bad, and read the sources from
+# another folder (a stepping's patched copy) with --rtl
+mode=all
+sources=$root/rtl
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --bad) mode=bad ;;
+        --rtl)
+            if [ $# -lt 2 ] || [ ! -d "$2" ]; then
+                echo "candidate input: FAIL, --rtl needs a source folder" >&2
+                exit 1
+            fi
+            sources=$(cd "$2" && pwd)
+            shift
+            ;;
+        *)
+            echo "usage: $0 [--bad] [--rtl DIR]" >&2
+            exit 1
+            ;;
+    esac
+    shift
+done
+
+rtl="$sources/vct_reset_synchronizer.v
+$sources/vct_synchronizer.v
+$sources/vct_status_registers.v
+$sources/vct_admission.v
+$sources/vct_candidate_input.v"
 
 # Fail on a missing source or tool rather than skip the check
 for tool in sby yosys yosys-smtbmc yices-smt2 z3; do
@@ -42,11 +54,28 @@ work="$build/work"
 rm -rf "$work"
 mkdir -p "$work"
 cp $rtl "$here/lost_ready_miter.sv" "$here/lost_ready.sby" "$here/sources.f" "$work/"
+echo "candidate input: sources from $sources"
+
+# Compare the admission's freeze-off registers and output where the sources
+# have them. Stop when only one of the admission and the status registers has
+# pending_freeze_off, because the miter would leave it undriven or unread.
+admission_freeze=0
+status_freeze=0
+grep -q '^ *input  *wire  *pending_freeze_off,' "$sources/vct_admission.v" && admission_freeze=1
+grep -q '^ *output  *wire  *pending_freeze_off,' "$sources/vct_status_registers.v" && status_freeze=1
+if [ "$admission_freeze" -ne "$status_freeze" ]; then
+    echo "candidate input: FAIL, pending_freeze_off is in only one of the admission and the status registers" >&2
+    exit 1
+fi
+if [ "$admission_freeze" -eq 1 ]; then
+    echo "-G FREEZE_OFF=1" >> "$work/sources.f"
+    echo "candidate input: admission with freeze-off, pending_freeze and freeze_off compared"
+fi
 
 # Make the mutant that the sign-off draws, in which the reset of ready gives
 # way to its functional next value. The value is read from the RTL, so the
 # mutant follows any change to it.
-unit="$root/rtl/vct_candidate_input.v"
+unit="$sources/vct_candidate_input.v"
 next=$(sed -n "/^ *ready *<= *1'b0;/!s/^ *ready *<= *\(.*\);$/\1/p" "$unit")
 if [ -z "$next" ] || [ "$(printf '%s\n' "$next" | wc -l)" -ne 1 ] \
     || [ "$(grep -c "^ *ready *<= *1'b0;" "$unit")" -ne 1 ]; then
