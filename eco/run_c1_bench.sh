@@ -1,0 +1,131 @@
+#!/bin/bash
+# Stepping C1 bench runs in Verilator
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# --sources c0 runs the C1 bench on C0's sources, which have no FREEZE_OFF. Every run that uses the
+# bit must then fail and every other run must pass.
+sources=c1
+if [ "${1:-}" = "--sources" ]; then
+    sources=${2:-}
+fi
+case "$sources" in
+    c1) sources_design=eco/c1.design.json ;;
+    c0) sources_design=c0/c0.design.json ;;
+    *) echo "c1 bench: --sources takes c1 or c0"; exit 1 ;;
+esac
+
+design=${C1_DESIGN:-eco/c1.design.json}
+copy=${BUILD_C1:-build/c1}
+out=$copy/bench
+[ "$sources" = c0 ] && out=$copy/bench_c0
+budget=${BENCH_BUDGET_S:-40}
+period_ns=0.667
+mkdir -p "$out/logs"
+
+# Take the runs from the C1 design file and the sources from the chosen one, with the C1 copy moved to BUILD_C1
+if ! python3 - "$design" "$sources_design" "$copy" "$out" <<'PYTHON'
+import json
+import sys
+design, sources_design, copy, out = sys.argv[1:]
+data = json.load(open(design))
+def moved(path):
+    return copy + path[len("build/c1"):] if path.startswith("build/c1/") else path
+files = [moved(path) for path in json.load(open(sources_design))["files"]]
+files += ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.v"]
+files += [moved(path) for path in data["bench"]["files"]]
+open(out + "/bench.f", "w").write("\n".join(files) + "\n")
+open(out + "/runs.txt", "w").write("\n".join(data["bench"]["plusargs"]) + "\n")
+PYTHON
+then
+    echo "c1 bench: cannot read $design"
+    exit 1
+fi
+while read -r file; do
+    if [ ! -f "$file" ]; then
+        echo "c1 bench: FAIL, $file is missing (run make c1-rtl c1-tb first)"
+        exit 1
+    fi
+done < "$out/bench.f"
+count=$(grep -c . "$out/runs.txt")
+
+# Build
+# Compile the model without optimization, as C0's bench does: its evaluation is one very large
+# function, which takes a single compiler process half an hour at -Os or -O1.
+echo "c1 bench: building the bench on the $sources sources in $out/verilator"
+start=$(date +%s)
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD --top-module vct_tb -f "$out/bench.f" \
+        --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
+        -Mdir "$out/verilator" -o vct_tb > "$out/logs/build.log" 2>&1; then
+    grep -E '%Error' "$out/logs/build.log" | head -n 20
+    echo "c1 bench: FAIL, the build failed ($out/logs/build.log)"
+    exit 1
+fi
+echo "c1 bench: built in $(( $(date +%s) - start )) s"
+
+# Run each entry and judge it by its last line
+failures=0
+unexpected=0
+total=0
+index=0
+printf '%-32s %-6s %8s  %s\n' run result seconds figures
+while read -r plusargs; do
+    index=$((index + 1))
+    name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+    log=$out/logs/$name.log
+    echo "c1 bench: [$index/$count] $plusargs" >&2
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    "$out/verilator/vct_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+    code=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    total=$(echo "$total + $seconds" | bc)
+    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+    figures=$(grep -E '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+    uses_bit=0
+    echo "$plusargs" | grep -qE 'test=(periodic|resets|apb)' && uses_bit=1
+    if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE '^BENCH FAIL|^%Error|Assertion failed' "$log"; then
+        printf '%-32s %-6s %8.2f  %s\n' "$plusargs" PASS "$seconds" "$figures"
+        [ "$sources" = c0 ] && [ $uses_bit -eq 1 ] && unexpected=$((unexpected + 1))
+    else
+        printf '%-32s %-6s %8.2f  exit %s, %s\n' "$plusargs" FAIL "$seconds" "$code" "$log"
+        grep -E '^BENCH FAIL|^%Error|Assertion failed' "$log" | head -n 3
+        failures=$((failures + 1))
+        [ "$sources" = c0 ] && [ $uses_bit -eq 0 ] && unexpected=$((unexpected + 1))
+    fi
+done < "$out/runs.txt"
+
+# Hold the workload to the stated throughput
+workload_log=$out/logs/test=workload.log
+throughput=$(sed -n 's/^FIGURE cycles_per_block //p' "$workload_log" 2>/dev/null)
+if [ -z "$throughput" ]; then
+    echo "c1 bench: FAIL, the workload run gave no cycles_per_block"
+    failures=$((failures + 1))
+    unexpected=$((unexpected + 1))
+elif [ "$throughput" != "2.01" ]; then
+    echo "c1 bench: FAIL, the workload run took $throughput cycles a block, C0 takes 2.01"
+    failures=$((failures + 1))
+    unexpected=$((unexpected + 1))
+fi
+
+printf 'c1 bench: %d runs, %d failed, %.2f s together (limit %s s)\n' "$count" "$failures" "$total" "$budget"
+if [ "$(echo "$total > $budget" | bc)" -eq 1 ]; then
+    echo "c1 bench: FAIL, the runs took longer than $budget s together"
+    failures=$((failures + 1))
+    unexpected=$((unexpected + 1))
+fi
+
+# On C0's sources only the runs that use FREEZE_OFF may fail
+if [ "$sources" = c0 ]; then
+    if [ $unexpected -ne 0 ]; then
+        echo "c1 bench on C0's sources: FAIL, $unexpected runs did not end as expected"
+        exit 1
+    fi
+    echo "c1 bench on C0's sources: PASS, the $failures runs that use FREEZE_OFF failed and the others passed"
+    exit 0
+fi
+if [ $failures -ne 0 ]; then
+    echo "c1 bench: FAIL"
+    exit 1
+fi
+echo "c1 bench: PASS"
