@@ -50,11 +50,12 @@
   "bench": {
     "top": "vct_tb",
     "files": [
-      "build/b0/tb/vct_tb.sv"
+      "build/c1/tb/vct_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/b0"
+      "tests/cases/b0",
+      "tests/cases/c1"
     ],
     "seconds": 40,
     "plusargs": [
