@@ -20,7 +20,7 @@ equivalence_space := $(equivalence_empty) $(equivalence_empty)
 EQUIVALENCE_LIBERTY := $(subst $(equivalence_space),$(equivalence_comma) ,$(strip $(patsubst %,'%',$(EQUIVALENCE_LIBS))))
 
 .PHONY: equivalence equivalence-place equivalence-bad equivalence-synth equivalence-netlist equivalence-mapped \
-	equivalence-mapped-bad
+	equivalence-mapped-paired equivalence-mapped-bad
 
 # Reference from the RTL, without the scan outputs that only the netlist drives
 # The job lets the unknowns of the RTL take any value, so the rule stops at an x that the RTL writes
@@ -108,14 +108,24 @@ equivalence-netlist: $(EQUIVALENCE_DEPENDS)
 # copy takes the names of NETLIST_MAP, the synthesis's own. It is checked against the RTL, and against the
 # synthesized netlist with registers paired by name, under which a wrong map ends in a difference.
 EQUIVALENCE_RENAME = python3 scripts/rename_instances.py $(NETLIST) $(BUILD)/equivalence/$(1).v $(2)
+
+# An ECO may give a register that the RTL clocks through a clock gate a free leaf of the same clock and a
+# hold mux on its D pin. Set EQUIVALENCE_GATES_AS_ENABLES=1 to let the checker take a library clock gate for
+# the enable of its flip-flops in the mapped runs.
+EQUIVALENCE_MAPPED_JOB = $(if $(EQUIVALENCE_GATES_AS_ENABLES),clock_gates: as_enables)
 EQUIVALENCE_MAPPED_DEPENDS := $(EQUIVALENCE_DEPENDS) $(NETLIST) tools/eqcheck_paired_job.yaml scripts/rename_instances.py
 
 equivalence-mapped: $(EQUIVALENCE_MAPPED_DEPENDS) $(NETLIST_MAP)
 	$(call EQUIVALENCE_RENAME,mapped,$(NETLIST_MAP))
-	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/mapped.v,mapped,,0)
-	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/mapped.v,mapped_paired,,0,$(BUILD)/synth/vct.v)
+	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/mapped.v,mapped,$(EQUIVALENCE_MAPPED_JOB),0)
+	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/mapped.v,mapped_paired,$(EQUIVALENCE_MAPPED_JOB),0,$(BUILD)/synth/vct.v)
+
+# The paired run alone, for a layout netlist whose synthesis is proved against the RTL by equivalence-synth
+equivalence-mapped-paired: $(EQUIVALENCE_MAPPED_DEPENDS) $(NETLIST_MAP)
+	$(call EQUIVALENCE_RENAME,mapped,$(NETLIST_MAP))
+	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/mapped.v,mapped_paired,$(EQUIVALENCE_MAPPED_JOB),0,$(BUILD)/synth/vct.v)
 
 # Bad input: the same netlist renamed from a wrong map, which must end in a difference
 equivalence-mapped-bad: $(EQUIVALENCE_MAPPED_DEPENDS) $(NETLIST_MAP_BAD)
 	$(call EQUIVALENCE_RENAME,mapped_bad,$(NETLIST_MAP_BAD))
-	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/mapped_bad.v,mapped_bad,,1,$(BUILD)/synth/vct.v)
+	$(call EQUIVALENCE_RUN,$(BUILD)/equivalence/mapped_bad.v,mapped_bad,$(EQUIVALENCE_MAPPED_JOB),1,$(BUILD)/synth/vct.v)
