@@ -3,7 +3,8 @@
 #   PATHS_ODB=build/signoff/c0-timing/layout/final.odb PATHS_SPEF=build/signoff/c0-timing/parasitics/SS.spef \
 #   PATHS_CORNER=SS openroad -exit -no_splash scripts/sram_clock_paths.tcl
 # PATHS_DEF may stand in for PATHS_ODB. Clock arrivals are the mid-point of early and late, as the
-# register mean is.
+# register mean is. With PATHS_WINDOW="EARLY LATE" (ps from the mean, such as "-5 30") the script also
+# fails where a macro is clocked outside that window.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -73,6 +74,19 @@ foreach macro $macros {
 puts [format "sram clock paths: macros %+.1f to %+.1f ps from the mean, average %+.1f" \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
     [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+
+# Hold the macros to the window, where one is given
+if {[info exists ::env(PATHS_WINDOW)]} {
+    lassign $::env(PATHS_WINDOW) early late
+    set outside [llength [lmap offset $offsets { expr {$offset < $early || $offset > $late ? 1 : [continue]} }]]
+    puts "figure sram_outside_window $outside"
+    if {$outside} {
+        puts [format "sram clock paths: FAIL  %d of %d macros clocked outside %+.1f to %+.1f ps from the mean" \
+            $outside [llength $offsets] $early $late]
+        exit 1
+    }
+    puts [format "sram clock paths: pass  every macro within %+.1f to %+.1f ps of the mean" $early $late]
+}
 
 # Report the worst path of a path set, or nothing
 proc worst {side args} {
