@@ -29,6 +29,8 @@ include d0/d0_layout.mk
 include d0/d0.mk
 include eco/c1.mk
 include eco/c1_bench.mk
+include eco/c1_layout.mk
+include eco/c1_checks.mk
 include eco/c1_proof.mk
 
 # Check the reference model and regenerate the committed cases
