@@ -7,6 +7,8 @@ SIGNOFF_CONFIG := signoff/vct.toml
 SIGNOFF_CONFIG_B0 := signoff/vct-b0.toml
 SIGNOFF_CONFIG_C0 := signoff/vct-c0.toml
 SIGNOFF_CONFIG_D0 := signoff/vct-d0.toml
+SIGNOFF_CONFIG_C1 := signoff/vct-c1.toml
+SIGNOFF_CONFIG_D1 := signoff/vct-d1.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci cases bench model signoff-front mutants coverage mutant-proof routed-signoff routed-checks signoff checks \
@@ -120,22 +122,24 @@ port-skew-bad: $(BUILD_C0)/final/vct.gds
 	python3 scripts/goal_result.py $(PORT_SKEW_BAD_OUT)/report.json port_skew_ns fail
 
 # Everything CI runs on a landing
-ci: cases signoff-front mutants coverage final equivalence checks early routed-signoff routed-checks
+ci: cases c1-cases c1-bench signoff-front mutants coverage final equivalence checks early routed-signoff routed-checks
 
-# The whole sign-off of the three steppings and derivative D0 from a clean build, outside CI
-# A0 is signed off first, then B0 from its ECO on A0's routed database, then C0 and D0, each with the
-# release bars, under which nothing may be open. The equivalence checks of B0 with its bad-map run, C0
-# and D0 run before the sign-offs, so that no sign-off shares the machine with them: under load a
-# mutant's equivalence proof was cut short once (run r34). Every check runs, and the target fails at
-# the end if any of them failed.
+# The whole sign-off of every stepping from a clean build, outside CI
+# A0 is signed off first, then B0 from its ECO on A0's routed database, then C0 and D0, and last C1 and D1
+# from their ECO on C0's and D0's routed databases, each with the release bars, under which nothing may be
+# open. The equivalence checks run before the sign-offs, so that no sign-off shares the machine with them:
+# under load a mutant's equivalence proof was cut short once (run r34). Every check runs, and the target
+# fails at the end if any of them failed.
 
-signoff: final b0 b0-synth b0-tb c0-final d0-final
+signoff: final b0 b0-synth b0-tb c0-final d0-final c1 d1 c1-tb $(BUILD_C1)/synth/vct.v $(BUILD_D1)/synth/vct.v
 	status=0; \
 	$(MAKE) equivalence checks bench-xcheck b0-checks mutant-proof || status=1; \
 	$(MAKE) c0-checks c0-final-scan c0-vector-decode c0-xcheck c0-access-check c0-access-check-bad || status=1; \
 	$(MAKE) d0-checks d0-final-scan d0-vector-decode d0-bad-inputs || status=1; \
-	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence && $(MAKE) d0-equivalence; } \
-		> $(BUILD)/logs/equivalence-steppings.log 2>&1 || status=1; \
+	$(MAKE) c1-cases c1-bench c1-bench-bad c1-xcheck c1-mutant-proof c1-checks d1-checks || status=1; \
+	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence && $(MAKE) d0-equivalence \
+		&& $(MAKE) c1-equivalence && $(MAKE) c1-equivalence-bad && $(MAKE) d1-equivalence \
+		&& $(MAKE) d1-equivalence-bad; } > $(BUILD)/logs/equivalence-steppings.log 2>&1 || status=1; \
 	grep -E '^(check|equivalence): ' $(BUILD)/logs/equivalence-steppings.log; \
 	signoff run $(SIGNOFF_CONFIG) --release || status=1; \
 	$(MAKE) routed-checks ROUTED_SPEF=$(SIGNOFF_OUT)/vct-a0/parasitics/SS.spef || status=1; \
@@ -145,6 +149,10 @@ signoff: final b0 b0-synth b0-tb c0-final d0-final
 	$(MAKE) c0-routed-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG_D0) --release || status=1; \
 	$(MAKE) d0-routed-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG_C1) --release || status=1; \
+	$(MAKE) c1-routed-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG_D1) --release || status=1; \
+	$(MAKE) d1-routed-checks c1-bad-inputs d1-bad-inputs || status=1; \
 	exit $$status
 
 clean:

@@ -70,9 +70,10 @@ views-bad: $(VIEW_FILES)
 	scripts/check_views.sh --bad-inputs $(VIEWS)
 
 # Write and read back the views of every stepping from one build, after its sign-off
-VIEW_STEPPINGS = a0:$(BUILD)/final b0:$(BUILD_B0)/final c0:$(BUILD_C0)/final d0:$(BUILD_D0)/final
+VIEW_STEPPINGS = a0:$(BUILD)/final b0:$(BUILD_B0)/final c0:$(BUILD_C0)/final d0:$(BUILD_D0)/final \
+	c1:$(BUILD_C1)/final d1:$(BUILD_D1)/final
 
-views-all: final b0 c0-final d0-final
+views-all: final b0 c0-final d0-final c1 d1
 	status=0; \
 	for stepping in $(VIEW_STEPPINGS); do \
 		$(MAKE) views views-check VARIANT=$${stepping%%:*} VIEWS_FROM=$${stepping#*:} || status=1; \
