@@ -298,11 +298,40 @@
        repeat (CONFIG_SETTLE_PCLK) @(negedge pclk);
      end
      align_async();
-@@ -1296,14 +1461,15 @@
+@@ -1296,14 +1461,44 @@
      wait_config_settled();
    endtask
  
 -  task automatic test_resets();
++  // An ID read whose setup edge follows the fall of presetn completes, because the APB end enters
++  // reset only at the third pclk edge after the fall
++  task automatic access_before_apb_reset();
++    logic [31:0] data;
++    wait_config_settled();
++    @(negedge pclk);
++    apb_psel = 1'b1;
++    apb_penable = 1'b0;
++    apb_pwrite = 1'b0;
++    apb_paddr = ADDR_ID;
++    wait_ps(PCLK_HALF_PS / 2 + sequence_random(int'(PCLK_HALF_PS / 4)));
++    presetn = 1'b0;
++    config_value = CONFIG_RESET;
++    $display("resets: presetn falls in the setup phase of an ID read, %0.1f ns", $realtime);
++    @(negedge pclk);
++    apb_penable = 1'b1;
++    data = apb_prdata;
++    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || data !== ID_VALUE)
++      fail($sformatf("ID read in the first pclk edges of presetn: apb_pready %b, apb_pslverr %b, data %08h",
++                     apb_pready, apb_pslverr, data));
++    @(negedge pclk);
++    apb_drop();
++    wait_ps(reset_length(now_ps()));
++    presetn = 1'b1;
++    expect_read(ADDR_CONFIG, CONFIG_RESET, "CONFIG after presetn in an ID read");
++    write_config(stripe_config[0]);
++    wait_config_settled();
++  endtask
++
 +  task automatic reset_tests(input bit freeze_off);
      logic [31:0] data;
      longint start;
@@ -316,7 +345,16 @@
      run_pass("first pass");
      check_end_registers("first pass");
  
-@@ -1345,6 +1511,12 @@
+@@ -1329,6 +1524,8 @@
+       $display("resets: sweep %0d of 3 done (0 rst_n, 1 presetn, 2 both), %0.1f ns", kind, $realtime);
+     end
+ 
++    access_before_apb_reset();
++
+     // Synchronizer bypass in test_mode: each reset acts at the next edge
+     test_mode = 1'b1;
+     $display("resets: test_mode set, %0.1f ns", $realtime);
+@@ -1345,6 +1542,12 @@
      $display("resets: %0d stream restarts", restarts);
    endtask
  
@@ -329,7 +367,7 @@
    // ---------------------------------------------------------------------------
    // Test: registers over APB
  
-@@ -1460,6 +1632,7 @@
+@@ -1460,6 +1663,7 @@
      run_pass($sformatf("frame start set on block %0d", flip_frame_index));
      flip_frame_index = -1;
      check_end_registers("frame-start flag set");
@@ -337,7 +375,7 @@
      clear_status(32'h0000_0001);
      check_end_registers("SYNC_ERROR cleared");
  
-@@ -1599,6 +1772,170 @@
+@@ -1599,6 +1803,170 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -508,7 +546,7 @@
    // Main
  
    initial begin : main
-@@ -1611,6 +1948,8 @@
+@@ -1611,6 +1979,8 @@
        else case_name = test_name;
      end
      if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/b0/", case_name};
@@ -517,7 +555,7 @@
  
      // Clocks, with a seed-dependent phase of pclk
      clk_period_ps = longint'(period_ns * 1000.0);
-@@ -1628,6 +1967,7 @@
+@@ -1628,6 +1998,7 @@
      $display("vct_tb: test %s, case %s, seed %0d, clk %0d ps, pclk 5000 ps at phase %0d ps", test_name, case_name, seed,
               clk_period_ps, pclk_phase_ps);
      load_case();
@@ -525,7 +563,7 @@
      if (failed) begin
        #1;
        $finish;
-@@ -1650,6 +1990,7 @@
+@@ -1650,6 +2021,7 @@
          background_reads = 1'b1;
          config_decoy = test_name == "stripes";
          test_case_run(test_name);

@@ -63,6 +63,86 @@ def build_from_b0(model, generator, name):
     return stripes
 
 
+# Near-alias blocks: a candidate lies 3 from the period image of one track, with the offset on a
+# negative y or x difference. The exact test |a| + |b| <= 2 rejects it, and a lane that takes the
+# magnitude of a negative difference one short would score the track 255 and lose the block.
+
+NEAR_ALIAS_PERIOD = (24, 0)
+NEAR_ALIAS_OFFSETS = ((-3, 0), (0, -3))
+
+
+def short_magnitude_total(model, candidate, tracks, period, track_index, axis):
+    total = 8 * candidate.cost
+    for index, track in enumerate(tracks):
+        if not track.valid:
+            continue
+        dx = candidate.x - track.x
+        dy = candidate.y - track.y
+        distance = model.track_distance(dx, dy, *period)
+        if index == track_index and distance != model.DISTANCE_LIMIT and abs(dx) + abs(dy) > 2:
+            for sign in (1, -1):
+                a = dx - sign * period[0]
+                b = dy - sign * period[1]
+                if axis == 0:
+                    a, b = b, a
+                short = abs(b) - 1 if b < 0 else abs(b)
+                if abs(a) <= 3 and abs(b) <= 4 and abs(a) + short <= 2:
+                    distance = model.DISTANCE_LIMIT
+        total += distance * model.weight(track.confidence)
+    return total
+
+
+def near_alias_block(model, builder, row, column, lane, track_index, sign, axis):
+    tracks = builder.tracks(row, column)
+    track = tracks[track_index]
+    if not track.valid:
+        return None
+    offset = NEAR_ALIAS_OFFSETS[axis]
+    period = NEAR_ALIAS_PERIOD
+    vector = (track.x + sign * period[0] + offset[0], track.y + sign * period[1] + offset[1])
+    rival_vector = (vector[0] + 1, vector[1] + 1)
+    chosen = model.Candidate(vector[0], vector[1], 40)
+    rival = model.Candidate(rival_vector[0], rival_vector[1], 0)
+    best = model.candidate_total(chosen, tracks, *period)
+    rival_cost = (best - model.candidate_total(rival, tracks, *period)) // 8 + 1
+    if not 0 <= rival_cost <= 1000:
+        return None
+    rival = model.Candidate(rival_vector[0], rival_vector[1], rival_cost)
+    rival_lane = (lane + 1) % model.CANDIDATE_COUNT
+    candidates = [model.Candidate(rival_vector[0], rival_vector[1], 1023)] * model.CANDIDATE_COUNT
+    candidates[lane] = chosen
+    candidates[rival_lane] = rival
+    block = model.Block(tuple(candidates), period[0], period[1], 0, 0, 0)
+    winner, totals = model.select_winner(block, tracks)
+    short = short_magnitude_total(model, chosen, tracks, period, track_index, axis)
+    if winner != lane or short <= totals[rival_lane]:
+        return None
+    own = tracks[4]
+    kept = model.update_track(chosen, own, *period)
+    other = model.update_track(rival, own, *period)
+    if kept[0] == other[0]:
+        return None
+    return candidates, period
+
+
+def place_near_alias_blocks(model, builder, rows, placed):
+    # Walk every lane, track, period sign and axis not yet placed over the blocks outside the
+    # periodic field
+    wanted = [(lane, track_index, sign, axis) for axis in (0, 1) for sign in (1, -1)
+              for lane in range(model.CANDIDATE_COUNT) for track_index in range(9)]
+    for row in rows:
+        for column in range(builder.width):
+            for combination in wanted:
+                if combination in placed:
+                    continue
+                result = near_alias_block(model, builder, row, column, *combination)
+                if result is not None:
+                    builder.set_block(row, column, *result)
+                    placed.add(combination)
+                    break
+    return len(wanted)
+
+
 # Four fields of one direction, each reading the drain of the one before
 
 def build_changes(model, generator):
@@ -77,6 +157,7 @@ def build_changes(model, generator):
     records = generator.synthetic_tracks(rng, width, height,
                                          lambda row, column: scene(row, column)[0], 0.85)
     stripes = []
+    covered = set()
     for freeze_off in CHANGE_BITS:
         builder = generator.StripeBuilder(width, height, records)
         for row in range(height):
@@ -89,10 +170,15 @@ def build_changes(model, generator):
                 if period != (0, 0) and column % 2 == 1 and own.valid:
                     winner = generator.clamp_vector(own.x + period[0], own.y + period[1])
                     builder.force(rng, row, column, winner, period)
+        wanted = place_near_alias_blocks(model, builder, (0, 1, 8, 9), covered)
         stripe = with_bit(builder.stripe(), freeze_off)
         stripes.append(stripe)
         _, results = model.run_stripes([stripe], "C1")
         records = [model.unpack_record(word) for word in results[0].track_write]
+    print(f"case changes: near-alias blocks for {len(covered)} of {wanted} lane, track, sign "
+          f"and axis combinations")
+    if len(covered) != wanted:
+        raise SystemExit("c1 cases: the changes case misses near-alias combinations")
     return stripes
 
 
