@@ -529,6 +529,53 @@ or 1,116 on chains 1 to 15, 16,826 in all on the placed layout of run r37.
    registers on the chains              16,826                    16,826
    ===================================  ========================  ========================
 
+Steppings C1 and D1
+-------------------
+
+C1 and D1 are metal-only respins of C0 and D0 with ``CONFIG.FREEZE_OFF``
+(*Tracker specification*, section Steppings C1 and D1). C1 keeps everything
+of C0 that your top sees, and D1 everything of D0: outline, pins, M7 supply
+pins, feed points, port budgets, constraints, clock insertion and scan ports.
+The sign-off's frozen check holds each against its start's final layout for
+ports, clock tree, placement, base layers, pins, pin order and outline, with
+no cell added, moved or resized (run r40).
+
+.. table:: What changes for the top
+
+   ==================================  ==============================================================
+   item                                C1 against C0, D1 against D0
+   ==================================  ==============================================================
+   masks                               M1 and above only; every base layer equal by the project's XOR
+   scan chains                         chain 0 (``pclk``) 92 flip-flops, one ``clk`` chain 2 more
+                                       (C1: chain 9, 1,118; D1: chain 10, 1,117)
+   worst setup and hold                within 0.5 ps of the start's (r40), on the same paths
+   power, drop, port skew              as the start
+   views                               written from the C1 and D1 layouts by ``make views-all``
+   ==================================  ==============================================================
+
+Firmware
+~~~~~~~~
+
+``FREEZE_OFF`` is bit 8 of ``CONFIG`` (0x004). It is 0 after ``presetn``,
+survives ``rst_n`` and reads back at once. Write it together with the
+stripe's width and height, since a ``CONFIG`` write sets every field. It
+takes effect in the core at the next stripe start, as the width and height
+do, so a stripe always runs with one value:
+
+1. Write ``CONFIG`` with bit 8 set and the width and height of the stripe.
+2. Read ``STATUS`` (or any core register). Once the read completes, the core
+   holds the new configuration.
+3. Offer the stripe's first candidate word and record. Every block of the
+   stripe is then tracked with freezing off, and no vector has bit 23 set.
+
+Without step 2, a write made shortly before a stripe starts can apply to that
+stripe or to the next one, never to part of a stripe. A write during a stripe
+applies from the next one. After ``presetn`` the bit reads 0, and the core
+applies 0 from its next stripe start. Write ``CONFIG`` again before that
+stripe if you want freezing to stay off. In C0 and D0 the bit reads 0 and a
+write to it has no effect, so firmware can read bit 8 back after writing it
+to tell a C1 or D1 block from a C0 or D0 one.
+
 Open items
 ----------
 

@@ -1011,6 +1011,12 @@ at both ends of the existing configuration load, and no new address, so
    ``s2_periodic``                     ``(period != 0) and not applied FREEZE_OFF``                  1 gate
    ==================================  ============================================================  ============================
 
+The estimate rebuilds every term from registers and ports. The ECO of run
+r40 takes 3 flip-flops and 19 gates on each layout, because C0's netlist
+already holds the ``CONFIG`` group's clock-gate enable, the select of a
+``CONFIG`` read into the read data, and the arrival and apply terms of the
+admission's width registers.
+
 The gate goes at the D input of ``s2_periodic``, which feeds only the freeze
 term, and not at ``u1_alias_hit``, whose path was C0's worst at SS in run r32
 (design review E3). ``s2_periodic`` loads every cycle, and the applied value
