@@ -548,7 +548,7 @@ no cell added, moved or resized (run r40).
    masks                               M1 and above only; every base layer equal by the project's XOR
    scan chains                         chain 0 (``pclk``) 92 flip-flops, one ``clk`` chain 2 more
                                        (C1: chain 9, 1,118; D1: chain 10, 1,117)
-   worst setup and hold                within 0.5 ps of the start's (r40), on the same paths
+   worst setup and hold                within 0.5 ps of the start's (r40)
    power, drop, port skew              as the start
    views                               written from the C1 and D1 layouts by ``make views-all``
    ==================================  ==============================================================
