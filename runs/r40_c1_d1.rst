@@ -178,6 +178,36 @@ stepping's extraction, the SRAM window check held to a window 10 ps shorter
 (a bad limit, not a bad layout), and the equivalence on the bad maps
 (``make c1-bad-inputs d1-bad-inputs``, ``make c1-equivalence-bad``).
 
+A second mutant draw
+--------------------
+
+Beside the sign-off's own draw, ``signoff run signoff/vct-c1.toml --only
+bench,coverage,mutants --seed 2`` drew a second set of 30 mutants on the C1
+RTL. With the first C1 bench the sign-off counted 26 of 30 (19 of 20 in
+control logic) and listed five survivors, and C0's bench on C0's RTL leaves
+the same five. Two got better tests in the C1 bench (commit 7bac0e3), and the
+draw then counted 28 of 30 with three survivors:
+
+.. table:: Survivors of the seed-2 draw
+
+   ======================================================  ==================================================================
+   mutant                                                  outcome
+   ======================================================  ==================================================================
+   ``vct_reset_synchronizer.v``: ``test_mode`` stuck at 1   killed: an ``ID`` read across the fall of ``presetn`` must complete,
+   in the APB synchronizer's bypass                        since the APB end enters reset 3 ``pclk`` edges later (``resets``)
+   ``vct_lane.v``: a negative difference one short in      killed: near-alias blocks for every lane, track, period sign and
+   lane 6, track 3                                         axis in the ``changes`` case (``periodic``)
+   ``vct_write_band_valid_vector.v``: bit 8 of the 9-bit   survives: the simulator keeps the 8 index bits that a 256-bit
+   index into bank 12's valid vector flipped               vector needs, so no bench can show it
+   ``vct_admission.v``: reset value of ``pending_width``   survives: argued invisible, since the ports open only after the
+   253                                                     reload has overwritten it; no proof
+   ``vct_candidate_input.v``: ``take`` stuck at 1 as the   survives: argued invisible, since every differing valid bit is
+   load enable of ``stage1``                               rewritten at the next block's shift before a lane uses it; no proof
+   ======================================================  ==================================================================
+
+The sign-off's own draw catches 29 of 30 with the new bench, the one survivor
+being the lost reset of ``u_candidate_input.ready``.
+
 What was not done
 -----------------
 
