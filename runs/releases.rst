@@ -19,6 +19,7 @@ from release 1.5 so is derivative D0.
    1.3      6f09fe0  r30          A0, B0, C0      1 h 15 min 57 s   ``route_overflow``, ``c0_route_overflow``
    1.4      d3f1db1  r35          A0, B0, C0      1 h 16 min 58 s   ``route_overflow`` (A0 and B0)
    1.5      022ad64  r38          A0, B0, C0, D0  1 h 37 min 43 s   ``route_overflow`` (A0 and B0)
+   1.6      a0acca6  r41          A0 to D1        not finished      ``route_overflow`` (A0 and B0)
    =======  =======  ===========  ==============  ================  ======================================
 
 Release 1.0
@@ -119,3 +120,17 @@ Release 1.5 is not confirmed in full. Run `r39 <r39_release_check.rst>`_,
 SIGNOFF PASS for all four steppings with byte-for-byte layouts, but exited 2
 because the survivor proof's ``functional`` task timed out at 480 s with one
 output undecided.
+
+Release 1.6 (not made)
+----------------------
+
+Release 1.6 adds steppings C1 and D1, the ``CONFIG.FREEZE_OFF`` ECO on C0's
+and D0's spare cells (run `r40 <r40_c1_d1.rst>`_), and the survivor proof by
+induction. Its candidate is commit a0acca6. Run
+`r41 <r41_release_candidate.rst>`_, ``make signoff`` on a clean checkout of
+it, rebuilt the six layouts byte for byte (A0 r17, B0 r19, C0 r34, D0 r37,
+C1 and D1 r40), passed every own check of the six, and gave SIGNOFF PASS
+with ``--release`` for vct-a0, vct-b0, vct-c0 and vct-d0. The sign-offs took 20 to 25 minutes
+each, so the session ended before those of C1 and D1, ``make views-all``
+and CI on the commit. The release stays to be made by a whole run of the same
+kind, planned for about three hours.

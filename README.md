@@ -16,14 +16,16 @@ frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
 | B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | SIGNOFF PASS (vct-b0) | no: B0 keeps A0's routes, and with them `route_overflow` |
 | C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, 126.4 mW on the workload against A0's 201.9 mW | SIGNOFF PASS (vct-c0) | yes |
 | D0 | C0's design in a compact outline of 41,137.5 um2 (11.5 % less than C0) with A0's ports and pin order | SIGNOFF PASS (vct-d0) | yes |
-| C1 | a metal-only ECO of C0 that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off | SIGNOFF PASS (vct-c1) | yes |
-| D1 | the same ECO on D0 | SIGNOFF PASS (vct-d1) | yes |
+| C1 | a metal-only ECO of C0 that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off | not yet run; SIGNOFF PASS without the bars (r40) | not yet |
+| D1 | the same ECO on D0 | not yet run; every check passed without the bars (r40) | not yet |
 
-C1, the stepping for volume, and D1, its derivative for a smaller top, are
-signed off in full, as C0 and D0 are: every project check passes and none is
-pending. A0 and B0 pass the whole sign-off and every project check except A0's
-global-route overflow check, which passes only within the bound of its row in
-signoff/pending (see Open items).
+C0, the stepping for volume, and D0, its derivative for a smaller top, are
+signed off in full: every project check passes and none is pending. C1 and
+D1 pass every check of the sign-off and of the project on their r40 layouts,
+and no pending row names them, but the release run that signs them off with
+the release bars has not yet reached them (see Release). A0 and B0 pass the
+whole sign-off and every project check except A0's global-route overflow
+check, which passes only within the bound of its row in signoff/pending.
 
 ![Routed block, C0](doc/images/c0_routed_small.png)
 
@@ -64,15 +66,15 @@ IR drop are estimates.
 
 ## Release
 
-Release 1.5 (commit 022ad64) is the last release. In run r38, `make signoff`
-on a clean checkout of it, beside the lock folder and with `build/` linked to
-an empty folder, rebuilt the layouts of r17, r19, r34 and r37 byte for byte
-and gave SIGNOFF PASS for vct-a0, vct-b0, vct-c0 and vct-d0 with `--release`.
-Every own check passed except A0's listed miss, within its bound. `make
-views-all` and CI passed on the same commit, and later commits add only
-documents, run records and the export of PATH in CI's entry, without which CI
-started with no environment fails (run r38). [Releases](runs/releases.rst) describes every
-release.
+Release 1.5 (commit 022ad64, run r38) is the last release, with A0 to D0. It
+is not confirmed in full, because a clean-checkout run on another machine
+(r39) timed out in the survivor proof, which now closes by induction in
+seconds. Release 1.6, with C1 and D1, is not yet made. Its release run r41 on
+a clean checkout of commit a0acca6 rebuilt all six layouts byte for byte,
+passed every own check and gave SIGNOFF PASS with the release bars for
+vct-a0, vct-b0, vct-c0 and vct-d0, and the session ended before the C1 and D1 sign-offs, `make
+views-all` and CI on that commit ([r41](runs/r41_release_candidate.rst)).
+[Releases](runs/releases.rst) describes every release.
 
 ## Steppings and their sources
 
@@ -165,6 +167,9 @@ There is one level, so no flat-timing script is needed.
 - A second mutant draw on C1 (seed 2, not the sign-off's) leaves three
   survivors in C0's logic: one the simulator cannot show, and two argued
   invisible at the ports without a proof ([r40](runs/r40_c1_d1.rst)).
+- The read band's `~fill_valid` stuck-at-1 mutant survives when its
+  equivalence proof is cut short on a slow or busy machine (C0 in r34, D0 in
+  [r41](runs/r41_release_candidate.rst)), and is proved equivalent otherwise.
 - D0's plan was reviewed while its first layouts were being built, and C0's
   valid vectors are not beside their macros ([r31](runs/r31_c0_vector_decode.rst), [r37](runs/r37_d0.rst)).
 - Two makes side by side in one checkout race on C0's synthesis stamp, so run
