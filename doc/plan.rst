@@ -935,13 +935,15 @@ Sizes and margins
 Steppings C1 and D1
 -------------------
 
-C1 and D1 are metal-only respins of C0 and D0 with one change: ``CONFIG``
-bit 8, ``FREEZE_OFF``, turns the freeze rule of the track update off, for
-content in which the periodic-structure detection misfires. C1 is built on
-C0's routed database and D1 on D0's, from the spare cells that each places,
-so neither needs new base layers. Both have one netlist function, C1's, and
-keep their start's outline, pins, ports, clocks, modes and port budgets.
-With ``FREEZE_OFF`` at 0 every output equals C0's, cycle for cycle.
+C1 and D1 are respins of C0 and D0 with two changes. ``CONFIG`` bit 8,
+``FREEZE_OFF``, turns the freeze rule of the track update off, for content in
+which the periodic-structure detection misfires. P0 of the write band holds
+two landings, so that a landing that waits for the bank port lets the next
+one go first (see Landing issue). C1 is laid out in C0's footprint with C0's
+floorplan and flow, and D1 in D0's outline with D0's, from one netlist. Both
+keep their start's pins, ports, clocks, modes and port budgets. With
+``FREEZE_OFF`` at 0 every output equals C0's, and only the cycles in which
+records and vectors move can differ.
 
 Function
 ~~~~~~~~
@@ -977,6 +979,53 @@ and with them the next field of the same direction.
 
 A frozen vector that the track update formed before the change still sets
 ``STATUS.FROZEN`` as it leaves, since that happens before the stripe ends.
+
+Landing issue
+~~~~~~~~~~~~~
+
+In C0 and D0 a landing that waits in P0 for the port holds every landing
+behind it, and each of those leaves a cycle later than it would have. In a
+stream that alternates between two banks each landing then follows the last
+one into its bank by 3 cycles, meets the port rule again, and the stream
+stays at 2 cycles a landing until a gap in the landings lets it recover.
+
+In C1 and D1, P0 holds the oldest landing (the first slot) and the one behind
+it (the second slot). Both are loaded from the head of the landing queue, the
+first slot from the second when the first leaves, and each has its bank,
+clean-bank and port flags formed a cycle ahead, as in C0. In each cycle at
+most one landing leaves P0:
+
+1. the first slot's landing, under C0's rule, or else
+2. the second slot's landing, when the first waits for the port alone (its
+   bank is clean and an older landing to it is in P3), and the second
+   targets another bank, its bank is clean, no landing to it is in P3, it is
+   not a drop and it carries neither the row-last nor the stripe-last flag.
+
+The first slot's landing leaves in a later cycle, and the slot behind it is
+refilled from the queue. Landings into one bank, drops and the landings that
+release rows keep their order, so a row still drains only after all of its
+landings are stored, the stripe end is unchanged and every outcome of the
+interface's ordering table stands. A landing that leaves from the second slot
+reads its bank, address and valid-vector group from that slot, and from P1
+on the pipeline is C0's.
+
+.. table:: Cycles a landing, with landings offered one a cycle (L = 8)
+
+   ==================================================  ====================  =================
+   landings in block order                             A0 to D0              C1 and D1
+   ==================================================  ====================  =================
+   all into one bank                                   2                     2
+   alternating between two banks, after one wait       2                     1
+   one bank in every three (three banks in turn)       4/3                   1
+   two into one bank, then two into another, in turn   5/4                   5/4
+   ==================================================  ====================  =================
+
+A landing that follows one into the same bank by exactly 3 cycles waits one
+cycle for the port. In A0 to D0 the landings behind it wait with it. In C1
+and D1 they do not, unless the next landing goes to the same bank, and so
+only landings that come in pairs into one bank still lose a cycle in four.
+The extra slot adds one landing record to P0 and the row compare of the
+second slot at every bank, and C0's landing queue and credits are unchanged.
 
 Resets
 ~~~~~~
