@@ -140,8 +140,13 @@ Clocks and port budgets
    ``pclk``  5 ns (200 MHz)                10 ns (100 MHz)      the APB registers and scan chain 0
    ========  ============================  ===================  ===========================================
 
-The two clocks are asynchronous, and the block needs no phase or frequency
-relation between them. Both carry 20 ps of setup and 8 ps of hold
+The two clocks are asynchronous, and the block needs no phase relation
+between them. The reset lengths and the times given in *Tracker interface*
+hold at the rated periods above or shorter ones. Where a clock runs slower,
+hold the resets for the counts of its periods given under Resets.
+``pclk`` can stop between APB transfers. A pending ``CONFIG`` load, and the
+reload after a core reset that opens the stream ports, wait until it runs
+again. Both carry 20 ps of setup and 8 ps of hold
 uncertainty, and the block is timed with 5 % on-chip variation.
 
 The clock insertion delay below is the mean clock arrival at the block's
@@ -226,7 +231,10 @@ block order.
 Firmware writes ``CONFIG`` before every stripe whose size differs from the
 last one (the last 8K stripe is 128 blocks wide). A read of a core register
 after the write, completed before the stripe's first word is offered, makes
-sure that the stripe uses it.
+sure that the stripe uses it. Write it only once the stripe before has
+started, which is certain once one of its records has been taken on
+``track_read``, one of its vectors has been sent, or more than two of its
+candidate words have been taken.
 
 Resets
 ------
@@ -236,7 +244,9 @@ the APB pins) resets the APB registers. Both are active low and can be
 asserted at any time, asynchronously to the clocks, because each is
 synchronized inside on its own clock, for assertion as well as release. Both
 clocks must run while either reset is held, because the flip-flops reset
-synchronously. Hold each reset for at least 20 ns. Either can be used alone,
+synchronously. Hold each reset for at least 20 ns, and for at least 4
+``pclk`` periods and 6 ``clk`` periods where a clock is slower than its rated
+frequency. Either can be used alone,
 and they can overlap in any way. What each one does at the ports is given in
 *Tracker interface*, section Resets, and the minimum length is derived in
 *Tracker specification*, section Clocks and resets.

@@ -161,7 +161,12 @@ configuration is applied at that point and at no other, so ``W`` and ``H``
 never change within a stripe. A configuration that has reached the core
 before the stripe starts applies to that stripe. To be sure of this, read a
 core register after the ``CONFIG`` write and before you offer the stripe's
-first candidate word or record.
+first candidate word or record. A write that reaches the core before the
+current stripe has started applies to the current stripe, and no register
+shows that a stripe has started. Write the next stripe's ``CONFIG`` only once
+the stripe before has started, which is certain once one of its records has
+been taken on ``track_read``, one of its vectors has been sent, or more than
+two of its candidate words have been taken.
 
 Ordering
 --------
@@ -178,8 +183,11 @@ Ordering
        cycles (1, 2 or 3 cycles apart gives the same result as far apart).
        This holds for the B0 tie-break on flip counts as well.
    * - landings into different words of one bank
-     - Independent results. They share the bank's single port, which
-       sustains one landing in 2 cycles, so only the timing changes.
+     - Independent results. They share the bank's single port, so only the
+       timing changes. A run into one bank takes 2 cycles a landing, and a
+       landing that follows one into the same bank by exactly 3 cycles waits
+       one cycle. *Tracker specification*, section Throughput, gives what
+       that costs in each stepping.
    * - landing and drain
      - Never in one bank. A row drains only when no landing can reach it, so
        the drained row holds all of its landings. A landing into row k+18,
@@ -206,7 +214,9 @@ Ordering
      - The read returns the value of one ``clk`` cycle within the access.
        Events before the access are included, events after it are not, and
        events during it can go either way. Read while the streams are idle
-       for an exact value.
+       for an exact value. A block's events (a flag that disagrees with the
+       count, a dropped landing, a frozen vector) happen between the transfer
+       of its candidate word and the first offer of its vector.
    * - ``presetn`` and a ``STATUS`` clear on its way to the core
      - The clear may or may not take effect.
    * - ``rst_n`` and ``presetn``, in any overlap
@@ -219,7 +229,8 @@ The slave takes APB transfers with ``apb_pready`` and ``apb_pslverr`` (there
 is no ``apb_pstrb`` or ``apb_pprot``, so every write is a whole word). A
 transfer starts on the first cycle with ``apb_psel`` = 1 when none is in
 progress, and the slave expects the setup phase to last exactly one cycle.
-``apb_pready`` is 1 for one cycle at the end of each transfer. A wait state is
+``apb_pready`` is 1 in the last cycle of each transfer and 0 at all other
+times. A wait state is
 an access-phase cycle with ``apb_pready`` = 0.
 
 The figures below are checked by the register unit testbench
@@ -240,7 +251,7 @@ testbench's late-resolving model a core access took up to 3 more wait states.
    * - core register (``STATUS``, ``DROP_COUNT``, ``BLOCK_COUNT``) with the
        channel idle
      - exactly 5 wait states
-   * - core access right after a ``CONFIG`` write
+   * - core access right after a ``CONFIG`` write that found the channel idle
      - 10 wait states
    * - core access behind two ``CONFIG`` loads (the reload after a reset and
        a write, or two writes)
@@ -333,16 +344,17 @@ Resets
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each
 enters through a three-flop synchronizer on its own clock, for assertion as
 well as release. Both clocks must run while either reset is held, because
-the flip-flops reset synchronously. Hold each for at least 20 ns, alone,
-together or in any overlap. That length covers the synchronizers on both
-clocks and the two-flop synchronizer through which each domain sees the
-other's reset. The
-core end of the register handshake stays in reset for 7 ``clk`` cycles after
-the core reset ends, so that the APB end has cleared its request toggle even
-after a reset of 20 ns.
+the flip-flops reset synchronously. Hold each for at least 20 ns, and for
+at least 4 ``pclk`` periods and 6 ``clk`` periods where a clock is slower than
+its rated frequency, alone, together or in any overlap. That length covers
+the synchronizers on both clocks and the two-flop synchronizer through which
+each domain sees the other's reset. The core end of the register handshake
+stays in reset for 7 ``clk`` cycles after the core reset ends, so that the
+APB end has cleared its request toggle even after the shortest reset.
 
-The times below hold at the nominal clock periods, and a late-resolving
-synchronizer can add one cycle of its clock to each.
+The times below hold at the rated clock periods (``clk`` 667 ps, ``pclk``
+5 ns), and a late-resolving synchronizer can add one cycle of its clock to
+each.
 
 .. table:: What each reset does at the ports
 
@@ -350,9 +362,9 @@ synchronizer can add one cycle of its clock to each.
    reset         effect
    ============  ==============================================================================================
    ``rst_n``     The core enters reset 3 ``clk`` edges after ``rst_n`` falls. ``candidate_ready``,
-                 ``track_read_ready``, ``track_write_valid`` and ``vector_valid`` are 0 from the fourth edge
-                 on. A transfer before that belongs to the interrupted stripe, and what the tracker took is
-                 lost. The reset clears pipelines, bands, queues, ``STATUS`` and both counters, and keeps
+                 ``track_read_ready``, ``track_write_valid`` and ``vector_valid`` fall at the fourth edge, so
+                 a word can still be transferred at that edge, and it belongs to the interrupted stripe.
+                 What the tracker took of that stripe is lost. The reset clears pipelines, bands, queues, ``STATUS`` and both counters, and keeps
                  ``CONFIG``. ``ID`` and ``CONFIG`` accesses are served as usual throughout, and a
                  ``CONFIG`` written meanwhile reaches the core with the reload.
    ``presetn``   The APB end enters reset 3 ``pclk`` edges after ``presetn`` falls and leaves it 3 edges after
@@ -374,8 +386,8 @@ never does, and one that starts in the windows between can end either way.
 The first cycle after each reset can do the following:
 
 * After ``rst_n`` the stream ports stay closed until the core has received the
-  reloaded configuration. ``candidate_ready`` rises no later than 26 ns after
-  ``rst_n`` rises (3 ``clk`` edges for the release, 2 ``pclk`` edges for the
+  reloaded configuration. ``candidate_ready`` rises no later than 26.1 ns
+  after ``rst_n`` rises (3 ``clk`` edges for the release, 2 ``pclk`` edges for the
   APB end to see it, 2 more to send the load and 6 ``clk`` edges for the core
   to take it and open the port), and ``track_read_ready`` once a stripe has
   also started. You can offer a candidate word or a record from the first
@@ -390,6 +402,8 @@ The first cycle after each reset can do the following:
   core-register access waits behind the reload, as after ``rst_n``. If the
   next stripe is not 256 by 1080 blocks, write ``CONFIG`` again before it
   starts. The stream ports carry on as before the reset.
+* After both resets, ``candidate_ready`` rises no later than 26.1 ns after
+  ``rst_n`` rises and 41 ns after ``presetn`` rises.
 
 With ``test_mode`` = 1 the synchronizers are bypassed and each reset follows
 its pin at once. Hold ``test_mode`` and ``scan_en`` at 0 in functional

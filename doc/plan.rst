@@ -336,6 +336,14 @@ landings into one bank, which sustains one landing in 2 cycles. So:
    L = 4           2 + 1/W                    2 + 1/W
    ==============  =========================  ==================================
 
+A landing that follows one into the same bank by exactly 3 cycles waits one
+cycle for the port. In A0 to D0 every landing behind it waits with it, so a
+bank fed one landing every three blocks takes 4 cycles for 3 blocks, and a
+stream that alternates between two banks takes 2 cycles a landing from its
+first wait until a gap in the landings. C1 and D1 let the next landing pass
+one that waits, and keep the front-end rate in both cases (see Steppings C1
+and D1, Landing issue).
+
 The stripe end adds the drain of the last 9 rows and the fill of the first 2,
 about 11 x W cycles a stripe (1 % at H = 1080). L = 5, 6 or 7 would still
 take 2 cycles a block, because a block's 8 candidates cannot share a cycle
@@ -348,7 +356,7 @@ The APB slave runs on ``pclk``. Registers marked *core* live in the ``clk``
 domain and are reached through the handshake described under Clocks and
 resets. An access to a core register takes wait states. An access to an
 address that is not listed reads 0, ignores a write and completes without an
-error.
+error. Bits that the register map does not list read 0.
 
 .. table:: Register map
 
@@ -428,11 +436,26 @@ either domain returns the handshake to idle at both ends.
 
 After either reset ends, the APB side sends the whole ``CONFIG`` to the core in
 one handshake. Each reset must be held for at least 20 ns (four ``pclk``
-cycles), which covers the three-flop synchronizers on both clocks and the
-two-flop synchronizer of the other domain's reset. A 20 ns ``rst_n`` gives the
-core as little as 28 ``clk`` cycles of reset, while the APB end can clear its
-request toggle up to 20 ns after the core reset starts, so the core end of the
-handshake stays in reset for 7 ``clk`` cycles after its reset ends.
+cycles) at the rated clocks, which covers the three-flop synchronizers on both
+clocks and the two-flop synchronizer of the other domain's reset. A 20 ns
+``rst_n`` gives the core as little as 28 ``clk`` cycles of reset, while the
+APB end can clear its request toggle up to 3 ``pclk`` periods after the core
+reset starts, so the core end of the handshake stays in reset for 7 ``clk``
+cycles after its reset ends.
+
+Where a clock runs slower than rated, the lengths follow from the same two
+handshake ends. The core end leaves its reset a fixed 7 ``clk`` cycles after
+the core reset ends, so at a slow ``pclk`` a 20 ns ``rst_n`` can end before the
+APB end's clear has reached it, and the core end then carries out the last
+request again. Four ``pclk`` periods cover the three of the clear with one to
+spare, as 20 ns does at 5 ns. In the other direction the APB end leaves its
+reset 3 ``pclk`` edges after ``presetn`` rises, and the core end clears its
+acknowledge toggle up to 3 ``clk`` cycles after the APB reset starts, which the
+APB end sees 2 ``pclk`` edges later. So ``presetn`` must cover 3 ``clk``
+periods and 2 ``pclk`` periods, which 4 ``pclk`` periods and 6 ``clk`` periods
+together always do. Each reset is therefore held for at least 20 ns, and for
+at least 4 ``pclk`` periods and 6 ``clk`` periods where a clock is slower than
+its rated frequency.
 
 In stepping C0 every SRAM macro is clocked between 5 ps before and 30 ps
 after the mean clock arrival of the registers at SS, for the reason given
@@ -486,7 +509,7 @@ the clock tree. With the frozen netlist (run r06) that gives:
    ==========================  ===========================================
 
 The write band fills the north in three column pairs of three tiers, at a tier
-pitch of 43.2 um. The left macro of each pair is mirrored (MY) so that both
+pitch of 45.36 um. The left macro of each pair is mirrored (MY) so that both
 face the pair's channel, which holds the six banks' valid vectors and read
 multiplexers. Rows under 14 um beside a macro get no taps, so with halos of
 about 2 um the outer channels are 18.036 um and the middle one 22.032 um, on
@@ -1037,8 +1060,8 @@ the value that ``CONFIG`` holds. ``presetn`` clears ``CONFIG.FREEZE_OFF`` with
 the rest of ``CONFIG``. Its reload sends the reset value, which the core
 applies at its next stripe start, as it does for ``W`` and ``H``.
 
-Logic and spare cells
-~~~~~~~~~~~~~~~~~~~~~
+FREEZE_OFF logic
+~~~~~~~~~~~~~~~~
 
 The bit travels in ``CONFIG`` because a write to a core address leaves the
 APB end as a read request unless it is a ``STATUS`` clear, so a new core
@@ -1046,25 +1069,19 @@ register would never receive its data (design review E1). It uses registers
 at both ends of the existing configuration load, and no new address, so
 0x014 stays unlisted.
 
-.. table:: C1 logic
+.. table:: FREEZE_OFF logic
 
-   ==================================  ============================================================  ============================
-   register or pin                     logic                                                         spare cells (estimate)
-   ==================================  ============================================================  ============================
-   ``CONFIG.FREEZE_OFF`` (``pclk``)    loaded with ``apb_pwdata[8]`` on a ``CONFIG`` write, 0 on     1 flip-flop, 6 gates
+   ==================================  ============================================================
+   register or pin                     logic
+   ==================================  ============================================================
+   ``CONFIG.FREEZE_OFF`` (``pclk``)    loaded with ``apb_pwdata[8]`` on a ``CONFIG`` write, 0 on
                                        ``presetn``
-   load data, bit 8                    ``FREEZE_OFF`` in a configuration load                        3 gates
-   ``CONFIG`` read, bit 8              ``FREEZE_OFF`` in the local read of ``CONFIG``                about 20 gates
-   pending value (``clk``)             ``request_data_held[8]`` when a configuration arrives         1 flip-flop, 5 gates
-   applied value (``clk``)             at the configuration's apply point, as ``W`` and ``H``        1 flip-flop, 8 gates
-   ``s2_periodic``                     ``(period != 0) and not applied FREEZE_OFF``                  1 gate
-   ==================================  ============================================================  ============================
-
-The estimate rebuilds every term from registers and ports. The ECO of run
-r40 takes 3 flip-flops and 19 gates on each layout, because C0's netlist
-already holds the ``CONFIG`` group's clock-gate enable, the select of a
-``CONFIG`` read into the read data, and the arrival and apply terms of the
-admission's width registers.
+   load data, bit 8                    ``FREEZE_OFF`` in a configuration load
+   ``CONFIG`` read, bit 8              ``FREEZE_OFF`` in the local read of ``CONFIG``
+   pending value (``clk``)             ``request_data_held[8]`` when a configuration arrives
+   applied value (``clk``)             at the configuration's apply point, as ``W`` and ``H``
+   ``s2_periodic``                     ``(period != 0) and not applied FREEZE_OFF``
+   ==================================  ============================================================
 
 The gate goes at the D input of ``s2_periodic``, which feeds only the freeze
 term, and not at ``u1_alias_hit``, whose path was C0's worst at SS in run r32
@@ -1075,15 +1092,19 @@ one gate delay to a path that starts at the period registers of S1.
 Sources and build
 ~~~~~~~~~~~~~~~~~
 
-C0's sources stay as released. ``make c1-rtl`` copies them and applies the
-RTL patch of ``eco/``, and the bench and reference model are patched the
-same way, so that C0 and D0 rebuild from their own files. The C1 cases lie
-in ``tests/cases/c1``. Each layout comes from one ECO script, run on C0's
-routed database for C1 and on D0's for D1. The script wires spare cells and
-tie-offs only, adds, moves and resizes no cell, and joins each used spare
-flip-flop to its nearest clock leaf of its own clock and to a scan chain.
-Every layer below M1 equals the start's, and every target of C0 stands for
+C0's sources stay as released. C1's are C0's files with those of ``c1/rtl/``
+in their place, which ``make c1-rtl`` copies into one folder. The bench and
+the reference model are B0's, patched by ``eco/c1_bench.patch`` and
+``eco/c1_model.patch``, and the C1 cases lie in ``tests/cases/c1``. C1 is
+laid out from its own synthesis by C0's flow, floorplan and clock tree, and
+D1 from C1's synthesis netlist by D0's, so each follows its start's rules
+for placement, pins, spare clusters and scan. Every target of C0 stands for
 C1 and every target of D0 for D1.
+
+The metal-only ECO that first built C1 and D1 on C0's and D0's routed
+databases cannot carry the landing issue, so it is no longer part of the
+build. It kept each used spare flip-flop on the clock leaf that the tree had
+given it. Its script and checks stay in ``eco/``.
 
 RTL freeze
 ----------
