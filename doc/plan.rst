@@ -290,11 +290,13 @@ vector is cleared in one cycle and its row register advances by 18, which
 makes the bank clean for the row 18 further down. The words keep their old
 contents.
 
-After the last source row of a stripe, the remaining rows drain in order. The
-next stripe starts only when the whole stripe has drained, the front end is
-empty and the read band has been emptied. The pending configuration is applied
-at that point and at no other, so ``W`` and ``H`` never change within a
-stripe.
+After the last source row of a stripe, the remaining rows drain in order. Once
+the last row has drained, every bank's row register returns to its bank number
+(bank k holds row k), as after a reset, so the next stripe's first rows find
+their banks clean. The next stripe starts only when the whole stripe has
+drained, the front end is empty and the read band has been emptied. The
+pending configuration is applied at that point and at no other, so ``W`` and
+``H`` never change within a stripe.
 
 Pipeline and admission
 ----------------------
@@ -1018,19 +1020,28 @@ first slot from the second when the first leaves, and each has its bank,
 clean-bank and port flags formed a cycle ahead, as in C0. In each cycle at
 most one landing leaves P0:
 
-1. the first slot's landing, under C0's rule, or else
+1. the first slot's landing, under C0's rule, unless rule 3 holds it, or else
 2. the second slot's landing, when the first waits for the port alone (its
-   bank is clean and an older landing to it is in P3), and the second
-   targets another bank, its bank is clean, no landing to it is in P3, it is
-   not a drop and it carries neither the row-last nor the stripe-last flag.
+   bank is clean and an older landing to it is in P3), or
+3. the second slot's landing, when the first slot's landing targets the bank
+   of a landing that left P0 in the cycle before after it had itself been
+   passed, so that the two do not leave back to back.
 
-The first slot's landing leaves in a later cycle, and the slot behind it is
-refilled from the queue. Landings into one bank, drops and the landings that
-release rows keep their order, so a row still drains only after all of its
-landings are stored, the stripe end is unchanged and every outcome of the
-interface's ordering table stands. A landing that leaves from the second slot
-reads its bank, address and valid-vector group from that slot, and from P1
-on the pipeline is C0's.
+In rules 2 and 3 the second slot's landing must target another bank, its bank
+must be clean, no landing to it may be in P3, it must not be a drop and it
+must carry neither the row-last nor the stripe-last flag. The first slot's
+landing is then marked as passed and leaves in a later cycle, and the second
+slot is refilled from the queue. Landings into one bank, drops and the
+landings that release rows keep their order, so a row still drains only after
+all of its landings are stored, the stripe end is unchanged and every outcome
+of the interface's ordering table stands.
+
+A landing that leaves from the second slot presents its own bank and column
+to the bank, and reads the 16-bit group of its bank's valid vector from the
+flip-flops in the cycle it leaves, as a landing from the first slot does. No
+slot holds a copy of a group, so the read misses only the stores that the
+bypass forwards (see Write band and the read-modify-write). From P1 on the
+pipeline is C0's.
 
 .. table:: Cycles a landing, with landings offered one a cycle (L = 8)
 
@@ -1041,14 +1052,18 @@ on the pipeline is C0's.
    alternating between two banks, after one wait       2                     1
    one bank in every three (three banks in turn)       4/3                   1
    two into one bank, then two into another, in turn   5/4                   5/4
+   X Y X Y X Y X in turn (X takes 4 of 7)              8/7                   10/7
    ==================================================  ====================  =================
 
 A landing that follows one into the same bank by exactly 3 cycles waits one
 cycle for the port. In A0 to D0 the landings behind it wait with it. In C1
-and D1 they do not, unless the next landing goes to the same bank, and so
-only landings that come in pairs into one bank still lose a cycle in four.
-The extra slot adds one landing record to P0 and the row compare of the
-second slot at every bank, and C0's landing queue and credits are unchanged.
+and D1 the next landing goes first, and a stream whose landings would meet no
+wait at one a cycle keeps that rate after a gap or a wait. Where one bank
+takes more than half of the landings, a pass can move that bank's landings
+off their best spacing, as in the last row of the table. No order of
+landings takes more than 2 cycles a landing in any stepping. The extra slot
+adds one landing record to P0 and the row compare of the second slot at every
+bank, and C0's landing queue and credits are unchanged.
 
 Resets
 ~~~~~~
