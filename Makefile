@@ -7,11 +7,9 @@ SIGNOFF_CONFIG := signoff/vct.toml
 SIGNOFF_CONFIG_B0 := signoff/vct-b0.toml
 SIGNOFF_CONFIG_C0 := signoff/vct-c0.toml
 SIGNOFF_CONFIG_D0 := signoff/vct-d0.toml
-SIGNOFF_CONFIG_C1 := signoff/vct-c1.toml
-SIGNOFF_CONFIG_D1 := signoff/vct-d1.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases bench model signoff-front mutants coverage mutant-proof routed-signoff routed-checks signoff checks \
+.PHONY: all ci cases bench model landing-model signoff-front mutants coverage mutant-proof routed-signoff routed-checks signoff checks \
 	bad-inputs port-skew-bad clean
 
 all: final
@@ -31,9 +29,8 @@ include d0/d0_layout.mk
 include d0/d0.mk
 include eco/c1.mk
 include eco/c1_bench.mk
-include eco/c1_layout.mk
-include eco/c1_checks.mk
 include eco/c1_proof.mk
+include c1/c1.mk
 
 # Check the reference model and regenerate the committed cases
 cases:
@@ -47,6 +44,10 @@ bench:
 # Model-check the write band outside CI
 model:
 	model/murphi/run.sh
+
+# Cycles a landing of P0's issue rules with one slot and with two, and over every short repeating pattern
+landing-model:
+	python3 model/landing_issue.py --patterns
 
 # Sign-off groups that need only the sources
 signoff-front:
@@ -125,21 +126,20 @@ port-skew-bad: $(BUILD_C0)/final/vct.gds
 ci: cases c1-cases c1-bench signoff-front mutants coverage final equivalence checks early routed-signoff routed-checks
 
 # The whole sign-off of every stepping from a clean build, outside CI
-# A0 is signed off first, then B0 from its ECO on A0's routed database, then C0 and D0, and last C1 and D1
-# from their ECO on C0's and D0's routed databases, each with the release bars, under which nothing may be
-# open. The equivalence checks run before the sign-offs, so that no sign-off shares the machine with them:
-# under load a mutant's equivalence proof was cut short once (run r34). Every check runs, and the target
-# fails at the end if any of them failed.
+# A0 is signed off first, then B0 from its ECO on A0's routed database, then C0 and D0, and last C1 and D1,
+# each with the release bars, under which nothing may be open. The equivalence checks run before the
+# sign-offs, so that no sign-off shares the machine with them: under load a mutant's equivalence proof was
+# cut short once (run r34). Every check runs, and the target fails at the end if any of them failed.
 
-signoff: final b0 b0-synth b0-tb c0-final d0-final c1 d1 c1-tb $(BUILD_C1)/synth/vct.v $(BUILD_D1)/synth/vct.v
+signoff: final b0 b0-synth b0-tb c0-final d0-final c1 d1 c1-tb
 	status=0; \
 	$(MAKE) equivalence checks bench-xcheck b0-checks mutant-proof || status=1; \
 	$(MAKE) c0-checks c0-final-scan c0-vector-decode c0-xcheck c0-access-check c0-access-check-bad || status=1; \
 	$(MAKE) d0-checks d0-final-scan d0-vector-decode d0-bad-inputs || status=1; \
 	$(MAKE) c1-cases c1-bench c1-bench-bad c1-xcheck c1-mutant-proof c1-checks d1-checks || status=1; \
 	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence && $(MAKE) d0-equivalence \
-		&& $(MAKE) c1-equivalence && $(MAKE) c1-equivalence-bad && $(MAKE) d1-equivalence \
-		&& $(MAKE) d1-equivalence-bad; } > $(BUILD)/logs/equivalence-steppings.log 2>&1 || status=1; \
+		&& $(MAKE) c1-equivalence && $(MAKE) d1-equivalence; } > $(BUILD)/logs/equivalence-steppings.log 2>&1 \
+		|| status=1; \
 	grep -E '^(check|equivalence): ' $(BUILD)/logs/equivalence-steppings.log; \
 	signoff run $(SIGNOFF_CONFIG) --release || status=1; \
 	$(MAKE) routed-checks ROUTED_SPEF=$(SIGNOFF_OUT)/vct-a0/parasitics/SS.spef || status=1; \

@@ -14,11 +14,11 @@ synth = "$c1/synth/vct.v"
 def = "$c1/final/vct.def"
 gds = "$c1/final/vct.gds"
 
-# A metal-only ECO on C0's routed layout: every cell, place and base layer stays
+# A full-layer respin of C0 in its footprint: only the boundary stays
 [frozen]
 start = "$c0/final/vct.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "C1 rewires C0's spare cells in metal only, so C0's masks below M1, its tree and its boundary stay"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "C1 keeps C0's outline, pin shapes and pin order, which are A0's, so the top needs no change"
 
 # Power on the workload run at TT
 [[goal]]

@@ -14,11 +14,11 @@ synth = "$d1/synth/vct.v"
 def = "$d1/final/vct.def"
 gds = "$d1/final/vct.gds"
 
-# A metal-only ECO on D0's routed layout: every cell, place and base layer stays
+# C1's netlist in D0's outline: the boundary stays D0's
 [frozen]
 start = "$d0/final/vct.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "D1 rewires D0's spare cells in metal only, so D0's masks below M1, its tree and its boundary stay"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "D1 keeps D0's outline, pin shapes and pin order, so a top built for D0 needs no change"
 
 # Port registers within 30 ps of the mean clock arrival (Tracker specification, Floorplan)
 [[goal]]

@@ -1,0 +1,122 @@
+# Steppings C1 and D1 layout and checks
+
+# C1 is laid out by C0's rules and D1 by D0's, each in a make of its own in which the C0 and D0 folders
+# point at C1's and D1's and the RTL is C1's. C0 and D0 keep their own folders in this make.
+BUILD_D1 ?= build/d1
+SIGNOFF_CONFIG_C1 := signoff/vct-c1.toml
+SIGNOFF_CONFIG_D1 := signoff/vct-d1.toml
+C1_ROUTED_SPEF ?= $(SIGNOFF_OUT)/vct-c1/parasitics/SS.spef
+D1_ROUTED_SPEF ?= $(SIGNOFF_OUT)/vct-d1/parasitics/SS.spef
+
+C1_MAKE = $(MAKE) BUILD_C0=$(BUILD_C1) C0_RTL_FILES="$(C1_RTL_FILES)" SIGNOFF_CONFIG_C0=$(SIGNOFF_CONFIG_C1)
+D1_MAKE = $(MAKE) BUILD_C0=$(BUILD_C1) BUILD_D0=$(BUILD_D1) C0_RTL_FILES="$(C1_RTL_FILES)" \
+	SIGNOFF_CONFIG_D0=$(SIGNOFF_CONFIG_D1)
+
+C1_STAGES := floorplan place clock-tree global-route detail-route eco final early
+D1_STAGES := floorplan place clock-tree global-route detail-route eco final early
+
+.PHONY: c1 d1 $(addprefix c1-,$(C1_STAGES)) $(addprefix d1-,$(D1_STAGES)) c1-picture d1-picture c1-checks \
+	d1-checks c1-routed-checks d1-routed-checks c1-equivalence d1-equivalence c1-bad-inputs d1-bad-inputs
+
+# Each stage up to GDS, from C1's RTL copy
+$(addprefix c1-,$(C1_STAGES)): $(BUILD_C1)/rtl/.patched
+	$(C1_MAKE) $(patsubst c1-%,c0-%,$@)
+
+$(addprefix d1-,$(D1_STAGES)): $(BUILD_C1)/rtl/.patched
+	$(D1_MAKE) $(patsubst d1-%,d0-%,$@)
+
+c1: c1-final
+d1: d1-final
+
+# Layout pictures
+c1-picture: c1-final
+	@mkdir -p $(BUILD_C1)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_C1)/place/vct.def PICTURE_FILE=$(BUILD_C1)/pictures/placed.png \
+	$(VIEWER) -exit -no_splash flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_C1)/final/vct.def PICTURE_FILE=$(BUILD_C1)/pictures/routed.png \
+	$(VIEWER) -exit -no_splash flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_C1)/final/vct.def PICTURE_FILE=doc/images/c1_routed_small.png \
+	PICTURE_RESOLUTION=0.6 $(VIEWER) -exit -no_splash flow/picture.tcl
+
+d1-picture: d1-final
+	@mkdir -p $(BUILD_D1)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_D1)/place/vct.def PICTURE_FILE=$(BUILD_D1)/pictures/placed.png \
+	$(VIEWER) -exit -no_splash flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_D1)/final/vct.def PICTURE_FILE=$(BUILD_D1)/pictures/routed.png \
+	$(VIEWER) -exit -no_splash flow/picture.tcl
+
+# Own checks, as C0's and D0's, of the placed and the final layout
+# stepping, build folder, floorplan profile and utilization target (empty for A0's)
+define layout_checks
+	scripts/run_check.sh $(1)_floorplan env CHECK_DEF=$(2)/place/vct.def $(if $(3),FLOORPLAN_PROFILE=$(3)) \
+	openroad -exit -no_splash scripts/check_floorplan.tcl
+	scripts/run_check.sh $(1)_p2_reserve env P2_DEF=$(2)/place/vct.def openroad -exit -no_splash scripts/p2_reserve.tcl
+	scripts/run_check.sh $(1)_slvt_share env CHECK_DEF=$(2)/place/vct.def openroad -exit -no_splash scripts/slvt_share.tcl
+	scripts/run_check.sh $(1)_spare_check env CHECK_DEF=$(2)/place/vct.def openroad -exit -no_splash scripts/spare_check.tcl
+	scripts/run_check.sh $(1)_utilization env BUILD_DIR=$(2) $(if $(4),UTILIZATION_TARGET=$(4) UTILIZATION_TOLERANCE=1) \
+	openroad -exit -no_splash scripts/utilization.tcl
+	scripts/run_check.sh $(1)_scan_shift env SCAN_DIR=$(2)/checks/scan_shift scripts/scan_shift.sh $(2)/place/vct.def
+	scripts/run_check.sh $(1)_route_overflow scripts/route_overflow.sh $(2)/global_route
+	scripts/run_check.sh $(1)_scan_shift_final env SCAN_DIR=$(2)/checks/scan_shift_final scripts/scan_shift.sh \
+	$(2)/final/vct.def
+	mkdir -p $(2)/checks
+	scripts/run_check.sh $(1)_vector_decode env DECODE_NETLIST=$(2)/synth/vct.v \
+	DECODE_TABLE=$(2)/checks/vector_decode_synth.tsv openroad -exit -no_splash scripts/vector_decode.tcl
+	scripts/run_check.sh $(1)_vector_decode_final env DECODE_DEF=$(2)/final/vct.def \
+	DECODE_TABLE=$(2)/checks/vector_decode_final.tsv openroad -exit -no_splash scripts/vector_decode.tcl
+endef
+
+c1-checks: c1-final
+	$(call layout_checks,c1,$(BUILD_C1),,)
+	scripts/run_check.sh c1_power_sources python3 scripts/power_sources.py --def $(BUILD_C1)/place/vct.def \
+	$(SUPPLY_FEEDS) --output signoff/vct.sources.toml --check
+
+d1-checks: d1-final
+	$(call layout_checks,d1,$(BUILD_D1),d0,70)
+	scripts/run_check.sh d1_power_sources python3 scripts/power_sources.py --def $(BUILD_D1)/place/vct.def \
+	$(SUPPLY_FEEDS) --output signoff/vct-d0.sources.toml --check
+
+# Checks on a sign-off run's extraction: P2 select reserve and the SRAM clock window
+# The window is the specification's, 5 ps before to 30 ps after the register mean.
+SRAM_WINDOW := -5 30
+
+# stepping, build folder, the sign-off's SS extraction
+define routed_checks
+	scripts/run_check.sh $(1)_p2_reserve_routed env P2_DEF=$(2)/final/vct.def P2_SPEF=$(3) P2_RUN=vct-$(1) \
+	P2_CLOCK_TREE=1 openroad -exit -no_splash scripts/p2_reserve.tcl
+	scripts/run_check.sh $(1)_sram_window env PATHS_DEF=$(2)/final/vct.def PATHS_SPEF=$(3) PATHS_CORNER=SS \
+	PATHS_WINDOW="$(SRAM_WINDOW)" openroad -exit -no_splash scripts/sram_clock_paths.tcl
+endef
+
+c1-routed-checks: c1-final
+	$(call routed_checks,c1,$(BUILD_C1),$(C1_ROUTED_SPEF))
+
+d1-routed-checks: d1-final
+	$(call routed_checks,d1,$(BUILD_D1),$(D1_ROUTED_SPEF))
+
+# Show the routed checks failing on bad inputs: the P2 reserve timed on the other layout's extraction,
+# and the SRAM clocks held to a window 10 ps shorter at its late end
+# stepping, build folder, its extraction, the other layout's extraction
+define routed_bad_inputs
+	scripts/expect_failure.sh $(1)_p2_reserve_other_spef env P2_DEF=$(2)/final/vct.def P2_SPEF=$(4) P2_RUN=vct-$(1) \
+	P2_CLOCK_TREE=1 openroad -exit -no_splash scripts/p2_reserve.tcl
+	scripts/expect_failure.sh $(1)_sram_window_short env PATHS_DEF=$(2)/final/vct.def PATHS_SPEF=$(3) \
+	PATHS_CORNER=SS PATHS_WINDOW="-5 20" openroad -exit -no_splash scripts/sram_clock_paths.tcl
+endef
+
+c1-bad-inputs: c1-final
+	$(call routed_bad_inputs,c1,$(BUILD_C1),$(C1_ROUTED_SPEF),$(D1_ROUTED_SPEF))
+
+d1-bad-inputs: d1-final
+	$(call routed_bad_inputs,d1,$(BUILD_D1),$(D1_ROUTED_SPEF),$(C1_ROUTED_SPEF))
+
+# Prove C1's synthesis and both layout netlists equal to the C1 RTL
+# D1's make keeps the copied netlist (-o), as D0's does.
+c1-equivalence: c1-final
+	$(MAKE) equivalence-synth BUILD=$(BUILD_C1) RTL_FILES="$(C1_RTL_FILES)"
+	scripts/run_check.sh c1_equivalence $(MAKE) equivalence-netlist BUILD=$(BUILD_C1) RTL_FILES="$(C1_RTL_FILES)" \
+	NETLIST=$(BUILD_C1)/final/vct.v
+
+d1-equivalence: d1-final
+	scripts/run_check.sh d1_equivalence $(MAKE) equivalence-netlist BUILD=$(BUILD_D1) RTL_FILES="$(C1_RTL_FILES)" \
+	NETLIST=$(BUILD_D1)/final/vct.v -o $(BUILD_D1)/synth/vct.v
