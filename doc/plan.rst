@@ -1029,8 +1029,11 @@ most one landing leaves P0:
 
 In rules 2 and 3 the second slot's landing must target another bank, its bank
 must be clean, no landing to it may be in P3, it must not be a drop and it
-must carry neither the row-last nor the stripe-last flag. The first slot's
-landing is then marked as passed and leaves in a later cycle, and the second
+must carry neither the row-last nor the stripe-last flag. A stripe-last
+landing in the first slot is never passed, because on a short stripe the next
+stripe's first landings can name a row that a bank still holds, not yet
+drained, for the ending stripe. The first slot's landing is then marked as
+passed and leaves in a later cycle, and the second
 slot is refilled from the queue. Landings into one bank, drops and the
 landings that release rows keep their order, so a row still drains only after
 all of its landings are stored, the stripe end is unchanged and every outcome
