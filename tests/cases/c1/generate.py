@@ -182,6 +182,62 @@ def build_changes(model, generator):
     return stripes
 
 
+# Landing rate: two stripes of 16 rows whose landings alternate between two banks. An even column
+# lands one row down and an odd column on its own row, so each bank takes a landing every 2 blocks.
+
+RATE_STRIPES = ((60, 16), (256, 16))
+RATE_CONFIDENCE = 500
+RATE_COST = 10
+RATE_ROWS = (4, 12)
+
+
+def rate_vector(column):
+    return (0, 16) if column % 2 == 0 else (0, 0)
+
+
+def build_rate(model, generator):
+    stripes = []
+    for width, height in RATE_STRIPES:
+        records = []
+        for row in range(height):
+            for column in range(width):
+                x, y = rate_vector(column)
+                records.append(model.Record(1, x, y, x, y, RATE_CONFIDENCE, 0, 0))
+        builder = generator.StripeBuilder(width, height, records)
+        for row in range(height):
+            for column in range(width):
+                candidate = model.Candidate(*rate_vector(column), RATE_COST)
+                builder.set_block(row, column, [candidate] * model.CANDIDATE_COUNT)
+        stripes.append(with_bit(builder.stripe(), 0))
+    return stripes
+
+
+def summarize_rate(model, stripes):
+    misses = []
+    tracker, results = model.run_stripes(stripes, "C1")
+    print(f"case rate: {len(stripes)} stripes")
+    for index, result in enumerate(results):
+        landings = [event for event in result.events if not event.drop_reasons]
+        measured = [event for event in landings if RATE_ROWS[0] <= event.row <= RATE_ROWS[1]]
+        misplaced = sum(event.landing_row != event.row + 1 - event.column % 2
+                        or event.landing_column != event.column for event in result.events)
+        filled = sum(event.outcome == "fill" for event in landings)
+        repeats = sum(first.landing_row % 18 == second.landing_row % 18
+                      for first, second in zip(measured, measured[1:]))
+        print(f"  stripe {index}: {result.width} x {result.height}, {len(landings)} landings, "
+              f"{filled} into empty positions, {len(result.events) - len(landings)} dropped, "
+              f"{repeats} of rows {RATE_ROWS[0]} to {RATE_ROWS[1]} next to one into the same bank")
+        if misplaced:
+            misses.append(f"rate stripe {index}: {misplaced} blocks land off the planned position")
+        if filled != len(landings):
+            misses.append(f"rate stripe {index}: a landing meets another")
+        if repeats or len(measured) != result.width * (RATE_ROWS[1] - RATE_ROWS[0] + 1):
+            misses.append(f"rate stripe {index}: the measured rows do not alternate between two banks")
+    print(f"  expected DROP_COUNT {tracker.drop_count}, STATUS {tracker.status}, "
+          f"BLOCK_COUNT {tracker.block_count}")
+    return tracker, results, misses
+
+
 def summarize(model, name, stripes):
     misses = []
     tracker, results = model.run_stripes(stripes, "C1")
@@ -222,7 +278,14 @@ def generate(model, generator, output):
         misses += case_misses
         model.write_case(output / name, stripes, tracker, results, model.C1_CASE_HEADER)
         print(f"  wrote {output / name}")
-    return list(cases), misses
+
+    # Write the rate case, which has no freeze rule to compare
+    stripes = build_rate(model, generator)
+    tracker, results, case_misses = summarize_rate(model, stripes)
+    misses += case_misses
+    model.write_case(output / "rate", stripes, tracker, results, model.C1_CASE_HEADER)
+    print(f"  wrote {output / 'rate'}")
+    return list(cases) + ["rate"], misses
 
 
 def main(argv=None):
