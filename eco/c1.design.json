@@ -70,7 +70,8 @@
       "+test=resets +seed=2",
       "+test=apb +seed=1",
       "+test=apb +seed=2",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=rate"
     ]
   },
   "spec": "doc/plan.rst",

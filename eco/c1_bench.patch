@@ -39,7 +39,15 @@
    // Random number states, one per process so that runs repeat on every simulator
    logic [31:0] rng_stream [0:3];
    logic [31:0] rng_sequence = 32'h1;
-@@ -191,6 +214,7 @@
+@@ -155,6 +178,7 @@
+   longint first_candidate_cycle = -1;
+   longint last_vector_cycle = -1;
+   longint last_activity_cycle = 0;
++  longint intake_cycle [0:MAX_WORDS-1];
+   longint watchdog_cycles = 0;
+ 
+   // Flag flips applied to the candidates of the next passes
+@@ -191,6 +215,7 @@
    longint core_rise_ps = -1;
    bit first_pass_armed = 1'b0;
    bit hold_stripe_end = 1'b0;
@@ -47,7 +55,7 @@
  
    // ---------------------------------------------------------------------------
    // Helpers
-@@ -324,10 +348,10 @@
+@@ -324,10 +349,10 @@
      end
      stripe_start[0] = 0;
      for (int s = 0; s < stripes; s++) begin
@@ -61,7 +69,7 @@
        stripe_start[s + 1] = stripe_start[s] + stripe_width[s] * stripe_height[s];
      end
      total_blocks = stripe_start[stripes];
-@@ -366,7 +390,61 @@
+@@ -366,7 +391,61 @@
      progress_step = (total_blocks >= 4096) ? 2048 : (total_blocks >= 1024 ? 512 : 128);
      $display("case %s: %0d stripes, %0d blocks, %0d drops, STATUS %0d, BLOCK_COUNT %0d", case_name, stripes, total_blocks,
               case_drops, case_status, case_block_count);
@@ -124,7 +132,7 @@
    endtask
  
    // Drop storm: a generated case in which every block's track lands 64 rows down and is dropped
-@@ -399,6 +477,73 @@
+@@ -399,6 +478,73 @@
      return word;
    endfunction
  
@@ -198,7 +206,7 @@
    function automatic logic [63:0] case_track_read(input int index);
      return storm ? {storm_hash(index), storm_hash(index + 7)} : track_reads[index];
    endfunction
-@@ -554,6 +699,8 @@
+@@ -554,6 +700,8 @@
      track_read_valid = 1'b0;
      vector_stripe = -1;
      passes_since_reset = 0;
@@ -207,7 +215,7 @@
      status_expected = 3'b000;
      flip_sync_pending = 1'b0;
      first_candidate_cycle = -1;
-@@ -595,7 +742,8 @@
+@@ -595,7 +743,8 @@
      if (index != stripe_start[s + 1] - 1) return 1'b0;
      // Hold the last drained record of a stripe until the next stripe's CONFIG has reached the core
      next_stripe = (s + 1) % stripes;
@@ -217,7 +225,15 @@
               && config_quiet_pclk >= CONFIG_SETTLE_PCLK);
    endfunction
  
-@@ -660,9 +808,10 @@
+@@ -617,6 +766,7 @@
+     if (candidate_valid && candidate_ready === 1'b1) begin
+       candidate_taken = 1'b1;
+       if (first_candidate_cycle < 0) first_candidate_cycle = core_cycle + 1;
++      if (candidate_position < total_blocks) intake_cycle[candidate_position] = core_cycle + 1;
+       candidate_position++;
+       last_activity_cycle = core_cycle;
+     end
+@@ -660,9 +810,10 @@
          if (vector_position >= stream_passes * total_blocks)
            fail($sformatf("vector %s after the last expected one", vector_text(vector_data)));
          index = vector_position % total_blocks;
@@ -229,7 +245,7 @@
          s = stripe_of(index);
          if (index == stripe_start[s]) vector_stripe = (vector_position / total_blocks) * stripes + s;
          vector_position++;
-@@ -690,9 +839,10 @@
+@@ -690,9 +841,10 @@
          if (write_position >= stream_passes * total_blocks)
            fail($sformatf("drained record %s after the last expected one", record_text(track_write_data)));
          index = write_position % total_blocks;
@@ -241,7 +257,7 @@
          write_position++;
          last_activity_cycle = core_cycle;
          if (index == stripe_start[stripe_of(index) + 1] - 1)
-@@ -862,7 +1012,7 @@
+@@ -862,7 +1014,7 @@
    endtask
  
    function automatic logic [31:0] config_target();
@@ -250,7 +266,7 @@
    endfunction
  
    // Before a stripe starts, CONFIG must hold its configuration and have crossed to the core
-@@ -939,12 +1089,27 @@
+@@ -939,12 +1091,27 @@
      stream_passes++;
    endtask
  
@@ -280,7 +296,7 @@
    task automatic run_pass(input string label);
      if (first_pass_armed) begin
        first_pass_armed = 1'b0;
-@@ -960,7 +1125,7 @@
+@@ -960,7 +1127,7 @@
  
    function automatic logic [31:0] expected_drops();
      longint drops;
@@ -289,7 +305,63 @@
      return (drops > 65535) ? 32'd65535 : 32'(drops);
    endfunction
  
-@@ -1119,7 +1284,7 @@
+@@ -1033,6 +1200,55 @@
+     $display("FIGURE cycles_per_block %0.2f", cycles_per_block);
+   endtask
+ 
++  // ---------------------------------------------------------------------------
++  // Test: landing rate
++
++  // Every stream is served in every cycle, so a row may take no more than the front end's W + 1 cycles
++  // of candidate intake at L = 8 (Tracker specification, Throughput). The rows from 4 up to 12 lie clear
++  // of the fill at the stripe start and of the drops below the last row, and an even count of them keeps
++  // the mean fair to a pattern that repeats every two rows.
++  localparam int RATE_FIRST_ROW = 4;
++  localparam int RATE_END_ROW = 12;
++
++  task automatic test_rate();
++    logic [31:0] data;
++    longint cycles;
++    longint longest;
++    int base;
++    int width;
++    int slow_rows;
++    string rows;
++    power_on(1'b0);
++    read_core(ADDR_STATUS, data);
++    if (data !== 32'h0) fail($sformatf("STATUS read %08h before the first stripe", data));
++    $display("rate: CONFIG %08h and a STATUS read before the first candidate, %0.1f ns", config_value, $realtime);
++    run_pass("rate");
++    check_end_registers("rate");
++
++    // Time each row from the intake of its first block to that of the next row's
++    slow_rows = 0;
++    for (int s = 0; s < stripes; s++) begin
++      width = stripe_width[s];
++      base = stripe_start[s];
++      if (stripe_height[s] <= RATE_END_ROW) fail($sformatf("stripe %0d has no row %0d", s, RATE_END_ROW));
++      longest = 0;
++      rows = "";
++      for (int r = RATE_FIRST_ROW; r < RATE_END_ROW; r++) begin
++        cycles = intake_cycle[base + (r + 1) * width] - intake_cycle[base + r * width];
++        rows = {rows, $sformatf(" %0d", cycles)};
++        if (cycles > longest) longest = cycles;
++        if (cycles > width + 1) slow_rows++;
++      end
++      $display("rate: stripe %0d, W %0d, cycles of rows %0d to %0d:%s (limit %0d)", s, width, RATE_FIRST_ROW,
++               RATE_END_ROW - 1, rows, width + 1);
++      $display("FIGURE cycles_per_row_w%0d %0.2f", width,
++               real'(intake_cycle[base + RATE_END_ROW * width] - intake_cycle[base + RATE_FIRST_ROW * width])
++               / real'(RATE_END_ROW - RATE_FIRST_ROW));
++      $display("FIGURE longest_row_w%0d %0d", width, longest);
++    end
++    if (slow_rows > 0) fail($sformatf("landing rate: %0d rows took more than W + 1 cycles of candidate intake", slow_rows));
++  endtask
++
+   // Test: a case at full rate or under random traffic, with counter reads along the way
+   task automatic test_case_run(input string what);
+     power_on(1'b1);
+@@ -1119,7 +1335,7 @@
      wait_position(by_drain, target);
      if (kind == 3) begin
        // Make another stripe size the last load that reaches the core before the reset
@@ -298,7 +370,7 @@
        repeat (CONFIG_SETTLE_PCLK) @(negedge pclk);
      end
      align_async();
-@@ -1296,14 +1461,44 @@
+@@ -1296,14 +1512,44 @@
      wait_config_settled();
    endtask
  
@@ -345,7 +417,7 @@
      run_pass("first pass");
      check_end_registers("first pass");
  
-@@ -1329,6 +1524,8 @@
+@@ -1329,6 +1575,8 @@
        $display("resets: sweep %0d of 3 done (0 rst_n, 1 presetn, 2 both), %0.1f ns", kind, $realtime);
      end
  
@@ -354,7 +426,7 @@
      // Synchronizer bypass in test_mode: each reset acts at the next edge
      test_mode = 1'b1;
      $display("resets: test_mode set, %0.1f ns", $realtime);
-@@ -1345,6 +1542,12 @@
+@@ -1345,6 +1593,12 @@
      $display("resets: %0d stream restarts", restarts);
    endtask
  
@@ -367,7 +439,7 @@
    // ---------------------------------------------------------------------------
    // Test: registers over APB
  
-@@ -1460,6 +1663,7 @@
+@@ -1460,6 +1714,7 @@
      run_pass($sformatf("frame start set on block %0d", flip_frame_index));
      flip_frame_index = -1;
      check_end_registers("frame-start flag set");
@@ -375,7 +447,7 @@
      clear_status(32'h0000_0001);
      check_end_registers("SYNC_ERROR cleared");
  
-@@ -1599,6 +1803,170 @@
+@@ -1599,6 +1854,170 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -546,16 +618,18 @@
    // Main
  
    initial begin : main
-@@ -1611,6 +1979,8 @@
+@@ -1610,7 +2029,9 @@
+       if (test_name == "apb") case_name = "resets";
        else case_name = test_name;
      end
-     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/b0/", case_name};
+-    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/b0/", case_name};
++    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {(test_name == "rate") ? "tests/cases/c1/" : "tests/cases/b0/", case_name};
 +    if (!$value$plusargs("freeze_case_dir=%s", freeze_case_dir)) freeze_case_dir = {"tests/cases/c1/", case_name};
 +    if (!$value$plusargs("changes_dir=%s", changes_dir)) changes_dir = "tests/cases/c1/changes";
  
      // Clocks, with a seed-dependent phase of pclk
      clk_period_ps = longint'(period_ns * 1000.0);
-@@ -1628,6 +1998,7 @@
+@@ -1628,6 +2049,7 @@
      $display("vct_tb: test %s, case %s, seed %0d, clk %0d ps, pclk 5000 ps at phase %0d ps", test_name, case_name, seed,
               clk_period_ps, pclk_phase_ps);
      load_case();
@@ -563,11 +637,14 @@
      if (failed) begin
        #1;
        $finish;
-@@ -1650,6 +2021,7 @@
+@@ -1650,8 +2072,10 @@
          background_reads = 1'b1;
          config_decoy = test_name == "stripes";
          test_case_run(test_name);
 +        if (test_name == "periodic") test_freeze_off();
        end
        "resets": test_resets();
++      "rate": test_rate();
        "apb": test_apb();
+       default: fail({"unknown test ", test_name});
+     endcase

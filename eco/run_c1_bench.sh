@@ -3,37 +3,47 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# --sources c0 runs the C1 bench on C0's sources, which have no FREEZE_OFF. Every run that uses the
-# bit must then fail and every other run must pass.
+# --sources c0 runs the C1 bench on C0's sources, which have no FREEZE_OFF and one P0 slot. Every run
+# that uses the bit and the rate run must then fail, and every other run must pass. --sources metal runs
+# it on the RTL of the metal-only ECO (C0's sources with eco/c1_rtl.patch, in BUILD_C1/metal), which has
+# the bit but one P0 slot, so the rate run alone must fail there. --only PATTERN picks runs by grep -E.
 sources=c1
-if [ "${1:-}" = "--sources" ]; then
-    sources=${2:-}
-fi
+only=""
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --sources) sources=${2:-}; shift ;;
+        --only) only=${2:-}; shift ;;
+        *) echo "c1 bench: unknown option $1"; exit 1 ;;
+    esac
+    shift
+done
+copy=${BUILD_C1:-build/c1}
+source_copy=$copy
 case "$sources" in
     c1) sources_design=eco/c1.design.json ;;
     c0) sources_design=c0/c0.design.json ;;
-    *) echo "c1 bench: --sources takes c1 or c0"; exit 1 ;;
+    metal) sources_design=eco/c1.design.json; source_copy=$copy/metal ;;
+    *) echo "c1 bench: --sources takes c1, c0 or metal"; exit 1 ;;
 esac
 
 design=${C1_DESIGN:-eco/c1.design.json}
-copy=${BUILD_C1:-build/c1}
 out=$copy/bench
-[ "$sources" = c0 ] && out=$copy/bench_c0
+[ "$sources" != c1 ] && out=$copy/bench_$sources
 budget=${BENCH_BUDGET_S:-40}
 period_ns=0.667
 mkdir -p "$out/logs"
 
 # Take the runs from the C1 design file and the sources from the chosen one, with the C1 copy moved to BUILD_C1
-if ! python3 - "$design" "$sources_design" "$copy" "$out" <<'PYTHON'
+if ! python3 - "$design" "$sources_design" "$copy" "$source_copy" "$out" <<'PYTHON'
 import json
 import sys
-design, sources_design, copy, out = sys.argv[1:]
+design, sources_design, copy, source_copy, out = sys.argv[1:]
 data = json.load(open(design))
-def moved(path):
-    return copy + path[len("build/c1"):] if path.startswith("build/c1/") else path
-files = [moved(path) for path in json.load(open(sources_design))["files"]]
+def moved(path, folder):
+    return folder + path[len("build/c1"):] if path.startswith("build/c1/") else path
+files = [moved(path, source_copy) for path in json.load(open(sources_design))["files"]]
 files += ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.v"]
-files += [moved(path) for path in data["bench"]["files"]]
+files += [moved(path, copy) for path in data["bench"]["files"]]
 open(out + "/bench.f", "w").write("\n".join(files) + "\n")
 open(out + "/runs.txt", "w").write("\n".join(data["bench"]["plusargs"]) + "\n")
 PYTHON
@@ -47,7 +57,16 @@ while read -r file; do
         exit 1
     fi
 done < "$out/bench.f"
+if [ -n "$only" ]; then
+    grep -E -- "$only" "$out/runs.txt" > "$out/runs.selected" || true
+    mv "$out/runs.selected" "$out/runs.txt"
+    echo "c1 bench: only the runs that match $only"
+fi
 count=$(grep -c . "$out/runs.txt")
+if [ "$count" -eq 0 ]; then
+    echo "c1 bench: FAIL, no run selected"
+    exit 1
+fi
 
 # Build
 # Compile the model without optimization, as C0's bench does: its evaluation is one very large
@@ -64,10 +83,13 @@ fi
 echo "c1 bench: built in $(( $(date +%s) - start )) s"
 
 # Run each entry and judge it by its last line
+# Off the C1 sources a run that is expected to fail must fail, and the rate run must fail on its rate
+# alone, after every vector, record and end register has matched.
 failures=0
 unexpected=0
 total=0
 index=0
+workload_ran=0
 printf '%-32s %-6s %8s  %s\n' run result seconds figures
 while read -r plusargs; do
     index=$((index + 1))
@@ -82,23 +104,36 @@ while read -r plusargs; do
     total=$(echo "$total + $seconds" | bc)
     last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
     figures=$(grep -E '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-    uses_bit=0
-    echo "$plusargs" | grep -qE 'test=(periodic|resets|apb)' && uses_bit=1
+    [ "$plusargs" = "+test=workload" ] && workload_ran=1
+    rate_run=0
+    echo "$plusargs" | grep -qE 'test=rate' && rate_run=1
+    expect_fail=0
+    [ "$sources" = c0 ] && echo "$plusargs" | grep -qE 'test=(periodic|resets|apb)' && expect_fail=1
+    [ "$sources" != c1 ] && [ $rate_run -eq 1 ] && expect_fail=1
     if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE '^BENCH FAIL|^%Error|Assertion failed' "$log"; then
         printf '%-32s %-6s %8.2f  %s\n' "$plusargs" PASS "$seconds" "$figures"
-        [ "$sources" = c0 ] && [ $uses_bit -eq 1 ] && unexpected=$((unexpected + 1))
+        [ $expect_fail -eq 1 ] && unexpected=$((unexpected + 1))
     else
         printf '%-32s %-6s %8.2f  exit %s, %s\n' "$plusargs" FAIL "$seconds" "$code" "$log"
+        [ -n "$figures" ] && echo "    figures: $figures"
+        grep -E '^rate: stripe' "$log"
         grep -E '^BENCH FAIL|^%Error|Assertion failed' "$log" | head -n 3
         failures=$((failures + 1))
-        [ "$sources" = c0 ] && [ $uses_bit -eq 0 ] && unexpected=$((unexpected + 1))
+        if [ $expect_fail -eq 0 ]; then
+            unexpected=$((unexpected + 1))
+        elif [ $rate_run -eq 1 ] && ! grep -qE '^BENCH FAIL: landing rate: ' "$log"; then
+            echo "    the rate run failed on something other than its rate"
+            unexpected=$((unexpected + 1))
+        fi
     fi
 done < "$out/runs.txt"
 
 # Hold the workload to the stated throughput
 workload_log=$out/logs/test=workload.log
 throughput=$(sed -n 's/^FIGURE cycles_per_block //p' "$workload_log" 2>/dev/null)
-if [ -z "$throughput" ]; then
+if [ $workload_ran -eq 0 ]; then
+    echo "c1 bench: the workload run was not selected, so its throughput is unchecked"
+elif [ -z "$throughput" ]; then
     echo "c1 bench: FAIL, the workload run gave no cycles_per_block"
     failures=$((failures + 1))
     unexpected=$((unexpected + 1))
@@ -115,13 +150,17 @@ if [ "$(echo "$total > $budget" | bc)" -eq 1 ]; then
     unexpected=$((unexpected + 1))
 fi
 
-# On C0's sources only the runs that use FREEZE_OFF may fail
-if [ "$sources" = c0 ]; then
+# Off the C1 sources only the runs expected to fail may fail
+case "$sources" in
+    c0) where="C0's sources"; expected="those that use FREEZE_OFF, and the rate run on the cycles a row of one P0 slot" ;;
+    metal) where="the metal ECO's RTL"; expected="the rate run, on the cycles a row of one P0 slot" ;;
+esac
+if [ "$sources" != c1 ]; then
     if [ $unexpected -ne 0 ]; then
-        echo "c1 bench on C0's sources: FAIL, $unexpected runs did not end as expected"
+        echo "c1 bench on $where: FAIL, $unexpected runs did not end as expected"
         exit 1
     fi
-    echo "c1 bench on C0's sources: PASS, the $failures runs that use FREEZE_OFF failed and the others passed"
+    echo "c1 bench on $where: PASS, $failures of $count runs failed as expected ($expected), the others passed"
     exit 0
 fi
 if [ $failures -ne 0 ]; then

@@ -121,7 +121,7 @@ project script.
 | `make equivalence`, `make b0-equivalence`, `make c0-equivalence`, `make d0-equivalence`, `make c1-equivalence`, `make d1-equivalence` | each stepping's netlists against its RTL |
 | `make c0-access-check`, `make c0-power-budget-check` | every C0 SRAM access held to its reason, and C0's expected power |
 | `make xor XOR_A=... XOR_B=...` | base-layer XOR of two streams |
-| `make bad-inputs`, `make d0-bad-inputs`, `make c1-bad-inputs`, `make d1-bad-inputs`, `make views-bad`, `make c1-bench-bad`, `make port-skew-bad` | each check failing on a bad input |
+| `make bad-inputs`, `make d0-bad-inputs`, `make c1-bad-inputs`, `make d1-bad-inputs`, `make views-bad`, `make c1-bench-bad`, `make c1-rate-bad`, `make port-skew-bad` | each check failing on a bad input |
 | `make mutant-proof`, `make c1-mutant-proof`, `tests/unit/evaluation/run.sh [--bad]` | the proof for the surviving mutant on A0's and on C1's sources, and that of a lane's total with all nine tracks valid (about 8 minutes), each with its bad input |
 | `make picture`, `make c0-picture`, `make d0-picture`, `make c1-picture`, `make d1-picture`, `make model` | layout pictures, the Murphi models |
 
