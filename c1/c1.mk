@@ -120,3 +120,68 @@ c1-equivalence: c1-final
 d1-equivalence: d1-final
 	scripts/run_check.sh d1_equivalence $(MAKE) equivalence-netlist BUILD=$(BUILD_D1) RTL_FILES="$(C1_RTL_FILES)" \
 	NETLIST=$(BUILD_D1)/final/vct.v -o $(BUILD_D1)/synth/vct.v
+
+# SRAM accesses of the C1 RTL, each held to its reason, in every run of the C1 bench
+# C0's checker takes a landing read from the first slot alone. The C1 copy also takes one from the
+# second slot, at that slot's row, and the make stops if either term is not found.
+C1_CHECK := $(BUILD_C1)/access_check
+
+$(C1_CHECK)/access_count.sv: c0/access_count.sv
+	mkdir -p $(@D)
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	advance = "wire        landing_advance = bench.dut.u_write_band.p0_advance === 1'"'"'b1\n"; \
+	row = "wire [11:0] landing_row     = {1'"'"'b0, bench.dut.u_write_band.p0_row};"; \
+	assert text.count(advance) == 1 and text.count(row) == 1, "access check: a landing term to widen was not found"; \
+	text = text.replace(advance, "wire        second_advance  = bench.dut.u_write_band.p0_second_advance === 1'"'"'b1;\n    " \
+	+ "wire        landing_advance = second_advance | bench.dut.u_write_band.p0_advance === 1'"'"'b1\n"); \
+	text = text.replace(row, "wire [11:0] landing_row     = second_advance ? {1'"'"'b0, bench.dut.u_write_band.p0_second_row}\n" \
+	+ "                                               : {1'"'"'b0, bench.dut.u_write_band.p0_row};"); \
+	open(sys.argv[2], "w").write(text)' $< $@
+
+$(C1_CHECK)/count.f: eco/c1.design.json $(C1_CHECK)/access_count.sv
+	python3 -c 'import json, sys; copy = sys.argv[2]; \
+	files = [copy + path[len("build/c1"):] if path.startswith("build/c1/") else path \
+	for path in json.load(open(sys.argv[1]))["files"]]; \
+	print("\n".join(files + ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.v", \
+	copy + "/tb/vct_tb.sv", sys.argv[3]]))' $< $(BUILD_C1) $(C1_CHECK)/access_count.sv > $@
+
+$(C1_CHECK)/runs.txt: eco/c1.design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< > $@
+
+.PHONY: c1-access-check
+c1-access-check: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/tb/.patched $(C1_CHECK)/count.f $(C1_CHECK)/runs.txt
+	rm -rf $(C1_CHECK)/good
+	$(MAKE) --no-print-directory bench-runs BENCH_BUILD=$(C1_CHECK)/good BENCH_FILES=$(C1_CHECK)/count.f \
+	BENCH_TOP=vct_access_count BENCH_RUNS=$(C1_CHECK)/runs.txt BENCH_LABEL=check
+	@passed=0; \
+	for log in $$(find $(C1_CHECK)/good -name 'check.*.log' | sort); do \
+	    verdict=$$(grep -h '^access check: PASS' $$log); \
+	    echo "$$(basename $$log .log): $${verdict:-no verdict}"; \
+	    [ -n "$$verdict" ] && passed=$$((passed + 1)); \
+	done; \
+	runs=$$(grep -c . $(C1_CHECK)/runs.txt); \
+	if [ $$passed -ne $$runs ]; then echo "c1 access check: FAIL, $$passed of $$runs runs passed"; exit 1; fi; \
+	echo "c1 access check: PASS, $$runs runs"
+
+# Show the C1 check failing where it takes C0's landing terms: the reads of landings that leave from the
+# second slot in the rate run then have no reason
+$(C1_CHECK)/first_slot/count.f: $(C1_CHECK)/count.f c0/access_count.sv
+	mkdir -p $(@D)
+	sed 's#^$(C1_CHECK)/access_count.sv$$#c0/access_count.sv#' $< > $@
+	grep -qx 'c0/access_count.sv' $@
+
+.PHONY: c1-access-check-bad
+c1-access-check-bad: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/tb/.patched $(C1_CHECK)/first_slot/count.f
+	rm -rf $(C1_CHECK)/first_slot/runs
+	echo '+test=rate' > $(C1_CHECK)/first_slot/runs.txt
+	@echo "c1 access check: C0's landing terms on the C1 RTL, the check must fail"
+	@$(MAKE) --no-print-directory bench-runs BENCH_BUILD=$(C1_CHECK)/first_slot/runs BENCH_FILES=$(C1_CHECK)/first_slot/count.f \
+	BENCH_TOP=vct_access_count BENCH_RUNS=$(C1_CHECK)/first_slot/runs.txt BENCH_LABEL=first; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -qs 'read with no advancing landing' $$(find $(C1_CHECK)/first_slot/runs -name 'first.*.log'); then \
+	    echo "c1 access check: PASS, the second slot's reads were refused without their term"; \
+	else \
+	    echo "c1 access check: FAIL, the reads of the second slot were not caught"; \
+	    exit 1; \
+	fi
