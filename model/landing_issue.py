@@ -5,7 +5,7 @@
 # (A0 to D0) or two (C1 and D1), and the port rule, under which a landing may not leave P0 while one
 # into its bank that left 3 cycles before is in P3. Banks are numbers, and every landing is clean.
 # It prints the cycles a landing of the specification's table and the cycles a row of the two-bank
-# stripes of the bench's landing-rate run.
+# stripes of the bench's landing-rate run, in both phases.
 
 import argparse
 import itertools
@@ -19,31 +19,25 @@ def run(banks, arrivals, slots_per_p0):
     left = {}
     history = {}
     slots = []
-    passed = set()
     head = None
     store = []
     arrived = 0
     cycle = 0
-    last_was_passed = False
     while len(left) < count and cycle < 10 * count + 100:
         leaving = None
         if slots:
             first = slots[0]
             second = slots[1] if len(slots) > 1 else None
             first_busy = history.get(cycle - 3) == banks[first]
-            second_ready = (second is not None and banks[second] != banks[first]
-                            and history.get(cycle - 3) != banks[second])
-            follows = last_was_passed and history.get(cycle - 1) == banks[first]
-            if first_busy:
-                if second_ready:
-                    leaving = second
-                    passed.add(first)
-            elif follows and second_ready:
-                leaving = second
-                passed.add(first)
-            else:
+
+            # The second goes first only where it would meet the port rule itself behind the first
+            second_passes = (second is not None and banks[second] != banks[first]
+                             and history.get(cycle - 3) != banks[second]
+                             and history.get(cycle - 1) == banks[second])
+            if not first_busy:
                 leaving = first
-            last_was_passed = leaving == first and first in passed
+            elif second_passes:
+                leaving = second
         if leaving is not None:
             left[leaving] = cycle
             history[cycle] = banks[leaving]
@@ -81,14 +75,14 @@ def steady_rate(pattern, slots_per_p0, count=4200):
     return (times[-1] - times[0] + 1) / (count // 2)
 
 
-def stripe(width, height):
-    """Even columns land one row down, odd columns on their own row, one slot a row."""
+def stripe(width, height, phase):
+    """Columns of one parity land one row down, the others on their own row, one slot a row."""
     banks = []
     arrivals = []
     cycle = 0
     for row in range(height):
         for column in range(width):
-            target = row + 1 if column % 2 == 0 else row
+            target = row + 1 if column % 2 == phase else row
             banks.append(target % 18)
             arrivals.append(cycle)
             cycle += 1
@@ -111,13 +105,15 @@ def main():
         print(f"{name:40s} {steady_rate(pattern, 1):9.3f} {steady_rate(pattern, 2):9.3f}")
 
     # Cycles a row of the landing-rate stripes, rows 4 to 12
-    for width in (60, 256):
-        banks, arrivals = stripe(width, 16)
-        for slots_per_p0 in (1, 2):
-            left = run(banks, arrivals, slots_per_p0)
-            ends = [max(left[row * width + column] for column in range(width)) for row in range(16)]
-            rows = [ends[row] - ends[row - 1] for row in range(5, 13)]
-            print(f"stripe W = {width}, {slots_per_p0} slot(s): {sum(rows) / len(rows):.1f} cycles a row")
+    for phase, name in ((0, "even"), (1, "odd")):
+        for width in (60, 256):
+            banks, arrivals = stripe(width, 16, phase)
+            for slots_per_p0 in (1, 2):
+                left = run(banks, arrivals, slots_per_p0)
+                ends = [max(left[row * width + column] for column in range(width)) for row in range(16)]
+                rows = [ends[row] - ends[row - 1] for row in range(5, 13)]
+                print(f"stripe W = {width}, {name} columns one row down, {slots_per_p0} slot(s): "
+                      f"{sum(rows) / len(rows):.1f} cycles a row")
 
     if not arguments.patterns:
         return
