@@ -34,6 +34,7 @@ module vct_write_band (
     // Bank state seen by the pipeline
     wire [BANKS-1:0]    bank_match_head;
     wire [BANKS-1:0]    bank_match_held;
+    wire [BANKS-1:0]    bank_match_second;
     wire [16*BANKS-1:0] bank_read_group;
     wire [64*BANKS-1:0] bank_read_data;
     wire [BANKS-1:0]    bank_clear;
@@ -54,6 +55,19 @@ module vct_write_band (
     reg [10:0]      p0_source_row;
     reg             p0_row_last;
     reg             p0_stripe_last;
+
+    reg             p0_second_valid;
+    reg             p0_second_drop;
+    reg [BANKS-1:0] p0_second_bank;
+    reg             p0_second_clean;
+    reg             p0_second_busy;
+    reg             p0_second_pass;
+    reg [10:0]      p0_second_row;
+    reg [7:0]       p0_second_column;
+    reg [63:0]      p0_second_record;
+    reg [10:0]      p0_second_source_row;
+    reg             p0_second_row_last;
+    reg             p0_second_stripe_last;
 
     reg             p1_valid;
     reg             p1_drop;
@@ -115,52 +129,111 @@ module vct_write_band (
     reg             drain_register_valid;
     reg             drain_position_filled;
 
-    // P0 advance
-    // The clean and busy flags are registered a cycle ahead, so the advance, the take from the
-    // queue and the bank read start a few gates from flip-flops.
-    wire p0_advance = p0_valid & ~stripe_closed & (p0_drop | (p0_clean & ~p0_busy));
-    wire p0_load    = ~p0_valid | p0_advance;
+    // P0 issue
+    // The clean, busy and pass flags are registered a cycle ahead, so both issues, the take from the
+    // queue and the bank read start a few gates from flip-flops. The second slot issues only while the
+    // first waits for the port alone, so at most one landing leaves P0 in a cycle.
+    wire p0_advance        = p0_valid & ~stripe_closed & (p0_drop | (p0_clean & ~p0_busy));
+    wire p0_port_wait      = p0_valid & ~p0_drop & p0_clean & p0_busy;
+    wire p0_second_advance = p0_port_wait & ~stripe_closed & p0_second_valid & p0_second_clean & ~p0_second_busy
+                           & p0_second_pass;
+    wire p0_leave          = p0_advance | p0_second_advance;
 
-    assign head_take = head_valid & p0_load;
+    wire [BANKS-1:0] bank_read = (p0_bank & {BANKS{p0_advance}}) | (p0_second_bank & {BANKS{p0_second_advance}});
 
-    wire [BANKS-1:0] bank_read = p0_bank & {BANKS{p0_advance}};
+    // Slot moves
+    // The first slot refills from the second when it leaves, else from the queue head once empty.
+    // The second slot takes the head whenever a slot is free after the move.
+    wire p0_shift       = p0_advance & p0_second_valid;
+    wire p0_load        = ~p0_valid | (p0_advance & ~p0_second_valid);
+    wire p0_second_load = p0_valid & (p0_second_valid ? p0_leave : ~p0_advance);
+    wire p0_take        = head_valid & p0_load;
+    wire p0_second_take = head_valid & p0_second_load;
 
-    // Clean-bank and port checks for the landing in P0 next cycle
+    assign head_take = head_valid & (~p0_second_valid | p0_leave);
+
+    // Clean-bank and port checks for both slots next cycle
     // At most one bank row register equals a row, so the match word is the bank select. The checks
     // see this cycle's row registers, so a bank that comes clean at this edge is seen a cycle late.
     // A stale match cannot occur: a row drains only after every landing into it is stored, and the
-    // landing that waits in P0 over a stripe end targets a row of 0 to 8, whose register then holds
-    // either its start value or a drained row.
-    wire [BANKS-1:0] bank_if_load = bank_match_head & {BANKS{~head_drop}};
-    wire [BANKS-1:0] bank_if_hold = bank_match_held & {BANKS{~p0_drop}};
-    wire             clean_if_load = |bank_match_head;
-    wire             clean_if_hold = |bank_match_held;
+    // landings that wait in P0 over a stripe end are the next stripe's first two, which target rows
+    // 0 to 9, whose registers then hold either their start value or a drained row.
+    wire [BANKS-1:0] bank_if_load   = bank_match_head   & {BANKS{~head_drop}};
+    wire [BANKS-1:0] bank_if_second = bank_match_second & {BANKS{~p0_second_drop}};
+    wire [BANKS-1:0] bank_if_hold   = bank_match_held   & {BANKS{~p0_drop}};
+    wire             clean_if_load   = |bank_match_head;
+    wire             clean_if_second = |bank_match_second;
+    wire             clean_if_hold   = |bank_match_held;
 
     // The landing in P2 now is the one in P3 next cycle
-    wire busy_if_load = |(bank_match_head & p2_bank);
-    wire busy_if_hold = |(bank_match_held & p2_bank);
+    wire busy_if_load   = |(bank_match_head & p2_bank);
+    wire busy_if_second = |(bank_match_second & p2_bank);
+    wire busy_if_hold   = |(bank_match_held & p2_bank);
+
+    wire [BANKS-1:0] p0_bank_next  = p0_load  ? bank_if_load
+                                   : p0_shift ? bank_if_second
+                                   :            bank_if_hold;
+    wire             p0_clean_next = p0_load  ? clean_if_load
+                                   : p0_shift ? clean_if_second
+                                   :            clean_if_hold;
+    wire             p0_busy_next  = p0_load  ? busy_if_load
+                                   : p0_shift ? busy_if_second
+                                   :            busy_if_hold;
+    wire             p0_stripe_last_next = p0_load  ? head_stripe_last
+                                         : p0_shift ? p0_second_stripe_last
+                                         :            p0_stripe_last;
+
+    wire [BANKS-1:0] p0_second_bank_next        = p0_second_load ? bank_if_load     : bank_if_second;
+    wire             p0_second_clean_next       = p0_second_load ? clean_if_load    : clean_if_second;
+    wire             p0_second_busy_next        = p0_second_load ? busy_if_load     : busy_if_second;
+    wire             p0_second_drop_next        = p0_second_load ? head_drop        : p0_second_drop;
+    wire             p0_second_row_last_next    = p0_second_load ? head_row_last    : p0_second_row_last;
+    wire             p0_second_stripe_last_next = p0_second_load ? head_stripe_last : p0_second_stripe_last;
+
+    // Second slot pass
+    // The second landing passes only into another bank, and drops and row releases keep their order.
+    // A stripe-last landing in the first slot is never passed either, because on a short stripe the
+    // next stripe's landing can name a row that a bank still holds, undrained, for the ending stripe.
+    wire p0_second_pass_next = ~|(p0_bank_next & p0_second_bank_next) & ~p0_second_drop_next
+                             & ~p0_second_row_last_next & ~p0_second_stripe_last_next & ~p0_stripe_last_next;
 
     always @(posedge clk) begin
         if (reset) begin
-            p0_valid <= 1'b0;
-            p0_bank  <= {BANKS{1'b0}};
-            p0_clean <= 1'b0;
-            p0_busy  <= 1'b0;
-        end else if (p0_load) begin
-            p0_valid <= head_valid;
-            p0_bank  <= bank_if_load;
-            p0_clean <= clean_if_load;
-            p0_busy  <= busy_if_load;
+            p0_valid        <= 1'b0;
+            p0_bank         <= {BANKS{1'b0}};
+            p0_clean        <= 1'b0;
+            p0_busy         <= 1'b0;
+            p0_second_valid <= 1'b0;
+            p0_second_bank  <= {BANKS{1'b0}};
+            p0_second_clean <= 1'b0;
+            p0_second_busy  <= 1'b0;
+            p0_second_pass  <= 1'b0;
         end else begin
-            p0_bank  <= bank_if_hold;
-            p0_clean <= clean_if_hold;
-            p0_busy  <= busy_if_hold;
+            if (p0_load)
+                p0_valid <= head_valid;
+            if (p0_second_load)
+                p0_second_valid <= head_valid;
+            p0_bank         <= p0_bank_next;
+            p0_clean        <= p0_clean_next;
+            p0_busy         <= p0_busy_next;
+            p0_second_bank  <= p0_second_bank_next;
+            p0_second_clean <= p0_second_clean_next;
+            p0_second_busy  <= p0_second_busy_next;
+            p0_second_pass  <= p0_second_pass_next;
         end
     end
 
-    // Queue head into P0
+    // Queue head or second slot into the first slot
     always @(posedge clk) begin
-        if (head_take) begin
+        if (p0_shift) begin
+            p0_drop        <= p0_second_drop;
+            p0_row         <= p0_second_row;
+            p0_column      <= p0_second_column;
+            p0_record      <= p0_second_record;
+            p0_source_row  <= p0_second_source_row;
+            p0_row_last    <= p0_second_row_last;
+            p0_stripe_last <= p0_second_stripe_last;
+        end else if (p0_take) begin
             p0_drop        <= head_drop;
             p0_row         <= head_row;
             p0_column      <= head_column;
@@ -171,14 +244,32 @@ module vct_write_band (
         end
     end
 
-    wire [3:0] p0_group_next = head_take ? head_column[7:4] : p0_column[7:4];
+    // Queue head into the second slot
+    always @(posedge clk) begin
+        if (p0_second_take) begin
+            p0_second_drop        <= head_drop;
+            p0_second_row         <= head_row;
+            p0_second_column      <= head_column;
+            p0_second_record      <= head_record;
+            p0_second_source_row  <= head_source_row;
+            p0_second_row_last    <= head_row_last;
+            p0_second_stripe_last <= head_stripe_last;
+        end
+    end
+
+    wire [3:0] p0_group_next        = p0_load        ? head_column[7:4]
+                                    : p0_shift       ? p0_second_column[7:4]
+                                    :                  p0_column[7:4];
+    wire [3:0] p0_second_group_next = p0_second_load ? head_column[7:4] : p0_second_column[7:4];
 
     // P0 valid-vector read, first step
     // The 16-bit group of the target bank is read in P0 and the bit in P1, so the read misses the
     // stores sampled at the edges that close P0, P1 and P2. The port rule keeps the first, from P3,
     // out of this bank, and P2 takes the other two from P4 and P3 by the bypass, valid bit included.
     // The group is merged over the six banks of a macro channel in P0 and over the channels in P1,
-    // so the P0 read stays inside the channel.
+    // so the P0 read stays inside the channel. The merge takes the bank of the slot that issues.
+    wire [BANKS-1:0] p0_issue_bank = p0_second_advance ? p0_second_bank : p0_bank;
+
     reg [16*CHANNELS-1:0] p0_channel_group;
     integer               group_index;
     integer               group_channel;
@@ -187,7 +278,7 @@ module vct_write_band (
         for (group_index = 0; group_index < BANKS; group_index = group_index + 1) begin
             group_channel = group_index / CHANNEL_BANKS;
             p0_channel_group[16*group_channel +: 16] = p0_channel_group[16*group_channel +: 16]
-                                                     | (bank_read_group[16*group_index +: 16] & {16{p0_bank[group_index]}});
+                                                     | (bank_read_group[16*group_index +: 16] & {16{p0_issue_bank[group_index]}});
         end
     end
 
@@ -197,19 +288,20 @@ module vct_write_band (
             p1_valid <= 1'b0;
             p1_bank  <= {BANKS{1'b0}};
         end else begin
-            p1_valid <= p0_advance;
+            p1_valid <= p0_leave;
             p1_bank  <= bank_read;
         end
     end
 
+    // The second slot issues no drop and no last flag
     always @(posedge clk) begin
-        p1_drop          <= p0_drop;
-        p1_row           <= p0_row;
-        p1_column        <= p0_column;
-        p1_record        <= p0_record;
-        p1_source_row    <= p0_source_row;
-        p1_row_last      <= p0_row_last;
-        p1_stripe_last   <= p0_stripe_last;
+        p1_drop          <= p0_drop & ~p0_second_advance;
+        p1_row           <= p0_second_advance ? p0_second_row        : p0_row;
+        p1_column        <= p0_second_advance ? p0_second_column     : p0_column;
+        p1_record        <= p0_second_advance ? p0_second_record     : p0_record;
+        p1_source_row    <= p0_second_advance ? p0_second_source_row : p0_source_row;
+        p1_row_last      <= p0_row_last & ~p0_second_advance;
+        p1_stripe_last   <= p0_stripe_last & ~p0_second_advance;
         p1_channel_group <= p0_channel_group;
     end
 
@@ -516,14 +608,18 @@ module vct_write_band (
             end
 
             assign bank_match_head[b] = row_register == {1'b0, head_row};
-            assign bank_match_held[b] = row_register == {1'b0, p0_row};
+            assign bank_match_held[b]   = row_register == {1'b0, p0_row};
+            assign bank_match_second[b] = row_register == {1'b0, p0_second_row};
 
             // Port select
+            // Both slots target this bank only where the second cannot issue, so the first slot's
+            // column is taken wherever its bank bit is set.
             wire       sram_write   = p3_bank[b];
             wire       sram_enable  = sram_write | (drain_here[b] & drain_room) | bank_read[b];
             wire [7:0] sram_address = sram_write    ? p3_column
                                     : drain_here[b] ? drain_column
-                                    :                 p0_column;
+                                    : p0_bank[b]    ? p0_column
+                                    :                 p0_second_column;
 
             vct_sram_256x64 u_sram (
                 .clk          (clk),
@@ -535,17 +631,19 @@ module vct_write_band (
                 .read_data    (bank_read_data[64*b +: 64])
             );
 
-            // Valid vector, read by the drain or by the landing in P0
+            // Valid vector, read by the drain or by a landing in P0
             // The group select is registered per bank from the next drain and P0 state, so the read
-            // starts at a local register.
+            // starts at a local register. The first slot's group wins where both slots target the bank.
             reg [3:0] read_group_select;
             reg [7:0] set_column;
 
             always @(posedge clk) begin
                 if (drain_bank_next[b] & drain_open_next)
                     read_group_select <= drain_column_next[7:4];
-                else
+                else if (p0_bank_next[b])
                     read_group_select <= p0_group_next;
+                else
+                    read_group_select <= p0_second_group_next;
             end
 
             // Hold the column of a landing into this bank for its store
