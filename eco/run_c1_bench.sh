@@ -128,7 +128,9 @@ while read -r plusargs; do
     fi
 done < "$out/runs.txt"
 
-# Hold the workload to the stated throughput
+# Hold the workload to C0's throughput or better
+# C1's second P0 slot can only shorten the workload, which C0 runs at 2.01 cycles a block, and the
+# specification's limit of 3 lies beyond both.
 workload_log=$out/logs/test=workload.log
 throughput=$(sed -n 's/^FIGURE cycles_per_block //p' "$workload_log" 2>/dev/null)
 if [ $workload_ran -eq 0 ]; then
@@ -137,10 +139,12 @@ elif [ -z "$throughput" ]; then
     echo "c1 bench: FAIL, the workload run gave no cycles_per_block"
     failures=$((failures + 1))
     unexpected=$((unexpected + 1))
-elif [ "$throughput" != "2.01" ]; then
+elif [ "$(echo "$throughput > 2.01" | bc)" -eq 1 ]; then
     echo "c1 bench: FAIL, the workload run took $throughput cycles a block, C0 takes 2.01"
     failures=$((failures + 1))
     unexpected=$((unexpected + 1))
+else
+    echo "c1 bench: the workload run took $throughput cycles a block (C0: 2.01)"
 fi
 
 printf 'c1 bench: %d runs, %d failed, %.2f s together (limit %s s)\n' "$count" "$failures" "$total" "$budget"

@@ -191,10 +191,14 @@ module vct_write_band (
     wire             p0_second_stripe_last_next = p0_second_load ? head_stripe_last : p0_second_stripe_last;
 
     // Second slot pass
-    // The second landing passes only into another bank, and drops and row releases keep their order.
-    // A stripe-last landing in the first slot is never passed either, because on a short stripe the
+    // The second landing passes only where a landing to its bank leaves P0 now, so that it would meet
+    // the port rule itself behind a waiting first slot, and where passing stops that chain of waits.
+    // Elsewhere a pass would pair the waiting landing with the next one into its bank and cost cycles
+    // later. It passes only into another bank, and drops and row releases keep their order. A
+    // stripe-last landing in the first slot is never passed either, because on a short stripe the
     // next stripe's landing can name a row that a bank still holds, undrained, for the ending stripe.
-    wire p0_second_pass_next = ~|(p0_bank_next & p0_second_bank_next) & ~p0_second_drop_next
+    wire p0_second_follows   = |(p0_second_bank_next & bank_read);
+    wire p0_second_pass_next = p0_second_follows & ~|(p0_bank_next & p0_second_bank_next) & ~p0_second_drop_next
                              & ~p0_second_row_last_next & ~p0_second_stripe_last_next & ~p0_stripe_last_next;
 
     always @(posedge clk) begin
