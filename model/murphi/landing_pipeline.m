@@ -6,6 +6,12 @@ const
   CONFIDENCES : 3;
   TAGS : 2;
 
+  -- 1 gives P0 the second slot of steppings C1 and D1
+  SECOND_SLOT : 0;
+
+  -- 0 puts the row-release flag only on landings of the lowest record
+  RELEASE_ANY_RECORD : 1;
+
   -- run.sh sets a nonzero value to show that a broken rule is caught
   MUTATION : 0;
 
@@ -30,15 +36,23 @@ type
     word : word_t;
     row : row_t;
     content : record_t;
+    -- row-last or stripe-last flag, which releases bank 0's row when stored
+    release : boolean;
   end;
 
-  phase_t : enum { OPEN, CLOSED, DRAINING };
+  phase_t : enum { OPEN, CLOSING, RELEASED, DRAINING };
 
 var
   -- pipeline registers; contents undefined while a stage is empty
   p0_valid : boolean;
   p0 : landing_t;
   p0_clean : boolean;
+  p0_second_valid : boolean;
+  p0_second : landing_t;
+  p0_second_clean : boolean;
+  -- issue history for the throughput cover, kept only with the second slot
+  issued_last : boolean;
+  passed_after_issue : boolean;
   p1_valid : boolean;
   p1 : landing_t;
   p1_bank_data : record_t;
@@ -91,13 +105,35 @@ begin
   return p3_valid & p3.bank = p0.bank;
 end;
 
+-- The second slot leaves only while the first waits for the port alone
+function second_leaves() : boolean;
+begin
+  if SECOND_SLOT = 0 | !p0_valid | !p0_second_valid then
+    return false;
+  end;
+  if !(p0_clean & p3_valid & p3.bank = p0.bank) then
+    return false;
+  end;
+  if MUTATION != 8 & MUTATION != 11 & p0_second.bank = p0.bank then
+    return false;
+  end;
+  if MUTATION != 8 & MUTATION != 10 & p3_valid & p3.bank = p0_second.bank then
+    return false;
+  end;
+  if MUTATION != 9 & p0_second.release then
+    return false;
+  end;
+  return p0_second_clean;
+end;
+
 -- A landing of the bank's current row is still ahead of its store
 function row_pending(b : bank_t) : boolean;
 begin
   return (p0_valid & p0.bank = b & p0.row = bank_row[b])
-       | (p1_valid & p1.bank = b)
-       | (p2_valid & p2.bank = b)
-       | (p3_valid & p3.bank = b);
+       | (p0_second_valid & p0_second.bank = b & p0_second.row = bank_row[b])
+       | (p1_valid & p1.bank = b & p1.row = bank_row[b])
+       | (p2_valid & p2.bank = b & p2.row = bank_row[b])
+       | (p3_valid & p3.bank = b & p3.row = bank_row[b]);
 end;
 
 procedure old_word(var word : record_t);
@@ -112,6 +148,16 @@ begin
   p0_valid := false;
   undefine p0;
   undefine p0_clean;
+  p0_second_valid := false;
+  undefine p0_second;
+  undefine p0_second_clean;
+  if SECOND_SLOT = 1 then
+    issued_last := false;
+    passed_after_issue := false;
+  else
+    undefine issued_last;
+    undefine passed_after_issue;
+  end;
   p1_valid := false;
   undefine p1;
   undefine p1_bank_data;
@@ -139,44 +185,55 @@ end;
 
 -- Queue head presents a landing to P0, for the row that its bank takes next
 
-ruleset b : bank_t; w : word_t; confidence : confidence_t; tag : tag_t do
+ruleset b : bank_t; w : word_t; confidence : confidence_t; tag : tag_t; release : boolean do
   rule "queue presents landing"
-    !p0_valid
+    (!p0_valid | (SECOND_SLOT = 1 & !p0_second_valid))
     & ((b = 0 & w = 0) | ((b = 0 | w = 0) & confidence = 1 & tag = 0))
+    & (release -> (phase[0] = OPEN & (RELEASE_ANY_RECORD = 1 | (confidence = 1 & tag = 0))))
   ==>
+  var
+    landing : landing_t;
   begin
-    p0_valid := true;
-    p0.bank := b;
-    p0.word := w;
+    landing.bank := b;
+    landing.word := w;
     if phase[b] = OPEN then
-      p0.row := bank_row[b];
+      landing.row := bank_row[b];
     else
-      p0.row := (bank_row[b] + 1) % 3;
+      landing.row := (bank_row[b] + 1) % 3;
     end;
-    p0.content.valid := true;
-    p0.content.confidence := confidence;
-    p0.content.tag := tag;
-    p0_clean := p0.row = bank_row_before[b];
+    landing.content.valid := true;
+    landing.content.confidence := confidence;
+    landing.content.tag := tag;
+    landing.release := release;
+
+    -- the last landing of a source row closes bank 0's row to further landings
+    if release then
+      phase[0] := CLOSING;
+    end;
+
+    if !p0_valid then
+      p0_valid := true;
+      p0 := landing;
+      p0_clean := landing.row = bank_row_before[b];
+    else
+      p0_second_valid := true;
+      p0_second := landing;
+      p0_second_clean := landing.row = bank_row_before[b];
+    end;
   end;
 end;
 
--- The band stops sending landings to a row, then drains it once all are stored
+-- The drain takes a released row
 
 ruleset b : bank_t do
-  rule "row closes"
-    phase[b] = OPEN
-    & b = 0
-  ==>
-  begin
-    phase[b] := CLOSED;
-  end;
-
   rule "drain starts"
-    phase[b] = CLOSED
-    & !row_pending(b)
+    phase[b] = RELEASED
     & forall other : bank_t do phase[other] != DRAINING end
   ==>
   begin
+    if row_pending(b) then
+      error "drain starts while a landing to its row is in flight";
+    end;
     phase[b] := DRAINING;
     drain_left[b] := WORDS;
   end;
@@ -187,6 +244,10 @@ end;
 rule "clock edge"
 var
   advance : boolean;
+  pass : boolean;
+  streak : boolean;
+  issue : landing_t;
+  next_p0_second_clean : boolean;
   accesses : array [bank_t] of 0..3;
   resident : record_t;
   winner : record_t;
@@ -206,10 +267,27 @@ var
   next_p0_clean : boolean;
 begin
   advance := p0_valid & !p0_waits();
-  if p0_valid & !advance then
+  pass := second_leaves();
+  if advance then
+    issue := p0;
+  elsif pass then
+    issue := p0_second;
+  else
+    undefine issue;
+  end;
+
+  -- flags of the slots held or refilled at this edge, from this cycle's row registers
+  if advance & p0_second_valid then
+    next_p0_clean := p0_second.row = bank_row[p0_second.bank];
+  elsif p0_valid & !advance then
     next_p0_clean := p0.row = bank_row[p0.bank];
   else
     undefine next_p0_clean;
+  end;
+  if p0_second_valid & !advance & !pass then
+    next_p0_second_clean := p0_second.row = bank_row[p0_second.bank];
+  else
+    undefine next_p0_second_clean;
   end;
   for b : bank_t do
     bank_row_before[b] := bank_row[b];
@@ -217,6 +295,24 @@ begin
   if p0_valid & p0.row = bank_row[p0.bank] & phase[p0.bank] = DRAINING then
     error "landing for a row that drains";
   end;
+  if p0_second_valid & p0_second.row = bank_row[p0_second.bank] & phase[p0_second.bank] = DRAINING then
+    error "landing for a row that drains";
+  end;
+
+  -- order of landings into one bank, which the fold below relies on
+  if pass & p0_second.bank = p0.bank then
+    error "landings into one bank leave P0 out of order";
+  end;
+
+  -- rumur counts every cover, so the second slot's covers hold at once without it
+  streak := false;
+  if SECOND_SLOT = 1 then
+    streak := (advance | pass) & passed_after_issue;
+    passed_after_issue := pass & issued_last;
+    issued_last := advance | pass;
+  end;
+  cover "the second slot leaves first" SECOND_SLOT = 0 | pass;
+  cover "P0 issues on three edges in a row across a port wait" SECOND_SLOT = 0 | streak;
   if p0_valid & p3_valid & p3.bank = p0.bank then
     if p3.word = p0.word then
       cover "P0 waits for a store to its word in P3" true;
@@ -232,8 +328,8 @@ begin
   for b : bank_t do
     accesses[b] := 0;
   end;
-  if advance then
-    accesses[p0.bank] := accesses[p0.bank] + 1;
+  if advance | pass then
+    accesses[issue.bank] := accesses[issue.bank] + 1;
   end;
   if p3_valid then
     accesses[p3.bank] := accesses[p3.bank] + 1;
@@ -252,12 +348,12 @@ begin
   end;
 
   -- P0 to P1: the bank samples the read address
-  next_p1_valid := advance;
-  if advance then
-    next_p1 := p0;
-    next_p1_bank_data := bank_data[p0.bank][p0.word];
+  next_p1_valid := advance | pass;
+  if advance | pass then
+    next_p1 := issue;
+    next_p1_bank_data := bank_data[issue.bank][issue.word];
     if MUTATION != 7 then
-      next_p1_bank_data.valid := bank_vector[p0.bank][p0.word];
+      next_p1_bank_data.valid := bank_vector[issue.bank][issue.word];
     end;
   else
     undefine next_p1;
@@ -342,6 +438,7 @@ begin
   next_p4_valid := p3_valid;
   if p3_valid then
     next_p4 := p3;
+    undefine next_p4.release;
   else
     undefine next_p4;
   end;
@@ -381,15 +478,37 @@ begin
   if p3_valid then
     bank_data[p3.bank][p3.word] := p3.content;
     bank_vector[p3.bank][p3.word] := true;
+    if p3.release then
+      if phase[0] != CLOSING then
+        error "row release stored for a row that is not closing";
+      end;
+      phase[0] := RELEASED;
+    end;
   end;
 
   -- load the stage registers
-  if advance then
+  if advance & p0_second_valid then
+    p0 := p0_second;
+    p0_clean := next_p0_clean;
+    p0_second_valid := false;
+    undefine p0_second;
+    undefine p0_second_clean;
+  elsif advance then
     p0_valid := false;
     undefine p0;
     undefine p0_clean;
-  elsif p0_valid then
+  elsif pass then
     p0_clean := next_p0_clean;
+    p0_second_valid := false;
+    undefine p0_second;
+    undefine p0_second_clean;
+  else
+    if p0_valid then
+      p0_clean := next_p0_clean;
+    end;
+    if p0_second_valid then
+      p0_second_clean := next_p0_second_clean;
+    end;
   end;
   p1_valid := next_p1_valid;
   p1 := next_p1;
@@ -423,4 +542,4 @@ invariant "every stored position of the current row matches the fold"
   end;
 
 liveness "every landing retires"
-  !p0_valid & !p1_valid & !p2_valid & !p3_valid & !p4_valid;
+  !p0_valid & !p0_second_valid & !p1_valid & !p2_valid & !p3_valid & !p4_valid;

@@ -112,6 +112,8 @@ check band_3_banks band_protocol.m pass
 check band_4_banks band_protocol.m pass BANKS=4 WIDTH_MAX=1 HEIGHT_MAX=6 QUEUE_DEPTH=2 FLIGHT_DEPTH=2
 check band_reach_0 band_protocol.m pass BANKS=2 REACH=0 HEIGHT_MAX=6
 check pipeline landing_pipeline.m pass
+two_slot="SECOND_SLOT=1 CONFIDENCES=2 RELEASE_ANY_RECORD=0"
+check pipeline_two_slot landing_pipeline.m pass $two_slot
 
 # Break one rule at a time, on one thread so that the trace is a shortest one
 if [ "$mutants" -eq 1 ]; then
@@ -130,6 +132,14 @@ if [ "$mutants" -eq 1 ]; then
     check pipeline_match_ignores_bank landing_pipeline.m "stored word differs from the fold" MUTATION=5
     check pipeline_no_clean_wait landing_pipeline.m "single-port bank asked for two accesses" MUTATION=6
     check pipeline_valid_from_word landing_pipeline.m "stored word differs from the fold" MUTATION=7
+    check pipeline_second_same_bank landing_pipeline.m "landings into one bank leave P0 out of order" MUTATION=8 $two_slot
+    check pipeline_second_passes_release landing_pipeline.m "drain starts while a landing to its row is in flight" MUTATION=9 $two_slot
+
+    # While the first slot waits for the port, its bank is the one in P3, so the second slot's bank
+    # compare and its own port flag are one condition. Dropping either alone must still pass.
+    threads=${MURPHI_THREADS:-2}
+    check pipeline_second_without_port_flag landing_pipeline.m pass MUTATION=10 $two_slot
+    check pipeline_second_without_bank_compare landing_pipeline.m pass MUTATION=11 $two_slot
 fi
 
 echo "$passed passed, $failed failed"
