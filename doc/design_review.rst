@@ -251,3 +251,39 @@ below.
      - low
      - The bit lives in ``CONFIG`` and returns to the core with the reload.
      - C1 bench run ``periodic`` (``rst_n`` alone while the bit is 1, then a periodic stripe with no frozen vector; ``presetn`` alone, after which the bit reads 0 in the first cycle) and the ``resets`` runs with the bit at 1, runs r40 and r41
+
+The two-slot P0 of C1 and D1 (*Tracker specification*, section Landing
+issue) was reviewed from the requirements and the plan alone, with a cycle
+model and a functional model of the write band of the reviewer's own, while
+its RTL was being written. L1 to L3 are its findings. L4 was found by a
+directed case of the write-band unit testbench while the RTL was written.
+
+.. list-table:: Findings of the landing-issue review
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A second slot that holds its valid-vector group from the cycle it was loaded misses a store to the same word: A (bank P, word w, confidence 5), then four landings into bank Q, then B (P, w, confidence 3) passing a waiting Q landing 4 cycles after A. B reads a held 0 and replaces A, and B is drained.
+     - medium
+     - The landing that leaves from the second slot reads its group from the flip-flops in the cycle it leaves, at its own bank and column, and no slot holds a group.
+     - The data check of the Murphi landing-pipeline model with two slots, the C1 bench runs ``collisions`` and ``workload``, and the C1 write-band unit testbench
+   * - L2
+     - Passing on every port wait pairs a passed landing with the next one into its bank: X Y X Y Z Y in turn, which one slot runs at one landing a cycle, takes 5 cycles for 4, and the issue's stripes with odd columns one row down take 76 and 321 cycles a row against 61 and 257.
+     - medium
+     - The second slot goes first only where a landing to its bank left P0 in the cycle before, so that it would meet the port rule itself behind the first.
+     - ``make landing-model`` (no repeating pattern that meets no wait at one a cycle runs slower) and the C1 bench run ``rate`` in both phases
+   * - L3
+     - The plan gave no value for the row registers at a stripe start: after H = 1080 bank 0 holds 1080, so block (0, 0) of the next stripe would wait for a clean bank forever.
+     - low
+     - Every row register returns to its bank number once the stripe's last row has drained, as after a reset, which C0's RTL does.
+     - C1 bench runs ``stripes`` and ``rate`` (several stripes in a row)
+   * - L4
+     - On a short stripe sent straight after another, the next stripe's landing into row 3 passed the waiting stripe-last landing and was stored in the bank that still held the old row 3, so a wrong word was drained.
+     - high
+     - A stripe-last landing in the first slot is never passed.
+     - Directed case of the C1 write-band unit testbench, which fails on a band without the term
