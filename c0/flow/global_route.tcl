@@ -38,8 +38,14 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
-# Remove the first report, since the router writes one again at the end only where some edge is still over
+# Remove the first report and the first routing's markers, since the router writes the report again at
+# the end only where some edge is still over
+# Where the last routing leaves no edge over, the router copies the markers that an earlier routing left
+# in the database into its report, so they are removed as well. C1's first routing ended one track over on
+# one edge, and its report then named that edge although the last routing had none.
 file delete $build/global_route/congestion.rpt
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} { odb::dbMarkerCategory_destroy $first_markers }
 global_route -end_incremental
 
 # State the overflow of the last routing, none included
