@@ -9,6 +9,10 @@ const
   -- 1 gives P0 the second slot of steppings C1 and D1
   SECOND_SLOT : 0;
 
+  -- 1 lets the second slot leave or stay at will wherever it could leave
+  -- without a landing to its bank in the cycle before
+  PASS_CHOICE : 0;
+
   -- 0 puts the row-release flag only on landings of the lowest record
   RELEASE_ANY_RECORD : 1;
 
@@ -105,8 +109,8 @@ begin
   return p3_valid & p3.bank = p0.bank;
 end;
 
--- The second slot leaves only while the first waits for the port alone
-function second_leaves() : boolean;
+-- The second slot can leave only while the first waits for the port alone
+function second_may_leave() : boolean;
 begin
   if SECOND_SLOT = 0 | !p0_valid | !p0_second_valid then
     return false;
@@ -124,6 +128,12 @@ begin
     return false;
   end;
   return p0_second_clean;
+end;
+
+-- A landing to the second slot's bank left P0 at the edge before
+function second_follows() : boolean;
+begin
+  return p1_valid & p1.bank = p0_second.bank;
 end;
 
 -- A landing of the bank's current row is still ahead of its store
@@ -241,7 +251,10 @@ end;
 
 -- One clock edge: every register loads from the values of the cycle before it
 
+ruleset pass_choice : boolean do
 rule "clock edge"
+  !pass_choice | (PASS_CHOICE = 1 & second_may_leave())
+==>
 var
   advance : boolean;
   pass : boolean;
@@ -267,7 +280,11 @@ var
   next_p0_clean : boolean;
 begin
   advance := p0_valid & !p0_waits();
-  pass := second_leaves();
+  if PASS_CHOICE = 1 then
+    pass := pass_choice;
+  else
+    pass := second_may_leave() & (MUTATION = 12 | second_follows());
+  end;
   if advance then
     issue := p0;
   elsif pass then
@@ -313,6 +330,7 @@ begin
   end;
   cover "the second slot leaves first" SECOND_SLOT = 0 | pass;
   cover "P0 issues on three edges in a row across a port wait" SECOND_SLOT = 0 | streak;
+  cover "the second slot stays where it could leave" SECOND_SLOT = 0 | (second_may_leave() & !pass);
   if p0_valid & p3_valid & p3.bank = p0.bank then
     if p3.word = p0.word then
       cover "P0 waits for a store to its word in P3" true;
@@ -527,6 +545,7 @@ begin
   p3 := next_p3;
   p4_valid := next_p4_valid;
   p4 := next_p4;
+end;
 end;
 
 -- Properties

@@ -114,6 +114,7 @@ check band_reach_0 band_protocol.m pass BANKS=2 REACH=0 HEIGHT_MAX=6
 check pipeline landing_pipeline.m pass
 two_slot="SECOND_SLOT=1 CONFIDENCES=2 RELEASE_ANY_RECORD=0"
 check pipeline_two_slot landing_pipeline.m pass $two_slot
+check pipeline_two_slot_pass_choice landing_pipeline.m pass $two_slot PASS_CHOICE=1
 
 # Break one rule at a time, on one thread so that the trace is a shortest one
 if [ "$mutants" -eq 1 ]; then
@@ -136,10 +137,15 @@ if [ "$mutants" -eq 1 ]; then
     check pipeline_second_passes_release landing_pipeline.m "drain starts while a landing to its row is in flight" MUTATION=9 $two_slot
 
     # While the first slot waits for the port, its bank is the one in P3, so the second slot's bank
-    # compare and its own port flag are one condition. Dropping either alone must still pass.
+    # compare and its own port flag are one condition. Dropping either alone must still pass, with
+    # the pass left free so that this holds whatever else the pass rule asks for.
     threads=${MURPHI_THREADS:-2}
-    check pipeline_second_without_port_flag landing_pipeline.m pass MUTATION=10 $two_slot
-    check pipeline_second_without_bank_compare landing_pipeline.m pass MUTATION=11 $two_slot
+    check pipeline_second_without_port_flag landing_pipeline.m pass MUTATION=10 $two_slot PASS_CHOICE=1
+    check pipeline_second_without_bank_compare landing_pipeline.m pass MUTATION=11 $two_slot PASS_CHOICE=1
+
+    # Without the follow term no check of data or order can fail, so only its cover shows it missing
+    check pipeline_second_without_follow landing_pipeline.m \
+        'cover "the second slot stays where it could leave" not hit' MUTATION=12 $two_slot
 fi
 
 echo "$passed passed, $failed failed"
