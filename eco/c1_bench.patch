@@ -350,10 +350,10 @@
 +      end
 +      $display("rate: stripe %0d, W %0d, cycles of rows %0d to %0d:%s (limit %0d)", s, width, RATE_FIRST_ROW,
 +               RATE_END_ROW - 1, rows, width + 1);
-+      $display("FIGURE cycles_per_row_w%0d %0.2f", width,
++      $display("FIGURE cycles_per_row_stripe%0d_w%0d %0.2f", s, width,
 +               real'(intake_cycle[base + RATE_END_ROW * width] - intake_cycle[base + RATE_FIRST_ROW * width])
 +               / real'(RATE_END_ROW - RATE_FIRST_ROW));
-+      $display("FIGURE longest_row_w%0d %0d", width, longest);
++      $display("FIGURE longest_row_stripe%0d_w%0d %0d", s, width, longest);
 +    end
 +    if (slow_rows > 0) fail($sformatf("landing rate: %0d rows took more than W + 1 cycles of candidate intake", slow_rows));
 +  endtask
