@@ -136,7 +136,7 @@ signoff: final b0 b0-synth b0-tb c0-final d0-final c1 d1 c1-tb
 	$(MAKE) equivalence checks bench-xcheck b0-checks mutant-proof || status=1; \
 	$(MAKE) c0-checks c0-final-scan c0-vector-decode c0-xcheck c0-access-check c0-access-check-bad || status=1; \
 	$(MAKE) d0-checks d0-final-scan d0-vector-decode d0-bad-inputs || status=1; \
-	$(MAKE) c1-cases c1-bench c1-bench-bad c1-rate-bad c1-xcheck c1-access-check c1-access-check-bad c1-mutant-proof c1-checks d1-checks || status=1; \
+	$(MAKE) c1-cases c1-bench c1-bench-bad c1-rate-bad c1-unit-write-band c1-xcheck c1-access-check c1-access-check-bad c1-mutant-proof c1-checks d1-checks || status=1; \
 	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence && $(MAKE) d0-equivalence \
 		&& $(MAKE) c1-equivalence && $(MAKE) d1-equivalence; } > $(BUILD)/logs/equivalence-steppings.log 2>&1 \
 		|| status=1; \

@@ -6,7 +6,7 @@ BUILD_C1 ?= build/c1
 C1_BENCH_PATCH := eco/c1_bench.patch
 C1_MODEL_PATCH := eco/c1_model.patch
 
-.PHONY: c1-tb c1-model c1-cases c1-bench c1-bench-bad c1-rate-bad c1-xcheck
+.PHONY: c1-tb c1-model c1-cases c1-bench c1-bench-bad c1-rate-bad c1-unit-write-band c1-xcheck
 
 # Copy B0's patched bench and apply the C1 bench patch, which must apply without fuzz
 $(BUILD_C1)/tb/.patched: $(BUILD_B0)/tb/.patched $(C1_BENCH_PATCH)
@@ -57,6 +57,28 @@ $(C1_METAL)/rtl/.patched: $(C0_SOURCES) $(C1_METAL_PATCH)
 
 c1-rate-bad: $(C1_METAL)/rtl/.patched $(BUILD_C1)/tb/.patched
 	BUILD_C1=$(BUILD_C1) eco/run_c1_bench.sh --sources metal --only 'test=rate'
+
+# Write-band unit bench on C1's band: B0's patched unit bench with the C1 patch, which counts the
+# landings that leave from either P0 slot and adds the two-slot cases, over rtl/ with the C0 and C1
+# files copied on top
+C1_UNIT := $(BUILD_C1)/unit
+C1_WRITE_BAND_UNIT_PATCH := eco/c1_write_band_unit.patch
+
+$(C1_UNIT)/tree/.ready: $(wildcard rtl/*.v) $(C0_RTL) $(C1_RTL) $(BUILD_B0)/tb/.patched \
+		$(BUILD_B0)/tests/unit/write_band/.patched $(C1_WRITE_BAND_UNIT_PATCH)
+	rm -rf $(C1_UNIT)/tree
+	mkdir -p $(C1_UNIT)/tree/tests/unit
+	cp -r rtl $(C1_UNIT)/tree/rtl
+	cp $(C0_RTL) $(C1_UNIT)/tree/rtl/
+	cp $(C1_RTL) $(C1_UNIT)/tree/rtl/
+	cp -r $(BUILD_B0)/tb $(C1_UNIT)/tree/tb
+	cp -r $(BUILD_B0)/tests/unit/write_band $(C1_UNIT)/tree/tests/unit/
+	rm -f $(C1_UNIT)/tree/tests/unit/write_band/.patched
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C1_UNIT)/tree < $(C1_WRITE_BAND_UNIT_PATCH)
+	touch $@
+
+c1-unit-write-band: $(C1_UNIT)/tree/.ready
+	BUILD_DIR=$(abspath $(C1_UNIT))/write_band SEEDS="1 2 3" $(C1_UNIT)/tree/tests/unit/write_band/run.sh
 
 # Four-state check on the C1 RTL
 $(BUILD_C1)/bench.f: eco/c1.design.json

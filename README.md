@@ -115,7 +115,7 @@ project script.
 | target | what it does |
 |---|---|
 | `make final`, `make b0`, `make c0-final`, `make d0-final`, `make c1`, `make d1` | each stepping to GDS, and `make synth`, `make place`, `make d0-global-route` and the like to a stage |
-| `make c1-bench`, `make c0-bench`, `make b0-bench`, `make bench-xcheck`, `make c1-xcheck` | the bench runs on each stepping's sources, and the four-state checks |
+| `make c1-bench`, `make c0-bench`, `make b0-bench`, `make bench-xcheck`, `make c1-xcheck`, `make c1-unit-write-band` | the bench runs on each stepping's sources, the four-state checks, and the write-band unit bench on C1's band |
 | `make views-all` | GDS, LEF, netlists, Liberty, SPEF and SDC of every stepping, each read back |
 | `make checks`, `make c0-checks`, `make d0-checks`, `make c1-checks`, `make d1-checks` | the project's own layout checks of each stepping |
 | `make equivalence`, `make b0-equivalence`, `make c0-equivalence`, `make d0-equivalence`, `make c1-equivalence`, `make d1-equivalence` | each stepping's netlists against its RTL |
