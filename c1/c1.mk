@@ -71,8 +71,10 @@ c1-checks: c1-final
 	scripts/run_check.sh c1_power_sources python3 scripts/power_sources.py --def $(BUILD_C1)/place/vct.def \
 	$(SUPPLY_FEEDS) --output signoff/vct.sources.toml --check
 
+# D1's spares stage is held to 71 % +- 1 %, since C1's netlist fills D0's core to 71.0 % where C0's filled
+# it to 70.5 % (Tracker specification, Steppings C1 and D1)
 d1-checks: d1-final
-	$(call layout_checks,d1,$(BUILD_D1),d0,70)
+	$(call layout_checks,d1,$(BUILD_D1),d0,71)
 	scripts/run_check.sh d1_power_sources python3 scripts/power_sources.py --def $(BUILD_D1)/place/vct.def \
 	$(SUPPLY_FEEDS) --output signoff/vct-d0.sources.toml --check
 

@@ -13,8 +13,8 @@ import random
 import sys
 
 
-def run(banks, arrivals, slots_per_p0):
-    """Return the cycle in which each landing leaves P0."""
+def run(banks, arrivals, slots_per_p0, row_last=frozenset()):
+    """Return the cycle in which each landing leaves P0. A row-last landing never leaves first."""
     count = len(banks)
     left = {}
     history = {}
@@ -29,15 +29,16 @@ def run(banks, arrivals, slots_per_p0):
             first = slots[0]
             second = slots[1] if len(slots) > 1 else None
             first_busy = history.get(cycle - 3) == banks[first]
+            second_ready = (second is not None and second not in row_last and banks[second] != banks[first]
+                            and history.get(cycle - 3) != banks[second])
 
-            # The second goes first only where it would meet the port rule itself behind the first
-            second_passes = (second is not None and banks[second] != banks[first]
-                             and history.get(cycle - 3) != banks[second]
-                             and history.get(cycle - 1) == banks[second])
-            if not first_busy:
-                leaving = first
-            elif second_passes:
+            # The first would leave right behind a single landing into its bank
+            first_pairs = (history.get(cycle - 1) == banks[first]
+                           and history.get(cycle - 2) != banks[first])
+            if second_ready and (first_busy or first_pairs):
                 leaving = second
+            elif not first_busy:
+                leaving = first
         if leaving is not None:
             left[leaving] = cycle
             history[cycle] = banks[leaving]
@@ -108,8 +109,9 @@ def main():
     for phase, name in ((0, "even"), (1, "odd")):
         for width in (60, 256):
             banks, arrivals = stripe(width, 16, phase)
+            row_last = frozenset(row * width + width - 1 for row in range(16))
             for slots_per_p0 in (1, 2):
-                left = run(banks, arrivals, slots_per_p0)
+                left = run(banks, arrivals, slots_per_p0, row_last)
                 ends = [max(left[row * width + column] for column in range(width)) for row in range(16)]
                 rows = [ends[row] - ends[row - 1] for row in range(5, 13)]
                 print(f"stripe W = {width}, {name} columns one row down, {slots_per_p0} slot(s): "
@@ -118,7 +120,7 @@ def main():
     if not arguments.patterns:
         return
 
-    # Compare the rules on repeating patterns and random streams
+    # Compare the rules on repeating patterns, with and without a row-last landing and a free slot every 60
     count = 420
     slower = faster = off_rate = total = 0
     for length in range(2, 8):
@@ -127,12 +129,15 @@ def main():
                 continue
             banks = [pattern[index % length] for index in range(count)]
             free = all(banks[index] != banks[index - 3] for index in range(3, count))
-            one = max(run(banks, list(range(count)), 1).values())
-            two = max(run(banks, list(range(count)), 2).values())
-            total += 1
-            slower += two > one + 3
-            faster += two < one - 3
-            off_rate += free and two > count + 10
+            for rows in (False, True):
+                row_last = frozenset(range(59, count, 60)) if rows else frozenset()
+                arrivals = [index + (index // 60 if rows else 0) for index in range(count)]
+                one = max(run(banks, arrivals, 1, row_last).values())
+                two = max(run(banks, arrivals, 2, row_last).values())
+                total += 1
+                slower += two > one + 3
+                faster += two < one - 3
+                off_rate += free and two > arrivals[-1] + 10
     print(f"patterns: {total}, two slots slower on {slower}, faster on {faster}, "
           f"{off_rate} that meet no wait at one a cycle run slower than that")
     random.seed(1)
@@ -140,13 +145,15 @@ def main():
         slower = 0
         sums = [0, 0]
         for trial in range(300):
-            banks = [random.randrange(bank_count) for _ in range(200)]
-            one = max(run(banks, list(range(200)), 1).values())
-            two = max(run(banks, list(range(200)), 2).values())
+            banks = [random.randrange(bank_count) for _ in range(240)]
+            row_last = frozenset(range(59, 240, 60))
+            arrivals = [index + index // 60 for index in range(240)]
+            one = max(run(banks, arrivals, 1, row_last).values())
+            two = max(run(banks, arrivals, 2, row_last).values())
             sums[0] += one
             sums[1] += two
             slower += two > one
-        print(f"random streams in {bank_count} banks: {sums[0] / 60000:.3f} and {sums[1] / 60000:.3f} "
+        print(f"random streams in {bank_count} banks: {sums[0] / 72000:.3f} and {sums[1] / 72000:.3f} "
               f"cycles a landing, two slots slower on {slower} of 300")
 
 

@@ -62,6 +62,7 @@ module vct_write_band (
     reg             p0_second_clean;
     reg             p0_second_busy;
     reg             p0_second_pass;
+    reg             p0_pairs;
     reg [10:0]      p0_second_row;
     reg [7:0]       p0_second_column;
     reg [63:0]      p0_second_record;
@@ -130,13 +131,15 @@ module vct_write_band (
     reg             drain_position_filled;
 
     // P0 issue
-    // The clean, busy and pass flags are registered a cycle ahead, so both issues, the take from the
-    // queue and the bank read start a few gates from flip-flops. The second slot issues only while the
-    // first waits for the port alone, so at most one landing leaves P0 in a cycle.
-    wire p0_advance        = p0_valid & ~stripe_closed & (p0_drop | (p0_clean & ~p0_busy));
-    wire p0_port_wait      = p0_valid & ~p0_drop & p0_clean & p0_busy;
-    wire p0_second_advance = p0_port_wait & ~stripe_closed & p0_second_valid & p0_second_clean & ~p0_second_busy
-                           & p0_second_pass;
+    // The clean, busy, pass and pair flags are registered a cycle ahead, so both issues, the take from
+    // the queue and the bank read start a few gates from flip-flops. The second slot issues while the
+    // first waits for the port alone, or where the first would leave right behind a single landing into
+    // its bank, and at most one landing leaves P0 in a cycle.
+    wire p0_ready          = p0_valid & ~p0_drop & p0_clean;
+    wire p0_port_wait      = p0_ready & p0_busy;
+    wire p0_second_advance = ~stripe_closed & p0_second_valid & p0_second_clean & ~p0_second_busy & p0_second_pass
+                           & (p0_port_wait | (p0_ready & p0_pairs));
+    wire p0_advance        = p0_valid & ~stripe_closed & (p0_drop | (p0_clean & ~p0_busy)) & ~p0_second_advance;
     wire p0_leave          = p0_advance | p0_second_advance;
 
     wire [BANKS-1:0] bank_read = (p0_bank & {BANKS{p0_advance}}) | (p0_second_bank & {BANKS{p0_second_advance}});
@@ -191,15 +194,18 @@ module vct_write_band (
     wire             p0_second_stripe_last_next = p0_second_load ? head_stripe_last : p0_second_stripe_last;
 
     // Second slot pass
-    // The second landing passes only where a landing to its bank leaves P0 now, so that it would meet
-    // the port rule itself behind a waiting first slot, and where passing stops that chain of waits.
-    // Elsewhere a pass would pair the waiting landing with the next one into its bank and cost cycles
-    // later. It passes only into another bank, and drops and row releases keep their order. A
+    // The second landing passes only into another bank, and drops and row releases keep their order. A
     // stripe-last landing in the first slot is never passed either, because on a short stripe the
     // next stripe's landing can name a row that a bank still holds, undrained, for the ending stripe.
-    wire p0_second_follows   = |(p0_second_bank_next & bank_read);
-    wire p0_second_pass_next = p0_second_follows & ~|(p0_bank_next & p0_second_bank_next) & ~p0_second_drop_next
+    wire p0_second_pass_next = ~|(p0_bank_next & p0_second_bank_next) & ~p0_second_drop_next
                              & ~p0_second_row_last_next & ~p0_second_stripe_last_next & ~p0_stripe_last_next;
+
+    // First slot pair
+    // Set where the first slot's landing next cycle targets the bank of the landing that leaves now but
+    // not that of the one that left before it. Leaving then would pair two landings into one bank, whose
+    // stores meet the port rule on the next two landings to it, so the second slot goes first instead.
+    // A run of three or more into one bank keeps its order.
+    wire p0_pairs_next = |(p0_bank_next & bank_read) & ~|(p0_bank_next & p1_bank);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -212,6 +218,7 @@ module vct_write_band (
             p0_second_clean <= 1'b0;
             p0_second_busy  <= 1'b0;
             p0_second_pass  <= 1'b0;
+            p0_pairs        <= 1'b0;
         end else begin
             if (p0_load)
                 p0_valid <= head_valid;
@@ -224,6 +231,7 @@ module vct_write_band (
             p0_second_clean <= p0_second_clean_next;
             p0_second_busy  <= p0_second_busy_next;
             p0_second_pass  <= p0_second_pass_next;
+            p0_pairs        <= p0_pairs_next;
         end
     end
 
