@@ -339,11 +339,12 @@ landings into one bank, which sustains one landing in 2 cycles. So:
    ==============  =========================  ==================================
 
 A landing that follows one into the same bank by exactly 3 cycles waits one
-cycle for the port, so a bank fed one landing every three blocks takes 4
-cycles for 3 blocks. In A0 to D0 every landing behind it waits with it, and a
-stream that alternates between two banks then takes 2 cycles a landing until
-a gap in the landings. C1 and D1 let the next landing go first in that case
-and keep the front-end rate (see Steppings C1 and D1, Landing issue).
+cycle for the port. In A0 to D0 every landing behind it waits with it, so a
+bank fed one landing every three blocks takes 4 cycles for 3 blocks, and a
+stream that alternates between two banks takes 2 cycles a landing from its
+first wait until a gap in the landings. C1 and D1 let the next landing go
+first and keep the front-end rate in both cases (see Steppings C1 and D1,
+Landing issue).
 
 The stripe end adds the drain of the last 9 rows and the fill of the first 2,
 about 11 x W cycles a stripe (1 % at H = 1080). L = 5, 6 or 7 would still
@@ -1017,25 +1018,27 @@ In C1 and D1, P0 holds the oldest landing (the first slot) and the one behind
 it (the second slot). Both are loaded from the head of the landing queue, the
 first slot from the second when the first leaves, and each has its bank,
 clean-bank and port flags formed a cycle ahead, as in C0. In each cycle at
-most one landing leaves P0: the first slot's landing under C0's rule, or else
-the second slot's landing, when all of these hold:
+most one landing leaves P0. The second slot's landing leaves in place of the
+first where it is ready and the first either waits or would pair:
 
-* the first waits for the port alone (its bank is clean and an older landing
-  to it is in P3), and it does not carry the stripe-last flag,
-* a landing to the second slot's bank left P0 in the cycle before, so that
-  the second would meet the port rule itself if it followed the first,
-* the second targets another bank, its bank is clean and no landing to it is
-  in P3,
-* the second is not a drop and carries neither the row-last nor the
-  stripe-last flag.
+* ready: it targets another bank than the first, its bank is clean and no
+  landing to it is in P3, it is not a drop, it carries neither the row-last
+  nor the stripe-last flag, and the first does not carry the stripe-last flag,
+* waits: the first waits for the port alone (its bank is clean and an older
+  landing to it is in P3),
+* would pair: the first could leave, but a landing to its bank left P0 in
+  the cycle before and none in the cycle before that, so that leaving now
+  would put two landings into one bank back to back. A run of three or more
+  keeps its order.
 
-The first slot's landing then leaves in a later cycle, and the second slot is
-refilled from the queue. Landings into one bank, drops and the landings that
-release rows keep their order, so a row still drains only after all of its
-landings are stored, the stripe end is unchanged and every outcome of the
-interface's ordering table stands. A stripe-last landing is never passed,
-because on a short stripe the next stripe's first landings can name a row
-that a bank still holds, not yet drained, for the ending stripe.
+Otherwise the first slot's landing leaves under C0's rule. A passed landing
+leaves in a later cycle, and the second slot is refilled from the queue.
+Landings into one bank, drops and the landings that release rows keep their
+order, so a row still drains only after all of its landings are stored, the
+stripe end is unchanged and every outcome of the interface's ordering table
+stands. A stripe-last landing is never passed, because on a short stripe the
+next stripe's first landings can name a row that a bank still holds, not yet
+drained, for the ending stripe.
 
 A landing that leaves from the second slot presents its own bank and column
 to the bank, and reads the 16-bit group of its bank's valid vector from the
@@ -1051,26 +1054,27 @@ pipeline is C0's.
    ==================================================  ====================  =================
    all into one bank                                   2                     2
    alternating between two banks, after one wait       2                     1
-   one bank in every three (three banks in turn)       4/3                   4/3
+   one bank in every three (three banks in turn)       4/3                   1
    two into one bank, then two into another, in turn   5/4                   5/4
-   X Y X Y X Y X in turn (X takes 4 of 7)              8/7                   10/7
    ==================================================  ====================  =================
 
 A landing that follows one into the same bank by exactly 3 cycles waits one
 cycle for the port. In A0 to D0 the landings behind it wait with it, and where
-the next one then meets the port rule in turn, so does every landing after it.
-In C1 and D1 that next landing goes first, so the wait costs the landing that
-meets it alone, and a stream whose landings would meet no wait at one a cycle
-keeps that rate after a gap or a wait. Where the stream itself meets the rule
-at one a cycle, as with three banks in turn, each such landing still waits a
-cycle. Where one bank takes more than half of the landings, a pass can move
-that bank's landings off their best spacing, as in the last row of the table.
-A cycle in which no landing leaves has a landing of its own in P3, so no order
-of clean landings takes more than 2 cycles a landing in any stepping.
-``make landing-model`` computes the table with a cycle model of both rules and
-compares them over every repeating pattern of up to seven landings in three
-banks: the two-slot rule is faster on 192 of the 1,092 patterns and slower on
-16, and no pattern that meets no wait at one a cycle runs slower than that.
+the next one then meets the port rule in turn, so does every landing after
+it. In C1 and D1 the next landing goes first, so the wait costs the landing
+that meets it alone, and the pair rule keeps the passed landing from landing
+back to back with the next one into its bank, which would set the next two
+landings to that bank waiting. A cycle in which no landing leaves has a
+landing of its own in P3, so no order of clean landings takes more than 2
+cycles a landing in any stepping.
+
+``make landing-model`` computes the table with a cycle model of both rules,
+the issue's two-bank stripes in both phases, and a comparison over every
+repeating pattern of up to seven landings in three banks, with and without a
+row-last landing every 60. There the two-slot rule is faster on 1,472 of the
+2,184 patterns and slower on none, no pattern that meets no wait at one a
+cycle runs slower than that, and no random stream of the comparison is
+slower.
 
 The extra slot adds one landing record to P0 and the row compare of the second
 slot at every bank, and C0's landing queue and credits are unchanged.
