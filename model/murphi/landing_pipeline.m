@@ -9,8 +9,8 @@ const
   -- 1 gives P0 the second slot of steppings C1 and D1
   SECOND_SLOT : 0;
 
-  -- 1 lets the second slot leave or stay at will wherever it could leave
-  -- without a landing to its bank in the cycle before
+  -- 1 lets the second slot leave or stay at will in every cycle in which it
+  -- is ready, whether or not the first slot waits
   PASS_CHOICE : 0;
 
   -- 0 puts the row-release flag only on landings of the lowest record
@@ -109,13 +109,10 @@ begin
   return p3_valid & p3.bank = p0.bank;
 end;
 
--- The second slot can leave only while the first waits for the port alone
-function second_may_leave() : boolean;
+-- The second slot could leave in place of the first
+function second_ready() : boolean;
 begin
   if SECOND_SLOT = 0 | !p0_valid | !p0_second_valid then
-    return false;
-  end;
-  if !(p0_clean & p3_valid & p3.bank = p0.bank) then
     return false;
   end;
   if MUTATION != 8 & MUTATION != 11 & p0_second.bank = p0.bank then
@@ -130,10 +127,17 @@ begin
   return p0_second_clean;
 end;
 
--- A landing to the second slot's bank left P0 at the edge before
-function second_follows() : boolean;
+-- The first slot waits for the port alone
+function first_port_wait() : boolean;
 begin
-  return p1_valid & p1.bank = p0_second.bank;
+  return p0_valid & p0_clean & p3_valid & p3.bank = p0.bank;
+end;
+
+-- The first slot could leave, but right behind a single landing into its bank
+function first_would_pair() : boolean;
+begin
+  return p0_valid & p0_clean & !(p3_valid & p3.bank = p0.bank)
+       & p1_valid & p1.bank = p0.bank & !(p2_valid & p2.bank = p0.bank);
 end;
 
 -- A landing of the bank's current row is still ahead of its store
@@ -253,11 +257,13 @@ end;
 
 ruleset pass_choice : boolean do
 rule "clock edge"
-  !pass_choice | (PASS_CHOICE = 1 & second_may_leave())
+  !pass_choice | (PASS_CHOICE = 1 & second_ready())
 ==>
 var
   advance : boolean;
   pass : boolean;
+  port_wait : boolean;
+  pairs : boolean;
   streak : boolean;
   issue : landing_t;
   next_p0_second_clean : boolean;
@@ -279,12 +285,14 @@ var
   next_p4 : landing_t;
   next_p0_clean : boolean;
 begin
-  advance := p0_valid & !p0_waits();
+  port_wait := first_port_wait();
+  pairs := first_would_pair();
   if PASS_CHOICE = 1 then
     pass := pass_choice;
   else
-    pass := second_may_leave() & (MUTATION = 12 | second_follows());
+    pass := second_ready() & (port_wait | (MUTATION != 12 & pairs));
   end;
+  advance := p0_valid & !p0_waits() & !pass;
   if advance then
     issue := p0;
   elsif pass then
@@ -325,12 +333,13 @@ begin
   streak := false;
   if SECOND_SLOT = 1 then
     streak := (advance | pass) & passed_after_issue;
-    passed_after_issue := pass & issued_last;
+    passed_after_issue := pass & port_wait & issued_last;
     issued_last := advance | pass;
   end;
-  cover "the second slot leaves first" SECOND_SLOT = 0 | pass;
+  cover "the second slot leaves first on a port wait" SECOND_SLOT = 0 | (pass & port_wait);
+  cover "the second slot leaves first where the first would pair" SECOND_SLOT = 0 | (pass & pairs);
   cover "P0 issues on three edges in a row across a port wait" SECOND_SLOT = 0 | streak;
-  cover "the second slot stays where it could leave" SECOND_SLOT = 0 | (second_may_leave() & !pass);
+  cover "the second slot stays where it is ready" SECOND_SLOT = 0 | (second_ready() & !pass);
   if p0_valid & p3_valid & p3.bank = p0.bank then
     if p3.word = p0.word then
       cover "P0 waits for a store to its word in P3" true;

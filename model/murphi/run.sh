@@ -135,17 +135,13 @@ if [ "$mutants" -eq 1 ]; then
     check pipeline_valid_from_word landing_pipeline.m "stored word differs from the fold" MUTATION=7
     check pipeline_second_same_bank landing_pipeline.m "landings into one bank leave P0 out of order" MUTATION=8 $two_slot
     check pipeline_second_passes_release landing_pipeline.m "drain starts while a landing to its row is in flight" MUTATION=9 $two_slot
+    check pipeline_second_without_port_flag landing_pipeline.m "single-port bank asked for two accesses" MUTATION=10 $two_slot
+    check pipeline_second_without_bank_compare landing_pipeline.m "landings into one bank leave P0 out of order" MUTATION=11 $two_slot
 
-    # While the first slot waits for the port, its bank is the one in P3, so the second slot's bank
-    # compare and its own port flag are one condition. Dropping either alone must still pass, with
-    # the pass left free so that this holds whatever else the pass rule asks for.
+    # Without the pair term no check of data or order can fail, so only its cover shows it missing
     threads=${MURPHI_THREADS:-2}
-    check pipeline_second_without_port_flag landing_pipeline.m pass MUTATION=10 $two_slot PASS_CHOICE=1
-    check pipeline_second_without_bank_compare landing_pipeline.m pass MUTATION=11 $two_slot PASS_CHOICE=1
-
-    # Without the follow term no check of data or order can fail, so only its cover shows it missing
-    check pipeline_second_without_follow landing_pipeline.m \
-        'cover "the second slot stays where it could leave" not hit' MUTATION=12 $two_slot
+    check pipeline_second_without_pair landing_pipeline.m \
+        'cover "the second slot leaves first where the first would pair" not hit' MUTATION=12 $two_slot
 fi
 
 echo "$passed passed, $failed failed"
