@@ -276,12 +276,12 @@ directed case of the write-band unit testbench while the RTL was written.
      - Passing on every port wait pairs a passed landing with the next one into its bank: X Y X Y Z Y in turn, which one slot runs at one landing a cycle, takes 5 cycles for 4, and the issue's stripes with odd columns one row down take 76 and 321 cycles a row against 61 and 257.
      - medium
      - The second slot goes first only where a landing to its bank left P0 in the cycle before, so that it would meet the port rule itself behind the first.
-     - ``make landing-model`` (no repeating pattern that meets no wait at one a cycle runs slower) and the C1 bench run ``rate`` in both phases
+     - ``make landing-model`` (no repeating pattern that meets no wait at one a cycle runs slower) and the rate stripes of the C1 bench run ``stripes`` in both phases
    * - L3
      - The plan gave no value for the row registers at a stripe start: after H = 1080 bank 0 holds 1080, so block (0, 0) of the next stripe would wait for a clean bank forever.
      - low
      - Every row register returns to its bank number once the stripe's last row has drained, as after a reset, which C0's RTL does.
-     - C1 bench runs ``stripes`` and ``rate`` (several stripes in a row)
+     - C1 bench run ``stripes``, with its own case and then the rate stripes (several stripes in a row each)
    * - L4
      - On a short stripe sent straight after another, the next stripe's landing into row 3 passed the waiting stripe-last landing and was stored in the bank that still held the old row 3, so a wrong word was drained.
      - high

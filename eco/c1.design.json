@@ -70,8 +70,7 @@
       "+test=resets +seed=2",
       "+test=apb +seed=1",
       "+test=apb +seed=2",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=rate"
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,13 +38,13 @@ c1-bench: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/tb/.patched
 	BUILD_C1=$(BUILD_C1) eco/run_c1_bench.sh
 
 # The same runs on C0's sources, which have no FREEZE_OFF and one P0 slot: the runs that use the bit
-# and the rate run must fail
+# and the stripes run, which ends with the rate stripes, must fail
 c1-bench-bad: $(BUILD_C1)/tb/.patched
 	BUILD_C1=$(BUILD_C1) eco/run_c1_bench.sh --sources c0
 
-# The rate run alone on the RTL of the metal-only ECO, which has FREEZE_OFF but one P0 slot. C0's
-# sources with eco/c1_rtl.patch go to their own folder, and the target passes only where the run
-# fails on its cycles a row.
+# The stripes run alone, with its rate stripes, on the RTL of the metal-only ECO, which has FREEZE_OFF
+# but one P0 slot. C0's sources with eco/c1_rtl.patch go to their own folder, and the target passes
+# only where the run fails on the cycles a row of the rate stripes.
 C1_METAL := $(BUILD_C1)/metal
 C1_METAL_PATCH := eco/c1_rtl.patch
 
@@ -56,7 +56,7 @@ $(C1_METAL)/rtl/.patched: $(C0_SOURCES) $(C1_METAL_PATCH)
 	touch $@
 
 c1-rate-bad: $(C1_METAL)/rtl/.patched $(BUILD_C1)/tb/.patched
-	BUILD_C1=$(BUILD_C1) eco/run_c1_bench.sh --sources metal --only 'test=rate'
+	BUILD_C1=$(BUILD_C1) eco/run_c1_bench.sh --sources metal --only 'test=stripes( |$$)'
 
 # Write-band unit bench on C1's band: B0's patched unit bench with the C1 patch, which counts the
 # landings that leave from either P0 slot and adds the two-slot cases, over rtl/ with the C0 and C1

@@ -4,9 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # --sources c0 runs the C1 bench on C0's sources, which have no FREEZE_OFF and one P0 slot. Every run
-# that uses the bit and the rate run must then fail, and every other run must pass. --sources metal runs
-# it on the RTL of the metal-only ECO (C0's sources with eco/c1_rtl.patch, in BUILD_C1/metal), which has
-# the bit but one P0 slot, so the rate run alone must fail there. --only PATTERN picks runs by grep -E.
+# that uses the bit and every run with the rate stripes (stripes, which ends with them, and rate) must
+# then fail, and every other run must pass. --sources metal runs it on the RTL of the metal-only ECO
+# (C0's sources with eco/c1_rtl.patch, in BUILD_C1/metal), which has the bit but one P0 slot, so only
+# the runs with the rate stripes must fail there. --only PATTERN picks runs by grep -E.
 sources=c1
 only=""
 while [ $# -gt 0 ]; do
@@ -83,8 +84,8 @@ fi
 echo "c1 bench: built in $(( $(date +%s) - start )) s"
 
 # Run each entry and judge it by its last line
-# Off the C1 sources a run that is expected to fail must fail, and the rate run must fail on its rate
-# alone, after every vector, record and end register has matched.
+# Off the C1 sources a run that is expected to fail must fail, and a run with the rate stripes must fail
+# on its rate alone, after every vector, record and end register of its cases has matched.
 failures=0
 unexpected=0
 total=0
@@ -106,7 +107,7 @@ while read -r plusargs; do
     figures=$(grep -E '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
     [ "$plusargs" = "+test=workload" ] && workload_ran=1
     rate_run=0
-    echo "$plusargs" | grep -qE 'test=rate' && rate_run=1
+    echo "$plusargs" | grep -qE 'test=(rate|stripes)( |$)' && rate_run=1
     expect_fail=0
     [ "$sources" = c0 ] && echo "$plusargs" | grep -qE 'test=(periodic|resets|apb)' && expect_fail=1
     [ "$sources" != c1 ] && [ $rate_run -eq 1 ] && expect_fail=1
@@ -122,7 +123,7 @@ while read -r plusargs; do
         if [ $expect_fail -eq 0 ]; then
             unexpected=$((unexpected + 1))
         elif [ $rate_run -eq 1 ] && ! grep -qE '^BENCH FAIL: landing rate: ' "$log"; then
-            echo "    the rate run failed on something other than its rate"
+            echo "    the run failed on something other than the rate of its rate stripes"
             unexpected=$((unexpected + 1))
         fi
     fi
@@ -156,8 +157,8 @@ fi
 
 # Off the C1 sources only the runs expected to fail may fail
 case "$sources" in
-    c0) where="C0's sources"; expected="those that use FREEZE_OFF, and the rate run on the cycles a row of one P0 slot" ;;
-    metal) where="the metal ECO's RTL"; expected="the rate run, on the cycles a row of one P0 slot" ;;
+    c0) where="C0's sources"; expected="those that use FREEZE_OFF, and the run with the rate stripes on the cycles a row of one P0 slot" ;;
+    metal) where="the metal ECO's RTL"; expected="the run with the rate stripes, on the cycles a row of one P0 slot" ;;
 esac
 if [ "$sources" != c1 ]; then
     if [ $unexpected -ne 0 ]; then
