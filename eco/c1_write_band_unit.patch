@@ -16,7 +16,24 @@
          landing.drop        = drop || row < 0 || row >= height || column < 0 || column >= width
                                || row - source_row > 8 || source_row - row > 8;
          if (landing.drop) begin
-@@ -459,6 +461,35 @@
+@@ -367,10 +369,12 @@
+         int height;
+         int next;
+         int tie;
+-        steps = '{-2, 600, 600,         -2, 600, 600,         -2, 600, 600,
+-                  -2, 700, -1, 700,     -2, 700, -1, 700,     -2, 700, -1, 700,
+-                  -2, 800, -1, -1, 800, -2, 800, -1, -1, 800, -2, 800, -1, -1, 800,
+-                  -2, 900, 900,         -2, 900, 900};
++        // The drop ahead of each tie keeps its first landing from passing the last one into bank 0,
++        // which would set the tie a cycle further apart under the two-slot rule
++        steps = '{-2, -1, 600, 600,         -2, -1, 600, 600,         -2, -1, 600, 600,
++                  -2, -1, 700, -1, 700,     -2, -1, 700, -1, 700,     -2, -1, 700, -1, 700,
++                  -2, -1, 800, -1, -1, 800, -2, -1, 800, -1, -1, 800, -2, -1, 800, -1, -1, 800,
++                  -2, -1, 900, 900,         -2, -1, 900, 900};
+         flips = '{5, 4, 5, 5, 5, 6, 9, 8, 9, 9, 9, 10, 3, 2, 3, 3, 3, 4, 15, 0, 0, 15};
+         width = 16;
+         height = 8;
+@@ -459,6 +463,35 @@
          end_stripe();
      endfunction
  
@@ -52,7 +69,7 @@
      // Drive one landing per cycle when the gap has passed and a credit is held
      bit abort_drive = 1'b0;
      task automatic drive_stripe(stripe_t stripe);
-@@ -588,7 +619,7 @@
+@@ -588,7 +621,7 @@
          end
          if (head_take)
              last_progress <= cycle;
@@ -61,7 +78,7 @@
              fail("unknown control output after reset");
          // The flops clear at the first edge that samples the synchronous reset
          reset_q <= reset;
-@@ -613,6 +644,10 @@
+@@ -613,6 +646,10 @@
      assign p0_row_last    = u_write_band.p0_row_last;
      assign p0_stripe_last = u_write_band.p0_stripe_last;
  
@@ -72,7 +89,7 @@
      // Port use, bank row and buffer assertions
      logic [BANKS-1:0] port_write;
      logic [BANKS-1:0] port_drain;
-@@ -697,7 +732,7 @@
+@@ -697,7 +734,7 @@
          if (reset) begin
              stripe_of_take  <= resync_stripe;
              takes_in_stripe <= 0;
@@ -81,7 +98,7 @@
              if (takes_in_stripe == 0 && stripe_of_take > 0
                  && words_checked < words_before_stripe[stripe_of_take] - 4)
                  fail($sformatf("first landing of stripe %0d taken with %0d words of earlier stripes unsent",
-@@ -760,13 +795,6 @@
+@@ -760,13 +797,6 @@
                  drain_ahead <= drain_ahead + 1;
              if (p0_advance && p0_drop && p0_row_last)
                  dropped_markers <= dropped_markers + 1;
@@ -95,19 +112,24 @@
              if (u_write_band.drain_register_valid && !u_write_band.drain_position_filled
                  && u_write_band.drain_register[63])
                  stale_drain <= stale_drain + 1;
-@@ -795,6 +823,130 @@
+@@ -795,6 +825,166 @@
          end
      end
  
 +    // Two-slot P0: the slots hold the two oldest landings taken from the queue head that have not
-+    // left, the first slot the older. Each cycle the second may leave first only where the first waits
-+    // for the port alone and carries no stripe-last flag, a landing to the second's bank left P0 in the
-+    // cycle before, and the second is a clean landing into another bank, free of P3, without row-last
-+    // or stripe-last (Tracker specification, Steppings C1 and D1, Landing issue).
++    // left, the first slot the older. The second must leave first exactly where it is ready and the first
++    // either waits for the port alone or would pair, and nowhere else (Tracker specification, Steppings
++    // C1 and D1, Landing issue). Ready is a clean landing into another bank, free of P3, without row-last
++    // or stripe-last, behind a first without stripe-last. The first would pair where it could leave, a
++    // landing to its bank left P0 in the cycle before and none in the cycle before that.
 +    landing_t    slot_model[$];
 +    longint      bank_left[int];
++    longint      bank_left_before[int];
++    int          row_seen[BANKS];
 +    int          expect_slot_of[logic [63:0]];
-+    int          passes = 0;
++    int          wait_passes = 0;
++    int          pair_passes = 0;
++    int          run_kept = 0;
 +    int          slots_checked = 0;
 +    int          stripe_last_held = 0;
 +    int          row_last_held = 0;
@@ -116,6 +138,9 @@
 +        if (reset) begin
 +            slot_model.delete();
 +            bank_left.delete();
++            bank_left_before.delete();
++            for (int b = 0; b < BANKS; b++)
++                row_seen[b] = -1;
 +        end else begin
 +            landing_t first;
 +            landing_t second;
@@ -123,7 +148,11 @@
 +            int       first_bank;
 +            int       second_bank;
 +            bit       first_waits;
-+            bit       left_before;
++            bit       first_free;
++            bit       left_last;
++            bit       left_two_back;
++            bit       first_pairs;
++            bit       first_held;
 +            bit       second_clean;
 +            bit       second_flagless;
 +            bit       may_pass;
@@ -140,35 +169,55 @@
 +                second_bank     = second.row % BANKS;
 +                first_waits     = u_write_band.p0_valid && !first.drop && !u_write_band.stripe_closed
 +                                  && u_write_band.p0_clean && u_write_band.p0_busy;
-+                left_before     = bank_left.exists(second_bank) && bank_left[second_bank] == cycle - 1;
-+                second_clean    = !second.drop && bank_row(second_bank) == second.row && !port_write[second_bank];
++                first_free      = u_write_band.p0_valid && !first.drop && !u_write_band.stripe_closed
++                                  && u_write_band.p0_clean && !u_write_band.p0_busy;
++                left_last       = bank_left.exists(first_bank) && bank_left[first_bank] == cycle - 1;
++                left_two_back   = left_last && bank_left_before.exists(first_bank)
++                                  && bank_left_before[first_bank] == cycle - 2;
++                first_pairs     = first_free && left_last && !left_two_back;
++                first_held      = first_waits || first_pairs;
++                // The clean flag is formed a cycle ahead, so a bank released in the cycle before is not
++                // yet clean for the second slot
++                second_clean    = !second.drop && row_seen[second_bank] == second.row && !port_write[second_bank];
 +                second_flagless = !second.row_last && !second.stripe_last;
-+                may_pass        = first_waits && !first.stripe_last && left_before && second_clean
-+                                  && second_flagless && second_bank != first_bank;
-+                if (first_waits && first.stripe_last && left_before && second_clean && second_flagless
-+                    && second_bank != first_bank)
++                may_pass        = first_held && !first.stripe_last && second_clean && second_flagless
++                                  && second_bank != first_bank;
++
++                // Cases held by one term of the rule alone
++                if (first_held && first.stripe_last && second_clean && second_flagless && second_bank != first_bank)
 +                    stripe_last_held <= stripe_last_held + 1;
-+                if (first_waits && !first.stripe_last && left_before && second_clean && second.row_last
-+                    && !second.stripe_last && second_bank != first_bank)
++                if (first_held && !first.stripe_last && second_clean && second.row_last && !second.stripe_last
++                    && second_bank != first_bank)
 +                    row_last_held <= row_last_held + 1;
-+                // A same-bank second always finds the first's port landing in P3, so P3 is not asked here
-+                if (first_waits && !first.stripe_last && left_before && !second.drop && second_flagless
-+                    && second_bank == first_bank && bank_row(second_bank) == second.row)
++                // Behind a port wait a same-bank second finds the first's bank in P3, so only a pair can
++                // reach this term
++                if (first_held && !first.stripe_last && second_clean && second_flagless && second_bank == first_bank)
 +                    same_bank_held <= same_bank_held + 1;
-+                if (may_pass && !p0_advance && !p0_second_advance)
++                if (first_free && left_two_back && !first.stripe_last && second_clean && second_flagless
++                    && second_bank != first_bank)
++                    run_kept <= run_kept + 1;
++
++                if (may_pass && !p0_second_advance && first_waits)
 +                    fail($sformatf("second slot (row %0d column %0d) held behind a first slot that waits for the port",
++                                   second.row, second.column));
++                if (may_pass && !p0_second_advance && !first_waits)
++                    fail($sformatf("second slot (row %0d column %0d) held behind a first slot that would pair",
 +                                   second.row, second.column));
 +            end
 +            if (p0_second_advance && !may_pass) begin
 +                if (slot_model.size() < 2)
 +                    fail("second slot advances with fewer than two landings in P0");
 +                else
-+                    fail($sformatf("second slot passes against the rule: first row %0d drop %0d waits %0d stripe-last %0d, second row %0d drop %0d row-last %0d stripe-last %0d, bank left before %0d, clean and free %0d",
-+                                   first.row, first.drop, first_waits, first.stripe_last, second.row, second.drop,
-+                                   second.row_last, second.stripe_last, left_before, second_clean));
++                    fail($sformatf("second slot passes against the rule: first row %0d drop %0d waits %0d pairs %0d stripe-last %0d, second row %0d drop %0d row-last %0d stripe-last %0d, clean and free %0d",
++                                   first.row, first.drop, first_waits, first_pairs, first.stripe_last, second.row,
++                                   second.drop, second.row_last, second.stripe_last, second_clean));
 +            end
-+            if (p0_second_advance)
-+                passes <= passes + 1;
++            if (p0_second_advance) begin
++                if (first_waits)
++                    wait_passes <= wait_passes + 1;
++                else
++                    pair_passes <= pair_passes + 1;
++            end
 +
 +            // Retire the landing that leaves, and check it against its slot
 +            if (p0_advance || p0_second_advance) begin
@@ -198,6 +247,8 @@
 +                        if (last_take.exists(key) && cycle - last_take[key] <= 5)
 +                            distance_count[int'(cycle - last_take[key])]++;
 +                        last_take[key] = cycle;
++                        if (bank_left.exists(leaving.row % BANKS))
++                            bank_left_before[leaving.row % BANKS] = bank_left[leaving.row % BANKS];
 +                        bank_left[leaving.row % BANKS] = cycle;
 +                    end
 +                    slot_model.delete(index);
@@ -220,13 +271,15 @@
 +                if (slot_model.size() > 2)
 +                    fail("three landings in the two P0 slots");
 +            end
++            for (int b = 0; b < BANKS; b++)
++                row_seen[b] = bank_row(b);
 +        end
 +    end
 +
      function automatic void fail(string message);
          $display("ERROR at cycle %0d: %s", cycle, message);
          errors++;
-@@ -854,7 +1006,7 @@
+@@ -854,7 +1044,7 @@
      int     window_takes;
      bit     window_open = 1'b0;
      always @(posedge clk) begin
@@ -235,7 +288,7 @@
              if (window_takes == 0)
                  window_first <= cycle;
              window_last  <= cycle;
-@@ -870,6 +1022,9 @@
+@@ -870,6 +1060,9 @@
          ready_percent    = stripe.ready_percent;
          words_before_stripe.push_back(words_checked + expected.size());
          expect_stripe(stripe);
@@ -245,12 +298,16 @@
          $display("stripe %-22s W %3d H %4d landings %5d ready %3d%% %s", stripe.name, stripe.width,
                   stripe.height, stripe.count, stripe.ready_percent, stripe.after_idle ? "" : "(back to back)");
          drive_stripe(stripe);
-@@ -930,6 +1085,15 @@
+@@ -930,6 +1123,19 @@
          // Plan the stripes
          build_same_word("same word");
          build_tie_word("tie word");
-+        build_slots("second slot passes", 16, 8, 1'b1, 1'b1, '{2, 3, 4, 2, 4}, '{0, 0, 0, 1, 1},
-+                    '{-1, -1, -1, -1, -1}, '{0, 0, 0, 1, 2});
++        build_slots("second slot passes", 16, 8, 1'b1, 1'b1, '{-1, 2, 3, 4, 2, 4}, '{0, 0, 0, 0, 1, 1},
++                    '{-1, -1, -1, -1, -1, -1}, '{0, 0, 0, 0, 1, 2});
++        build_slots("pair passed", 16, 8, 1'b1, 1'b1, '{-1, 2, 2, 3}, '{0, 0, 1, 0}, '{-1, -1, -1, -1},
++                    '{0, 0, 1, 2});
++        build_slots("run of three kept", 16, 8, 1'b1, 1'b1, '{-1, 2, 2, 2, 3}, '{0, 0, 1, 2, 0},
++                    '{-1, -1, -1, -1, -1}, '{0, 0, 0, 1, 1});
 +        build_slots("short stripe ends", 8, 2, 1'b1, 1'b1, '{-1, -1, -1, -1, 0, -1, 1, 0},
 +                    '{0, 0, 0, 0, 1, 0, 2, 3}, '{-1, -1, -1, -1, -1, -1, -1, -1}, '{0, 0, 0, 0, 0, 0, 0, 1});
 +        build_slots("next stripe waits", 8, 2, 1'b0, 1'b0, '{1}, '{1}, '{-1}, '{1});
@@ -261,7 +318,12 @@
          build_reuse("bank reuse slow drain", 15);
          build_reuse("bank reuse", 100);
          build_random("single block", 1, 1, 100, 1'b1, 0, 0, 0, 1023, 0, 0);
-@@ -978,8 +1142,9 @@
+@@ -975,11 +1181,14 @@
+ 
+         $display("FIGURE cycles_per_landing_one_bank %.3f", one_bank);
+         $display("FIGURE cycles_per_landing_two_banks %.3f", two_banks);
++        $display("FIGURE second_slot_passes_on_wait %0d", wait_passes);
++        $display("FIGURE second_slot_passes_on_pair %0d", pair_passes);
          if (one_bank > 2.05) begin
              fail($sformatf("one-bank run takes %.3f cycles a landing, more than 2", one_bank));
          end
@@ -273,11 +335,13 @@
          if (two_banks > 2.05) begin
              fail($sformatf("alternating run takes %.3f cycles a landing, more than 2", two_banks));
          end
-@@ -1045,6 +1210,11 @@
+@@ -1045,6 +1254,13 @@
          require("output buffer full cycles", buffer_full);
          require("landing queue full cycles", queue_full);
          require("dropped landings carrying row-last", dropped_markers);
-+        require("second slot passes a waiting first", passes);
++        require("second slot passes a waiting first", wait_passes);
++        require("second slot passes a first that would pair", pair_passes);
++        require("first slot after two into its bank not passed", run_kept);
 +        require("landings held to the slot the rule gives", slots_checked);
 +        require("stripe-last first slot not passed", stripe_last_held);
 +        require("row-last second slot not passed", row_last_held);
