@@ -275,7 +275,7 @@ directed case of the write-band unit testbench while the RTL was written.
    * - L2
      - Passing on every port wait pairs a passed landing with the next one into its bank: X Y X Y Z Y in turn, which one slot runs at one landing a cycle, takes 5 cycles for 4, and the issue's stripes with odd columns one row down take 76 and 321 cycles a row against 61 and 257.
      - medium
-     - The second slot goes first only where a landing to its bank left P0 in the cycle before, so that it would meet the port rule itself behind the first.
+     - The second slot goes first on a port wait of the first, and also where the first would leave right behind a single landing into its bank (the pair rule), so a passed landing never pairs with the next one into its bank.
      - ``make landing-model`` (no repeating pattern that meets no wait at one a cycle runs slower) and the rate stripes of the C1 bench run ``stripes`` in both phases
    * - L3
      - The plan gave no value for the row registers at a stripe start: after H = 1080 bank 0 holds 1080, so block (0, 0) of the next stripe would wait for a clean bank forever.

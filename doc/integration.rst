@@ -542,24 +542,24 @@ or 1,116 on chains 1 to 15, 16,826 in all on the placed layout of run r37.
 Steppings C1 and D1
 -------------------
 
-C1 and D1 are metal-only respins of C0 and D0 with ``CONFIG.FREEZE_OFF``
-(*Tracker specification*, section Steppings C1 and D1). C1 keeps everything
-of C0 that your top sees, and D1 everything of D0: outline, pins, M7 supply
-pins, feed points, port budgets, constraints, clock insertion and scan ports.
-The sign-off's frozen check holds each against its start's final layout for
-ports, clock tree, placement, base layers, pins, pin order and outline, with
-no cell added, moved or resized (run r40).
+C1 and D1 are respins of C0 and D0 with ``CONFIG.FREEZE_OFF`` and a second
+P0 slot in the write band (*Tracker specification*, section Steppings C1 and
+D1). C1 is laid out in C0's footprint and D1 in D0's outline, each from C1's
+netlist with its start's floorplan and flow. Your top sees the start's
+outline, pins, pin order, M7 supply pins, feed points, port budgets,
+constraints and scan ports. The sign-off's frozen check holds C1 against C0's
+final layout and D1 against D0's for ports, pins, pin order and outline.
 
 .. table:: What changes for the top
 
    ==================================  ==============================================================
    item                                C1 against C0, D1 against D0
    ==================================  ==============================================================
-   masks                               M1 and above only; every base layer equal by the project's XOR
-   scan chains                         chain 0 (``pclk``) 92 flip-flops, one ``clk`` chain 2 more
-                                       (C1: chain 9, 1,118; D1: chain 10, 1,117)
-   worst setup and hold                within 0.5 ps of the start's (r40)
-   power, drop, port skew              as the start
+   masks                               all layers: a new layout, with the macros in another order
+                                       within the write band's pairs
+   clock insertion, scan chains        from C1's and D1's own trees and chains; take them from the
+                                       sign-off of the layout that you receive
+   worst setup and hold, power         see the README's table of targets
    views                               written from the C1 and D1 layouts by ``make views-all``
    ==================================  ==============================================================
 

@@ -61,7 +61,7 @@ c1-rate-bad: $(C1_METAL)/rtl/.patched $(BUILD_C1)/tb/.patched
 # Write-band unit bench on C1's band: B0's patched unit bench with the C1 patch, which counts the
 # landings that leave from either P0 slot and adds the two-slot cases, over rtl/ with the C0 and C1
 # files copied on top
-C1_UNIT := $(BUILD_C1)/unit
+C1_UNIT := $(BUILD_C1)/unit_two_slot
 C1_WRITE_BAND_UNIT_PATCH := eco/c1_write_band_unit.patch
 
 $(C1_UNIT)/tree/.ready: $(wildcard rtl/*.v) $(C0_RTL) $(C1_RTL) $(BUILD_B0)/tb/.patched \

@@ -5,7 +5,7 @@
 # (A0 to D0) or two (C1 and D1), and the port rule, under which a landing may not leave P0 while one
 # into its bank that left 3 cycles before is in P3. Banks are numbers, and every landing is clean.
 # It prints the cycles a landing of the specification's table and the cycles a row of the two-bank
-# stripes of the bench's landing-rate run, in both phases.
+# stripes that the bench's stripes run ends with, in both phases.
 
 import argparse
 import itertools
