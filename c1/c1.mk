@@ -112,21 +112,28 @@ c1-bad-inputs: c1-final
 d1-bad-inputs: d1-final
 	$(call routed_bad_inputs,d1,$(BUILD_D1),$(D1_ROUTED_SPEF),$(C1_ROUTED_SPEF))
 
-# Prove C1's synthesis and both layout netlists equal to the C1 RTL
-# D1's make keeps the copied netlist (-o), as D0's does.
+# Prove C1's synthesis and C1's layout netlist equal to the C1 RTL, and D1's layout netlist equal to C1's
+# synthesis netlist with the registers paired by name
+# The direct proof of D1's layout netlist against the RTL found no relation between the registers within
+# its 1,800 s (run r42), so D1 takes the step through the synthesis netlist, whose registers its layout
+# keeps by name. D1's make keeps the copied netlist (-o), as D0's does.
 c1-equivalence: c1-final
-	$(MAKE) equivalence-synth BUILD=$(BUILD_C1) RTL_FILES="$(C1_RTL_FILES)"
+	scripts/run_check.sh c1_equivalence_synth $(MAKE) equivalence-synth BUILD=$(BUILD_C1) RTL_FILES="$(C1_RTL_FILES)"
 	scripts/run_check.sh c1_equivalence $(MAKE) equivalence-netlist BUILD=$(BUILD_C1) RTL_FILES="$(C1_RTL_FILES)" \
 	NETLIST=$(BUILD_C1)/final/vct.v
 
 d1-equivalence: d1-final
-	scripts/run_check.sh d1_equivalence $(MAKE) equivalence-netlist BUILD=$(BUILD_D1) RTL_FILES="$(C1_RTL_FILES)" \
-	NETLIST=$(BUILD_D1)/final/vct.v -o $(BUILD_D1)/synth/vct.v
+	scripts/run_check.sh d1_equivalence $(MAKE) d1-equivalence-paired BUILD=$(BUILD_D1) RTL_FILES="$(C1_RTL_FILES)" \
+	-o $(BUILD_D1)/synth/vct.v
+
+.PHONY: d1-equivalence-paired
+d1-equivalence-paired: $(EQUIVALENCE_DEPENDS) $(BUILD_D1)/final/vct.v
+	$(call EQUIVALENCE_RUN,$(BUILD_D1)/final/vct.v,paired,,0,$(BUILD)/synth/vct.v)
 
 # SRAM accesses of the C1 RTL, each held to its reason, in every run of the C1 bench
 # C0's checker takes a landing read from the first slot alone. The C1 copy also takes one from the
 # second slot, at that slot's row, and the make stops if either term is not found.
-C1_CHECK := $(BUILD_C1)/access_check
+C1_CHECK := $(BUILD_C1)/c1_access_check
 
 $(C1_CHECK)/access_count.sv: c0/access_count.sv
 	mkdir -p $(@D)

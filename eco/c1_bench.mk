@@ -81,7 +81,7 @@ c1-unit-write-band: $(C1_UNIT)/tree/.ready
 	BUILD_DIR=$(abspath $(C1_UNIT))/write_band SEEDS="1 2 3" $(C1_UNIT)/tree/tests/unit/write_band/run.sh
 
 # Four-state check on the C1 RTL
-$(BUILD_C1)/bench.f: eco/c1.design.json
+$(BUILD_C1)/xcheck.f: eco/c1.design.json
 	mkdir -p $(BUILD_C1)
 	python3 -c 'import json, sys; copy = sys.argv[2]; \
 	files = [copy + path[len("build/c1"):] if path.startswith("build/c1/") else path \
@@ -89,5 +89,5 @@ $(BUILD_C1)/bench.f: eco/c1.design.json
 	print("\n".join(files + ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.v", \
 	"tb/models/TIELOx1_ASAP7_75t_L.v", "tb/vct_tb.sv"]))' $< $(BUILD_C1) > $@
 
-c1-xcheck: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/bench.f
-	$(MAKE) bench-xcheck BENCH_BUILD=$(BUILD_C1)/bench BENCH_FILES=$(BUILD_C1)/bench.f
+c1-xcheck: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/xcheck.f
+	$(MAKE) bench-xcheck BENCH_BUILD=$(BUILD_C1)/bench BENCH_FILES=$(BUILD_C1)/xcheck.f
