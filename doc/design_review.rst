@@ -235,22 +235,22 @@ below.
      - A write to a core address leaves the APB end as a read request unless it is a ``STATUS`` clear, so a new core register would never receive its data, and sending the write as a clear would clear ``SYNC_ERROR``.
      - high
      - The bit is carried in ``CONFIG``, on registers that exist at both ends of the configuration load.
-     - C1 bench runs ``periodic`` and ``apb`` (the bit written, read back and seen by the core, ``STATUS`` unchanged by a ``CONFIG`` write), which fail on C0's sources (``make c1-bench-bad``), and the equivalence of each ECO netlist with the C1 RTL, runs r40 and r41
+     - C1 bench runs ``periodic`` and ``apb`` (the bit written, read back and seen by the core, ``STATUS`` unchanged by a ``CONFIG`` write), which fail on C0's sources (``make c1-bench-bad``), and the equivalence of each layout netlist with the C1 RTL, runs r40 to r42
    * - E2
      - 0x014 is unlisted and the bench writes all ones there and expects 0, so a register there would change C0's visible behaviour.
      - medium
      - 0x014 stays unlisted. The C1 bench adds bit 8 to ``CONFIG``'s mask and runs the periodic cases with the bit at 0 and at 1.
-     - C1 bench on the C1 sources (0x014 written with ones reads 0 in every run; periodic cases at 0 and at 1) and the sign-off's mutants of the C1 RTL (29 of 30, the survivor proved by ``make c1-mutant-proof``), runs r40 and r41
+     - C1 bench on the C1 sources (0x014 written with ones reads 0 in every run; periodic cases at 0 and at 1) and the sign-off's mutants of the C1 RTL (29 of 30, the survivor proved by ``make c1-mutant-proof``), runs r40 to r42
    * - E3
      - ``u1_alias_hit`` in the track update was C0's worst path in run r32 (+17.5 ps at SS), and B0's patch cost 76 ps in run r19, so a spare gate there misses setup.
      - medium
      - The gate goes at the D input of ``s2_periodic``, which feeds only the freeze term.
-     - slack into ``s2_periodic``'s D pin before and after the ECO, run r40 (C1: 336.1 to 287.2 ps at SS, 45.3 to 43.1 ps hold at FF; D1: 322.8 to 274.2 ps, 41.9 to 39.2 ps; ``u1_alias_hit`` unchanged), and the sign-off timing of C1 and D1
+     - slack into ``s2_periodic``'s D pin before and after the ECO, run r40 (C1: 336.1 to 287.2 ps at SS, 45.3 to 43.1 ps hold at FF; D1: 322.8 to 274.2 ps, 41.9 to 39.2 ps; ``u1_alias_hit`` unchanged), and the sign-off timing of C1 and D1 (runs r40 and r42)
    * - E4
      - A bit reset by ``rst_n`` would turn freezing back on after a core reset before firmware could write it again.
      - low
      - The bit lives in ``CONFIG`` and returns to the core with the reload.
-     - C1 bench run ``periodic`` (``rst_n`` alone while the bit is 1, then a periodic stripe with no frozen vector; ``presetn`` alone, after which the bit reads 0 in the first cycle) and the ``resets`` runs with the bit at 1, runs r40 and r41
+     - C1 bench run ``periodic`` (``rst_n`` alone while the bit is 1, then a periodic stripe with no frozen vector; ``presetn`` alone, after which the bit reads 0 in the first cycle) and the ``resets`` runs with the bit at 1, runs r40 to r42
 
 The two-slot P0 of C1 and D1 (*Tracker specification*, section Landing
 issue) was reviewed from the requirements and the plan alone, with a cycle

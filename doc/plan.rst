@@ -1128,7 +1128,13 @@ the reference model are B0's, patched by ``eco/c1_bench.patch`` and
 laid out from its own synthesis by C0's flow, floorplan and clock tree, and
 D1 from C1's synthesis netlist by D0's, so each follows its start's rules
 for placement, pins, spare clusters and scan. Every target of C0 stands for
-C1 and every target of D0 for D1.
+C1 and every target of D0 for D1, but for one figure: C1's netlist fills
+D0's core to 71.01 % at the spares stage (run r42), so D1's checks hold it to
+71 % +- 1 % where D0's hold 70 % +- 1 %. The floorplan derives the write
+band's bank order from C1's netlist as it does from C0's, and puts the
+facing couples {0, 1}, {16, 17} and {4, 5} from tier 0 up in the west pair,
+{2, 3}, {8, 9} and {6, 7} in the middle pair and {10, 11}, {12, 13} and
+{14, 15} in the east pair.
 
 The metal-only ECO that first built C1 and D1 on C0's and D0's routed
 databases cannot carry the landing issue, so it is no longer part of the

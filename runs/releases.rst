@@ -132,5 +132,7 @@ it, rebuilt the six layouts byte for byte (A0 r17, B0 r19, C0 r34, D0 r37,
 C1 and D1 r40), passed every own check of the six, and gave SIGNOFF PASS
 with ``--release`` for vct-a0, vct-b0, vct-c0 and vct-d0. The sign-offs took 20 to 25 minutes
 each, so the session ended before those of C1 and D1, ``make views-all``
-and CI on the commit. The release stays to be made by a whole run of the same
-kind, planned for about three hours.
+and CI on the commit. C1 and D1 have since become layouts of their own with
+the second P0 slot (run `r42 <r42_landing_issue.rst>`_), so the candidate of
+commit a0acca6 no longer stands. The release stays to be made by a whole run
+of the same kind on a later commit, planned for about three hours.
