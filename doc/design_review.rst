@@ -273,7 +273,7 @@ directed case of the write-band unit testbench while the RTL was written.
      - The landing that leaves from the second slot reads its group from the flip-flops in the cycle it leaves, at its own bank and column, and no slot holds a group.
      - The data check of the Murphi landing-pipeline model with two slots, the C1 bench runs ``collisions`` and ``workload``, and the C1 write-band unit testbench
    * - L2
-     - Passing on every port wait pairs a passed landing with the next one into its bank: X Y X Y Z Y in turn, which one slot runs at one landing a cycle, takes 5 cycles for 4, and the issue's stripes with odd columns one row down take 76 and 321 cycles a row against 61 and 257.
+     - Passing on every port wait pairs a passed landing with the next one into its bank: X Y X Y Z Y in turn, which one slot runs at one landing a cycle, takes 5 cycles for 4, and the bench's rate stripes with odd columns one row down take 76 and 321 cycles a row against 61 and 257.
      - medium
      - The second slot goes first on a port wait of the first, and also where the first would leave right behind a single landing into its bank (the pair rule), so a passed landing never pairs with the next one into its bank.
      - ``make landing-model`` (no repeating pattern that meets no wait at one a cycle runs slower) and the rate stripes of the C1 bench run ``stripes`` in both phases

@@ -559,7 +559,8 @@ final layout and D1 against D0's for ports, pins, pin order and outline.
                                        within the write band's pairs
    clock insertion, scan chains        from C1's and D1's own trees and chains; take them from the
                                        sign-off of the layout that you receive
-   worst setup and hold, power         see the README's table of targets
+   worst setup and hold, power         C1: +3.5 ps at SS, +8.4 ps at FF, 125.7 mW; D1: +12.7 ps,
+                                       +8.7 ps, 123.9 mW (run r42)
    views                               written from the C1 and D1 layouts by ``make views-all``
    ==================================  ==============================================================
 
@@ -595,6 +596,13 @@ Open items
   track count. Detailed routing ends with no marker. The item is listed as
   open in ``signoff/pending``, and it does not change the pins, the outline
   or the supply pins. C0's global routing (run r34) ends with no edge over.
+* D1's global routing (run r42) ends with one gcell edge over its derated
+  capacity by one track in D0's middle channel, and with no edge over its real
+  track count. Detailed routing ends with no marker, and the item is listed as
+  open in ``signoff/pending``. C1's ends with none.
+* A0 to D0 keep one P0 slot, so where landings alternate between two banks a
+  port wait holds them at 2 cycles a block for the rest of the row. Only C1
+  and D1 keep one block a cycle there (run r42).
 * C0's ``pclk`` insertion (81.0 ps at SS) is 12 ps shorter than A0's, and its
   ``clk`` insertion 16 ps shorter. Balance both clocks to the figures of the
   stepping that you integrate.

@@ -1069,7 +1069,7 @@ landing of its own in P3, so no order of clean landings takes more than 2
 cycles a landing in any stepping.
 
 ``make landing-model`` computes the table with a cycle model of both rules,
-the issue's two-bank stripes in both phases, and a comparison over every
+the rate stripes of the bench in both phases, and a comparison over every
 repeating pattern of up to seven landings in three banks, with and without a
 row-last landing every 60. There the two-slot rule is faster on 1,472 of the
 2,184 patterns and slower on none, no pattern that meets no wait at one a

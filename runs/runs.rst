@@ -55,6 +55,7 @@ Each release, with its commit and release run, is described in `Releases <releas
    r39    release 1.5 check elsewhere, failed       A0, B0, C0, D0    as r38      as r38      as r38         as r38         as r38      as r17, r34, r37    45,355 and 40,071
    r40    C1 and D1, freeze-off ECO on r34, r37     whole sign-off    +9.2/+14.4  0           +8.3, +11.2    as r34, r37    0 router    as r34, r37         45,355 and 40,071
    r41    release 1.6 candidate, stopped            A0 to D0 signed   +13.8       0           +6.0 (FF)      2 and 0 edges  0 router    as r17 to r40       45,355 and 40,071
+   r42    C1, D1 two-slot P0, own layouts           whole sign-off    +3.5/+12.7  0           +8.4, +8.7     0 and 1 edges  0 router    77,716 (C1)         45,355 and 40,071
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized

@@ -41,20 +41,28 @@ vct-c0,setup_slack_ns,0.008971
 vct-c0,synth_cells,76236
 vct-c0,timed_endpoints,71010
 vct-c0,wire_length_um,620229
-vct-c1,bench_cycles_per_block,2.01
-vct-c1,cell_area_um2,14074.3
+vct-c1,bench_cycles_per_block,2
+vct-c1,bench_cycles_per_row_stripe0_w60,61
+vct-c1,bench_cycles_per_row_stripe1_w256,257
+vct-c1,bench_cycles_per_row_stripe2_w60,61
+vct-c1,bench_cycles_per_row_stripe3_w256,257
+vct-c1,bench_longest_row_stripe0_w60,61
+vct-c1,bench_longest_row_stripe1_w256,257
+vct-c1,bench_longest_row_stripe2_w60,61
+vct-c1,bench_longest_row_stripe3_w256,257
+vct-c1,cell_area_um2,13875.5
 vct-c1,core_area_um2,45355
 vct-c1,die_area_um2,46489.4
-vct-c1,excepted_endpoints,10826
+vct-c1,excepted_endpoints,10872
 vct-c1,exceptions,10
-vct-c1,hold_slack_ns,0.008332
+vct-c1,hold_slack_ns,0.008415
 vct-c1,max_delays_ns,15.667
 vct-c1,period_ns,0.667
-vct-c1,power_mw,126.413
-vct-c1,setup_slack_ns,0.009231
-vct-c1,synth_cells,74699
-vct-c1,timed_endpoints,71022
-vct-c1,wire_length_um,620589
+vct-c1,power_mw,125.697
+vct-c1,setup_slack_ns,0.003542
+vct-c1,synth_cells,77716
+vct-c1,timed_endpoints,71502
+vct-c1,wire_length_um,630164
 vct-d0,bench_cycles_per_block,2.01
 vct-d0,cell_area_um2,13753.2
 vct-d0,core_area_um2,40070.8
@@ -69,17 +77,25 @@ vct-d0,setup_slack_ns,0.014863
 vct-d0,synth_cells,76236
 vct-d0,timed_endpoints,71010
 vct-d0,wire_length_um,586671
-vct-d1,bench_cycles_per_block,2.01
-vct-d1,cell_area_um2,13753.2
+vct-d1,bench_cycles_per_block,2
+vct-d1,bench_cycles_per_row_stripe0_w60,61
+vct-d1,bench_cycles_per_row_stripe1_w256,257
+vct-d1,bench_cycles_per_row_stripe2_w60,61
+vct-d1,bench_cycles_per_row_stripe3_w256,257
+vct-d1,bench_longest_row_stripe0_w60,61
+vct-d1,bench_longest_row_stripe1_w256,257
+vct-d1,bench_longest_row_stripe2_w60,61
+vct-d1,bench_longest_row_stripe3_w256,257
+vct-d1,cell_area_um2,13667.8
 vct-d1,core_area_um2,40070.8
 vct-d1,die_area_um2,41137.5
-vct-d1,excepted_endpoints,10826
+vct-d1,excepted_endpoints,10872
 vct-d1,exceptions,10
-vct-d1,hold_slack_ns,0.011238
+vct-d1,hold_slack_ns,0.008665
 vct-d1,max_delays_ns,15.667
 vct-d1,period_ns,0.667
-vct-d1,power_mw,124.367
-vct-d1,setup_slack_ns,0.014367
-vct-d1,synth_cells,74699
-vct-d1,timed_endpoints,71022
-vct-d1,wire_length_um,586977
+vct-d1,power_mw,123.909
+vct-d1,setup_slack_ns,0.012703
+vct-d1,synth_cells,77716
+vct-d1,timed_endpoints,71502
+vct-d1,wire_length_um,603534

@@ -16,52 +16,56 @@ frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
 | B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | SIGNOFF PASS (vct-b0) | no: B0 keeps A0's routes, and with them `route_overflow` |
 | C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, 126.4 mW on the workload against A0's 201.9 mW | SIGNOFF PASS (vct-c0) | yes |
 | D0 | C0's design in a compact outline of 41,137.5 um2 (11.5 % less than C0) with A0's ports and pin order | SIGNOFF PASS (vct-d0) | yes |
-| C1 | a metal-only ECO of C0 that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off | not yet run; SIGNOFF PASS without the bars (r40) | not yet |
-| D1 | the same ECO on D0 | not yet run; every check passed without the bars (r40) | not yet |
+| C1 | a respin of C0 in its footprint that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off, and a second P0 slot in the write band, which keeps landings at the front-end rate after a port wait | not yet run; SIGNOFF PASS without the bars (r42) | yes |
+| D1 | C1's netlist in D0's outline | not yet run; SIGNOFF PASS without the bars (r42) | no: `d1_route_overflow` is a listed miss |
 
 C0, the stepping for volume, and D0, its derivative for a smaller top, are
-signed off in full: every project check passes and none is pending. C1 and
-D1 pass every check of the sign-off and of the project on their r40 layouts,
-and no pending row names them, but the release run that signs them off with
-the release bars has not yet reached them (see Release). A0 and B0 pass the
-whole sign-off and every project check except A0's global-route overflow
-check, which passes only within the bound of its row in signoff/pending.
+signed off in full: every project check passes and none is pending. C1 and D1
+carry the second P0 slot, and A0 to D0 do not: where landings alternate
+between two banks, a port wait holds A0 to D0 at 2 cycles a block for the
+rest of the row, and C1 and D1 keep one block a cycle. C1 passes the whole
+sign-off and every project check, and D1 every one but its global-route
+overflow check, which passes only within the bound of its row in
+signoff/pending, as A0's does. Neither has yet had the release run that signs
+it off with the release bars (see Release).
 
 ![Routed block, C0](doc/images/c0_routed_small.png)
 
 ## Targets and results
 
 A0 figures are from run r20, B0 from r21, C0 from r34, D0 from r37 and C1
-and D1 from r40 ([runs](runs/runs.rst)), whole sign-offs of layouts that the
-release runs rebuilt byte for byte, unless the row says otherwise. Paths that
+and D1 from r42 ([runs](runs/runs.rst)), whole sign-offs of layouts that the
+release runs rebuilt byte for byte (C1 and D1: of the working build, not yet
+rebuilt by a release run), unless the row says otherwise. Paths that
 touch an SRAM are timed with its typical view only, so those slacks and the
 IR drop are estimates.
 
 | target | limit | A0 | B0 | C0 | D0 | C1 | D1 |
 |---|---|---|---|---|---|---|---|
-| setup at SS, `func` (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps | +13.8 ps | +9.0 ps | +14.9 ps | +9.2 ps | +14.4 ps |
-| setup at SS, `shift` | 10 ns | +6.96 ns | +6.96 ns | +6.97 ns | +6.96 ns | +6.95 ns | +6.95 ns |
-| hold at FF, both modes | slack at least 0 | +6.0 ps | +6.4 ps | +8.3 ps | +11.0 ps | +8.3 ps | +11.2 ps |
+| setup at SS, `func` (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps | +13.8 ps | +9.0 ps | +14.9 ps | +3.5 ps | +12.7 ps |
+| setup at SS, `shift` | 10 ns | +6.96 ns | +6.96 ns | +6.97 ns | +6.96 ns | +6.97 ns | +6.97 ns |
+| hold at FF, both modes | slack at least 0 | +6.0 ps | +6.4 ps | +8.3 ps | +11.0 ps | +8.4 ps | +8.7 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | none over | none over | none over |
-| throughput (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 | 2.01 | 2.01 | 2.01 |
-| P2 select reserve (routed, SS, project script) | 150 ps in A0 | 195.3 ps | 104.1 ps after the ECO | 186.7 ps | 187.8 ps | 186.7 ps | 187.8 ps |
+| throughput (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 | 2.01 | 2.00 | 2.00 |
+| landing rate, two banks in turn (rate stripes of the bench's `test=stripes`, W = 60 and 256) | front end, 1 + 1/W cycles a block: 61 and 257 cycles a row | one P0 slot, as C0 | one P0 slot, as C0 | **89.5 and 383.5 (open)** | C0's RTL | 61 and 257, both phases | C1's RTL |
+| P2 select reserve (routed, SS, project script) | 150 ps in A0 | 195.3 ps | 104.1 ps after the ECO | 186.7 ps | 187.8 ps | 180.2 ps | 169.1 ps |
 | outline | 1.6:1; 46,490 um2 (D0, D1: 41,200 um2) | 46,489 um2 | as A0 | as A0 | 41,137.5 um2 | as C0 | as D0 |
-| static IR drop, worst rail | 1.5 % | 1.04 % | 1.04 % | 0.52 % | 0.67 % | 0.52 % | 0.67 % |
+| static IR drop, worst rail | 1.5 % | 1.04 % | 1.04 % | 0.52 % | 0.67 % | 0.57 % | 0.64 % |
 | routing layers; router markers, DRC, LVS | M1 to M7; none | M2 to M7; 0, pass, pass | as A0 | as A0 | as A0 | as A0 | as A0 |
-| global-route overflow (project script) | none | **2 edges (open, within its pending bound)** | A0's routes | none | none | C0's routes | D0's routes |
-| cells added, moved or resized by the ECO (frozen check) | none | | none | | | none | none |
-| base layers against the start (project XOR) | no difference | | equal | | | equal | equal |
-| scan shift (project script) | 16 chains | pass | pass | pass | pass | pass, 2 chains longer | pass, 2 chains longer |
+| global-route overflow (project script) | none | **2 edges (open, within its pending bound)** | A0's routes | none | none | none | **1 edge (open, within its pending bound)** |
+| cells added, moved or resized by the ECO (frozen check) | none | | none | | |  |  |
+| base layers against the start (project XOR) | no difference | | equal | | |  |  |
+| scan shift (project script) | 16 chains | pass | pass | pass | pass | pass | pass |
 | four-state check (project script) | no control output unknown | pass | pass | pass | C0's RTL | pass | C1's RTL |
-| equivalence with the RTL (project script) | proved | proved | proved (r23) | proved | proved | proved (synthesis, then layout against it) | as C1 |
+| equivalence with the RTL (project script) | proved | proved | proved (r23) | proved | proved | proved | proved against C1's synthesis, which is proved |
 | SLVT share (project script) | at most 25 % | 0 % | 0 % | 0 % | 0 % | 0 % | 0 % |
-| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um | 1 flop, 62 gates used | 1.88 %, 12.4 um | 1.69 %, 12.3 um | 3 flops, 19 gates used; 1.76 %, 12.2 um | 3 flops, 19 gates used; 1.59 %, 12.3 um |
-| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
-| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % |
-| port skew (sign-off goal) | 30 ps | 16.7 ps | 16.7 ps | 18.1 ps | 12.3 ps | 18.1 ps | 12.3 ps |
-| SRAM clocks against the register mean at SS (project script) | C0 on: -5 to +30 ps | | | +3.7 to +28.8 ps | -2.1 to +21.7 ps | +3.7 to +28.8 ps | -2.1 to +21.7 ps |
-| power at TT, workload run (sign-off) | C0 on: at most 140 mW | 201.9 mW | 201.9 mW | 126.4 mW | 124.4 mW | 126.4 mW | 124.4 mW |
-| SRAM enables held to their accesses (project script) | every access with its reason | | | pass | C0's RTL | C0's RTL | C0's RTL |
+| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um | 1 flop, 62 gates used | 1.88 %, 12.4 um | 1.69 %, 12.3 um | 1.84 %, 11.5 um | 1.64 %, 12.3 um |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.8 % / 99.7 % | C1's RTL |
+| port skew (sign-off goal) | 30 ps | 16.7 ps | 16.7 ps | 18.1 ps | 12.3 ps | 17.2 ps | 13.3 ps |
+| SRAM clocks against the register mean at SS (project script) | C0 on: -5 to +30 ps | | | +3.7 to +28.8 ps | -2.1 to +21.7 ps | +4.5 to +23.6 ps | +2.9 to +25.6 ps |
+| power at TT, workload run (sign-off) | C0 on: at most 140 mW | 201.9 mW | 201.9 mW | 126.4 mW | 124.4 mW | 125.7 mW | 123.9 mW |
+| SRAM enables held to their accesses (project script) | every access with its reason | | | pass | C0's RTL | pass | C1's RTL |
 | valid-vector set logic of each bank (project script) | C0 on: no shared net | | | none shared | none shared | none shared | none shared |
 
 ## Release
@@ -69,12 +73,12 @@ IR drop are estimates.
 Release 1.5 (commit 022ad64, run r38) is the last release, with A0 to D0. It
 is not confirmed in full, because a clean-checkout run on another machine
 (r39) timed out in the survivor proof, which now closes by induction in
-seconds. Release 1.6, with C1 and D1, is not yet made. Its release run r41 on
-a clean checkout of commit a0acca6 rebuilt all six layouts byte for byte,
-passed every own check and gave SIGNOFF PASS with the release bars for
-vct-a0, vct-b0, vct-c0 and vct-d0, and the session ended before the C1 and D1 sign-offs, `make
-views-all` and CI on that commit ([r41](runs/r41_release_candidate.rst)).
-[Releases](runs/releases.rst) describes every release.
+seconds. Release 1.6, with C1 and D1, is not made. Its candidate run r41
+signed off A0 to D0 with the release bars before the session ended, and C1
+and D1 have since become layouts of their own with the second P0 slot (r42),
+so the release run and `make views-all` are still to be run on them
+([r41](runs/r41_release_candidate.rst)). [Releases](runs/releases.rst)
+describes every release.
 
 ## Steppings and their sources
 
@@ -84,16 +88,22 @@ views-all` and CI on that commit ([r41](runs/r41_release_candidate.rst)).
 | B0 | a copy of `rtl/` with `eco/b0_rtl.patch` applied, `eco/b0.design.json` | `flow/b0_eco.tcl` on A0's routed database, in `build/b0` | `signoff/vct-b0.toml`, frozen against A0 |
 | C0 | the files of `c0/rtl/` in place of theirs in `rtl/`, `c0/c0.design.json` | `flow/` with the floorplan and clock tree of `c0/flow/`, from synthesis, in `build/c0` | `signoff/vct-c0.toml`, with A0's boundary frozen |
 | D0 | C0's, as they are | C0's synthesis netlist through `flow/` and `c0/flow/` with the floorplan, placement, clock tree and ECO of `d0/flow/`, in `build/d0` | `signoff/vct-d0.toml`, with D0's own limits and A0's ports and pin order frozen |
-| C1 | a copy of C0's files with `eco/c1_rtl.patch` applied (`make c1-rtl`), `eco/c1.design.json` | `eco/flow/freeze_off_eco.tcl` on C0's routed database, in `build/c1` | `signoff/vct-c1.toml`, frozen against C0 |
-| D1 | C1's | the same script on D0's routed database, in `build/d1` | `signoff/vct-d1.toml`, with D0's limits, frozen against D0 |
+| C1 | C0's files with those of `c1/rtl/` in their place, copied into one folder by `make c1-rtl`, `eco/c1.design.json` | C0's flow from C1's own synthesis, in `build/c1` | `signoff/vct-c1.toml`, with C0's boundary frozen |
+| D1 | C1's | C1's synthesis netlist through D0's flow, in `build/d1` | `signoff/vct-d1.toml`, with D0's limits and boundary frozen |
 
 Each stepping has its own sources, so make rebuilds A0, C0 and D0 byte for
-byte while the others change. B0 and C1 are patches, which their ECOs
-implement in metal. `c0/rtl/` holds only the seven files in which C0 differs
-from A0. C0's targets are in `c0/`, D0's in `d0/`, and B0's, C1's and D1's in
-`eco/`. B0, C0 and D0 are judged by B0's bench and cases, C1 and D1 by the
-C1 bench (B0's with `eco/c1_bench.patch`) and the cases of `tests/cases/b0`
-and `tests/cases/c1`.
+byte while the others change. B0 is a patch, which its ECO implements in
+metal. `c0/rtl/` holds only the seven files in which C0 differs from A0, and
+`c1/rtl/` the seven in which C1 differs from C0. C0's targets are in `c0/`,
+D0's in `d0/`, C1's and D1's layout and checks in `c1/`, and B0's and the C1
+bench's in `eco/`. B0, C0 and D0 are judged by B0's bench and cases, C1 and
+D1 by the C1 bench (B0's with `eco/c1_bench.patch`) and the cases of
+`tests/cases/b0` and `tests/cases/c1`. C1 and D1 were first built as a
+metal-only ECO on C0's and D0's routed databases (run r40), which cannot
+carry the second P0 slot. Its script, make files, register maps and checks
+(`eco/flow/freeze_off_eco.tcl`, `eco/c1_layout.mk`, `eco/c1_checks.mk`,
+`eco/c1_rtl.patch`) stay in the tree outside the build and CI, and run at
+commit f489c79.
 
 ## Using the repository
 
@@ -119,11 +129,11 @@ project script.
 | `make views-all` | GDS, LEF, netlists, Liberty, SPEF and SDC of every stepping, each read back |
 | `make checks`, `make c0-checks`, `make d0-checks`, `make c1-checks`, `make d1-checks` | the project's own layout checks of each stepping |
 | `make equivalence`, `make b0-equivalence`, `make c0-equivalence`, `make d0-equivalence`, `make c1-equivalence`, `make d1-equivalence` | each stepping's netlists against its RTL |
-| `make c0-access-check`, `make c0-power-budget-check` | every C0 SRAM access held to its reason, and C0's expected power |
+| `make c0-access-check`, `make c1-access-check`, `make c0-power-budget-check` | every SRAM access of C0's and of C1's RTL held to its reason, and C0's expected power |
 | `make xor XOR_A=... XOR_B=...` | base-layer XOR of two streams |
-| `make bad-inputs`, `make d0-bad-inputs`, `make c1-bad-inputs`, `make d1-bad-inputs`, `make views-bad`, `make c1-bench-bad`, `make c1-rate-bad`, `make port-skew-bad` | each check failing on a bad input |
+| `make bad-inputs`, `make d0-bad-inputs`, `make c1-bad-inputs`, `make d1-bad-inputs`, `make views-bad`, `make c1-bench-bad`, `make c1-rate-bad`, `make c1-access-check-bad`, `make port-skew-bad` | each check failing on a bad input |
 | `make mutant-proof`, `make c1-mutant-proof`, `tests/unit/evaluation/run.sh [--bad]` | the proof for the surviving mutant on A0's and on C1's sources, and that of a lane's total with all nine tracks valid (about 8 minutes), each with its bad input |
-| `make picture`, `make c0-picture`, `make d0-picture`, `make c1-picture`, `make d1-picture`, `make model` | layout pictures, the Murphi models |
+| `make picture`, `make c0-picture`, `make d0-picture`, `make c1-picture`, `make d1-picture`, `make model`, `make landing-model` | layout pictures, the Murphi models, and the cycle model of P0's issue rules |
 
 The installed `signoff` command is required, because it is the project's
 sign-off. The project also needs Verilator, OpenROAD, KLayout, Python 3,
@@ -146,19 +156,23 @@ There is one level, so no flat-timing script is needed.
 - A0's global routing ends with 2 gcell edges over their derated capacity by
   one track each, which A0 keeps as released; C0 removed the cause
   ([r08](runs/r08_route_overflow.rst), [r31](runs/r31_c0_vector_decode.rst)).
+- A0 to D0 keep one P0 slot, so where landings alternate between two banks
+  one port wait holds them at 2 cycles a block for the rest of the row (89.5
+  and 383.5 cycles a row on the bench's stripes of 60 and 256 blocks, against
+  61 and 257). Only C1 and D1 carry the second slot
+  ([r42](runs/r42_landing_issue.rst)).
+- D1's global routing ends with 1 gcell edge one track over its derated
+  capacity in D0's middle channel, where the bank order that the floorplan
+  derives from C1's netlist gathers the read and drain multiplexers; it is
+  listed in signoff/pending ([r42](runs/r42_landing_issue.rst)).
 - C0's worst setup at SS is +9.0 ps, on the candidate input port, against
-  A0's +13.8 ps ([r34](runs/r34_c0.rst)). C1 keeps it.
+  A0's +13.8 ps ([r34](runs/r34_c0.rst)).
 - D0's worst path out of an SRAM is +66.4 ps, 10 ps under C0's
-  ([r37](runs/r37_d0.rst)). D1 loses 0.5 ps of setup at SS against D0 on
-  the candidate port, because the ECO's three clock sinks move the mean clock
-  arrival that times the port ([r40](runs/r40_c1_d1.rst)).
-- The C1 and D1 spare flip-flops keep the clock leaf that the tree builder
-  gave them rather than the nearest leaf, since a move fails the frozen clock
-  tree and costs hold ([r40](runs/r40_c1_d1.rst)).
-- The project's direct proof of a C1 layout netlist against the C1 RTL finds
-  no answer in 1,800 s, so the project proves the synthesis against the RTL
-  and each layout against the synthesis; the sign-off proves both layouts
-  against the RTL ([r40](runs/r40_c1_d1.rst)).
+  ([r37](runs/r37_d0.rst)).
+- The project's direct proof of D1's layout netlist against the RTL finds no
+  register relation in 1,800 s, so the project proves it against C1's
+  synthesis register by register and C1's synthesis against the RTL; the
+  sign-off proves it against the RTL ([r42](runs/r42_landing_issue.rst)).
 - The mutant that loses the reset of `u_candidate_input.ready` survives the
   bench. `make mutant-proof` and `make c1-mutant-proof` prove it invisible at
   the outputs of admission and the candidate input, and the step to the
