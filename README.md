@@ -60,7 +60,7 @@ IR drop are estimates.
 | equivalence with the RTL (project script) | proved | proved | proved (r23) | proved | proved | proved | proved against C1's synthesis, which is proved |
 | SLVT share (project script) | at most 25 % | 0 % | 0 % | 0 % | 0 % | 0 % | 0 % |
 | spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um | 1 flop, 62 gates used | 1.88 %, 12.4 um | 1.69 %, 12.3 um | 1.84 %, 11.5 um | 1.64 %, 12.3 um |
-| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 19 of 20 |
 | coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.8 % / 99.7 % | C1's RTL |
 | port skew (sign-off goal) | 30 ps | 16.7 ps | 16.7 ps | 18.1 ps | 12.3 ps | 17.2 ps | 13.3 ps |
 | SRAM clocks against the register mean at SS (project script) | C0 on: -5 to +30 ps | | | +3.7 to +28.8 ps | -2.1 to +21.7 ps | +4.5 to +23.6 ps | +2.9 to +25.6 ps |
