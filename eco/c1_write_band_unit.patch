@@ -112,7 +112,7 @@
              if (u_write_band.drain_register_valid && !u_write_band.drain_position_filled
                  && u_write_band.drain_register[63])
                  stale_drain <= stale_drain + 1;
-@@ -795,6 +825,166 @@
+@@ -795,6 +825,177 @@
          end
      end
  
@@ -134,6 +134,8 @@
 +    int          stripe_last_held = 0;
 +    int          row_last_held = 0;
 +    int          same_bank_held = 0;
++    int          stripe_end_wait_held = 0;
++    int          stripe_end_pair_held = 0;
 +    always @(posedge clk) begin
 +        if (reset) begin
 +            slot_model.delete();
@@ -193,6 +195,15 @@
 +                // reach this term
 +                if (first_held && !first.stripe_last && second_clean && second_flagless && second_bank == first_bank)
 +                    same_bank_held <= same_bank_held + 1;
++                // Every stripe-last landing also carries row-last, so a band that loses only the second
++                // slot's stripe-last flag still holds it here. These counts show that the case is reached.
++                if (first_held && !first.stripe_last && second_clean && !second.drop && second.stripe_last
++                    && second_bank != first_bank) begin
++                    if (first_waits)
++                        stripe_end_wait_held <= stripe_end_wait_held + 1;
++                    else
++                        stripe_end_pair_held <= stripe_end_pair_held + 1;
++                end
 +                if (first_free && left_two_back && !first.stripe_last && second_clean && second_flagless
 +                    && second_bank != first_bank)
 +                    run_kept <= run_kept + 1;
@@ -279,7 +290,7 @@
      function automatic void fail(string message);
          $display("ERROR at cycle %0d: %s", cycle, message);
          errors++;
-@@ -854,7 +1044,7 @@
+@@ -854,7 +1055,7 @@
      int     window_takes;
      bit     window_open = 1'b0;
      always @(posedge clk) begin
@@ -288,7 +299,7 @@
              if (window_takes == 0)
                  window_first <= cycle;
              window_last  <= cycle;
-@@ -870,6 +1060,9 @@
+@@ -870,6 +1071,9 @@
          ready_percent    = stripe.ready_percent;
          words_before_stripe.push_back(words_checked + expected.size());
          expect_stripe(stripe);
@@ -298,7 +309,7 @@
          $display("stripe %-22s W %3d H %4d landings %5d ready %3d%% %s", stripe.name, stripe.width,
                   stripe.height, stripe.count, stripe.ready_percent, stripe.after_idle ? "" : "(back to back)");
          drive_stripe(stripe);
-@@ -930,6 +1123,19 @@
+@@ -930,6 +1134,32 @@
          // Plan the stripes
          build_same_word("same word");
          build_tie_word("tie word");
@@ -311,6 +322,19 @@
 +        build_slots("short stripe ends", 8, 2, 1'b1, 1'b1, '{-1, -1, -1, -1, 0, -1, 1, 0},
 +                    '{0, 0, 0, 0, 1, 0, 2, 3}, '{-1, -1, -1, -1, -1, -1, -1, -1}, '{0, 0, 0, 0, 0, 0, 0, 1});
 +        build_slots("next stripe waits", 8, 2, 1'b0, 1'b0, '{1}, '{1}, '{-1}, '{1});
++        // Landings into bank 0 keep the queue full, and a drop behind them keeps the next landing from
++        // passing the last, so that the stripe's last landing reaches the second slot while the first waits
++        // for the port or follows a landing into its bank
++        build_slots("stripe end behind a wait", 8, 4, 1'b1, 1'b1,
++                    '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, -1, 1, 2, 3, 1, 3},
++                    '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 0, 0, 0, 0, 1, 1},
++                    '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1},
++                    '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1});
++        build_slots("stripe end behind a pair", 8, 4, 1'b1, 1'b1,
++                    '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, -1, 1, 1, 2},
++                    '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3, 0, 0, 1, 0},
++                    '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1},
++                    '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1});
 +        build_slots("row-last waits", 16, 8, 1'b1, 1'b1, '{-1, -1, -1, 2, -1, 3, 2, 3},
 +                    '{0, 0, 0, 0, 0, 0, 1, 1}, '{-1, -1, -1, -1, -1, -1, -1, -1}, '{0, 0, 0, 0, 0, 0, 1, 1});
 +        build_slots("same bank waits", 16, 8, 1'b1, 1'b1, '{2, -1, 2, 2, 2}, '{0, 0, 1, 2, 2},
@@ -318,7 +342,7 @@
          build_reuse("bank reuse slow drain", 15);
          build_reuse("bank reuse", 100);
          build_random("single block", 1, 1, 100, 1'b1, 0, 0, 0, 1023, 0, 0);
-@@ -975,11 +1181,14 @@
+@@ -975,11 +1205,14 @@
  
          $display("FIGURE cycles_per_landing_one_bank %.3f", one_bank);
          $display("FIGURE cycles_per_landing_two_banks %.3f", two_banks);
@@ -335,7 +359,7 @@
          if (two_banks > 2.05) begin
              fail($sformatf("alternating run takes %.3f cycles a landing, more than 2", two_banks));
          end
-@@ -1045,6 +1254,13 @@
+@@ -1045,6 +1278,15 @@
          require("output buffer full cycles", buffer_full);
          require("landing queue full cycles", queue_full);
          require("dropped landings carrying row-last", dropped_markers);
@@ -346,6 +370,8 @@
 +        require("stripe-last first slot not passed", stripe_last_held);
 +        require("row-last second slot not passed", row_last_held);
 +        require("same-bank second slot not passed", same_bank_held);
++        require("stripe-last second slot not passed a waiting first", stripe_end_wait_held);
++        require("stripe-last second slot not passed a first that would pair", stripe_end_pair_held);
          require("same word 1 cycle apart at P0", distance_count[1]);
          require("same word 2 cycles apart at P0", distance_count[2]);
          require("same word 4 cycles apart at P0", distance_count[4]);
