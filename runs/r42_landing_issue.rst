@@ -154,8 +154,13 @@ D1's is in a lane. The mutant survivors are the known lost reset of
 the read band's ``~fill_valid`` stuck at 1, whose equivalence proof is cut
 short on a busy machine (C0 in r34, D0 in r41), and in C1's draw a new one:
 the second slot's stripe-last flag loaded as 0 from the queue head. The C1
-bench never brings a stripe's last landing into the second slot, because the
-queue is not backed up at its stripe ends, so it has no better test yet. The routed P2 reserve and
+write-band unit bench gained cases that bring a stripe's last landing into
+the second slot behind a waiting first slot and behind one that would pair
+(commit 42eb98e), and it passes on the mutated band as on the real one:
+admission sets a landing's stripe-last flag only with its row-last flag, and
+the second slot's row-last term keeps it from passing. The mutant is argued
+equivalent, with no proof, and only a landing that is stripe-last without
+being row-last, which the block never forms, fails on it. The routed P2 reserve and
 SRAM window checks ran on each sign-off's extraction and failed on their bad
 inputs (the other layout's extraction, a window 10 ps short).
 

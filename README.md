@@ -182,9 +182,10 @@ There is one level, so no flat-timing script is needed.
   survivors in C0's logic: one the simulator cannot show, and two argued
   invisible at the ports without a proof ([r40](runs/r40_c1_d1.rst)).
 - In the sign-off's mutant draw on C1, the second P0 slot's stripe-last flag
-  taken as 0 from the queue head survives the C1 bench, whose stripe ends
-  never bring a stripe's last landing into the second slot
-  ([r42](runs/r42_landing_issue.rst)).
+  taken as 0 from the queue head survives. Admission marks every stripe-last
+  landing row-last too, and the second slot's row-last term already holds it,
+  so the mutant is argued equivalent, without a proof; the C1 write-band unit
+  bench reaches the case and passes on it ([r42](runs/r42_landing_issue.rst)).
 - The read band's `~fill_valid` stuck-at-1 mutant survives when its
   equivalence proof is cut short on a slow or busy machine (C0 in r34, D0 in
   [r41](runs/r41_release_candidate.rst)), and is proved equivalent otherwise.
