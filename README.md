@@ -191,6 +191,8 @@ There is one level, so no flat-timing script is needed.
   [r41](runs/r41_release_candidate.rst)), and is proved equivalent otherwise.
 - D0's plan was reviewed while its first layouts were being built, and C0's
   valid vectors are not beside their macros ([r31](runs/r31_c0_vector_decode.rst), [r37](runs/r37_d0.rst)).
+- The C1 bench's twelve runs take 37.2 s of processor time against their 40 s
+  budget (r42), so a slower machine can fail it.
 - Two makes side by side in one checkout race on C0's synthesis stamp, so run
   one make at a time in a build.
 - The checks of the placed DEF rely on each stage clearing its old reports,
