@@ -46,13 +46,14 @@ module vct_landing_queue #(
     wire [ENTRY_WIDTH-1:0] landing_entry = {landing_drop, landing_row, landing_column, landing_record,
                                             landing_source_row, landing_row_last, landing_stripe_last};
 
-    // Refill the head from the store, or straight from the landing while head and store are empty
-    // A landing that arrives with a take goes into the store, so the write side never waits for
-    // the late take from the write band.
+    // Refill the head from the store, or straight from the landing while the store is empty
+    // A landing that arrives with a take goes to the head, so the queue adds no cycle to a landing
+    // that finds it empty. Such a landing is also written to the free store entry, which stays
+    // unused, so the late take from the write band reaches only the pointers and the head.
     wire take              = head_valid & head_take;
     wire store_filled      = store_count != {COUNT_WIDTH{1'b0}};
     wire head_from_store   = (~head_valid | take) & store_filled;
-    wire head_from_landing = ~head_valid & ~store_filled & landing_valid;
+    wire head_from_landing = (~head_valid | take) & ~store_filled & landing_valid;
     wire store_push        = landing_valid & ~head_from_landing;
 
     wire [POINTER_WIDTH-1:0] write_pointer_next = (write_pointer == LAST_POINTER) ? {POINTER_WIDTH{1'b0}}
@@ -62,7 +63,7 @@ module vct_landing_queue #(
 
     // Store
     always @(posedge clk) begin
-        if (store_push)
+        if (landing_valid)
             store[write_pointer] <= landing_entry;
     end
 

@@ -33,6 +33,7 @@ module vct_write_band (
     // Bank state seen by the pipeline
     wire [BANKS-1:0]    bank_match_head;
     wire [BANKS-1:0]    bank_match_held;
+    wire [BANKS-1:0]    bank_match_second;
     wire [16*BANKS-1:0] bank_read_group;
     wire [64*BANKS-1:0] bank_read_data;
     wire [BANKS-1:0]    bank_clear;
@@ -53,6 +54,16 @@ module vct_write_band (
     reg [10:0]      p0_source_row;
     reg             p0_row_last;
     reg             p0_stripe_last;
+
+    reg             p0_hold_flag;
+    reg             p0_second_valid;
+    reg             p0_second_drop;
+    reg [10:0]      p0_second_row;
+    reg [7:0]       p0_second_column;
+    reg [63:0]      p0_second_record;
+    reg [10:0]      p0_second_source_row;
+    reg             p0_second_row_last;
+    reg             p0_second_stripe_last;
 
     reg             p1_valid;
     reg             p1_drop;
@@ -114,52 +125,102 @@ module vct_write_band (
     reg             drain_register_valid;
     reg             drain_position_filled;
 
-    // P0 advance
-    // The clean and busy flags are registered a cycle ahead, so the advance, the take from the
-    // queue and the bank read start a few gates from flip-flops.
-    wire p0_advance = p0_valid & ~stripe_closed & (p0_drop | (p0_clean & ~p0_busy));
-    wire p0_load    = ~p0_valid | p0_advance;
+    // P0 hold
+    // Landings leave P0 in order, and one that meets the port rule waits. Where the landing behind
+    // would meet the rule in the next cycle, into another bank, and the one behind that goes into the
+    // first landing's bank, the first landing waits a cycle instead. The wait then falls where it
+    // moves no landing to 3 cycles behind another into its bank, so it is not passed down the queue.
+    // The flags are registered a cycle ahead, and only the head's row compare is formed in the cycle.
+    wire p0_hold = p0_hold_flag & head_valid & ~head_drop & (head_row == p0_row);
 
-    assign head_take = head_valid & p0_load;
+    // P0 advance
+    wire p0_advance = p0_valid & ~stripe_closed & (p0_drop | (p0_clean & ~p0_busy & ~p0_hold));
 
     wire [BANKS-1:0] bank_read = p0_bank & {BANKS{p0_advance}};
 
-    // Clean-bank and port checks for the landing in P0 next cycle
+    // Slot moves
+    // The first slot refills from the second when it leaves, else from the queue head once empty.
+    // The second slot takes the head whenever it is free after the move.
+    wire p0_shift       = p0_advance & p0_second_valid;
+    wire p0_load        = ~p0_valid | (p0_advance & ~p0_second_valid);
+    wire p0_second_load = p0_valid & (p0_second_valid ? p0_advance : ~p0_advance);
+    wire p0_take        = head_valid & p0_load;
+    wire p0_second_take = head_valid & p0_second_load;
+
+    assign head_take = head_valid & (~p0_second_valid | p0_advance);
+
+    // Clean-bank and port checks for both slots next cycle
     // At most one bank row register equals a row, so the match word is the bank select. The checks
     // see this cycle's row registers, so a bank that comes clean at this edge is seen a cycle late.
     // A stale match cannot occur: a row drains only after every landing into it is stored, and the
-    // landing that waits in P0 over a stripe end targets a row of 0 to 8, whose register then holds
-    // either its start value or a drained row.
-    wire [BANKS-1:0] bank_if_load = bank_match_head & {BANKS{~head_drop}};
-    wire [BANKS-1:0] bank_if_hold = bank_match_held & {BANKS{~p0_drop}};
-    wire             clean_if_load = |bank_match_head;
-    wire             clean_if_hold = |bank_match_held;
+    // landings that wait in P0 over a stripe end are the next stripe's first two, which target rows
+    // 0 to 9, whose registers then hold either their start value or a drained row.
+    wire [BANKS-1:0] bank_if_load   = bank_match_head   & {BANKS{~head_drop}};
+    wire [BANKS-1:0] bank_if_second = bank_match_second & {BANKS{~p0_second_drop}};
+    wire [BANKS-1:0] bank_if_hold   = bank_match_held   & {BANKS{~p0_drop}};
+    wire             clean_if_load   = |bank_match_head;
+    wire             clean_if_second = |bank_match_second;
+    wire             clean_if_hold   = |bank_match_held;
 
     // The landing in P2 now is the one in P3 next cycle
-    wire busy_if_load = |(bank_match_head & p2_bank);
-    wire busy_if_hold = |(bank_match_held & p2_bank);
+    wire busy_if_load   = |(bank_match_head & p2_bank);
+    wire busy_if_second = |(bank_match_second & p2_bank);
+    wire busy_if_hold   = |(bank_match_held & p2_bank);
+
+    wire [BANKS-1:0] p0_bank_next  = p0_load  ? bank_if_load
+                                   : p0_shift ? bank_if_second
+                                   :            bank_if_hold;
+    wire             p0_clean_next = p0_load  ? clean_if_load
+                                   : p0_shift ? clean_if_second
+                                   :            clean_if_hold;
+    wire             p0_busy_next  = p0_load  ? busy_if_load
+                                   : p0_shift ? busy_if_second
+                                   :            busy_if_hold;
+    wire             p0_row_last_next = p0_load  ? head_row_last
+                                      : p0_shift ? p0_second_row_last
+                                      :            p0_row_last;
+
+    wire             p0_second_valid_next = p0_second_load ? head_valid    : p0_second_valid;
+    wire [BANKS-1:0] p0_second_bank_next  = p0_second_load ? bank_if_load  : bank_if_second;
+
+    // Hold flag
+    // The landing in P1 now is the one in P3 when the second slot's landing could follow the first.
+    // A drop and a row-last landing are never held, and the landing after a row's last one has the
+    // row slot of the front end before it.
+    wire p0_hold_flag_next = p0_second_valid_next & |(p0_second_bank_next & p1_bank)
+                           & ~|(p0_second_bank_next & p0_bank_next) & ~p0_row_last_next;
 
     always @(posedge clk) begin
         if (reset) begin
-            p0_valid <= 1'b0;
-            p0_bank  <= {BANKS{1'b0}};
-            p0_clean <= 1'b0;
-            p0_busy  <= 1'b0;
-        end else if (p0_load) begin
-            p0_valid <= head_valid;
-            p0_bank  <= bank_if_load;
-            p0_clean <= clean_if_load;
-            p0_busy  <= busy_if_load;
+            p0_valid        <= 1'b0;
+            p0_bank         <= {BANKS{1'b0}};
+            p0_clean        <= 1'b0;
+            p0_busy         <= 1'b0;
+            p0_second_valid <= 1'b0;
+            p0_hold_flag    <= 1'b0;
         end else begin
-            p0_bank  <= bank_if_hold;
-            p0_clean <= clean_if_hold;
-            p0_busy  <= busy_if_hold;
+            if (p0_load)
+                p0_valid <= head_valid;
+            if (p0_second_load)
+                p0_second_valid <= head_valid;
+            p0_bank         <= p0_bank_next;
+            p0_clean        <= p0_clean_next;
+            p0_busy         <= p0_busy_next;
+            p0_hold_flag    <= p0_hold_flag_next;
         end
     end
 
-    // Queue head into P0
+    // Queue head or second slot into the first slot
     always @(posedge clk) begin
-        if (head_take) begin
+        if (p0_shift) begin
+            p0_drop        <= p0_second_drop;
+            p0_row         <= p0_second_row;
+            p0_column      <= p0_second_column;
+            p0_record      <= p0_second_record;
+            p0_source_row  <= p0_second_source_row;
+            p0_row_last    <= p0_second_row_last;
+            p0_stripe_last <= p0_second_stripe_last;
+        end else if (p0_take) begin
             p0_drop        <= head_drop;
             p0_row         <= head_row;
             p0_column      <= head_column;
@@ -170,7 +231,22 @@ module vct_write_band (
         end
     end
 
-    wire [3:0] p0_group_next = head_take ? head_column[7:4] : p0_column[7:4];
+    // Queue head into the second slot
+    always @(posedge clk) begin
+        if (p0_second_take) begin
+            p0_second_drop        <= head_drop;
+            p0_second_row         <= head_row;
+            p0_second_column      <= head_column;
+            p0_second_record      <= head_record;
+            p0_second_source_row  <= head_source_row;
+            p0_second_row_last    <= head_row_last;
+            p0_second_stripe_last <= head_stripe_last;
+        end
+    end
+
+    wire [3:0] p0_group_next = p0_load  ? head_column[7:4]
+                             : p0_shift ? p0_second_column[7:4]
+                             :            p0_column[7:4];
 
     // P0 valid-vector read, first step
     // The 16-bit group of the target bank is read in P0 and the bit in P1, so the read misses the
@@ -517,7 +593,8 @@ module vct_write_band (
             end
 
             assign bank_match_head[b] = row_register == {1'b0, head_row};
-            assign bank_match_held[b] = row_register == {1'b0, p0_row};
+            assign bank_match_held[b]   = row_register == {1'b0, p0_row};
+            assign bank_match_second[b] = row_register == {1'b0, p0_second_row};
 
             // Port select
             wire       sram_write   = p3_bank[b];
