@@ -64,9 +64,11 @@ set band_sites [expr {2 * (204 + 620 + 334) + 620}]
 set core_width [expr {max($core_width, ($band_sites + 2) * $site_width)}]
 
 # Snap the core to sites and rows, and the die to 1.6 times its width
+# The core keeps the 3,117 sites of the released outline, within its 46,490 um2 limit, so C0 and D0
+# take their pins from the same places. Later netlists sized to more sites only fill the core more.
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {6 * $row_height}]
-set core_sites [expr {int(ceil($core_width / $site_width))}]
+set core_sites [expr {min(int(ceil($core_width / $site_width)), 3117)}]
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set core_rows [expr {int(round((1.6 * $die_width - 2 * $margin_y) / $row_height))}]
