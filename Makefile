@@ -45,9 +45,14 @@ bench:
 model:
 	model/murphi/run.sh
 
-# Cycles a landing of P0's issue rules with one slot and with two, and over every short repeating pattern
+# Cycles a landing and a row of P0's old and new issue rules, and over every short repeating pattern
+# The second run drops the hold and must fail on the seven-column stream alone.
 landing-model:
 	python3 model/landing_issue.py --patterns
+	@echo "landing issue model without the hold, which must fail"
+	@output=$$(python3 model/landing_issue.py --no-hold); status=$$?; echo "$$output"; \
+	test $$status -eq 1 && echo "$$output" | grep -q '^FAIL stream 2b' \
+	|| { echo "FAIL the landing issue model did not fail without the hold"; exit 1; }
 
 # Sign-off groups that need only the sources
 signoff-front:
