@@ -6,12 +6,12 @@ const
   CONFIDENCES : 3;
   TAGS : 2;
 
-  -- 1 gives P0 the second slot of steppings C1 and D1
-  SECOND_SLOT : 0;
+  -- 0 leaves P0 with the first slot alone
+  SECOND_SLOT : 1;
 
-  -- 1 lets the second slot leave or stay at will in every cycle in which it
-  -- is ready, whether or not the first slot waits
-  PASS_CHOICE : 0;
+  -- 1 holds the first slot only where the design's hold terms allow it,
+  -- 2 in any cycle in which it could leave, 0 never
+  HOLD : 1;
 
   -- 0 puts the row-release flag only on landings of the lowest record
   RELEASE_ANY_RECORD : 1;
@@ -54,9 +54,6 @@ var
   p0_second_valid : boolean;
   p0_second : landing_t;
   p0_second_clean : boolean;
-  -- issue history for the throughput cover, kept only with the second slot
-  issued_last : boolean;
-  passed_after_issue : boolean;
   p1_valid : boolean;
   p1 : landing_t;
   p1_bank_data : record_t;
@@ -109,35 +106,19 @@ begin
   return p3_valid & p3.bank = p0.bank;
 end;
 
--- The second slot could leave in place of the first
-function second_ready() : boolean;
+-- The first slot may be held a cycle instead of leaving
+-- The queue head behind the second slot is not in the model, so the design's
+-- term that it goes into the first slot's row is left to the choice.
+function hold_allowed() : boolean;
 begin
-  if SECOND_SLOT = 0 | !p0_valid | !p0_second_valid then
+  if HOLD = 0 | !p0_valid | p0_waits() then
     return false;
   end;
-  if MUTATION != 8 & MUTATION != 11 & p0_second.bank = p0.bank then
-    return false;
+  if HOLD = 2 then
+    return true;
   end;
-  if MUTATION != 8 & MUTATION != 10 & p3_valid & p3.bank = p0_second.bank then
-    return false;
-  end;
-  if MUTATION != 9 & p0_second.release then
-    return false;
-  end;
-  return p0_second_clean;
-end;
-
--- The first slot waits for the port alone
-function first_port_wait() : boolean;
-begin
-  return p0_valid & p0_clean & p3_valid & p3.bank = p0.bank;
-end;
-
--- The first slot could leave, but right behind a single landing into its bank
-function first_would_pair() : boolean;
-begin
-  return p0_valid & p0_clean & !(p3_valid & p3.bank = p0.bank)
-       & p1_valid & p1.bank = p0.bank & !(p2_valid & p2.bank = p0.bank);
+  return SECOND_SLOT = 1 & p0_second_valid & p2_valid & p2.bank = p0_second.bank
+       & p0_second.bank != p0.bank & !p0.release;
 end;
 
 -- A landing of the bank's current row is still ahead of its store
@@ -165,13 +146,6 @@ begin
   p0_second_valid := false;
   undefine p0_second;
   undefine p0_second_clean;
-  if SECOND_SLOT = 1 then
-    issued_last := false;
-    passed_after_issue := false;
-  else
-    undefine issued_last;
-    undefine passed_after_issue;
-  end;
   p1_valid := false;
   undefine p1;
   undefine p1_bank_data;
@@ -255,16 +229,13 @@ end;
 
 -- One clock edge: every register loads from the values of the cycle before it
 
-ruleset pass_choice : boolean do
+ruleset hold : boolean do
 rule "clock edge"
-  !pass_choice | (PASS_CHOICE = 1 & second_ready())
+  !hold | hold_allowed()
 ==>
 var
   advance : boolean;
   pass : boolean;
-  port_wait : boolean;
-  pairs : boolean;
-  streak : boolean;
   issue : landing_t;
   next_p0_second_clean : boolean;
   accesses : array [bank_t] of 0..3;
@@ -285,14 +256,8 @@ var
   next_p4 : landing_t;
   next_p0_clean : boolean;
 begin
-  port_wait := first_port_wait();
-  pairs := first_would_pair();
-  if PASS_CHOICE = 1 then
-    pass := pass_choice;
-  else
-    pass := second_ready() & (port_wait | (MUTATION != 12 & pairs));
-  end;
-  advance := p0_valid & !p0_waits() & !pass;
+  pass := MUTATION = 8 & hold & p0_second_valid;
+  advance := p0_valid & !p0_waits() & !hold;
   if advance then
     issue := p0;
   elsif pass then
@@ -325,21 +290,14 @@ begin
   end;
 
   -- order of landings into one bank, which the fold below relies on
+  -- Only a broken hold issues from the second slot.
   if pass & p0_second.bank = p0.bank then
     error "landings into one bank leave P0 out of order";
   end;
 
-  -- rumur counts every cover, so the second slot's covers hold at once without it
-  streak := false;
-  if SECOND_SLOT = 1 then
-    streak := (advance | pass) & passed_after_issue;
-    passed_after_issue := pass & port_wait & issued_last;
-    issued_last := advance | pass;
+  if hold then
+    cover "P0 holds a landing that could leave" true;
   end;
-  cover "the second slot leaves first on a port wait" SECOND_SLOT = 0 | (pass & port_wait);
-  cover "the second slot leaves first where the first would pair" SECOND_SLOT = 0 | (pass & pairs);
-  cover "P0 issues on three edges in a row across a port wait" SECOND_SLOT = 0 | streak;
-  cover "the second slot stays where it is ready" SECOND_SLOT = 0 | (second_ready() & !pass);
   if p0_valid & p3_valid & p3.bank = p0.bank then
     if p3.word = p0.word then
       cover "P0 waits for a store to its word in P3" true;

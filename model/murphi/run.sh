@@ -111,10 +111,11 @@ check() {
 check band_3_banks band_protocol.m pass
 check band_4_banks band_protocol.m pass BANKS=4 WIDTH_MAX=1 HEIGHT_MAX=6 QUEUE_DEPTH=2 FLIGHT_DEPTH=2
 check band_reach_0 band_protocol.m pass BANKS=2 REACH=0 HEIGHT_MAX=6
-check pipeline landing_pipeline.m pass
-two_slot="SECOND_SLOT=1 CONFIDENCES=2 RELEASE_ANY_RECORD=0"
-check pipeline_two_slot landing_pipeline.m pass $two_slot
-check pipeline_two_slot_pass_choice landing_pipeline.m pass $two_slot PASS_CHOICE=1
+one_slot="SECOND_SLOT=0 HOLD=2"
+two_slot="CONFIDENCES=2 RELEASE_ANY_RECORD=0"
+check pipeline_one_slot_free_hold landing_pipeline.m pass $one_slot
+check pipeline landing_pipeline.m pass $two_slot
+check pipeline_free_hold landing_pipeline.m pass $two_slot HOLD=2
 
 # Break one rule at a time, on one thread so that the trace is a shortest one
 if [ "$mutants" -eq 1 ]; then
@@ -126,22 +127,15 @@ if [ "$mutants" -eq 1 ]; then
     check band_early_fill band_protocol.m "fill writes a bank that the window still reads" MUTATION=5 BANKS=2 REACH=0 HEIGHT_MAX=6
     check band_trusts_old_word band_protocol.m "differs from the fold of its landings" MUTATION=6
     check band_too_few_banks band_protocol.m "deadlock" BANKS=2
-    check pipeline_no_p4_bypass landing_pipeline.m "stored word differs from the fold" MUTATION=1
-    check pipeline_no_port_wait landing_pipeline.m "single-port bank asked for two accesses" MUTATION=2
-    check pipeline_forward_without_valid landing_pipeline.m "stored word differs from the fold" MUTATION=3
-    check pipeline_p4_over_p3 landing_pipeline.m "stored word differs from the fold" MUTATION=4
-    check pipeline_match_ignores_bank landing_pipeline.m "stored word differs from the fold" MUTATION=5
-    check pipeline_no_clean_wait landing_pipeline.m "single-port bank asked for two accesses" MUTATION=6
-    check pipeline_valid_from_word landing_pipeline.m "stored word differs from the fold" MUTATION=7
-    check pipeline_second_same_bank landing_pipeline.m "landings into one bank leave P0 out of order" MUTATION=8 $two_slot
-    check pipeline_second_passes_release landing_pipeline.m "drain starts while a landing to its row is in flight" MUTATION=9 $two_slot
-    check pipeline_second_without_port_flag landing_pipeline.m "single-port bank asked for two accesses" MUTATION=10 $two_slot
-    check pipeline_second_without_bank_compare landing_pipeline.m "landings into one bank leave P0 out of order" MUTATION=11 $two_slot
-
-    # Without the pair term no check of data or order can fail, so only its cover shows it missing
-    threads=${MURPHI_THREADS:-2}
-    check pipeline_second_without_pair landing_pipeline.m \
-        'cover "the second slot leaves first where the first would pair" not hit' MUTATION=12 $two_slot
+    check pipeline_no_p4_bypass landing_pipeline.m "stored word differs from the fold" MUTATION=1 $one_slot
+    check pipeline_no_port_wait landing_pipeline.m "single-port bank asked for two accesses" MUTATION=2 $one_slot
+    check pipeline_forward_without_valid landing_pipeline.m "stored word differs from the fold" MUTATION=3 $one_slot
+    check pipeline_p4_over_p3 landing_pipeline.m "stored word differs from the fold" MUTATION=4 $one_slot
+    check pipeline_match_ignores_bank landing_pipeline.m "stored word differs from the fold" MUTATION=5 $one_slot
+    check pipeline_no_clean_wait landing_pipeline.m "single-port bank asked for two accesses" MUTATION=6 $one_slot
+    check pipeline_valid_from_word landing_pipeline.m "stored word differs from the fold" MUTATION=7 $one_slot
+    check pipeline_hold_issues_second landing_pipeline.m "landings into one bank leave P0 out of order" \
+        MUTATION=8 $two_slot HOLD=2
 fi
 
 echo "$passed passed, $failed failed"
