@@ -234,20 +234,44 @@ through the landing queue and takes five stages, counted in clock edges:
    =====  =====================================================================
    stage  work
    =====  =====================================================================
-   P0     the write band's own register, loaded from the head of the landing queue: bank (row mod 18), address (column), clean-bank and port checks from flags formed a cycle ahead; the read address is presented; the 16-bit group of the valid vector is read
+   P0     two slots loaded from the head of the landing queue, the first holding the landing that leaves next and the second the one behind it: bank (row mod 18), address (column), clean-bank, port and hold checks from flags formed a cycle ahead; the first slot's read address is presented; the 16-bit group of the valid vector is read
    P1     the bank samples the address at the edge that opens P1; read data passes the 18-to-1 bank mux into the read register by the edge that closes P1; the valid bit is taken from the group; word-match flags against P2 and P3 formed
    P2     resident record chosen by the bypass; confidence compare; winner into the write register
    P3     write register drives the bank; the write is sampled at the edge that closes P3; valid bit set
    P4     the stored word is held one more cycle for the bypass
    =====  =====================================================================
 
-The port rule is written in edges. A landing in P0 does not advance while an
-older landing to the same bank is in P3, because its read would be sampled on
-the edge of that store. It also waits while the target bank still holds
-another row (its row register differs from the landing row). That happens for
-row k + 18 while row k has not yet drained, either because it is draining or
-because ``track_write`` holds the drain back. A landing asserts the bank's
-chip enable only on the edge at which it leaves P0.
+Landings leave P0 in block order, at most one a cycle, always from the first
+slot. The second slot only looks ahead, and it moves into the first slot as
+the first one leaves. The landing queue passes a landing straight to its head
+when its store is empty, also in the cycle in which the head is taken, so the
+queue adds no cycle to a landing that finds it empty.
+
+The port rule is written in edges. The landing in the first slot does not
+leave while an older landing to the same bank is in P3, because its read would
+be sampled on the edge of that store. It also waits while the target bank
+still holds another row (its row register differs from the landing row). That
+happens for row k + 18 while row k has not yet drained, either because it is
+draining or because ``track_write`` holds the drain back. A landing asserts
+the bank's chip enable only on the edge at which it leaves P0.
+
+The landing X in the first slot is also held for one cycle (``p0_hold``)
+when all of the following are true:
+
+1. the second slot holds a landing S, not a drop, that would meet the port
+   rule in the next cycle, because a landing into S's bank left P0 two cycles
+   before and is now in P2,
+2. S goes into another bank than X,
+3. X is not the last landing of its source row,
+4. the head of the landing queue, the landing behind S, is a landing into X's
+   row.
+
+Without the hold, S would wait a cycle behind X and the head would then follow
+X into its bank by exactly 3 cycles and wait in turn. With it, the wait falls
+where no landing ends up 3 cycles behind another into its bank. A row's last
+landing is never held, because the front end's row slot already leaves a gap
+behind it. The second slot costs one landing record in P0 and a row compare at
+every bank. The landing queue keeps its 16 entries and its credits.
 
 The valid vector is read a cycle before the bank, in P0. A same-word older
 landing is never in P3 while a younger one leaves P0, so each store that this
@@ -338,13 +362,83 @@ landings into one bank, which sustains one landing in 2 cycles. So:
    L = 4           2 + 1/W                    2 + 1/W
    ==============  =========================  ==================================
 
-A landing that follows one into the same bank by exactly 3 cycles waits one
-cycle for the port. In A0 to D0 every landing behind it waits with it, so a
-bank fed one landing every three blocks takes 4 cycles for 3 blocks, and a
-stream that alternates between two banks takes 2 cycles a landing from its
-first wait until a gap in the landings. C1 and D1 let the next landing go
-first and keep the front-end rate in both cases (see Steppings C1 and D1,
-Landing issue).
+A landing that follows one into its bank by exactly 3 cycles waits one cycle
+for the port, and the landings behind it wait with it, because landings leave
+P0 in order. The hold under Write band and the read-modify-write keeps that
+wait from putting later landings 3 cycles behind others into their banks.
+Counted at the front-end rate (a block a cycle at L = 8, with the row slot
+before column 0), the landing path sustains the following:
+
+* A stream with no bank conflict, that is with no two landings into one bank
+  1 or 3 cycles apart, runs at the front-end rate, W + 1 cycles a row.
+* Otherwise a row takes about one more cycle for each landing that follows
+  one into its bank by exactly 3 cycles. The bench's landing-rate runs take
+  W + 1 plus that count as their limit.
+* A bank fed one landing every three blocks, with the rest dropped, takes 4
+  cycles for 3 blocks.
+
+The cycle model (``make landing-model``) gives the figures below for the
+landing path of every stepping and for the two it replaced at commit d8497b4:
+A0 to D0 had one P0 slot, and C1 had a second slot whose landing could leave
+first. In the first table the landings are offered one a cycle with no row
+slot.
+
+.. table:: Cycles a landing
+
+   ==================================  ========================  =================  ==============
+   landings in block order             A0 to D0 before d8497b4   C1 before d8497b4  every stepping
+   ==================================  ========================  =================  ==============
+   all into one bank                   2                         2                  2
+   two banks in turn                   2                         1                  1
+   three banks in turn                 4/3                       1                  4/3
+   X X Y Y                             5/4                       5/4                5/4
+   X Y X Y Z Y                         1                         1                  1
+   X Y X Y X Y X                       8/7                       8/7                8/7
+   ==================================  ========================  =================  ==============
+
+.. table:: Cycles a row, rows 4 to 12 of 16, W = 60 / 256
+
+   =================================================  ========================  =================  ==============  ==========
+   columns in turn (landing row from the block row)   A0 to D0 before d8497b4   C1 before d8497b4  every stepping  bench limit
+   =================================================  ========================  =================  ==============  ==========
+   one down, own                                      89.5 / 383.5              61 / 257           61 / 257        61 / 257
+   own, one down                                      61 / 257                  61 / 257           61 / 257        61 / 257
+   one down, own, one down, dropped                   62 / 258                  73 / 318           61 / 257        61 / 257
+   dropped, two down, one down, two down, dropped,    70 / 294                  75 / 327           69 / 293        69 / 293
+   two down, dropped
+   own, dropped, dropped                              79 / 341                  79 / 339           79 / 341        not run
+   =================================================  ========================  =================  ==============  ==========
+
+The model also runs every repeating pattern of one to five columns, each
+column dropped, into its own row, or one or two rows down, which is 1,364
+patterns at each width. Every pattern without a bank conflict (240 at W = 60,
+241 at W = 256) runs at W + 1 cycles a row, where the one-slot path missed
+that on 11 at each width and C1's on 5 and 9.
+
+.. table:: Patterns on which the path of every stepping is faster or slower
+
+   ============================  ========================  ========================
+   against                       W = 60                    W = 256
+   ============================  ========================  ========================
+   A0 to D0 before d8497b4       81 faster, 4 slower       73 faster, 10 slower
+   C1 before d8497b4             68 faster, 479 slower     49 faster, 496 slower
+   ============================  ========================  ========================
+
+The 4 patterns slower than one slot at W = 60 alternate between two banks
+whose first rows built a backlog in the one-slot path, which rows 4 to 12
+still work off at 60 cycles a row. At W = 256 they are joined by six patterns
+with three landings in a row into one bank, which take 309 cycles a row
+against 308. C1's path was faster where its second slot could go first past a
+port wait, as with three banks in turn. It was slower where the second slot
+held a drop, a row-last landing or a landing into the first slot's bank, which
+could not go first, so that the wait moved every later landing, as in the
+third stream of the table. No pattern takes more than 2 cycles a block.
+
+The allowance of one cycle for each landing 3 cycles behind another into its
+bank is not a bound for every stream. Of the 1,364 patterns, 36 at W = 60 and
+31 at W = 256 take more, by at most 2 and 1 cycles a row. Four columns into
+their own row and one a row down, in turn, take 98 cycles a row at W = 60,
+for example, against an allowance of 96.
 
 The stripe end adds the drain of the last 9 rows and the fill of the first 2,
 about 11 x W cycles a stripe (1 % at H = 1080). L = 5, 6 or 7 would still
@@ -588,8 +682,8 @@ the other bits (``rst_n`` clears it, ``presetn`` keeps it). The freeze event
 is formed from the two U2 registers that already carry the vector's frozen bit
 and its valid, so no register is added for it.
 
-The A0 sources stay as frozen. The patches in ``eco/`` turn a copy of them into
-B0 (``make b0-rtl``, ``make b0-tb``), and ``make b0-bench`` runs the bench on
+The patches in ``eco/`` turn a copy of the A0 sources into B0 (``make b0-rtl``,
+``make b0-tb``), and ``make b0-bench`` runs the bench on
 that copy with the B0 cases in ``tests/cases/b0``, which the reference model
 writes with its B0 option.
 
@@ -607,8 +701,7 @@ Sources and build
 
 The C0 sources are the files of ``rtl/`` with the seven files of ``c0/rtl/`` in
 place of their A0 versions, as ``c0/c0.design.json`` lists them. A0 and B0 are
-built from their own sources as released. Derivative D0 uses the C0 files as
-they are.
+built from their own sources. Derivative D0 uses the C0 files as they are.
 
 .. table:: C0 files
 
@@ -960,15 +1053,13 @@ Sizes and margins
 Steppings C1 and D1
 -------------------
 
-C1 and D1 are respins of C0 and D0 with two changes. ``CONFIG`` bit 8,
-``FREEZE_OFF``, turns the freeze rule of the track update off, for content in
-which the periodic-structure detection misfires. P0 of the write band holds
-two landings, so that a landing that waits for the bank port lets the next
-one go first (see Landing issue). C1 is laid out in C0's footprint with C0's
-floorplan and flow, and D1 in D0's outline with D0's, from one netlist. Both
-keep their start's pins, ports, clocks, modes and port budgets. With
-``FREEZE_OFF`` at 0 every output equals C0's, and only the cycles in which
-records and vectors move can differ.
+C1 and D1 are respins of C0 and D0 with one change, ``CONFIG`` bit 8,
+``FREEZE_OFF``, which turns the freeze rule of the track update off, for
+content in which the periodic-structure detection misfires. Their landing path
+is C0's. C1 is laid out in C0's footprint with C0's floorplan and flow, and D1
+in D0's outline with D0's, from one netlist. Both keep their start's pins,
+ports, clocks, modes and port budgets. With ``FREEZE_OFF`` at 0 every output
+equals C0's, in the same cycle.
 
 Function
 ~~~~~~~~
@@ -1004,80 +1095,6 @@ and with them the next field of the same direction.
 
 A frozen vector that the track update formed before the change still sets
 ``STATUS.FROZEN`` as it leaves, since that happens before the stripe ends.
-
-Landing issue
-~~~~~~~~~~~~~
-
-In C0 and D0 a landing that waits in P0 for the port holds every landing
-behind it, and each of those leaves a cycle later than it would have. In a
-stream that alternates between two banks each landing then follows the last
-one into its bank by 3 cycles, meets the port rule again, and the stream
-stays at 2 cycles a landing until a gap in the landings lets it recover.
-
-In C1 and D1, P0 holds the oldest landing (the first slot) and the one behind
-it (the second slot). Both are loaded from the head of the landing queue, the
-first slot from the second when the first leaves, and each has its bank,
-clean-bank and port flags formed a cycle ahead, as in C0. In each cycle at
-most one landing leaves P0. The second slot's landing leaves in place of the
-first where it is ready and the first either waits or would pair:
-
-* ready: it targets another bank than the first, its bank is clean and no
-  landing to it is in P3, it is not a drop, it carries neither the row-last
-  nor the stripe-last flag, and the first does not carry the stripe-last flag,
-* waits: the first waits for the port alone (its bank is clean and an older
-  landing to it is in P3),
-* would pair: the first could leave, but a landing to its bank left P0 in
-  the cycle before and none in the cycle before that, so that leaving now
-  would put two landings into one bank back to back. A run of three or more
-  keeps its order.
-
-Otherwise the first slot's landing leaves under C0's rule. A passed landing
-leaves in a later cycle, and the second slot is refilled from the queue.
-Landings into one bank, drops and the landings that release rows keep their
-order, so a row still drains only after all of its landings are stored, the
-stripe end is unchanged and every outcome of the interface's ordering table
-stands. A stripe-last landing is never passed, because on a short stripe the
-next stripe's first landings can name a row that a bank still holds, not yet
-drained, for the ending stripe.
-
-A landing that leaves from the second slot presents its own bank and column
-to the bank, and reads the 16-bit group of its bank's valid vector from the
-flip-flops in the cycle it leaves, as a landing from the first slot does. No
-slot holds a copy of a group, so the read misses only the stores that the
-bypass forwards (see Write band and the read-modify-write). From P1 on the
-pipeline is C0's.
-
-.. table:: Cycles a landing, with landings offered one a cycle (L = 8)
-
-   ==================================================  ====================  =================
-   landings in block order                             A0 to D0              C1 and D1
-   ==================================================  ====================  =================
-   all into one bank                                   2                     2
-   alternating between two banks, after one wait       2                     1
-   one bank in every three (three banks in turn)       4/3                   1
-   two into one bank, then two into another, in turn   5/4                   5/4
-   ==================================================  ====================  =================
-
-A landing that follows one into the same bank by exactly 3 cycles waits one
-cycle for the port. In A0 to D0 the landings behind it wait with it, and where
-the next one then meets the port rule in turn, so does every landing after
-it. In C1 and D1 the next landing goes first, so the wait costs the landing
-that meets it alone, and the pair rule keeps the passed landing from landing
-back to back with the next one into its bank, which would set the next two
-landings to that bank waiting. A cycle in which no landing leaves has a
-landing of its own in P3, so no order of clean landings takes more than 2
-cycles a landing in any stepping.
-
-``make landing-model`` computes the table with a cycle model of both rules,
-the rate stripes of the bench in both phases, and a comparison over every
-repeating pattern of up to seven landings in three banks, with and without a
-row-last landing every 60. There the two-slot rule is faster on 1,472 of the
-2,184 patterns and slower on none, no pattern that meets no wait at one a
-cycle runs slower than that, and no random stream of the comparison is
-slower.
-
-The extra slot adds one landing record to P0 and the row compare of the second
-slot at every bank, and C0's landing queue and credits are unchanged.
 
 Resets
 ~~~~~~
@@ -1121,9 +1138,9 @@ one gate delay to a path that starts at the period registers of S1.
 Sources and build
 ~~~~~~~~~~~~~~~~~
 
-C0's sources stay as released. C1's are C0's files with those of ``c1/rtl/``
-in their place, which ``make c1-rtl`` copies into one folder. The bench and
-the reference model are B0's, patched by ``eco/c1_bench.patch`` and
+C1's sources are C0's files with the six files of ``c1/rtl/`` in their place,
+which ``make c1-rtl`` copies into one folder, so C1 takes C0's write band. The
+bench and the reference model are B0's, patched by ``eco/c1_bench.patch`` and
 ``eco/c1_model.patch``, and the C1 cases lie in ``tests/cases/c1``. C1 is
 laid out from its own synthesis by C0's flow, floorplan and clock tree, and
 D1 from C1's synthesis netlist by D0's, so each follows its start's rules
@@ -1137,8 +1154,8 @@ facing couples {0, 1}, {16, 17} and {4, 5} from tier 0 up in the west pair,
 {14, 15} in the east pair.
 
 The metal-only ECO that first built C1 and D1 on C0's and D0's routed
-databases cannot carry the landing issue, so it is no longer part of the
-build. It kept each used spare flip-flop on the clock leaf that the tree had
+databases cannot carry a change of the write band, so it is no longer part of
+the build. It kept each used spare flip-flop on the clock leaf that the tree had
 given it. Its script and checks stay in ``eco/``.
 
 RTL freeze
@@ -1147,3 +1164,9 @@ RTL freeze
 The RTL is frozen at commit 7b2d4c2 ("Register the stripe height ahead of the
 drain release"). From there on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
+
+The landing path of every stepping (the landing queue and the write band's P0)
+changed at commit d8497b4, to the in-order P0 with the hold described under
+Write band and the read-modify-write, for the rates under Throughput. A0 is
+therefore laid out again from its new sources, and B0 is its ECO on the new
+A0 layout.
