@@ -452,8 +452,7 @@ D0 is C0's block in a smaller outline, for a top that has less room for it
 shapes, pin order along each edge, port budgets and constraints are A0's, and
 its function is C0's. The outline, the pins' places, the M7 supply pins and
 the M8 straps that feed them are its own, so the top must place D0 by the
-tables below rather than A0's. D0's figures come from its layout of run r37,
-which the release run rebuilds byte for byte.
+tables below rather than A0's. D0's figures come from its layout of run r37.
 
 .. table:: D0 outline
 
@@ -542,9 +541,8 @@ or 1,116 on chains 1 to 15, 16,826 in all on the placed layout of run r37.
 Steppings C1 and D1
 -------------------
 
-C1 and D1 are respins of C0 and D0 with ``CONFIG.FREEZE_OFF`` and a second
-P0 slot in the write band (*Tracker specification*, section Steppings C1 and
-D1). C1 is laid out in C0's footprint and D1 in D0's outline, each from C1's
+C1 and D1 are respins of C0 and D0 with ``CONFIG.FREEZE_OFF`` (*Tracker
+specification*, section Steppings C1 and D1). C1 is laid out in C0's footprint and D1 in D0's outline, each from C1's
 netlist with its start's floorplan and flow. Your top sees the start's
 outline, pins, pin order, M7 supply pins, feed points, port budgets,
 constraints and scan ports. The sign-off's frozen check holds C1 against C0's
@@ -600,9 +598,6 @@ Open items
   capacity by one track in D0's middle channel, and with no edge over its real
   track count. Detailed routing ends with no marker, and the item is listed as
   open in ``signoff/pending``. C1's ends with none.
-* A0 to D0 keep one P0 slot, so where landings alternate between two banks a
-  port wait holds them at 2 cycles a block for the rest of the row. Only C1
-  and D1 keep one block a cycle there (run r42).
 * C0's ``pclk`` insertion (81.0 ps at SS) is 12 ps shorter than A0's, and its
   ``clk`` insertion 16 ps shorter. Balance both clocks to the figures of the
   stepping that you integrate.

@@ -187,7 +187,7 @@ Ordering
        timing changes. A run into one bank takes 2 cycles a landing, and a
        landing that follows one into the same bank by exactly 3 cycles waits
        one cycle. *Tracker specification*, section Throughput, gives what
-       that costs in each stepping.
+       that costs.
    * - landing and drain
      - Never in one bank. A row drains only when no landing can reach it, so
        the drained row holds all of its landings. A landing into row k+18,
@@ -309,13 +309,8 @@ of ``STATUS`` in progress at that time can take the event either way, as for
 any event during an access (see Ordering), so a clear that completes before
 the frozen vector is transferred may already have cleared it.
 
-Steppings C1 and D1 differ from C0 and D0 in one register bit and in the
-order in which P0 issues landings into different banks. With the bit at 0
-every value at the ports is C0's, and only the cycles in which candidates are
-taken and records and vectors move can differ: where landings alternate
-between two banks, C1 and D1 keep taking a block a cycle after a port wait,
-where C0 and D0 fall to one in 2 cycles (*Tracker specification*, section
-Landing issue).
+Steppings C1 and D1 differ from C0 and D0 only in one register bit. With the
+bit at 0 every value at the ports is C0's, in the same cycle.
 
 .. table:: What C1 and D1 change at the ports
 
