@@ -252,13 +252,19 @@ below.
      - The bit lives in ``CONFIG`` and returns to the core with the reload.
      - C1 bench run ``periodic`` (``rst_n`` alone while the bit is 1, then a periodic stripe with no frozen vector; ``presetn`` alone, after which the bit reads 0 in the first cycle) and the ``resets`` runs with the bit at 1, runs r40 to r42
 
-The two-slot P0 of C1 and D1 (*Tracker specification*, section Landing
-issue) was reviewed from the requirements and the plan alone, with a cycle
-model and a functional model of the write band of the reviewer's own, while
-its RTL was being written. L1 to L3 are its findings. L4 was found by a
-directed case of the write-band unit testbench while the RTL was written.
+The two-slot P0 that C1 and D1 had first, in which the second slot's landing
+could leave ahead of the first, was reviewed from the requirements and the
+plan alone, with a cycle model and a functional model of the write band of the
+reviewer's own, while its RTL was being written. L1 to L3 are its findings. L4
+was found by a directed case of the write-band unit testbench while the RTL
+was written. L5 and L6 were shown later with the project's cycle model, and
+the landing path of every stepping was changed at commit d8497b4 for them.
+Since then P0 keeps two slots in every stepping, landings leave it in block
+order, and the first slot's landing can be held for a cycle (*Tracker
+specification*, sections Write band and the read-modify-write, and
+Throughput).
 
-.. list-table:: Findings of the landing-issue review
+.. list-table:: Findings on the landing path
    :header-rows: 1
    :widths: 5 30 8 30 27
 
@@ -270,13 +276,13 @@ directed case of the write-band unit testbench while the RTL was written.
    * - L1
      - A second slot that holds its valid-vector group from the cycle it was loaded misses a store to the same word: A (bank P, word w, confidence 5), then four landings into bank Q, then B (P, w, confidence 3) passing a waiting Q landing 4 cycles after A. B reads a held 0 and replaces A, and B is drained.
      - medium
-     - The landing that leaves from the second slot reads its group from the flip-flops in the cycle it leaves, at its own bank and column, and no slot holds a group.
-     - The data check of the Murphi landing-pipeline model with two slots, the C1 bench runs ``collisions`` and ``workload``, and the C1 write-band unit testbench
+     - The group is read from the flip-flops in the cycle in which a landing leaves P0, at its own bank and column, and no slot holds a group. Since d8497b4 every landing leaves from the first slot.
+     - The data check of the Murphi landing-pipeline model, the bench runs ``collisions`` and ``workload``, and the write-band unit bench
    * - L2
      - Passing on every port wait pairs a passed landing with the next one into its bank: X Y X Y Z Y in turn, which one slot runs at one landing a cycle, takes 5 cycles for 4, and the bench's rate stripes with odd columns one row down take 76 and 321 cycles a row against 61 and 257.
      - medium
-     - The second slot goes first on a port wait of the first, and also where the first would leave right behind a single landing into its bank (the pair rule), so a passed landing never pairs with the next one into its bank.
-     - ``make landing-model`` (no repeating pattern that meets no wait at one a cycle runs slower) and the rate stripes of the C1 bench run ``stripes`` in both phases
+     - C1's second slot went first on a port wait of the first, and also where the first would leave right behind a single landing into its bank. That rule was replaced at d8497b4 (L6), and no landing passes another.
+     - ``make landing-model`` and the bench's landing-rate runs on every stepping, with odd columns one row down in one phase and even columns in the other
    * - L3
      - The plan gave no value for the row registers at a stripe start: after H = 1080 bank 0 holds 1080, so block (0, 0) of the next stripe would wait for a clean bank forever.
      - low
@@ -285,5 +291,15 @@ directed case of the write-band unit testbench while the RTL was written.
    * - L4
      - On a short stripe sent straight after another, the next stripe's landing into row 3 passed the waiting stripe-last landing and was stored in the bank that still held the old row 3, so a wrong word was drained.
      - high
-     - A stripe-last landing in the first slot is never passed.
-     - Directed case of the C1 write-band unit testbench, which fails on a band without the term
+     - A stripe-last landing in the first slot was never passed. Since d8497b4 no landing passes another.
+     - The write-band unit bench, which checks that landings leave P0 in block order
+   * - L5
+     - A landing that reached the landing queue in the cycle in which the head was taken went into the store, so the head stood empty for a cycle. At a stripe start that gap put a landing 3 cycles behind another into its bank, and in A0 to D0 every later landing then waited in turn: stripes with even columns one row down took 89.5 and 383.5 cycles a row at W = 60 and 256, against 61 and 257.
+     - medium
+     - The queue passes such a landing straight to its head when the store is empty, in every stepping, and P0 issues with the hold (L6).
+     - The bench's landing-rate runs on the A0, B0, C0 and C1 sources, and ``make landing-model``
+   * - L6
+     - C1's second slot could go first only with a landing that was ready. Where it held a drop, a row-last landing or a landing into the first slot's bank, the first slot's wait moved every later landing and the waits repeated: stripes of one row down, own row, one row down and a drop in turn took 73 and 318 cycles a row, where C0 took 62 and 258.
+     - medium
+     - C1's pass rule is gone. Every stepping issues from P0 in block order and holds the first slot's landing for a cycle under the four conditions of the hold (*Tracker specification*, section Write band and the read-modify-write).
+     - The bench's landing-rate runs on every stepping's sources (W + 1 cycles a row for both stripes above, 69 at W = 60 for a stream with 8 port waits a row), the write-band unit bench's hold cases (a hold where all four conditions are met, and none where one fails), and ``make landing-model``
