@@ -47,6 +47,8 @@ source c0/flow/read_margin.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 8 -repair_tns 100
+source flow/port_clocks.tcl
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement -verbose
