@@ -58,14 +58,12 @@ $(C1_METAL)/rtl/.patched: $(C0_SOURCES) $(C1_METAL_PATCH)
 c1-rate-bad: $(C1_METAL)/rtl/.patched $(BUILD_C1)/tb/.patched
 	BUILD_C1=$(BUILD_C1) eco/run_c1_bench.sh --sources metal --only 'test=stripes( |$$)'
 
-# Write-band unit bench on C1's band: B0's patched unit bench with the C1 patch, which counts the
-# landings that leave from either P0 slot and adds the two-slot cases, over rtl/ with the C0 and C1
-# files copied on top
-C1_UNIT := $(BUILD_C1)/unit_two_slot
-C1_WRITE_BAND_UNIT_PATCH := eco/c1_write_band_unit.patch
+# Write-band unit bench on C1's band, which is C0's: B0's patched unit bench over rtl/ with the C0 and
+# C1 files copied on top
+C1_UNIT := $(BUILD_C1)/unit
 
 $(C1_UNIT)/tree/.ready: $(wildcard rtl/*.v) $(C0_RTL) $(C1_RTL) $(BUILD_B0)/tb/.patched \
-		$(BUILD_B0)/tests/unit/write_band/.patched $(C1_WRITE_BAND_UNIT_PATCH)
+		$(BUILD_B0)/tests/unit/write_band/.patched
 	rm -rf $(C1_UNIT)/tree
 	mkdir -p $(C1_UNIT)/tree/tests/unit
 	cp -r rtl $(C1_UNIT)/tree/rtl
@@ -73,8 +71,6 @@ $(C1_UNIT)/tree/.ready: $(wildcard rtl/*.v) $(C0_RTL) $(C1_RTL) $(BUILD_B0)/tb/.
 	cp $(C1_RTL) $(C1_UNIT)/tree/rtl/
 	cp -r $(BUILD_B0)/tb $(C1_UNIT)/tree/tb
 	cp -r $(BUILD_B0)/tests/unit/write_band $(C1_UNIT)/tree/tests/unit/
-	rm -f $(C1_UNIT)/tree/tests/unit/write_band/.patched
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C1_UNIT)/tree < $(C1_WRITE_BAND_UNIT_PATCH)
 	touch $@
 
 c1-unit-write-band: $(C1_UNIT)/tree/.ready

@@ -5,6 +5,18 @@ module tb_write_band;
     localparam int DEPTH = 16;
     localparam longint TIMEOUT_CYCLES = 20000;
 
+    // P0 hold situations, each counted where the first slot's landing could otherwise leave
+    localparam int HOLD        = 0;
+    localparam int HELD_LEFT   = 1;
+    localparam int SECOND_DROP = 2;
+    localparam int SAME_BANK   = 3;
+    localparam int ROW_LAST    = 4;
+    localparam int HEAD_ROW    = 5;
+    localparam int HEAD_DROP   = 6;
+    localparam int NO_HEAD     = 7;
+    localparam int NOT_DUE     = 8;
+    localparam int SITUATIONS  = 9;
+
     typedef struct {
         bit          drop;
         int          row;
@@ -274,16 +286,20 @@ module tb_write_band;
 
     // Every block of a row moves by the same vector, so a row's landings run into one bank.
     // Shape 0 moves row r by (r mod 17) - 8 rows, shape 1 keeps every row, shape 2 sends odd
-    // columns one row down, so consecutive landings alternate between two banks.
+    // columns one row down and shape 3 even ones, so consecutive landings alternate between two banks.
+    // With row_slot set, every row after the first starts a cycle late, as the front end's row-start
+    // slot before column 0 leaves it.
     function automatic void build_coherent(string name, int width, int height, int ready, bit after_idle,
-                                           int gap_percent, int gap_max, int shape);
+                                           int gap_percent, int gap_max, int shape, bit row_slot);
         begin_stripe(name, width, height, ready, after_idle);
         for (int row = 0; row < height; row++)
             for (int column = 0; column < width; column++) begin
                 int shift;
-                shift = shape == 0 ? (row % 17) - 8 : shape == 1 ? 0 : column % 2;
+                int gap;
+                shift = shape == 0 ? (row % 17) - 8 : shape == 1 ? 0 : shape == 2 ? column % 2 : 1 - column % 2;
+                gap = row_slot && row > 0 && column == 0 ? 1 : pick_gap(gap_percent, gap_max);
                 add_landing(width, height, row, column, 1'b0, row + shift, column,
-                            int'($urandom_range(1023)), pick_gap(gap_percent, gap_max));
+                            int'($urandom_range(1023)), gap);
             end
         end_stripe();
     endfunction
@@ -396,8 +412,76 @@ module tb_write_band;
         end_stripe();
     endfunction
 
+    // A stream that repeats along each row: column c moves by shifts[c mod n] rows, where a shift
+    // above 8 drops the block. Every row after the first starts a cycle late, as at the front end.
+    function automatic void build_stream(string name, int width, int height, int shifts[$]);
+        begin_stripe(name, width, height, 100, 1'b1);
+        for (int row = 0; row < height; row++)
+            for (int column = 0; column < width; column++) begin
+                int shift;
+                shift = shifts[column % shifts.size()];
+                add_landing(width, height, row, column, shift > 8, row + shift, column,
+                            int'($urandom_range(1023)), row > 0 && column == 0 ? 1 : 0);
+            end
+        end_stripe();
+    endfunction
+
+    // Count the landings of a stripe that follow one into their bank by exactly 3 cycles when
+    // the blocks arrive at the front-end rate, one a cycle with a row-start slot before column 0
+    function automatic int front_end_port_waits(stripe_t stripe);
+        int bank_at[longint];
+        int waits;
+        waits = 0;
+        for (int i = stripe.first; i < stripe.first + stripe.count; i++) begin
+            int block;
+            longint arrival;
+            block = i - stripe.first;
+            arrival = longint'(block / stripe.width) * (stripe.width + 1) + block % stripe.width;
+            if (plan[i].drop)
+                continue;
+            if (bank_at.exists(arrival - 3) && bank_at[arrival - 3] == plan[i].row % BANKS)
+                waits++;
+            bank_at[arrival] = plan[i].row % BANKS;
+        end
+        return waits;
+    endfunction
+
+    // Hold cases. Eight landings into row 0 fill the queue, so that P0 takes the listed landings
+    // behind them back to back. The list gives each landing's row, or -1 for a drop. A listed row
+    // marked in carried is sent as a drop that carries that row. The listed landing at gap_at waits
+    // gap cycles first. Every landing goes to a column of its own. The stripe must form the situation
+    // given, or the case fails.
+    int situation_of[int];
+    function automatic void build_hold(string name, int situation, int rows[$], int carried[$], int gap_at, int gap);
+        int width;
+        int height;
+        int next;
+        width = 16;
+        height = 8;
+        next = 0;
+        situation_of[stripes.size()] = situation;
+        begin_stripe(name, width, height, 100, 1'b1);
+        for (int row = 0; row < height; row++)
+            for (int column = 0; column < width; column++) begin
+                if (row == 0 && column < 8)
+                    add_landing(width, height, row, column, 1'b0, 0, column, int'($urandom_range(1023)), 0);
+                else if (next < rows.size()) begin
+                    bit drop;
+                    drop = rows[next] < 0 || carried[next] != 0;
+                    add_landing(width, height, row, column, drop, rows[next], column,
+                                int'($urandom_range(1023)), next == gap_at ? gap : 0);
+                    if (rows[next] >= 0 && carried[next] != 0)
+                        plan[plan.size() - 1].row = rows[next];
+                    next++;
+                end else
+                    add_landing(width, height, row, column, 1'b1, 0, 0, 0, 0);
+            end
+        end_stripe();
+    endfunction
+
     // Drive one landing per cycle when the gap has passed and a credit is held
     bit abort_drive = 1'b0;
+    landing_t sent[$];
     task automatic drive_stripe(stripe_t stripe);
         for (int i = stripe.first; i < stripe.first + stripe.count; i++) begin
             landing_t landing;
@@ -409,6 +493,7 @@ module tb_write_band;
                 @(negedge clk);
             if (abort_drive)
                 return;
+            sent.push_back(landing);
             landing_valid       = 1'b1;
             landing_drop        = landing.drop;
             landing_row         = landing.row[10:0];
@@ -720,6 +805,134 @@ module tb_write_band;
         end
     end
 
+    // P0 order and hold rule
+    // The bench keeps every landing sent that has not left P0, oldest first, and the banks of the
+    // landings that left P0 in the last three cycles. The first slot's landing leaves under the port rule,
+    // except that it is held where the second slot's landing is due to meet the port rule in the next
+    // cycle (a landing into its bank is in P2), goes into another bank, and the first is not row-last,
+    // while the queue head is a landing into the first's row (Tracker specification, Throughput).
+    // The bank match of the second slot is formed a cycle ahead, so its bank must have held its row
+    // in the cycle before.
+    int     in_p0 = 0;
+    int     bank_left[1:3];
+    int     row_held[BANKS];
+    bit     held_before = 1'b0;
+    int     landings_in_order = 0;
+    int     situations[SITUATIONS];
+
+    function automatic bit due_in_p2(int row);
+        return row_held[row % BANKS] == row && bank_left[2] == row % BANKS;
+    endfunction
+
+    always @(posedge clk) begin
+        if (reset) begin
+            sent.delete();
+            bank_left = '{-1, -1, -1};
+            in_p0 = 0;
+            held_before = 1'b0;
+            for (int b = 0; b < BANKS; b++)
+                row_held[b] = -1;
+        end else begin
+            landing_t first;
+            landing_t second;
+            string    stripe_name;
+            bit       first_ready;
+            bit       port_wait;
+            bit       second_due;
+            bit       other_bank;
+            bit       head_into_row;
+            bit       hold;
+            bit       expect_advance;
+            stripe_name = stripe_of_take < stripes.size() ? stripes[stripe_of_take].name : "after the last";
+            hold = 1'b0;
+            first_ready = 1'b0;
+            if (u_write_band.p0_valid != (in_p0 > 0))
+                fail($sformatf("%s: P0 valid %0d with %0d landings taken and not left", stripe_name,
+                               u_write_band.p0_valid, in_p0));
+
+            // Form the rule for the first slot
+            if (in_p0 > 0) begin
+                first = sent[0];
+                port_wait = bank_left[3] == first.row % BANKS;
+                first_ready = !u_write_band.stripe_closed && !first.drop && u_write_band.p0_clean && !port_wait;
+                if (in_p0 > 1) begin
+                    second = sent[1];
+                    second_due = !second.drop && due_in_p2(second.row);
+                    other_bank = second.row % BANKS != first.row % BANKS;
+                    head_into_row = head_valid && !head_drop && int'(head_row) == first.row;
+                    hold = second_due && other_bank && !first.row_last && head_into_row;
+
+                    // Count each case, and each one that misses a single condition
+                    if (first_ready) begin
+                        if (hold)
+                            situations[HOLD] <= situations[HOLD] + 1;
+                        if (second.drop && due_in_p2(second.row) && other_bank && !first.row_last && head_into_row)
+                            situations[SECOND_DROP] <= situations[SECOND_DROP] + 1;
+                        if (second_due && !other_bank && !first.row_last && head_into_row)
+                            situations[SAME_BANK] <= situations[SAME_BANK] + 1;
+                        if (second_due && other_bank && first.row_last && head_into_row)
+                            situations[ROW_LAST] <= situations[ROW_LAST] + 1;
+                        if (second_due && other_bank && !first.row_last && head_valid && !head_drop
+                            && int'(head_row) != first.row)
+                            situations[HEAD_ROW] <= situations[HEAD_ROW] + 1;
+                        if (second_due && other_bank && !first.row_last && head_valid && head_drop
+                            && int'(head_row) == first.row)
+                            situations[HEAD_DROP] <= situations[HEAD_DROP] + 1;
+                        if (second_due && other_bank && !first.row_last && !head_valid)
+                            situations[NO_HEAD] <= situations[NO_HEAD] + 1;
+                        if (!second.drop && !due_in_p2(second.row) && other_bank && !first.row_last && head_into_row)
+                            situations[NOT_DUE] <= situations[NOT_DUE] + 1;
+                    end
+                end
+                expect_advance = !u_write_band.stripe_closed && (first.drop || (first_ready && !hold));
+                if (p0_advance && !expect_advance)
+                    fail($sformatf("%s: landing to row %0d column %0d leaves P0, the rule holds it (%s)", stripe_name,
+                                   first.row, first.column, hold ? "hold" : "port or bank"));
+                if (!p0_advance && expect_advance)
+                    fail($sformatf("%s: landing to row %0d column %0d held in P0, the rule lets it leave",
+                                   stripe_name, first.row, first.column));
+            end else if (p0_advance)
+                fail($sformatf("%s: P0 advance with no landing taken", stripe_name));
+
+            // A held landing leaves in the next cycle unless the rule holds it again
+            if (held_before && !hold) begin
+                if (p0_advance)
+                    situations[HELD_LEFT] <= situations[HELD_LEFT] + 1;
+                else
+                    fail($sformatf("%s: held landing to row %0d column %0d does not leave in the next cycle",
+                                   stripe_name, first.row, first.column));
+            end
+            held_before = first_ready && hold;
+
+            // Retire the landing that leaves, which must be the oldest sent
+            bank_left[3] = bank_left[2];
+            bank_left[2] = bank_left[1];
+            bank_left[1] = -1;
+            if (p0_advance && in_p0 > 0) begin
+                if (p0_drop != first.drop || p0_row_last != first.row_last || p0_stripe_last != first.stripe_last
+                    || int'(p0_row) != first.row % 2048 || int'(p0_column) != first.column % 256
+                    || int'(p0_source_row) != first.source_row || u_write_band.p0_record != first.record)
+                    fail($sformatf("%s: P0 sends row %0d column %0d drop %0d, the oldest landing is row %0d column %0d drop %0d",
+                                   stripe_name, p0_row, p0_column, p0_drop, first.row, first.column, first.drop));
+                else
+                    landings_in_order <= landings_in_order + 1;
+                if (!first.drop)
+                    bank_left[1] = first.row % BANKS;
+                void'(sent.pop_front());
+                in_p0--;
+            end
+
+            // Count the landing that P0 takes from the queue head
+            if (head_take && head_valid) begin
+                if (in_p0 >= sent.size())
+                    fail($sformatf("%s: P0 takes a landing that was never sent", stripe_name));
+                in_p0++;
+            end
+            for (int b = 0; b < BANKS; b++)
+                row_held[b] = bank_row(b);
+        end
+    end
+
     function automatic void fail(string message);
         $display("ERROR at cycle %0d: %s", cycle, message);
         errors++;
@@ -806,6 +1019,17 @@ module tb_write_band;
         end
     endtask
 
+    // Run a stripe alone and count the cycles from its first landing out of P0 to its last
+    task automatic run_rate(stripe_t stripe, output longint cycles, output int takes);
+        window_takes = 0;
+        window_open  = 1'b1;
+        run_stripe(stripe);
+        wait_idle(stripe.name);
+        window_open = 1'b0;
+        cycles = window_last - window_first + 1;
+        takes  = window_takes;
+    endtask
+
     // Watchdog
     always @(posedge clk) begin
         if (!reset && cycle - last_progress > TIMEOUT_CYCLES) begin
@@ -817,8 +1041,12 @@ module tb_write_band;
     initial begin
         int seed;
         stripe_t stripe;
-        real one_bank;
-        real two_banks;
+        real    one_bank;
+        real    two_banks;
+        real    two_banks_even;
+        longint cycles;
+        int     takes;
+        int     waits;
 
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
@@ -867,45 +1095,72 @@ module tb_write_band;
         build_random("all dropped", 16, 20, 100, 1'b1, 100, 8, 1, 63, 0, 0);
         build_random("before dropped start", 8, 12, 10, 1'b1, 0, 8, 1, 1023, 0, 0);
         build_dropped_start("dropped start", 8, 12);
-        build_coherent("coherent slow drain", 40, 60, 25, 1'b1, 5, 3, 0);
+        build_coherent("coherent slow drain", 40, 60, 25, 1'b1, 5, 3, 0, 1'b0);
         build_drain_ahead("drain ahead", 8, 24);
         build_random("wide", 200, 12, 90, 1'b1, 10, 8, 4, 1023, 5, 3);
         build_random("back to back third", 200, 12, 90, 1'b0, 10, 8, 4, 1023, 5, 3);
+        build_hold("hold", HOLD, '{2, -1, 3, 2, 3}, '{0, 0, 0, 0, 0}, -1, 0);
+        build_hold("no hold, second a drop", SECOND_DROP, '{2, -1, 3, 2, 3}, '{0, 0, 0, 1, 0}, -1, 0);
+        build_hold("no hold, second into first's bank", SAME_BANK, '{2, -1, 2, 2, 2}, '{0, 0, 0, 0, 0}, -1, 0);
+        build_hold("no hold, first row-last", ROW_LAST, '{-1, -1, -1, -1, -1, 2, -1, 3, 2, 3},
+                   '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, -1, 0);
+        build_hold("no hold, head into another row", HEAD_ROW, '{2, -1, 3, 2, 4}, '{0, 0, 0, 0, 0}, -1, 0);
+        build_hold("no hold, head a drop", HEAD_DROP, '{2, -1, 3, 2, 3}, '{0, 0, 0, 0, 1}, -1, 0);
+        build_hold("no hold, no head", NO_HEAD, '{2, -1, 3, 2, 3}, '{0, 0, 0, 0, 0}, 4, 40);
 
         foreach (stripes[i]) begin
+            int formed;
+            formed = situation_of.exists(i) ? situations[situation_of[i]] : 0;
             run_stripe(stripes[i]);
             if (i + 1 == stripes.size() || stripes[i + 1].after_idle)
                 wait_idle(stripes[i].name);
+            if (situation_of.exists(i) && situations[situation_of[i]] == formed)
+                fail($sformatf("%s: the case never formed in P0", stripes[i].name));
         end
 
-        // Throughput of one-bank runs and of runs alternating between two banks
-        build_coherent("one bank per row", 256, 20, 100, 1'b1, 0, 0, 1);
+        // Throughput of runs alternating between two banks
+        // Both phases are free of bank conflicts at the front-end rate, so each row must take W + 1
+        // cycles, the first W alone since the window opens at its first landing.
+        build_coherent("two banks alternating", 256, 20, 100, 1'b1, 0, 0, 2, 1'b1);
         stripe = stripes[stripes.size() - 1];
-        window_takes = 0;
-        window_open  = 1'b1;
-        run_stripe(stripe);
-        wait_idle(stripe.name);
-        window_open = 1'b0;
-        one_bank = real'(window_last - window_first + 1) / real'(window_takes);
+        run_rate(stripe, cycles, takes);
+        two_banks = real'(cycles) / real'(takes);
+        $display("FIGURE cycles_per_landing_two_banks %.4f", two_banks);
+        if (cycles > longint'(stripe.height * (stripe.width + 1) - 1)) begin
+            fail($sformatf("alternating run, odd columns down: %0d cycles for %0d rows of %0d, the front end takes %0d",
+                           cycles, stripe.height, stripe.width, stripe.height * (stripe.width + 1) - 1));
+        end
 
-        build_coherent("two banks alternating", 256, 20, 100, 1'b1, 0, 0, 2);
+        build_coherent("two banks alternating even", 256, 20, 100, 1'b1, 0, 0, 3, 1'b1);
         stripe = stripes[stripes.size() - 1];
-        window_takes = 0;
-        window_open  = 1'b1;
-        run_stripe(stripe);
-        wait_idle(stripe.name);
-        window_open = 1'b0;
-        two_banks = real'(window_last - window_first + 1) / real'(window_takes);
+        run_rate(stripe, cycles, takes);
+        two_banks_even = real'(cycles) / real'(takes);
+        $display("FIGURE cycles_per_landing_two_banks_even %.4f", two_banks_even);
+        if (cycles > longint'(stripe.height * (stripe.width + 1) - 1)) begin
+            fail($sformatf("alternating run, even columns down: %0d cycles for %0d rows of %0d, the front end takes %0d",
+                           cycles, stripe.height, stripe.width, stripe.height * (stripe.width + 1) - 1));
+        end
 
+        // A seven-column stream with port waits at the front-end rate, which a row may exceed by
+        // one cycle for each of them (drop, 2 rows down, 1 down, 2 down, drop, 2 down, drop)
+        build_stream("seven-column stream", 60, 20, '{9, 2, 1, 2, 9, 2, 9});
+        stripe = stripes[stripes.size() - 1];
+        waits = front_end_port_waits(stripe);
+        run_rate(stripe, cycles, takes);
+        $display("FIGURE cycles_per_row_seven_column_stream %.2f (front end %0d, %0d port waits)",
+                 real'(cycles + 1) / real'(stripe.height), stripe.width + 1, waits);
+        if (cycles > longint'(stripe.height * (stripe.width + 1) - 1 + waits)) begin
+            fail($sformatf("seven-column stream: %0d cycles for %0d rows of %0d, the front end takes %0d with %0d port waits",
+                           cycles, stripe.height, stripe.width, stripe.height * (stripe.width + 1) - 1, waits));
+        end
+
+        // Throughput of one-bank runs
+        build_coherent("one bank per row", 256, 20, 100, 1'b1, 0, 0, 1, 1'b0);
+        run_rate(stripes[stripes.size() - 1], cycles, takes);
+        one_bank = real'(cycles) / real'(takes);
         $display("FIGURE cycles_per_landing_one_bank %.3f", one_bank);
-        $display("FIGURE cycles_per_landing_two_banks %.3f", two_banks);
         if (one_bank > 2.05) begin
             fail($sformatf("one-bank run takes %.3f cycles a landing, more than 2", one_bank));
-        end
-        // A gap of one cycle puts same-bank landings 3 cycles apart, which the port rule forbids, and
-        // the run then stays at 2 cycles a landing, so only the one-bank bound holds here.
-        if (two_banks > 2.05) begin
-            fail($sformatf("alternating run takes %.3f cycles a landing, more than 2", two_banks));
         end
 
         // Reset in mid-stripe, then a fresh stripe must drain from the stripe-start state
@@ -963,6 +1218,16 @@ module tb_write_band;
         require("output buffer full cycles", buffer_full);
         require("landing queue full cycles", queue_full);
         require("dropped landings carrying row-last", dropped_markers);
+        require("landings out of P0 in the order sent", landings_in_order);
+        require("P0 hold", situations[HOLD]);
+        require("held landing leaves in the next cycle", situations[HELD_LEFT]);
+        require("no hold: second slot a drop", situations[SECOND_DROP]);
+        require("no hold: second slot into the first's bank", situations[SAME_BANK]);
+        require("no hold: first slot row-last", situations[ROW_LAST]);
+        require("no hold: head into another row", situations[HEAD_ROW]);
+        require("no hold: head a drop into the first's row", situations[HEAD_DROP]);
+        require("no hold: no head", situations[NO_HEAD]);
+        require("no hold: second slot not due for the port", situations[NOT_DUE]);
         require("same word 1 cycle apart at P0", distance_count[1]);
         require("same word 2 cycles apart at P0", distance_count[2]);
         require("same word 4 cycles apart at P0", distance_count[4]);
