@@ -9,8 +9,8 @@ SIGNOFF_CONFIG_C0 := signoff/vct-c0.toml
 SIGNOFF_CONFIG_D0 := signoff/vct-d0.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases bench model landing-model signoff-front mutants coverage mutant-proof routed-signoff routed-checks signoff checks \
-	bad-inputs port-skew-bad clean
+.PHONY: all ci cases bench model landing-model unit-write-band signoff-front mutants coverage mutant-proof routed-signoff \
+	routed-checks signoff checks bad-inputs port-skew-bad clean
 
 all: final
 
@@ -53,6 +53,10 @@ landing-model:
 	@output=$$(python3 model/landing_issue.py --no-hold); status=$$?; echo "$$output"; \
 	test $$status -eq 1 && echo "$$output" | grep -q '^FAIL stream 2b' \
 	|| { echo "FAIL the landing issue model did not fail without the hold"; exit 1; }
+
+# Write band unit bench on the A0 band
+unit-write-band:
+	BUILD_DIR=$(abspath $(BUILD))/unit/write_band tests/unit/write_band/run.sh
 
 # Sign-off groups that need only the sources
 signoff-front:
@@ -138,8 +142,9 @@ ci: cases c1-cases c1-bench signoff-front mutants coverage final equivalence che
 
 signoff: final b0 b0-synth b0-tb c0-final d0-final c1 d1 c1-tb
 	status=0; \
-	$(MAKE) equivalence checks bench-xcheck b0-checks mutant-proof || status=1; \
-	$(MAKE) c0-checks c0-final-scan c0-vector-decode c0-xcheck c0-access-check c0-access-check-bad || status=1; \
+	$(MAKE) equivalence checks bench-xcheck b0-checks mutant-proof unit-write-band b0-unit-write-band || status=1; \
+	$(MAKE) c0-checks c0-final-scan c0-vector-decode c0-xcheck c0-access-check c0-access-check-bad c0-unit-write-band \
+		|| status=1; \
 	$(MAKE) d0-checks d0-final-scan d0-vector-decode d0-bad-inputs || status=1; \
 	$(MAKE) c1-cases c1-bench c1-bench-bad c1-rate-bad c1-unit-write-band c1-xcheck c1-access-check c1-access-check-bad c1-mutant-proof c1-checks d1-checks || status=1; \
 	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence && $(MAKE) d0-equivalence \
