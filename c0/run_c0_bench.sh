@@ -3,6 +3,19 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# --sources DIR takes every source file from DIR, a changed copy of C0's sources in one folder, and
+# --only PATTERN picks runs by grep -E
+sources=""
+only=""
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --sources) sources=${2:-}; shift ;;
+        --only) only=${2:-}; shift ;;
+        *) echo "c0 bench: unknown option $1"; exit 1 ;;
+    esac
+    shift
+done
+
 design=c0/c0.design.json
 bench_copy=${BUILD_B0:-build/b0}
 out=${BUILD_C0:-build/c0}/bench
@@ -11,14 +24,15 @@ period_ns=0.667
 mkdir -p "$out/logs"
 
 # Take the sources and runs from the C0 design file, with the B0 bench copy moved to BUILD_B0
-if ! python3 - "$design" "$bench_copy" "$out" <<'PYTHON'
+if ! python3 - "$design" "$bench_copy" "$out" "$sources" <<'PYTHON'
 import json
+import os
 import sys
-design, copy, out = sys.argv[1:]
+design, copy, out, sources = sys.argv[1:]
 data = json.load(open(design))
 def moved(path):
     return copy + path[len("build/b0"):] if path.startswith("build/b0/") else path
-files = list(data["files"])
+files = [os.path.join(sources, os.path.basename(path)) if sources else path for path in data["files"]]
 files += ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.v"]
 files += [moved(path) for path in data["bench"]["files"]]
 open(out + "/bench.f", "w").write("\n".join(files) + "\n")
@@ -34,12 +48,21 @@ while read -r file; do
         exit 1
     fi
 done < "$out/bench.f"
+if [ -n "$only" ]; then
+    grep -E -- "$only" "$out/runs.txt" > "$out/runs.selected" || true
+    mv "$out/runs.selected" "$out/runs.txt"
+    echo "c0 bench: only the runs that match $only"
+fi
 count=$(grep -c . "$out/runs.txt")
+if [ "$count" -eq 0 ]; then
+    echo "c0 bench: FAIL, no run selected"
+    exit 1
+fi
 
 # Build
 # Compile the model without optimization. Its evaluation is one function of 23 MB, which takes a
 # single compiler process half an hour at -Os or -O1, while the runs need only seconds either way.
-echo "c0 bench: building the bench in $out/verilator"
+echo "c0 bench: building the bench on ${sources:-the C0 sources} in $out/verilator"
 start=$(date +%s)
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD --top-module vct_tb -f "$out/bench.f" \
         --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
@@ -60,11 +83,16 @@ while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     log=$out/logs/$name.log
     echo "c0 bench: [$index/$count] $plusargs" >&2
-    start=$(date +%s.%N)
+    # Time the run by its processor time, which the other jobs of a busy machine do not stretch
     # shellcheck disable=SC2086
-    "$out/verilator/vct_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+    /usr/bin/time -f '%U %S' -o "$out/logs/$name.time" "$out/verilator/vct_tb" $plusargs +period_ns=$period_ns \
+        > "$log" 2>&1
     code=$?
-    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    seconds=$(awk 'END { if (NF == 2) print $1 + $2 }' "$out/logs/$name.time")
+    if [ -z "$seconds" ]; then
+        echo "c0 bench: FAIL, no processor time for $plusargs ($out/logs/$name.time)"
+        exit 1
+    fi
     total=$(echo "$total + $seconds" | bc)
     last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
     figures=$(grep -E '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
@@ -72,6 +100,8 @@ while read -r plusargs; do
         printf '%-32s %-6s %8.2f  %s\n' "$plusargs" PASS "$seconds" "$figures"
     else
         printf '%-32s %-6s %8.2f  exit %s, %s\n' "$plusargs" FAIL "$seconds" "$code" "$log"
+        [ -n "$figures" ] && echo "    figures: $figures"
+        grep -E '^rate: stripe' "$log"
         grep -E '^BENCH FAIL|^%Error|Assertion failed' "$log" | head -n 3
         failures=$((failures + 1))
     fi
@@ -80,7 +110,9 @@ done < "$out/runs.txt"
 # Hold the workload to the stated throughput
 workload_log=$out/logs/test=workload.log
 throughput=$(sed -n 's/^FIGURE cycles_per_block //p' "$workload_log" 2>/dev/null)
-if [ -z "$throughput" ]; then
+if ! grep -qx '+test=workload' "$out/runs.txt"; then
+    echo "c0 bench: the workload run was not selected, so its throughput is unchecked"
+elif [ -z "$throughput" ]; then
     echo "c0 bench: FAIL, the workload run gave no cycles_per_block"
     failures=$((failures + 1))
 elif [ "$throughput" != "2.01" ]; then
@@ -88,7 +120,7 @@ elif [ "$throughput" != "2.01" ]; then
     failures=$((failures + 1))
 fi
 
-printf 'c0 bench: %d runs, %d failed, %.2f s together (limit %s s)\n' "$count" "$failures" "$total" "$budget"
+printf 'c0 bench: %d runs, %d failed, %.2f s of processor time together (limit %s s)\n' "$count" "$failures" "$total" "$budget"
 if [ "$(echo "$total > $budget" | bc)" -eq 1 ]; then
     echo "c0 bench: FAIL, the runs took longer than $budget s together"
     failures=$((failures + 1))

@@ -3,6 +3,18 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# --only PATTERN picks runs by grep -E, and --no-build reuses the last build
+only=""
+build=1
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --only) only=${2:-}; shift ;;
+        --no-build) build=0 ;;
+        *) echo "b0 bench: unknown option $1"; exit 1 ;;
+    esac
+    shift
+done
+
 design=eco/b0.design.json
 copy=${BUILD_B0:-build/b0}
 out=$copy/bench
@@ -34,18 +46,33 @@ while read -r file; do
         exit 1
     fi
 done < "$out/bench.f"
+if [ -n "$only" ]; then
+    grep -E -- "$only" "$out/runs.txt" > "$out/runs.selected" || true
+    mv "$out/runs.selected" "$out/runs.txt"
+    echo "b0 bench: only the runs that match $only"
+fi
 count=$(grep -c . "$out/runs.txt")
-
-# Build
-echo "b0 bench: building the bench in $out/verilator"
-start=$(date +%s)
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module vct_tb -f "$out/bench.f" \
-        -Mdir "$out/verilator" -o vct_tb > "$out/logs/build.log" 2>&1; then
-    grep -E '%Error' "$out/logs/build.log" | head -n 20
-    echo "b0 bench: FAIL, the build failed ($out/logs/build.log)"
+if [ "$count" -eq 0 ]; then
+    echo "b0 bench: FAIL, no run selected"
     exit 1
 fi
-echo "b0 bench: built in $(( $(date +%s) - start )) s"
+
+# Build
+if [ $build -eq 1 ]; then
+    echo "b0 bench: building the bench in $out/verilator"
+    start=$(date +%s)
+    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module vct_tb -f "$out/bench.f" \
+            -Mdir "$out/verilator" -o vct_tb > "$out/logs/build.log" 2>&1; then
+        grep -E '%Error' "$out/logs/build.log" | head -n 20
+        echo "b0 bench: FAIL, the build failed ($out/logs/build.log)"
+        exit 1
+    fi
+    echo "b0 bench: built in $(( $(date +%s) - start )) s"
+fi
+if [ ! -x "$out/verilator/vct_tb" ]; then
+    echo "b0 bench: FAIL, no bench binary at $out/verilator/vct_tb"
+    exit 1
+fi
 
 # Run each entry and judge it by its last line
 failures=0
@@ -57,11 +84,16 @@ while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     log=$out/logs/$name.log
     echo "b0 bench: [$index/$count] $plusargs" >&2
-    start=$(date +%s.%N)
+    # Time the run by its processor time, which the other jobs of a busy machine do not stretch
     # shellcheck disable=SC2086
-    "$out/verilator/vct_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+    /usr/bin/time -f '%U %S' -o "$out/logs/$name.time" "$out/verilator/vct_tb" $plusargs +period_ns=$period_ns \
+        > "$log" 2>&1
     code=$?
-    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    seconds=$(awk 'END { if (NF == 2) print $1 + $2 }' "$out/logs/$name.time")
+    if [ -z "$seconds" ]; then
+        echo "b0 bench: FAIL, no processor time for $plusargs ($out/logs/$name.time)"
+        exit 1
+    fi
     total=$(echo "$total + $seconds" | bc)
     last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
     figures=$(grep -E '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
@@ -69,12 +101,14 @@ while read -r plusargs; do
         printf '%-32s %-6s %8.2f  %s\n' "$plusargs" PASS "$seconds" "$figures"
     else
         printf '%-32s %-6s %8.2f  exit %s, %s\n' "$plusargs" FAIL "$seconds" "$code" "$log"
+        [ -n "$figures" ] && echo "    figures: $figures"
+        grep -E '^rate: stripe' "$log"
         grep -E '^BENCH FAIL|^%Error|Assertion failed' "$log" | head -n 3
         failures=$((failures + 1))
     fi
 done < "$out/runs.txt"
 
-printf 'b0 bench: %d runs, %d failed, %.2f s together (limit %s s)\n' "$count" "$failures" "$total" "$budget"
+printf 'b0 bench: %d runs, %d failed, %.2f s of processor time together (limit %s s)\n' "$count" "$failures" "$total" "$budget"
 if [ "$(echo "$total > $budget" | bc)" -eq 1 ]; then
     echo "b0 bench: FAIL, the runs took longer than $budget s together"
     failures=$((failures + 1))

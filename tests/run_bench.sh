@@ -5,26 +5,29 @@ cd "$(dirname "$0")/.."
 
 usage() {
     cat <<'EOF'
-usage: tests/run_bench.sh [--four-state] [--only PATTERN] [--no-build]
+usage: tests/run_bench.sh [--four-state] [--only PATTERN] [--no-build] [--sources DIR]
   Builds tb/vct_tb.sv with the RTL in Verilator and runs every plusargs entry of
   design.json from the project root, with +period_ns added last.
   --four-state    also run every entry, the random-start reset runs and the
                   control-output X check in the four-state simulator (tools/bench.mk)
   --only PATTERN  run only the entries that match PATTERN (grep -E)
   --no-build      reuse the last build
+  --sources DIR   take the files of rtl/ from DIR, a changed copy
   BENCH_BUILD (default build/bench) holds the build and the logs.
-  BENCH_BUDGET_S (default 40) is the limit on the runs' time together.
+  BENCH_BUDGET_S (default 40) is the limit on the runs' processor time together.
 EOF
 }
 
 four_state=0
 only=""
 build=1
+sources=rtl
 while [ $# -gt 0 ]; do
     case "$1" in
         --four-state) four_state=1 ;;
         --only) only=$2; shift ;;
         --no-build) build=0 ;;
+        --sources) sources=${2:-}; shift ;;
         -h|--help) usage; exit 0 ;;
         *) usage; exit 2 ;;
     esac
@@ -51,11 +54,20 @@ if [ "$count" -eq 0 ]; then
     exit 1
 fi
 
+# Take the file list of the bench, with the RTL from the chosen folder
+sed "s#^rtl/#${sources%/}/#" tb/bench.f > "$out/bench.f"
+while read -r file; do
+    if [ ! -f "$file" ]; then
+        echo "run_bench: FAIL, $file is missing"
+        exit 1
+    fi
+done < "$out/bench.f"
+
 # Build
 if [ $build -eq 1 ]; then
-    echo "run_bench: building the bench in $out/verilator"
+    echo "run_bench: building the bench on $sources in $out/verilator"
     start=$(date +%s)
-    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module vct_tb -f tb/bench.f \
+    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module vct_tb -f "$out/bench.f" \
             -Mdir "$out/verilator" -o vct_tb > "$out/logs/build.log" 2>&1; then
         grep -E '%Error' "$out/logs/build.log" | head -n 20
         echo "run_bench: FAIL, the build failed ($out/logs/build.log)"
@@ -79,11 +91,15 @@ while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     log=$out/logs/$name.log
     echo "run_bench: [$index/$count] $plusargs" >&2
-    start=$(date +%s.%N)
+    # Time the run by its processor time, which the other jobs of a busy machine do not stretch
     # shellcheck disable=SC2086
-    "$binary" $plusargs +period_ns=$period_ns > "$log" 2>&1
+    /usr/bin/time -f '%U %S' -o "$out/logs/$name.time" "$binary" $plusargs +period_ns=$period_ns > "$log" 2>&1
     code=$?
-    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    seconds=$(awk 'END { if (NF == 2) print $1 + $2 }' "$out/logs/$name.time")
+    if [ -z "$seconds" ]; then
+        echo "run_bench: FAIL, no processor time for $plusargs ($out/logs/$name.time)"
+        exit 1
+    fi
     total=$(echo "$total + $seconds" | bc)
     # Verilator's own report lines after $finish begin with "- "
     last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
@@ -92,12 +108,14 @@ while read -r plusargs; do
         printf '%-32s %-6s %8.2f  %s\n' "$plusargs" PASS "$seconds" "$figures"
     else
         printf '%-32s %-6s %8.2f  exit %s, %s\n' "$plusargs" FAIL "$seconds" "$code" "$log"
+        [ -n "$figures" ] && echo "    figures: $figures"
+        grep -E '^rate: stripe' "$log"
         grep -E '^BENCH FAIL|^%Error|Assertion failed' "$log" | head -n 3
         failures=$((failures + 1))
     fi
 done < "$out/runs.txt"
 
-printf 'run_bench: %d runs, %d failed, %.2f s together (limit %s s)\n' "$count" "$failures" "$total" "$budget"
+printf 'run_bench: %d runs, %d failed, %.2f s of processor time together (limit %s s)\n' "$count" "$failures" "$total" "$budget"
 if [ "$(echo "$total > $budget" | bc)" -eq 1 ]; then
     echo "run_bench: FAIL, the runs took longer than $budget s together"
     failures=$((failures + 1))
