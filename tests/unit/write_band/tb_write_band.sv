@@ -15,7 +15,8 @@ module tb_write_band;
     localparam int HEAD_DROP   = 6;
     localparam int NO_HEAD     = 7;
     localparam int NOT_DUE     = 8;
-    localparam int SITUATIONS  = 9;
+    localparam int AFTER_LOAD  = 9;
+    localparam int SITUATIONS  = 10;
 
     typedef struct {
         bit          drop;
@@ -817,6 +818,7 @@ module tb_write_band;
     int     bank_left[1:3];
     int     row_held[BANKS];
     bit     held_before = 1'b0;
+    bit     loaded_behind_wait = 1'b0;
     int     landings_in_order = 0;
     int     situations[SITUATIONS];
 
@@ -830,6 +832,7 @@ module tb_write_band;
             bank_left = '{-1, -1, -1};
             in_p0 = 0;
             held_before = 1'b0;
+            loaded_behind_wait = 1'b0;
             for (int b = 0; b < BANKS; b++)
                 row_held[b] = -1;
         end else begin
@@ -866,6 +869,8 @@ module tb_write_band;
                     if (first_ready) begin
                         if (hold)
                             situations[HOLD] <= situations[HOLD] + 1;
+                        if (hold && loaded_behind_wait)
+                            situations[AFTER_LOAD] <= situations[AFTER_LOAD] + 1;
                         if (second.drop && due_in_p2(second.row) && other_bank && !first.row_last && head_into_row)
                             situations[SECOND_DROP] <= situations[SECOND_DROP] + 1;
                         if (second_due && !other_bank && !first.row_last && head_into_row)
@@ -921,6 +926,10 @@ module tb_write_band;
                 void'(sent.pop_front());
                 in_p0--;
             end
+
+            // Note a take into the empty second slot while the first waits
+            // The second slot's hold flag is then formed from the queue head, not from the slot.
+            loaded_behind_wait = head_take && head_valid && !p0_advance && in_p0 == 1;
 
             // Count the landing that P0 takes from the queue head
             if (head_take && head_valid) begin
@@ -1107,6 +1116,10 @@ module tb_write_band;
         build_hold("no hold, head into another row", HEAD_ROW, '{2, -1, 3, 2, 4}, '{0, 0, 0, 0, 0}, -1, 0);
         build_hold("no hold, head a drop", HEAD_DROP, '{2, -1, 3, 2, 3}, '{0, 0, 0, 0, 1}, -1, 0);
         build_hold("no hold, no head", NO_HEAD, '{2, -1, 3, 2, 3}, '{0, 0, 0, 0, 0}, 4, 40);
+        // Send the fifth landing six cycles late, so the queue is empty while the fourth moves up and
+        // waits for the port. The fifth then enters the empty second slot in the cycle before the hold.
+        build_hold("hold, second slot loaded behind a wait", AFTER_LOAD, '{2, -1, 3, 2, 3, 2},
+                   '{0, 0, 0, 0, 0, 0}, 4, 6);
 
         foreach (stripes[i]) begin
             int formed;
@@ -1228,6 +1241,7 @@ module tb_write_band;
         require("no hold: head a drop into the first's row", situations[HEAD_DROP]);
         require("no hold: no head", situations[NO_HEAD]);
         require("no hold: second slot not due for the port", situations[NOT_DUE]);
+        require("P0 hold, second slot loaded in the cycle before", situations[AFTER_LOAD]);
         require("same word 1 cycle apart at P0", distance_count[1]);
         require("same word 2 cycles apart at P0", distance_count[2]);
         require("same word 4 cycles apart at P0", distance_count[4]);
