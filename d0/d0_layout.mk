@@ -72,7 +72,7 @@ $(eval $(call d0_stage,detail_route,detail_route,flow,$(BUILD_D0)/global_route/v
 D0_HOLD_MARGIN ?= 10
 $(D0_STAMPS)/eco.sum: private STAMP_EXTRA = READ_MARGIN=$(D0_READ_MARGIN) HOLD_MARGIN=$(D0_HOLD_MARGIN)
 $(BUILD_D0)/eco/vct.odb: private export HOLD_MARGIN = $(D0_HOLD_MARGIN)
-$(eval $(call d0_stage,eco,eco,d0/flow,$(BUILD_D0)/detail_route/vct.odb d0/flow/eco.tcl c0/flow/read_margin.tcl \
+$(eval $(call d0_stage,eco,eco,d0/flow,$(BUILD_D0)/detail_route/vct.odb d0/flow/eco.tcl c0/flow/read_margin.tcl flow/port_clocks.tcl \
 	flow/corners.tcl))
 $(eval $(call d0_stage,final,finish,flow,$(BUILD_D0)/eco/vct.odb flow/finish.tcl))
 

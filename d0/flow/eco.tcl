@@ -47,6 +47,8 @@ source c0/flow/read_margin.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 8 -repair_tns 100
+source flow/port_clocks.tcl
+estimate_parasitics -placement
 # The hold margin comes from the make file: C0's ECO kept 3 ps, which left D0's APB input ports at
 # +6.7 ps at FF in the sign-off (run r36), under C0's +8.3 ps.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
