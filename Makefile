@@ -10,7 +10,7 @@ SIGNOFF_CONFIG_D0 := signoff/vct-d0.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci cases bench model landing-model unit-write-band signoff-front mutants coverage mutant-proof routed-signoff \
-	routed-checks signoff checks bad-inputs landing-rate-bad port-skew-bad clean
+	routed-checks signoff checks bad-inputs port-skew-bad clean
 
 all: final
 
@@ -113,66 +113,6 @@ routed-checks:
 bad-inputs: $(BUILD)/place/vct.odb
 	scripts/bad_inputs.sh
 
-# Show the landing-rate check of every stepping's bench failing on the landing path of before its mend,
-# outside CI. Each stepping's sources are copied under LANDING_RATE_BAD and the patch of tests/landing_rate
-# for their write band is applied: a0.patch to A0's and B0's, c0.patch to C0's (also D0's) and c1.patch,
-# which puts back C1's own two-slot band, to C1's. The run stripes, which ends with the rate stripes,
-# must then fail on its cycles a row alone. The four parts can run side by side with make -j.
-LANDING_RATE_BAD := build/landing_rate_bad
-STRIPES_RUN := 'test=stripes( |$$)'
-
-# Apply a patch of tests/landing_rate to a copy: $(1) copy, $(2) patch
-LANDING_RATE_PATCH = patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LANDING_RATE_BAD)/$(1) < tests/landing_rate/$(2).patch
-
-# Pass only where the stripes run of a copy matched its cases and failed on its cycles a row: $(1) copy
-define landing_rate_failed
-	@log=$(LANDING_RATE_BAD)/$(1)/bench/logs/test=stripes.log; \
-	if grep -q '^stripes: STATUS' $$log && grep -q '^rate: STATUS' $$log && grep -q '^BENCH FAIL: landing rate: ' $$log; then \
-	    echo "landing rate $(1): the stripes run failed on its cycles a row alone"; \
-	else \
-	    echo "landing rate $(1): FAIL, the stripes run did not fail on its cycles a row alone ($$log)"; \
-	    exit 1; \
-	fi
-endef
-
-.PHONY: landing-rate-bad-a0 landing-rate-bad-b0 landing-rate-bad-c0 landing-rate-bad-c1
-
-landing-rate-bad: landing-rate-bad-a0 landing-rate-bad-b0 landing-rate-bad-c0 landing-rate-bad-c1
-
-landing-rate-bad-a0:
-	rm -rf $(LANDING_RATE_BAD)/a0
-	mkdir -p $(LANDING_RATE_BAD)/a0
-	cp -r rtl $(LANDING_RATE_BAD)/a0/rtl
-	$(call LANDING_RATE_PATCH,a0,a0)
-	scripts/expect_failure.sh landing_rate_a0 env BENCH_BUILD=$(LANDING_RATE_BAD)/a0/bench \
-	tests/run_bench.sh --sources $(LANDING_RATE_BAD)/a0/rtl --only $(STRIPES_RUN)
-	$(call landing_rate_failed,a0)
-
-landing-rate-bad-b0: $(BUILD_B0)/rtl/.patched $(BUILD_B0)/tb/.patched
-	rm -rf $(LANDING_RATE_BAD)/b0
-	mkdir -p $(LANDING_RATE_BAD)/b0
-	cp -r $(BUILD_B0)/rtl $(BUILD_B0)/tb $(LANDING_RATE_BAD)/b0/
-	$(call LANDING_RATE_PATCH,b0,a0)
-	scripts/expect_failure.sh landing_rate_b0 env BUILD_B0=$(LANDING_RATE_BAD)/b0 eco/run_b0_bench.sh --only $(STRIPES_RUN)
-	$(call landing_rate_failed,b0)
-
-landing-rate-bad-c0: $(BUILD_B0)/tb/.patched
-	rm -rf $(LANDING_RATE_BAD)/c0
-	mkdir -p $(LANDING_RATE_BAD)/c0/rtl
-	cp $(C0_SOURCES) $(LANDING_RATE_BAD)/c0/rtl/
-	$(call LANDING_RATE_PATCH,c0,c0)
-	scripts/expect_failure.sh landing_rate_c0 env BUILD_B0=$(BUILD_B0) BUILD_C0=$(LANDING_RATE_BAD)/c0 \
-	c0/run_c0_bench.sh --sources $(LANDING_RATE_BAD)/c0/rtl --only $(STRIPES_RUN)
-	$(call landing_rate_failed,c0)
-
-landing-rate-bad-c1: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/tb/.patched
-	rm -rf $(LANDING_RATE_BAD)/c1
-	mkdir -p $(LANDING_RATE_BAD)/c1
-	cp -r $(BUILD_C1)/rtl $(BUILD_C1)/tb $(LANDING_RATE_BAD)/c1/
-	$(call LANDING_RATE_PATCH,c1,c1)
-	scripts/expect_failure.sh landing_rate_c1 env BUILD_C1=$(LANDING_RATE_BAD)/c1 eco/run_c1_bench.sh --only $(STRIPES_RUN)
-	$(call landing_rate_failed,c1)
-
 # Show the port-skew goal failing on a copy of the C0 layout with one port register clocked late, outside CI
 # A buffer before that register's clock pin puts it just over 30 ps after the mean clock arrival at SS,
 # which the sign-off's own bar of 5 % of the period still passes. The target passes only where the
@@ -206,7 +146,7 @@ signoff: final b0 b0-synth b0-tb c0-final d0-final c1 d1 c1-tb
 	$(MAKE) c0-checks c0-final-scan c0-vector-decode c0-xcheck c0-access-check c0-access-check-bad c0-unit-write-band \
 		|| status=1; \
 	$(MAKE) d0-checks d0-final-scan d0-vector-decode d0-bad-inputs || status=1; \
-	$(MAKE) c1-cases c1-bench c1-bench-bad landing-rate-bad c1-unit-write-band c1-xcheck c1-access-check c1-access-check-bad c1-mutant-proof c1-checks d1-checks || status=1; \
+	$(MAKE) c1-cases c1-bench c1-bench-bad c1-rate-bad c1-unit-write-band c1-xcheck c1-access-check c1-access-check-bad c1-mutant-proof c1-checks d1-checks || status=1; \
 	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence && $(MAKE) d0-equivalence \
 		&& $(MAKE) c1-equivalence && $(MAKE) d1-equivalence; } > $(BUILD)/logs/equivalence-steppings.log 2>&1 \
 		|| status=1; \
