@@ -20,7 +20,7 @@
  
    // Random number states, one per process so that runs repeat on every simulator
    logic [31:0] rng_stream [0:3];
-@@ -179,7 +182,7 @@
+@@ -178,7 +181,7 @@
    logic [31:0] config_value = CONFIG_RESET;
    int config_quiet_pclk = 0;
    bit config_writing = 1'b0;
@@ -29,7 +29,7 @@
    bit flip_sync_pending = 1'b0;
    int passes_since_reset = 0;
    int apb_accesses = 0;
-@@ -339,7 +342,7 @@
+@@ -338,7 +341,7 @@
          fail($sformatf("meta.hex word %0d gives %0d, the stripes give %0d", index + k, meta[index + k], total_blocks));
      end
      case_drops = int'(meta[index + 4]);
@@ -38,7 +38,7 @@
      case_block_count = int'(meta[index + 6]);
      if (meta[index + 6] == 32'hFFFF_FFFF) fail("meta.hex is short");
  
-@@ -353,6 +356,14 @@
+@@ -352,6 +355,14 @@
      if (track_writes[total_blocks - 1] === mark_record || (total_blocks < MAX_WORDS && track_writes[total_blocks] !== mark_record))
        fail("track_write.hex length differs from meta.hex");
  
@@ -53,7 +53,7 @@
      progress_step = (total_blocks >= 4096) ? 2048 : (total_blocks >= 1024 ? 512 : 128);
      $display("case %s: %0d stripes, %0d blocks, %0d drops, STATUS %0d, BLOCK_COUNT %0d", case_name, stripes, total_blocks,
               case_drops, case_status, case_block_count);
-@@ -544,7 +555,7 @@
+@@ -543,7 +554,7 @@
      track_read_valid = 1'b0;
      vector_stripe = -1;
      passes_since_reset = 0;
@@ -62,7 +62,7 @@
      flip_sync_pending = 1'b0;
      first_candidate_cycle = -1;
      drop_count_read = 0;
-@@ -595,7 +606,8 @@
+@@ -594,7 +605,8 @@
        candidate_taken = 1'b0;
      end
      if (!candidate_valid) begin
@@ -72,7 +72,7 @@
          candidate_valid = 1'b1;
          candidate_data = candidate_word(candidate_position);
        end else if (stall_mode) begin
-@@ -931,7 +943,7 @@
+@@ -929,7 +941,7 @@
  
    task automatic complete_pass();
      passes_since_reset++;
@@ -81,7 +81,7 @@
      flip_sync_pending = 1'b0;
    endtask
  
-@@ -959,8 +971,8 @@
+@@ -957,8 +969,8 @@
      // Let the last records and counter events settle
      repeat (4) @(negedge pclk);
      read_core(ADDR_STATUS, data);
@@ -92,7 +92,7 @@
      read_core(ADDR_DROP_COUNT, data);
      if (data !== expected_drops())
        fail($sformatf("%s: DROP_COUNT read %0d, expected %0d", what, data, expected_drops()));
-@@ -973,7 +985,7 @@
+@@ -971,7 +983,7 @@
  
    task automatic clear_status(input logic [31:0] mask);
      expect_write(ADDR_STATUS, mask, "STATUS clear");
@@ -101,7 +101,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1245,11 +1257,16 @@
+@@ -1114,11 +1126,16 @@
              // A core register access that starts during the reset
              wait_ps(8000);
              apb_access(1'b0, ADDR_STATUS, '0, 1'b0, data, error, aborted);
@@ -119,7 +119,7 @@
          hold_stripe_end = 1'b0;
          restart_pass();
          wait_pass_done();
-@@ -1366,7 +1383,7 @@
+@@ -1215,7 +1232,7 @@
          // Access in the first free cycle after the reset
          after_core_reset_read(1'b1);
          passes_since_reset = 0;
@@ -128,7 +128,7 @@
        end else begin
          if (step % 2 == 1) begin
            // A core register first: its answer must not be mixed up with the reload of CONFIG
-@@ -1384,7 +1401,7 @@
+@@ -1233,7 +1250,7 @@
          write_config(stripe_config[0]);
          if (kind == 2) begin
            passes_since_reset = 0;
@@ -137,7 +137,7 @@
            wait_config_settled();
            align_async();
            pulse_reset(1'b1, 1'b0);
-@@ -1397,8 +1414,8 @@
+@@ -1246,8 +1263,8 @@
          fail($sformatf("BLOCK_COUNT read %0d after sweep step %0d, expected %0d", data, step,
                         case_block_count * passes_since_reset));
        read_core(ADDR_STATUS, data);
@@ -148,7 +148,7 @@
        expect_read(ADDR_ID, ID_VALUE, "ID after a sweep step");
      end
      wait_config_settled();
-@@ -1457,7 +1474,7 @@
+@@ -1305,7 +1322,7 @@
    // Test: registers over APB
  
    task automatic check_status_bits(input logic [31:0] data, input string what);
@@ -157,7 +157,7 @@
    endtask
  
    // Replace the case by the drop storm: 65,600 blocks, every landing dropped, so DROP_COUNT saturates
-@@ -1475,8 +1492,10 @@
+@@ -1323,8 +1340,10 @@
      end
      total_blocks = stripe_start[stripes];
      case_drops = total_blocks;
@@ -169,7 +169,7 @@
      progress_step = 16384;
      flip_frame_index = -1;
      flip_row_index = -1;
-@@ -1557,6 +1576,9 @@
+@@ -1405,6 +1424,9 @@
        clear_status(32'h0000_0002);
        check_end_registers("DROPPED cleared");
      end
@@ -179,7 +179,7 @@
  
      // Frame-start flag set on a later block
      flip_frame_index = 1 + sequence_random(total_blocks - 1);
-@@ -1618,6 +1640,34 @@
+@@ -1466,6 +1488,34 @@
      clear_status(32'h0000_0001);
      check_end_registers("SYNC_ERROR cleared after the race");
  
@@ -214,14 +214,12 @@
      // Core registers during a long core reset give apb_pslverr and change nothing
      align_async();
      rst_n = 1'b0;
-@@ -1685,8 +1735,8 @@
+@@ -1520,7 +1570,7 @@
        if (test_name == "apb") case_name = "resets";
        else case_name = test_name;
      end
 -    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/", case_name};
--    if (!$value$plusargs("rate_dir=%s", rate_dir)) rate_dir = "tests/cases/rate";
 +    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/b0/", case_name};
-+    if (!$value$plusargs("rate_dir=%s", rate_dir)) rate_dir = "tests/cases/b0/rate";
  
      // Clocks, with a seed-dependent phase of pclk
      clk_period_ps = longint'(period_ns * 1000.0);

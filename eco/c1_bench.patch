@@ -10,7 +10,7 @@
  
    // Timing
    localparam longint RESET_PS = 20000;
-@@ -129,6 +130,28 @@
+@@ -129,6 +130,29 @@
    int first_frozen_index = -1;
    int last_frozen_index = -1;
  
@@ -20,6 +20,7 @@
 +  localparam int EITHER = 2;
 +  string freeze_case_dir = "";
 +  string changes_dir = "";
++  string rate_dir = "";
 +  bit freeze_case = 1'b0;
 +  bit freeze_phase = 1'b0;
 +  logic [31:0] vectors_off [0:MAX_WORDS-1];
@@ -39,7 +40,15 @@
    // Random number states, one per process so that runs repeat on every simulator
    logic [31:0] rng_stream [0:3];
    logic [31:0] rng_sequence = 32'h1;
-@@ -192,6 +215,7 @@
+@@ -155,6 +179,7 @@
+   longint first_candidate_cycle = -1;
+   longint last_vector_cycle = -1;
+   longint last_activity_cycle = 0;
++  longint intake_cycle [0:MAX_WORDS-1];
+   longint watchdog_cycles = 0;
+ 
+   // Flag flips applied to the candidates of the next passes
+@@ -191,6 +216,7 @@
    longint core_rise_ps = -1;
    bit first_pass_armed = 1'b0;
    bit hold_stripe_end = 1'b0;
@@ -47,7 +56,7 @@
  
    // ---------------------------------------------------------------------------
    // Helpers
-@@ -325,10 +349,10 @@
+@@ -324,10 +350,10 @@
      end
      stripe_start[0] = 0;
      for (int s = 0; s < stripes; s++) begin
@@ -61,7 +70,7 @@
        stripe_start[s + 1] = stripe_start[s] + stripe_width[s] * stripe_height[s];
      end
      total_blocks = stripe_start[stripes];
-@@ -367,7 +391,61 @@
+@@ -366,7 +392,61 @@
      progress_step = (total_blocks >= 4096) ? 2048 : (total_blocks >= 1024 ? 512 : 128);
      $display("case %s: %0d stripes, %0d blocks, %0d drops, STATUS %0d, BLOCK_COUNT %0d", case_name, stripes, total_blocks,
               case_drops, case_status, case_block_count);
@@ -124,7 +133,7 @@
    endtask
  
    // Drop storm: a generated case in which every block's track lands 64 rows down and is dropped
-@@ -400,6 +478,73 @@
+@@ -399,6 +479,73 @@
      return word;
    endfunction
  
@@ -198,7 +207,7 @@
    function automatic logic [63:0] case_track_read(input int index);
      return storm ? {storm_hash(index), storm_hash(index + 7)} : track_reads[index];
    endfunction
-@@ -555,6 +700,8 @@
+@@ -554,6 +701,8 @@
      track_read_valid = 1'b0;
      vector_stripe = -1;
      passes_since_reset = 0;
@@ -207,7 +216,7 @@
      status_expected = 3'b000;
      flip_sync_pending = 1'b0;
      first_candidate_cycle = -1;
-@@ -596,7 +743,8 @@
+@@ -595,7 +744,8 @@
      if (index != stripe_start[s + 1] - 1) return 1'b0;
      // Hold the last drained record of a stripe until the next stripe's CONFIG has reached the core
      next_stripe = (s + 1) % stripes;
@@ -217,7 +226,15 @@
               && config_quiet_pclk >= CONFIG_SETTLE_PCLK);
    endfunction
  
-@@ -662,9 +810,10 @@
+@@ -617,6 +767,7 @@
+     if (candidate_valid && candidate_ready === 1'b1) begin
+       candidate_taken = 1'b1;
+       if (first_candidate_cycle < 0) first_candidate_cycle = core_cycle + 1;
++      if (candidate_position < total_blocks) intake_cycle[candidate_position] = core_cycle + 1;
+       candidate_position++;
+       last_activity_cycle = core_cycle;
+     end
+@@ -660,9 +811,10 @@
          if (vector_position >= stream_passes * total_blocks)
            fail($sformatf("vector %s after the last expected one", vector_text(vector_data)));
          index = vector_position % total_blocks;
@@ -229,7 +246,7 @@
          s = stripe_of(index);
          if (index == stripe_start[s]) vector_stripe = (vector_position / total_blocks) * stripes + s;
          vector_position++;
-@@ -692,9 +841,10 @@
+@@ -690,9 +842,10 @@
          if (write_position >= stream_passes * total_blocks)
            fail($sformatf("drained record %s after the last expected one", record_text(track_write_data)));
          index = write_position % total_blocks;
@@ -241,7 +258,7 @@
          write_position++;
          last_activity_cycle = core_cycle;
          if (index == stripe_start[stripe_of(index) + 1] - 1)
-@@ -864,7 +1014,7 @@
+@@ -862,7 +1015,7 @@
    endtask
  
    function automatic logic [31:0] config_target();
@@ -250,7 +267,7 @@
    endfunction
  
    // Before a stripe starts, CONFIG must hold its configuration and have crossed to the core
-@@ -941,12 +1091,27 @@
+@@ -939,12 +1092,27 @@
      stream_passes++;
    endtask
  
@@ -280,7 +297,7 @@
    task automatic run_pass(input string label);
      if (first_pass_armed) begin
        first_pass_armed = 1'b0;
-@@ -962,7 +1127,7 @@
+@@ -960,7 +1128,7 @@
  
    function automatic logic [31:0] expected_drops();
      longint drops;
@@ -289,16 +306,89 @@
      return (drops > 65535) ? 32'd65535 : 32'(drops);
    endfunction
  
-@@ -1150,6 +1315,8 @@
-     if (stream_passes != 0 || candidate_position != 0) fail("the streams did not restart idle in the reset before the rate stripes");
+@@ -1033,6 +1201,81 @@
+     $display("FIGURE cycles_per_block %0.2f", cycles_per_block);
+   endtask
  
-     // Load the rate case and give it its own watchdog
++  // ---------------------------------------------------------------------------
++  // Test: landing rate
++
++  // Every stream is served in every cycle, so a row may take no more than the front end's W + 1 cycles
++  // of candidate intake at L = 8 (Tracker specification, Throughput). The rows from 4 up to 12 lie clear
++  // of the fill at the stripe start and of the drops below the last row, and an even count of them keeps
++  // the mean fair to a pattern that repeats every two rows.
++  localparam int RATE_FIRST_ROW = 4;
++  localparam int RATE_END_ROW = 12;
++
++  task automatic test_rate();
++    logic [31:0] data;
++    longint cycles;
++    longint longest;
++    int base;
++    int width;
++    int slow_rows;
++    string rows;
++    power_on(1'b0);
++    read_core(ADDR_STATUS, data);
++    if (data !== 32'h0) fail($sformatf("STATUS read %08h before the first stripe", data));
++    $display("rate: CONFIG %08h and a STATUS read before the first candidate, %0.1f ns", config_value, $realtime);
++    run_pass("rate");
++    check_end_registers("rate");
++
++    // Time each row from the intake of its first block to that of the next row's
++    slow_rows = 0;
++    for (int s = 0; s < stripes; s++) begin
++      width = stripe_width[s];
++      base = stripe_start[s];
++      if (stripe_height[s] <= RATE_END_ROW) fail($sformatf("stripe %0d has no row %0d", s, RATE_END_ROW));
++      longest = 0;
++      rows = "";
++      for (int r = RATE_FIRST_ROW; r < RATE_END_ROW; r++) begin
++        cycles = intake_cycle[base + (r + 1) * width] - intake_cycle[base + r * width];
++        rows = {rows, $sformatf(" %0d", cycles)};
++        if (cycles > longest) longest = cycles;
++        if (cycles > width + 1) slow_rows++;
++      end
++      $display("rate: stripe %0d, W %0d, cycles of rows %0d to %0d:%s (limit %0d)", s, width, RATE_FIRST_ROW,
++               RATE_END_ROW - 1, rows, width + 1);
++      $display("FIGURE cycles_per_row_stripe%0d_w%0d %0.2f", s, width,
++               real'(intake_cycle[base + RATE_END_ROW * width] - intake_cycle[base + RATE_FIRST_ROW * width])
++               / real'(RATE_END_ROW - RATE_FIRST_ROW));
++      $display("FIGURE longest_row_stripe%0d_w%0d %0d", s, width, longest);
++    end
++    if (slow_rows > 0) fail($sformatf("landing rate: %0d rows took more than W + 1 cycles of candidate intake", slow_rows));
++  endtask
++
++  // The rate stripes after another case, from a new power-on. Both resets are held until the streams
++  // have restarted idle, because a restart judges the pass by the block count of the case then loaded.
++  task automatic rate_after_case();
++    stall_mode = 1'b0;
++    repeat (200) @(negedge clk);
++    if (failed) return;
++    $display("%s: case %s done, the rate stripes follow from power-on, %0.1f ns", test_name, case_name, $realtime);
++    background_reads = 1'b0;
++    config_decoy = 1'b0;
++    rst_n = 1'b0;
++    presetn = 1'b0;
++    config_value = CONFIG_RESET;
++    wait_ps(reset_length(now_ps()));
++    if (stream_passes != 0 || candidate_position != 0) fail("the streams did not restart idle in the reset before the rate stripes");
++
++    // Load the rate case and give it its own watchdog
 +    first_frozen_index = -1;
 +    last_frozen_index = -1;
-     case_name = "rate";
-     case_dir = rate_dir;
-     load_case();
-@@ -1244,7 +1411,7 @@
++    case_name = "rate";
++    case_dir = rate_dir;
++    load_case();
++    if (failed) return;
++    watchdog_cycles = core_cycle + 400000 + 60 * longint'(total_blocks);
++    test_rate();
++  endtask
++
+   // Test: a case at full rate or under random traffic, with counter reads along the way
+   task automatic test_case_run(input string what);
+     power_on(1'b1);
+@@ -1119,7 +1362,7 @@
      wait_position(by_drain, target);
      if (kind == 3) begin
        // Make another stripe size the last load that reaches the core before the reset
@@ -307,7 +397,7 @@
        repeat (CONFIG_SETTLE_PCLK) @(negedge pclk);
      end
      align_async();
-@@ -1421,14 +1588,44 @@
+@@ -1296,14 +1539,44 @@
      wait_config_settled();
    endtask
  
@@ -354,7 +444,7 @@
      run_pass("first pass");
      check_end_registers("first pass");
  
-@@ -1454,6 +1651,8 @@
+@@ -1329,6 +1602,8 @@
        $display("resets: sweep %0d of 3 done (0 rst_n, 1 presetn, 2 both), %0.1f ns", kind, $realtime);
      end
  
@@ -363,7 +453,7 @@
      // Synchronizer bypass in test_mode: each reset acts at the next edge
      test_mode = 1'b1;
      $display("resets: test_mode set, %0.1f ns", $realtime);
-@@ -1470,6 +1669,12 @@
+@@ -1345,6 +1620,12 @@
      $display("resets: %0d stream restarts", restarts);
    endtask
  
@@ -376,7 +466,7 @@
    // ---------------------------------------------------------------------------
    // Test: registers over APB
  
-@@ -1585,6 +1790,7 @@
+@@ -1460,6 +1741,7 @@
      run_pass($sformatf("frame start set on block %0d", flip_frame_index));
      flip_frame_index = -1;
      check_end_registers("frame-start flag set");
@@ -384,7 +474,7 @@
      clear_status(32'h0000_0001);
      check_end_registers("SYNC_ERROR cleared");
  
-@@ -1724,6 +1930,170 @@
+@@ -1599,6 +1881,170 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -555,12 +645,11 @@
    // Main
  
    initial begin : main
-@@ -1735,8 +2105,10 @@
+@@ -1610,7 +2056,10 @@
        if (test_name == "apb") case_name = "resets";
        else case_name = test_name;
      end
 -    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/b0/", case_name};
--    if (!$value$plusargs("rate_dir=%s", rate_dir)) rate_dir = "tests/cases/b0/rate";
 +    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {(test_name == "rate") ? "tests/cases/c1/" : "tests/cases/b0/", case_name};
 +    if (!$value$plusargs("freeze_case_dir=%s", freeze_case_dir)) freeze_case_dir = {"tests/cases/c1/", case_name};
 +    if (!$value$plusargs("changes_dir=%s", changes_dir)) changes_dir = "tests/cases/c1/changes";
@@ -568,7 +657,7 @@
  
      // Clocks, with a seed-dependent phase of pclk
      clk_period_ps = longint'(period_ns * 1000.0);
-@@ -1754,6 +2126,7 @@
+@@ -1628,6 +2077,7 @@
      $display("vct_tb: test %s, case %s, seed %0d, clk %0d ps, pclk 5000 ps at phase %0d ps", test_name, case_name, seed,
               clk_period_ps, pclk_phase_ps);
      load_case();
@@ -576,11 +665,15 @@
      if (failed) begin
        #1;
        $finish;
-@@ -1776,6 +2149,7 @@
+@@ -1650,8 +2100,11 @@
          background_reads = 1'b1;
          config_decoy = test_name == "stripes";
          test_case_run(test_name);
 +        if (test_name == "periodic") test_freeze_off();
-         if (test_name == "stripes") rate_after_case();
++        if (test_name == "stripes") rate_after_case();
        end
        "resets": test_resets();
++      "rate": test_rate();
+       "apb": test_apb();
+       default: fail({"unknown test ", test_name});
+     endcase

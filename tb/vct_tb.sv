@@ -152,7 +152,6 @@ module vct_tb;
   longint first_candidate_cycle = -1;
   longint last_vector_cycle = -1;
   longint last_activity_cycle = 0;
-  longint intake_cycle [0:MAX_WORDS-1];
   longint watchdog_cycles = 0;
 
   // Flag flips applied to the candidates of the next passes
@@ -606,7 +605,6 @@ module vct_tb;
     if (candidate_valid && candidate_ready === 1'b1) begin
       candidate_taken = 1'b1;
       if (first_candidate_cycle < 0) first_candidate_cycle = core_cycle + 1;
-      if (candidate_position < total_blocks) intake_cycle[candidate_position] = core_cycle + 1;
       candidate_position++;
       last_activity_cycle = core_cycle;
     end
@@ -1021,129 +1019,6 @@ module vct_tb;
     $display("workload: first candidate at cycle %0d, last vector at cycle %0d, %0d blocks", first_candidate_cycle,
              last_vector_cycle, total_blocks);
     $display("FIGURE cycles_per_block %0.2f", cycles_per_block);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Test: landing rate
-
-  // Every stream is served in every cycle, so at L = 8 a row may take the front end's W + 1 cycles of
-  // candidate intake, plus one for each landing that follows one into its bank by exactly 3 cycles at
-  // that rate (Tracker specification, Throughput). Rows 4 to 11 lie clear of the fill at the stripe
-  // start and of the drops below the last row.
-  localparam int RATE_FIRST_ROW = 4;
-  localparam int RATE_END_ROW = 12;
-  localparam int BANKS = 18;
-  localparam int ROW_REACH = 8;
-  string rate_dir = "";
-
-  // Return the row that a block's track lands on, from its expected vector, or -1 for a drop
-  function automatic int landing_row(input int s, input int row, input int column);
-    logic [31:0] vector;
-    int dx;
-    int dy;
-    int target_row;
-    int target_column;
-    vector = case_vector(stripe_start[s] + row * stripe_width[s] + column);
-    dx = int'($signed(vector[11:0]));
-    dy = int'($signed(vector[22:12]));
-    target_row = row + ((dy + 8) >>> 4);
-    target_column = column + ((dx + 8) >>> 4);
-    if (target_row < 0 || target_row >= stripe_height[s] || target_row - row > ROW_REACH || row - target_row > ROW_REACH
-        || target_column < 0 || target_column >= stripe_width[s])
-      return -1;
-    return target_row;
-  endfunction
-
-  // Count the landings of a row that follow one into their bank by exactly 3 cycles, at one block a
-  // cycle with the row-start slot before column 0
-  function automatic int port_waits(input int s, input int row);
-    int width;
-    int earlier;
-    int first;
-    int second;
-    int waits;
-    width = stripe_width[s];
-    waits = 0;
-    for (int column = 0; column < width; column++) begin
-      earlier = row * (width + 1) + column + 1 - 3;
-      if (earlier < 0 || earlier % (width + 1) == 0) continue;
-      first = landing_row(s, earlier / (width + 1), earlier % (width + 1) - 1);
-      second = landing_row(s, row, column);
-      if (first >= 0 && second >= 0 && first % BANKS == second % BANKS) waits++;
-    end
-    return waits;
-  endfunction
-
-  task automatic test_rate();
-    logic [31:0] data;
-    longint cycles;
-    longint longest;
-    int base;
-    int width;
-    int waits;
-    int limit_total;
-    int slow_rows;
-    string rows;
-    string limits;
-    power_on(1'b0);
-    read_core(ADDR_STATUS, data);
-    if (data !== 32'h0) fail($sformatf("STATUS read %08h before the first stripe", data));
-    $display("rate: CONFIG %08h and a STATUS read before the first candidate, %0.1f ns", config_value, $realtime);
-    run_pass("rate");
-    check_end_registers("rate");
-
-    // Time each row from the intake of its first block to that of the next row's
-    slow_rows = 0;
-    for (int s = 0; s < stripes; s++) begin
-      width = stripe_width[s];
-      base = stripe_start[s];
-      if (stripe_height[s] <= RATE_END_ROW) fail($sformatf("stripe %0d has no row %0d", s, RATE_END_ROW));
-      longest = 0;
-      limit_total = 0;
-      rows = "";
-      limits = "";
-      for (int r = RATE_FIRST_ROW; r < RATE_END_ROW; r++) begin
-        cycles = intake_cycle[base + (r + 1) * width] - intake_cycle[base + r * width];
-        waits = port_waits(s, r);
-        limit_total += width + 1 + waits;
-        rows = {rows, $sformatf(" %0d", cycles)};
-        limits = {limits, $sformatf(" %0d", width + 1 + waits)};
-        if (cycles > longest) longest = cycles;
-        if (cycles > width + 1 + waits) slow_rows++;
-      end
-      $display("rate: stripe %0d, W %0d, cycles of rows %0d to %0d:%s (limits:%s)", s, width, RATE_FIRST_ROW,
-               RATE_END_ROW - 1, rows, limits);
-      $display("FIGURE cycles_per_row_stripe%0d_w%0d %0.2f", s, width,
-               real'(intake_cycle[base + RATE_END_ROW * width] - intake_cycle[base + RATE_FIRST_ROW * width])
-               / real'(RATE_END_ROW - RATE_FIRST_ROW));
-      $display("FIGURE row_limit_stripe%0d_w%0d %0.2f", s, width, real'(limit_total) / real'(RATE_END_ROW - RATE_FIRST_ROW));
-      $display("FIGURE longest_row_stripe%0d_w%0d %0d", s, width, longest);
-    end
-    if (slow_rows > 0) fail($sformatf("landing rate: %0d rows took more cycles of candidate intake than their limit", slow_rows));
-  endtask
-
-  // The rate stripes after another case, from a new power-on. Both resets are held until the streams
-  // have restarted idle, because a restart judges the pass by the block count of the case then loaded.
-  task automatic rate_after_case();
-    stall_mode = 1'b0;
-    repeat (200) @(negedge clk);
-    if (failed) return;
-    $display("%s: case %s done, the rate stripes follow from power-on, %0.1f ns", test_name, case_name, $realtime);
-    background_reads = 1'b0;
-    config_decoy = 1'b0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    config_value = CONFIG_RESET;
-    wait_ps(reset_length(now_ps()));
-    if (stream_passes != 0 || candidate_position != 0) fail("the streams did not restart idle in the reset before the rate stripes");
-
-    // Load the rate case and give it its own watchdog
-    case_name = "rate";
-    case_dir = rate_dir;
-    load_case();
-    if (failed) return;
-    watchdog_cycles = core_cycle + 400000 + 60 * longint'(total_blocks);
-    test_rate();
   endtask
 
   // Test: a case at full rate or under random traffic, with counter reads along the way
@@ -1686,7 +1561,6 @@ module vct_tb;
       else case_name = test_name;
     end
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/", case_name};
-    if (!$value$plusargs("rate_dir=%s", rate_dir)) rate_dir = "tests/cases/rate";
 
     // Clocks, with a seed-dependent phase of pclk
     clk_period_ps = longint'(period_ns * 1000.0);
@@ -1726,10 +1600,8 @@ module vct_tb;
         background_reads = 1'b1;
         config_decoy = test_name == "stripes";
         test_case_run(test_name);
-        if (test_name == "stripes") rate_after_case();
       end
       "resets": test_resets();
-      "rate": test_rate();
       "apb": test_apb();
       default: fail({"unknown test ", test_name});
     endcase

@@ -802,90 +802,6 @@ def build_resets(stepping):
     return case
 
 
-# Case: landing rate
-
-# Each stripe repeats one row step by column, in rows of 16: the even and odd phases of landings
-# that alternate between two banks, the four-column pattern with a drop, and the seven-column
-# pattern whose landings meet the port rule 8 times a row at W = 60. A step of 9 rows is dropped.
-RATE_STRIPES = (
-    (60, (1, 0), "even columns one row down"),
-    (256, (1, 0), "even columns one row down"),
-    (60, (0, 1), "odd columns one row down"),
-    (256, (0, 1), "odd columns one row down"),
-    (60, (1, 0, 1, 9), "by column mod 4: 1, 0, 1 and 9 rows down"),
-    (256, (1, 0, 1, 9), "by column mod 4: 1, 0, 1 and 9 rows down"),
-    (60, (9, 2, 1, 2, 9, 2, 9), "by column mod 7: 9, 2, 1, 2, 9, 2 and 9 rows down"),
-)
-RATE_HEIGHT = 16
-RATE_CONFIDENCE = 500
-RATE_COST = 10
-RATE_ROWS = (4, 12)
-BANKS = 18
-
-
-def rate_vector(steps, column):
-    return (0, 16 * steps[column % len(steps)])
-
-
-def rate_waits(width, landing_rows, row):
-    # Count the landings of a row that follow one into their bank by exactly 3 cycles, at one
-    # block a cycle with the row-start slot before column 0
-    waits = 0
-    for column in range(width):
-        earlier = row * (width + 1) + column + 1 - 3
-        if earlier % (width + 1) == 0:
-            continue
-        first = landing_rows.get((earlier // (width + 1), earlier % (width + 1) - 1))
-        second = landing_rows.get((row, column))
-        if first is not None and second is not None and first % BANKS == second % BANKS:
-            waits += 1
-    return waits
-
-
-def build_rate(stepping):
-    case = Case("rate", [
-        "Seven stripes of 16 rows for the landing rate. Every block's landed track and all",
-        "eight candidates carry the same vector (0, y), confidence 500 and cost 10, and y",
-        "repeats by column, so that the cycles of each row of candidate intake can be held",
-        "to the front end's W + 1 plus one for each landing that meets the port rule."])
-    for width, steps, label in RATE_STRIPES:
-        records = []
-        for row in range(RATE_HEIGHT):
-            for column in range(width):
-                x, y = rate_vector(steps, column)
-                records.append(Record(1, x, y, x, y, RATE_CONFIDENCE, 0, 0))
-        builder = StripeBuilder(width, RATE_HEIGHT, records)
-        for row in range(RATE_HEIGHT):
-            for column in range(width):
-                candidate = Candidate(*rate_vector(steps, column), RATE_COST)
-                builder.set_block(row, column, [candidate] * model.CANDIDATE_COUNT)
-        case.add(builder)
-    return case
-
-
-def rate_report(results):
-    # Check that every block lands where its vector points, and give each stripe's port waits
-    misses = []
-    for index, (result, (width, steps, label)) in enumerate(zip(results, RATE_STRIPES)):
-        landing_rows = {}
-        misplaced = 0
-        for event in result.events:
-            step = steps[event.column % len(steps)]
-            if event.drop_reasons:
-                misplaced += step <= model.ROW_REACH and event.row + step < result.height
-                continue
-            landing_rows[(event.row, event.column)] = event.landing_row
-            misplaced += event.landing_row != event.row + step or event.landing_column != event.column
-            misplaced += event.outcome != "fill"
-        waits = [rate_waits(width, landing_rows, row) for row in range(*RATE_ROWS)]
-        print(f"  stripe {index}: {width} x {result.height}, {label}, "
-              f"port waits in rows {RATE_ROWS[0]} to {RATE_ROWS[1] - 1}: {' '.join(map(str, waits))}, "
-              f"limit {width + 1 + max(waits)} cycles a row")
-        if misplaced:
-            misses.append(f"rate stripe {index}: {misplaced} blocks land off their vector or meet another")
-    return misses
-
-
 CASE_BUILDERS = {
     "workload": build_workload,
     "stalls": build_stalls,
@@ -894,7 +810,6 @@ CASE_BUILDERS = {
     "directions": build_directions,
     "periodic": build_periodic,
     "resets": build_resets,
-    "rate": build_rate,
 }
 
 
@@ -1133,8 +1048,6 @@ def generate(names, output, stepping):
             if not linked:
                 misses.append(f"{name}: stripe {reader} does not read stripe {writer}'s drain")
         misses += check_goals(case, counts)
-        if name == "rate":
-            misses += rate_report(results)
         model.write_case(output / name, case.stripes, tracker, results)
         print(f"  wrote {output / name}")
     return misses

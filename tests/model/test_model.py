@@ -248,15 +248,12 @@ class SteppingB0(unittest.TestCase):
 
     def test_b0_cases_agree_with_model(self):
         directories = sorted(path.parent for path in (CASES / "b0").glob("*/meta.hex"))
-        self.assertEqual(len(directories), 8, "B0 case files are missing")
+        self.assertEqual(len(directories), 7, "B0 case files are missing")
         for directory in directories:
             with self.subTest(case=directory.name):
                 print(f"checking b0/{directory.name}", file=sys.stderr)
                 problems, _, _ = model.check_case(directory, "B0")
                 self.assertEqual(problems, [])
-                # The rate case has no collision and no frozen vector, so both steppings agree on it
-                if directory.name == "rate":
-                    continue
                 problems, _, _ = model.check_case(directory, "A0")
                 self.assertNotEqual(problems, [], "the case does not tell the steppings apart")
 

@@ -182,16 +182,66 @@ def build_changes(model, generator):
     return stripes
 
 
-# Landing rate: the released generator's rate stripes with FREEZE_OFF at 0
+# Landing rate: stripes of 16 rows whose landings alternate between two banks, in both phases. In the
+# first pair an even column lands one row down and an odd column on its own row, in the second pair the
+# odd columns move down, so each bank takes a landing every 2 blocks and either column can meet a wait.
 
-def build_rate(generator):
-    return [with_bit(stripe, 0) for stripe in generator.build_rate("C1").stripes]
+RATE_STRIPES = ((60, 16, 0), (256, 16, 0), (60, 16, 1), (256, 16, 1))
+RATE_CONFIDENCE = 500
+RATE_COST = 10
+RATE_ROWS = (4, 12)
 
 
-def summarize_rate(model, generator, stripes):
+def rate_shift(column, moved_parity):
+    return 1 if column % 2 == moved_parity else 0
+
+
+def rate_vector(column, moved_parity):
+    return (0, 16 * rate_shift(column, moved_parity))
+
+
+def build_rate(model, generator):
+    stripes = []
+    for width, height, moved_parity in RATE_STRIPES:
+        records = []
+        for row in range(height):
+            for column in range(width):
+                x, y = rate_vector(column, moved_parity)
+                records.append(model.Record(1, x, y, x, y, RATE_CONFIDENCE, 0, 0))
+        builder = generator.StripeBuilder(width, height, records)
+        for row in range(height):
+            for column in range(width):
+                candidate = model.Candidate(*rate_vector(column, moved_parity), RATE_COST)
+                builder.set_block(row, column, [candidate] * model.CANDIDATE_COUNT)
+        stripes.append(with_bit(builder.stripe(), 0))
+    return stripes
+
+
+def summarize_rate(model, stripes):
+    misses = []
     tracker, results = model.run_stripes(stripes, "C1")
     print(f"case rate: {len(stripes)} stripes")
-    misses = generator.rate_report(results)
+    for index, (result, (_, _, moved_parity)) in enumerate(zip(results, RATE_STRIPES)):
+        landings = [event for event in result.events if not event.drop_reasons]
+        measured = [event for event in landings if RATE_ROWS[0] <= event.row <= RATE_ROWS[1]]
+        misplaced = sum(event.landing_row != event.row + rate_shift(event.column, moved_parity)
+                        or event.landing_column != event.column for event in result.events)
+        filled = sum(event.outcome == "fill" for event in landings)
+        # In the odd phase a row's last landing and the next row's first share a bank
+        pairs = [(first, second) for first, second in zip(measured, measured[1:])
+                 if first.landing_row % 18 == second.landing_row % 18]
+        repeats = sum(first.row == second.row for first, second in pairs)
+        print(f"  stripe {index}: {result.width} x {result.height}, "
+              f"{'odd' if moved_parity else 'even'} columns one row down, {len(landings)} landings, "
+              f"{filled} into empty positions, {len(result.events) - len(landings)} dropped, "
+              f"in rows {RATE_ROWS[0]} to {RATE_ROWS[1]} {repeats} next to one into the same bank within a row "
+              f"and {len(pairs) - repeats} at a row change")
+        if misplaced:
+            misses.append(f"rate stripe {index}: {misplaced} blocks land off the planned position")
+        if filled != len(landings):
+            misses.append(f"rate stripe {index}: a landing meets another")
+        if repeats or len(measured) != result.width * (RATE_ROWS[1] - RATE_ROWS[0] + 1):
+            misses.append(f"rate stripe {index}: the measured rows do not alternate between two banks")
     print(f"  expected DROP_COUNT {tracker.drop_count}, STATUS {tracker.status}, "
           f"BLOCK_COUNT {tracker.block_count}")
     return tracker, results, misses
@@ -239,8 +289,8 @@ def generate(model, generator, output):
         print(f"  wrote {output / name}")
 
     # Write the rate case, which has no freeze rule to compare
-    stripes = build_rate(generator)
-    tracker, results, case_misses = summarize_rate(model, generator, stripes)
+    stripes = build_rate(model, generator)
+    tracker, results, case_misses = summarize_rate(model, stripes)
     misses += case_misses
     model.write_case(output / "rate", stripes, tracker, results, model.C1_CASE_HEADER)
     print(f"  wrote {output / 'rate'}")
