@@ -5,9 +5,10 @@
 # is taken early, so the on-chip variation of both latencies comes off the input path. A buffer ahead
 # of the clock pin moves such a register about 15 ps later. It is added where the register misses
 # setup from a port, stays within 25 ps of the register mean after the move (the Floorplan section
-# holds port registers within 30 ps), the paths that it launches keep 30 ps in hand, and its hold
-# keeps 20 ps at FF. A register that needs hold delay on its port path gains nothing from the move,
-# because hold repair then delays the port net for its siblings too.
+# holds port registers within 30 ps), the paths that it launches keep 30 ps in hand, and its hold at
+# FF keeps port_clock_hold ps, which the stepping's ECO script sets. A register that needs hold delay on
+# its port path gains nothing from the move, because hold repair then delays the port net for its
+# siblings too.
 proc register_mean {} {
     set total 0.0
     set count 0
@@ -31,7 +32,7 @@ foreach path [find_timing_paths -path_delay max -from [all_inputs] -slack_max 8 
     set hold_slack [get_property [get_property $path endpoint] slack_min]
     puts [format "port clocks: %s %+.1f ps from the mean, %.1f ps of setup, %.1f ps on its launches, %.1f ps of hold" \
         [get_full_name $register] $offset [get_property $path slack] $launch_slack $hold_slack]
-    if {$offset > 10 || $launch_slack < 30 || $hold_slack < 20} continue
+    if {$offset > 10 || $launch_slack < 30 || $hold_slack < $port_clock_hold} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin -buffer_name port_clock -net_name port_clock
     lappend port_registers $register
 }

@@ -47,6 +47,9 @@ source c0/flow/read_margin.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 8 -repair_tns 100
+# C0's candidate data registers between 20 and 25 ps of hold share their port nets with registers
+# that need hold delay, so they stay.
+set port_clock_hold 25
 source flow/port_clocks.tcl
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 3

@@ -47,6 +47,7 @@ source c0/flow/read_margin.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 8 -repair_tns 100
+set port_clock_hold 20
 source flow/port_clocks.tcl
 estimate_parasitics -placement
 # The hold margin comes from the make file: C0's ECO kept 3 ps, which left D0's APB input ports at
