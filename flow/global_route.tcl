@@ -35,9 +35,26 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
-# Remove the first report, since the router writes one again at the end only where some edge is still over
+# Remove the first report and the first routing's markers, since the router writes the report again at
+# the end only where some edge is still over
+# Where the last routing leaves no edge over, the router copies the markers that an earlier routing left
+# in the database into its report, so they are removed as well. C1's first routing ended one track over on
+# one edge, and its report then named that edge although the last routing had none.
 file delete $build/global_route/congestion.rpt
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} { odb::dbMarkerCategory_destroy $first_markers }
 global_route -end_incremental
+
+# Route the whole design again where the last routing left an edge over
+# The incremental routing reroutes only the nets that the repair changed, so an overflow that the repair
+# left in a full channel stays, and a whole routing removes it. C1's middle channel ended five edges one
+# track over after the incremental routing, and the whole routing ended with none.
+if {[file exists $build/global_route/congestion.rpt]} {
+    file delete $build/global_route/congestion.rpt
+    set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$first_markers ne "NULL"} { odb::dbMarkerCategory_destroy $first_markers }
+    global_route -congestion_report_file $build/global_route/congestion.rpt -congestion_iterations 100 -verbose
+}
 
 # State the overflow of the last routing, none included
 # This run states the count itself, and the overflow check reads it with the router's report.
