@@ -9,12 +9,27 @@ work=$(realpath -m "${2:-$build/checks/stale_reports}")
 stage=$build/global_route
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-for file in "$stage/overflow.rpt" "$stage/congestion.rpt" "$stage/vct.odb" "$build/place/vct.def"; do
+for file in "$stage/overflow.rpt" "$stage/vct.odb" "$build/place/vct.def"; do
     [ -f "$file" ] || { echo "stale reports: FAIL  no file at $file"; exit 1; }
 done
 rm -rf "$work"
 mkdir -p "$work"
 misses=0
+
+# Take the stage's reports, or where its router found no edge over, a count of 1 and a report of one
+# fixed edge with the stage's time
+source_overflow=$stage/overflow.rpt
+source_report=$stage/congestion.rpt
+if [ ! -f "$source_report" ]; then
+    mkdir -p "$work/source"
+    source_overflow=$work/source/overflow.rpt
+    source_report=$work/source/congestion.rpt
+    echo "edges over derated capacity: 1" > "$source_overflow"
+    printf '%s\n' 'violation type: Vertical congestion' '	srcs: net:one net:two' \
+        '	comment: capacity:27 usage:28 congestion:1' '	bbox = (91.7700, 182.9700) - (92.3400, 183.5400) on Layer -' \
+        > "$source_report"
+    touch -r "$stage/overflow.rpt" "$source_overflow" "$source_report"
+fi
 
 # Run a check and require the exit that it must give
 expect() {
@@ -39,7 +54,8 @@ copy_stage() {
     ln -s "$stage/vct.odb" "$folder/global_route/vct.odb"
     ln -s "$stage/../clock_tree/vct.odb" "$folder/clock_tree/vct.odb"
     ln -s "$stage/../stamps/global_route.sum" "$folder/stamps/global_route.sum"
-    cp -p "$stage/overflow.rpt" "$stage/congestion.rpt" "$folder/global_route/"
+    cp -p "$source_overflow" "$folder/global_route/overflow.rpt"
+    cp -p "$source_report" "$folder/global_route/congestion.rpt"
     echo "$folder/global_route"
 }
 overflow() {
@@ -53,7 +69,7 @@ echo "edges over derated capacity: 0" > "$folder/overflow.rpt"
 touch -r "$stage/overflow.rpt" "$folder/overflow.rpt"
 expect overflow_clean_run pass overflow "$folder"
 
-# Global route: the stage's count removed, and the router's report removed beside a count of 2
+# Global route: the stage's count removed, and the router's report removed beside its count
 folder=$(copy_stage count_removed)
 rm "$folder/overflow.rpt"
 expect overflow_count_removed fail overflow "$folder"
