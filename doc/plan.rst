@@ -255,8 +255,8 @@ happens for row k + 18 while row k has not yet drained, either because it is
 draining or because ``track_write`` holds the drain back. A landing asserts
 the bank's chip enable only on the edge at which it leaves P0.
 
-The landing X in the first slot is also held for one cycle (``p0_hold``)
-when all of the following are true:
+The landing X in the first slot is also held (``p0_hold``) in each cycle in
+which all of the following are true:
 
 1. the second slot holds a landing S, not a drop, that would meet the port
    rule in the next cycle, because a landing into S's bank left P0 two cycles
@@ -270,7 +270,9 @@ Without the hold, S would wait a cycle behind X and the head would then follow
 X into its bank by exactly 3 cycles and wait in turn. With it, the wait falls
 where no landing ends up 3 cycles behind another into its bank. A row's last
 landing is never held, because the front end's row slot already leaves a gap
-behind it. The second slot costs one landing record in P0 and a row compare at
+behind it. The conditions can hold in two cycles in a row, where the two
+landings ahead into S's bank left P0 back to back, and X then waits two
+cycles. The second slot costs one landing record in P0 and a row compare at
 every bank. The landing queue keeps its 16 entries and its credits.
 
 The valid vector is read a cycle before the bank, in P0. A same-word older
@@ -699,7 +701,7 @@ changes as ordinary logic, and it gates the clock of every SRAM.
 Sources and build
 ~~~~~~~~~~~~~~~~~
 
-The C0 sources are the files of ``rtl/`` with the seven files of ``c0/rtl/`` in
+The C0 sources are the files of ``rtl/`` with the eight files of ``c0/rtl/`` in
 place of their A0 versions, as ``c0/c0.design.json`` lists them. A0 and B0 are
 built from their own sources. Derivative D0 uses the C0 files as they are.
 
@@ -715,7 +717,13 @@ built from their own sources. Derivative D0 uses the C0 files as they are.
    ``vct_sram_256x64.v``              clock gate ``u_clock_gate`` in front of the macro
    ``vct_read_band.v``                ``test_mode`` passed to the banks
    ``vct.v``                          ``test_mode`` passed to both bands
+   ``vct_candidate_input.v``          occupancy and ready formed for both values of ``candidate_valid``, which only selects between them
    =================================  ======================================================================================================
+
+The candidate input's change is for timing alone. ``candidate_valid`` reaches
+the ready and occupancy registers through one select, because it arrives
+435 ps into the cycle, and synthesis keeps the two precomputed values (run
+r43). The function is A0's.
 
 The tie-break and ``FROZEN`` follow the B0 logic table above, now synthesized
 with the rest rather than built from spare cells. The select keeps the form

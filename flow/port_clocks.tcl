@@ -4,23 +4,14 @@
 # Port budgets count from a register clocked at the mean arrival, taken late, while a capture register
 # is taken early, so the on-chip variation of both latencies comes off the input path. A buffer ahead
 # of the clock pin moves such a register about 15 ps later. It is added where the register misses
-# setup from a port, stays within 25 ps of the register mean after the move (the Floorplan section
+# setup from a port, stays within 24 ps of the register mean after the move (the Floorplan section
 # holds port registers within 30 ps), the paths that it launches keep 30 ps in hand, and its hold at
 # FF keeps port_clock_hold ps, which the stepping's ECO script sets. A register that needs hold delay on
 # its port path gains nothing from the move, because hold repair then delays the port net for its
 # siblings too.
-proc register_mean {} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock clk -clock_pins] {
-        if {[get_property [get_property $pin instance] ref_name] eq "fakeram_256x64"} continue
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
 
-set mean [register_mean]
+# Take the register that the port budgets count from, whose clock is nearest the register mean
+set mean [get_property [lindex [at_mean_arrival clk] end] arrival_max_rise]
 set port_registers {}
 foreach path [find_timing_paths -path_delay max -from [all_inputs] -slack_max 8 -group_path_count 1000 -endpoint_path_count 1] {
     set register [get_property [get_property $path endpoint] instance]
@@ -32,7 +23,7 @@ foreach path [find_timing_paths -path_delay max -from [all_inputs] -slack_max 8 
     set hold_slack [get_property [get_property $path endpoint] slack_min]
     puts [format "port clocks: %s %+.1f ps from the mean, %.1f ps of setup, %.1f ps on its launches, %.1f ps of hold" \
         [get_full_name $register] $offset [get_property $path slack] $launch_slack $hold_slack]
-    if {$offset > 10 || $launch_slack < 30 || $hold_slack < $port_clock_hold} continue
+    if {$offset > 8 || $launch_slack < 30 || $hold_slack < $port_clock_hold} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin -buffer_name port_clock -net_name port_clock
     lappend port_registers $register
 }
