@@ -10,7 +10,7 @@ SIGNOFF_CONFIG_D0 := signoff/vct-d0.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci cases bench model landing-model unit-write-band signoff-front mutants coverage mutant-proof routed-signoff \
-	routed-checks signoff checks bad-inputs port-skew-bad clean
+	routed-checks signoff checks bad-inputs landing-rate-cases landing-rate landing-rate-bad port-skew-bad clean
 
 all: final
 
@@ -113,6 +113,47 @@ routed-checks:
 bad-inputs: $(BUILD)/place/vct.odb
 	scripts/bad_inputs.sh
 
+# Landing rate of every stepping's sources in its own bench, outside CI
+# The rate test of tests/landing_rate/bench.patch goes into a copy of A0's bench, and of B0's bench for B0
+# and C0 (also D0's sources). C1 (also D1's) runs the rate test of its own bench. Each row may take W + 1
+# cycles plus one for each landing that follows one into its bank by exactly 3 cycles at the front-end rate.
+LANDING_RATE_STEPPINGS := a0 b0 c0 c1
+
+.PHONY: $(addprefix landing-rate-,$(LANDING_RATE_STEPPINGS)) $(addprefix landing-rate-bad-,$(LANDING_RATE_STEPPINGS))
+
+landing-rate-cases: $(BUILD_C1)/model/.patched
+	python3 tests/landing_rate/generate.py --check --model $(BUILD_C1)/model --stepping A0 --stepping B0 --stepping C1
+
+landing-rate: landing-rate-cases $(addprefix landing-rate-,$(LANDING_RATE_STEPPINGS))
+
+landing-rate-a0:
+	tests/landing_rate/run.sh a0
+
+landing-rate-b0: $(BUILD_B0)/rtl/.patched $(BUILD_B0)/tb/.patched
+	BUILD_B0=$(BUILD_B0) tests/landing_rate/run.sh b0
+
+landing-rate-c0: $(BUILD_B0)/tb/.patched
+	BUILD_B0=$(BUILD_B0) tests/landing_rate/run.sh c0
+
+landing-rate-c1: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/tb/.patched
+	BUILD_C1=$(BUILD_C1) tests/landing_rate/run.sh c1
+
+# The same runs on copies of the sources with the landing path of before the mend put back, each of
+# which must fail on its cycles a row alone
+landing-rate-bad: $(addprefix landing-rate-bad-,$(LANDING_RATE_STEPPINGS))
+
+landing-rate-bad-a0:
+	tests/landing_rate/run.sh a0 --bad
+
+landing-rate-bad-b0: $(BUILD_B0)/rtl/.patched $(BUILD_B0)/tb/.patched
+	BUILD_B0=$(BUILD_B0) tests/landing_rate/run.sh b0 --bad
+
+landing-rate-bad-c0: $(BUILD_B0)/tb/.patched
+	BUILD_B0=$(BUILD_B0) tests/landing_rate/run.sh c0 --bad
+
+landing-rate-bad-c1: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/tb/.patched
+	BUILD_C1=$(BUILD_C1) tests/landing_rate/run.sh c1 --bad
+
 # Show the port-skew goal failing on a copy of the C0 layout with one port register clocked late, outside CI
 # A buffer before that register's clock pin puts it just over 30 ps after the mean clock arrival at SS,
 # which the sign-off's own bar of 5 % of the period still passes. The target passes only where the
@@ -146,7 +187,7 @@ signoff: final b0 b0-synth b0-tb c0-final d0-final c1 d1 c1-tb
 	$(MAKE) c0-checks c0-final-scan c0-vector-decode c0-xcheck c0-access-check c0-access-check-bad c0-unit-write-band \
 		|| status=1; \
 	$(MAKE) d0-checks d0-final-scan d0-vector-decode d0-bad-inputs || status=1; \
-	$(MAKE) c1-cases c1-bench c1-bench-bad c1-rate-bad c1-unit-write-band c1-xcheck c1-access-check c1-access-check-bad c1-mutant-proof c1-checks d1-checks || status=1; \
+	$(MAKE) c1-cases c1-bench c1-bench-bad landing-rate landing-rate-bad c1-unit-write-band c1-xcheck c1-access-check c1-access-check-bad c1-mutant-proof c1-checks d1-checks || status=1; \
 	{ $(MAKE) b0-equivalence && $(MAKE) b0-equivalence-bad && $(MAKE) c0-equivalence && $(MAKE) d0-equivalence \
 		&& $(MAKE) c1-equivalence && $(MAKE) d1-equivalence; } > $(BUILD)/logs/equivalence-steppings.log 2>&1 \
 		|| status=1; \

@@ -55,7 +55,8 @@
     "inc": [],
     "data": [
       "tests/cases/b0",
-      "tests/cases/c1"
+      "tests/cases/c1",
+      "tests/cases/landing_rate"
     ],
     "seconds": 40,
     "plusargs": [

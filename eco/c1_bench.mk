@@ -6,7 +6,7 @@ BUILD_C1 ?= build/c1
 C1_BENCH_PATCH := eco/c1_bench.patch
 C1_MODEL_PATCH := eco/c1_model.patch
 
-.PHONY: c1-tb c1-model c1-cases c1-bench c1-bench-bad c1-rate-bad c1-unit-write-band c1-xcheck
+.PHONY: c1-tb c1-model c1-cases c1-bench c1-bench-bad c1-unit-write-band c1-xcheck
 
 # Copy B0's patched bench and apply the C1 bench patch, which must apply without fuzz
 $(BUILD_C1)/tb/.patched: $(BUILD_B0)/tb/.patched $(C1_BENCH_PATCH)
@@ -37,26 +37,9 @@ c1-cases: $(BUILD_C1)/model/.patched
 c1-bench: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/tb/.patched
 	BUILD_C1=$(BUILD_C1) eco/run_c1_bench.sh
 
-# The same runs on C0's sources, which have no FREEZE_OFF and one P0 slot: the runs that use the bit
-# and the stripes run, which ends with the rate stripes, must fail
+# The same runs on C0's sources, which have no FREEZE_OFF: the runs that use the bit must fail
 c1-bench-bad: $(BUILD_C1)/tb/.patched
 	BUILD_C1=$(BUILD_C1) eco/run_c1_bench.sh --sources c0
-
-# The stripes run alone, with its rate stripes, on the RTL of the metal-only ECO, which has FREEZE_OFF
-# but one P0 slot. C0's sources with eco/c1_rtl.patch go to their own folder, and the target passes
-# only where the run fails on the cycles a row of the rate stripes.
-C1_METAL := $(BUILD_C1)/metal
-C1_METAL_PATCH := eco/c1_rtl.patch
-
-$(C1_METAL)/rtl/.patched: $(C0_SOURCES) $(C1_METAL_PATCH)
-	rm -rf $(C1_METAL)/rtl
-	mkdir -p $(C1_METAL)/rtl
-	cp $(C0_SOURCES) $(C1_METAL)/rtl/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C1_METAL) < $(C1_METAL_PATCH)
-	touch $@
-
-c1-rate-bad: $(C1_METAL)/rtl/.patched $(BUILD_C1)/tb/.patched
-	BUILD_C1=$(BUILD_C1) eco/run_c1_bench.sh --sources metal --only 'test=stripes( |$$)'
 
 # Write-band unit bench on C1's band, which is C0's: B0's patched unit bench over rtl/ with the C0 and
 # C1 files copied on top

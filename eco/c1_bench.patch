@@ -306,19 +306,59 @@
      return (drops > 65535) ? 32'd65535 : 32'(drops);
    endfunction
  
-@@ -1033,6 +1201,81 @@
+@@ -1033,6 +1201,130 @@
      $display("FIGURE cycles_per_block %0.2f", cycles_per_block);
    endtask
  
 +  // ---------------------------------------------------------------------------
 +  // Test: landing rate
 +
-+  // Every stream is served in every cycle, so a row may take no more than the front end's W + 1 cycles
-+  // of candidate intake at L = 8 (Tracker specification, Throughput). The rows from 4 up to 12 lie clear
-+  // of the fill at the stripe start and of the drops below the last row, and an even count of them keeps
-+  // the mean fair to a pattern that repeats every two rows.
++  // Every stream is served in every cycle, so at L = 8 a row may take the front end's W + 1 cycles of
++  // candidate intake, plus one for each landing that follows one into its bank by exactly 3 cycles at
++  // that rate (Tracker specification, Throughput). Rows 4 to 11 lie clear of the fill at the stripe
++  // start and of the drops below the last row.
 +  localparam int RATE_FIRST_ROW = 4;
 +  localparam int RATE_END_ROW = 12;
++  localparam int BANKS = 18;
++  localparam int ROW_REACH = 8;
++
++  // Return the row that a block's track lands on, from its expected vector, or -1 for a drop
++  function automatic int landing_row(input int s, input int row, input int column);
++    logic [31:0] vector;
++    int dx;
++    int dy;
++    int target_row;
++    int target_column;
++    vector = case_vector(stripe_start[s] + row * stripe_width[s] + column);
++    dx = int'($signed(vector[11:0]));
++    dy = int'($signed(vector[22:12]));
++    target_row = row + ((dy + 8) >>> 4);
++    target_column = column + ((dx + 8) >>> 4);
++    if (target_row < 0 || target_row >= stripe_height[s] || target_row - row > ROW_REACH || row - target_row > ROW_REACH
++        || target_column < 0 || target_column >= stripe_width[s])
++      return -1;
++    return target_row;
++  endfunction
++
++  // Count the landings of a row that follow one into their bank by exactly 3 cycles, at one block a
++  // cycle with the row-start slot before column 0
++  function automatic int port_waits(input int s, input int row);
++    int width;
++    int earlier;
++    int first;
++    int second;
++    int waits;
++    width = stripe_width[s];
++    waits = 0;
++    for (int column = 0; column < width; column++) begin
++      earlier = row * (width + 1) + column + 1 - 3;
++      if (earlier < 0 || earlier % (width + 1) == 0) continue;
++      first = landing_row(s, earlier / (width + 1), earlier % (width + 1) - 1);
++      second = landing_row(s, row, column);
++      if (first >= 0 && second >= 0 && first % BANKS == second % BANKS) waits++;
++    end
++    return waits;
++  endfunction
 +
 +  task automatic test_rate();
 +    logic [31:0] data;
@@ -326,8 +366,11 @@
 +    longint longest;
 +    int base;
 +    int width;
++    int waits;
++    int limit_total;
 +    int slow_rows;
 +    string rows;
++    string limits;
 +    power_on(1'b0);
 +    read_core(ADDR_STATUS, data);
 +    if (data !== 32'h0) fail($sformatf("STATUS read %08h before the first stripe", data));
@@ -342,21 +385,27 @@
 +      base = stripe_start[s];
 +      if (stripe_height[s] <= RATE_END_ROW) fail($sformatf("stripe %0d has no row %0d", s, RATE_END_ROW));
 +      longest = 0;
++      limit_total = 0;
 +      rows = "";
++      limits = "";
 +      for (int r = RATE_FIRST_ROW; r < RATE_END_ROW; r++) begin
 +        cycles = intake_cycle[base + (r + 1) * width] - intake_cycle[base + r * width];
++        waits = port_waits(s, r);
++        limit_total += width + 1 + waits;
 +        rows = {rows, $sformatf(" %0d", cycles)};
++        limits = {limits, $sformatf(" %0d", width + 1 + waits)};
 +        if (cycles > longest) longest = cycles;
-+        if (cycles > width + 1) slow_rows++;
++        if (cycles > width + 1 + waits) slow_rows++;
 +      end
-+      $display("rate: stripe %0d, W %0d, cycles of rows %0d to %0d:%s (limit %0d)", s, width, RATE_FIRST_ROW,
-+               RATE_END_ROW - 1, rows, width + 1);
++      $display("rate: stripe %0d, W %0d, cycles of rows %0d to %0d:%s (limits:%s)", s, width, RATE_FIRST_ROW,
++               RATE_END_ROW - 1, rows, limits);
 +      $display("FIGURE cycles_per_row_stripe%0d_w%0d %0.2f", s, width,
 +               real'(intake_cycle[base + RATE_END_ROW * width] - intake_cycle[base + RATE_FIRST_ROW * width])
 +               / real'(RATE_END_ROW - RATE_FIRST_ROW));
++      $display("FIGURE row_limit_stripe%0d_w%0d %0.2f", s, width, real'(limit_total) / real'(RATE_END_ROW - RATE_FIRST_ROW));
 +      $display("FIGURE longest_row_stripe%0d_w%0d %0d", s, width, longest);
 +    end
-+    if (slow_rows > 0) fail($sformatf("landing rate: %0d rows took more than W + 1 cycles of candidate intake", slow_rows));
++    if (slow_rows > 0) fail($sformatf("landing rate: %0d rows took more cycles of candidate intake than their limit", slow_rows));
 +  endtask
 +
 +  // The rate stripes after another case, from a new power-on. Both resets are held until the streams
@@ -388,7 +437,7 @@
    // Test: a case at full rate or under random traffic, with counter reads along the way
    task automatic test_case_run(input string what);
      power_on(1'b1);
-@@ -1119,7 +1362,7 @@
+@@ -1119,7 +1411,7 @@
      wait_position(by_drain, target);
      if (kind == 3) begin
        // Make another stripe size the last load that reaches the core before the reset
@@ -397,7 +446,7 @@
        repeat (CONFIG_SETTLE_PCLK) @(negedge pclk);
      end
      align_async();
-@@ -1296,14 +1539,44 @@
+@@ -1296,14 +1588,44 @@
      wait_config_settled();
    endtask
  
@@ -444,7 +493,7 @@
      run_pass("first pass");
      check_end_registers("first pass");
  
-@@ -1329,6 +1602,8 @@
+@@ -1329,6 +1651,8 @@
        $display("resets: sweep %0d of 3 done (0 rst_n, 1 presetn, 2 both), %0.1f ns", kind, $realtime);
      end
  
@@ -453,7 +502,7 @@
      // Synchronizer bypass in test_mode: each reset acts at the next edge
      test_mode = 1'b1;
      $display("resets: test_mode set, %0.1f ns", $realtime);
-@@ -1345,6 +1620,12 @@
+@@ -1345,6 +1669,12 @@
      $display("resets: %0d stream restarts", restarts);
    endtask
  
@@ -466,7 +515,7 @@
    // ---------------------------------------------------------------------------
    // Test: registers over APB
  
-@@ -1460,6 +1741,7 @@
+@@ -1460,6 +1790,7 @@
      run_pass($sformatf("frame start set on block %0d", flip_frame_index));
      flip_frame_index = -1;
      check_end_registers("frame-start flag set");
@@ -474,7 +523,7 @@
      clear_status(32'h0000_0001);
      check_end_registers("SYNC_ERROR cleared");
  
-@@ -1599,6 +1881,170 @@
+@@ -1599,6 +1930,170 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -645,19 +694,19 @@
    // Main
  
    initial begin : main
-@@ -1610,7 +2056,10 @@
+@@ -1610,7 +2105,10 @@
        if (test_name == "apb") case_name = "resets";
        else case_name = test_name;
      end
 -    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/b0/", case_name};
-+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {(test_name == "rate") ? "tests/cases/c1/" : "tests/cases/b0/", case_name};
++    if (!$value$plusargs("rate_dir=%s", rate_dir)) rate_dir = "tests/cases/landing_rate/rate";
++    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = (test_name == "rate") ? rate_dir : {"tests/cases/b0/", case_name};
 +    if (!$value$plusargs("freeze_case_dir=%s", freeze_case_dir)) freeze_case_dir = {"tests/cases/c1/", case_name};
 +    if (!$value$plusargs("changes_dir=%s", changes_dir)) changes_dir = "tests/cases/c1/changes";
-+    if (!$value$plusargs("rate_dir=%s", rate_dir)) rate_dir = "tests/cases/c1/rate";
  
      // Clocks, with a seed-dependent phase of pclk
      clk_period_ps = longint'(period_ns * 1000.0);
-@@ -1628,6 +2077,7 @@
+@@ -1628,6 +2126,7 @@
      $display("vct_tb: test %s, case %s, seed %0d, clk %0d ps, pclk 5000 ps at phase %0d ps", test_name, case_name, seed,
               clk_period_ps, pclk_phase_ps);
      load_case();
@@ -665,7 +714,7 @@
      if (failed) begin
        #1;
        $finish;
-@@ -1650,8 +2100,11 @@
+@@ -1650,8 +2149,11 @@
          background_reads = 1'b1;
          config_decoy = test_name == "stripes";
          test_case_run(test_name);

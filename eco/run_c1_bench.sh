@@ -3,11 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# --sources c0 runs the C1 bench on C0's sources, which have no FREEZE_OFF and one P0 slot. Every run
-# that uses the bit and every run with the rate stripes (stripes, which ends with them, and rate) must
-# then fail, and every other run must pass. --sources metal runs it on the RTL of the metal-only ECO
-# (C0's sources with eco/c1_rtl.patch, in BUILD_C1/metal), which has the bit but one P0 slot, so only
-# the runs with the rate stripes must fail there. --only PATTERN picks runs by grep -E.
+# --sources c0 runs the C1 bench on C0's sources, which have no FREEZE_OFF. Every run that uses the
+# bit must then fail, and every other run must pass. --only PATTERN picks runs by grep -E.
 sources=c1
 only=""
 while [ $# -gt 0 ]; do
@@ -19,12 +16,10 @@ while [ $# -gt 0 ]; do
     shift
 done
 copy=${BUILD_C1:-build/c1}
-source_copy=$copy
 case "$sources" in
     c1) sources_design=eco/c1.design.json ;;
     c0) sources_design=c0/c0.design.json ;;
-    metal) sources_design=eco/c1.design.json; source_copy=$copy/metal ;;
-    *) echo "c1 bench: --sources takes c1, c0 or metal"; exit 1 ;;
+    *) echo "c1 bench: --sources takes c1 or c0"; exit 1 ;;
 esac
 
 design=${C1_DESIGN:-eco/c1.design.json}
@@ -35,14 +30,14 @@ period_ns=0.667
 mkdir -p "$out/logs"
 
 # Take the runs from the C1 design file and the sources from the chosen one, with the C1 copy moved to BUILD_C1
-if ! python3 - "$design" "$sources_design" "$copy" "$source_copy" "$out" <<'PYTHON'
+if ! python3 - "$design" "$sources_design" "$copy" "$out" <<'PYTHON'
 import json
 import sys
-design, sources_design, copy, source_copy, out = sys.argv[1:]
+design, sources_design, copy, out = sys.argv[1:]
 data = json.load(open(design))
 def moved(path, folder):
     return folder + path[len("build/c1"):] if path.startswith("build/c1/") else path
-files = [moved(path, source_copy) for path in json.load(open(sources_design))["files"]]
+files = [moved(path, copy) for path in json.load(open(sources_design))["files"]]
 files += ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.v"]
 files += [moved(path, copy) for path in data["bench"]["files"]]
 open(out + "/bench.f", "w").write("\n".join(files) + "\n")
@@ -84,8 +79,7 @@ fi
 echo "c1 bench: built in $(( $(date +%s) - start )) s"
 
 # Run each entry and judge it by its last line
-# Off the C1 sources a run that is expected to fail must fail, and a run with the rate stripes must fail
-# on its rate alone, after every vector, record and end register of its cases has matched.
+# On C0's sources a run that is expected to fail must fail.
 failures=0
 unexpected=0
 total=0
@@ -111,11 +105,8 @@ while read -r plusargs; do
     last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
     figures=$(grep -E '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
     [ "$plusargs" = "+test=workload" ] && workload_ran=1
-    rate_run=0
-    echo "$plusargs" | grep -qE 'test=(rate|stripes)( |$)' && rate_run=1
     expect_fail=0
     [ "$sources" = c0 ] && echo "$plusargs" | grep -qE 'test=(periodic|resets|apb)' && expect_fail=1
-    [ "$sources" != c1 ] && [ $rate_run -eq 1 ] && expect_fail=1
     if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE '^BENCH FAIL|^%Error|Assertion failed' "$log"; then
         printf '%-32s %-6s %8.2f  %s\n' "$plusargs" PASS "$seconds" "$figures"
         [ $expect_fail -eq 1 ] && unexpected=$((unexpected + 1))
@@ -125,12 +116,7 @@ while read -r plusargs; do
         grep -E '^rate: stripe' "$log"
         grep -E '^BENCH FAIL|^%Error|Assertion failed' "$log" | head -n 3
         failures=$((failures + 1))
-        if [ $expect_fail -eq 0 ]; then
-            unexpected=$((unexpected + 1))
-        elif [ $rate_run -eq 1 ] && ! grep -qE '^BENCH FAIL: landing rate: ' "$log"; then
-            echo "    the run failed on something other than the rate of its rate stripes"
-            unexpected=$((unexpected + 1))
-        fi
+        [ $expect_fail -eq 0 ] && unexpected=$((unexpected + 1))
     fi
 done < "$out/runs.txt"
 
@@ -160,17 +146,13 @@ if [ "$(echo "$total > $budget" | bc)" -eq 1 ]; then
     unexpected=$((unexpected + 1))
 fi
 
-# Off the C1 sources only the runs expected to fail may fail
-case "$sources" in
-    c0) where="C0's sources"; expected="those that use FREEZE_OFF, and the run with the rate stripes on the cycles a row of one P0 slot" ;;
-    metal) where="the metal ECO's RTL"; expected="the run with the rate stripes, on the cycles a row of one P0 slot" ;;
-esac
-if [ "$sources" != c1 ]; then
+# On C0's sources only the runs that use FREEZE_OFF may fail
+if [ "$sources" = c0 ]; then
     if [ $unexpected -ne 0 ]; then
-        echo "c1 bench on $where: FAIL, $unexpected runs did not end as expected"
+        echo "c1 bench on C0's sources: FAIL, $unexpected runs did not end as expected"
         exit 1
     fi
-    echo "c1 bench on $where: PASS, $failures of $count runs failed as expected ($expected), the others passed"
+    echo "c1 bench on C0's sources: PASS, $failures of $count runs failed as expected (those that use FREEZE_OFF), the others passed"
     exit 0
 fi
 if [ $failures -ne 0 ]; then
