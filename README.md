@@ -47,7 +47,7 @@ IR drop are estimates.
 | hold at FF, both modes | slack at least 0 | +6.0 ps | +6.4 ps | +8.3 ps | +11.0 ps | +8.4 ps | +8.7 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | none over | none over | none over |
 | throughput (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 | 2.01 | 2.00 | 2.00 |
-| landing rate, two banks in turn (rate stripes of the bench's `test=stripes`, W = 60 and 256) | front end, 1 + 1/W cycles a block: 61 and 257 cycles a row | one P0 slot, as C0 | one P0 slot, as C0 | **89.5 and 383.5 (open)** | C0's RTL | 61 and 257, both phases | C1's RTL |
+| landing rate (`make landing-rate`, run r43: two banks in turn in both phases and the four-column stream at W = 60 and 256, the seven-column stream at W = 60) | W + 1 cycles a row, plus one for each landing 3 cycles behind one into its bank: 61, 257 and 69 | 61, 257 and 69 | 61, 257 and 69 | 61, 257 and 69 | C0's RTL | 61, 257 and 69 | C1's RTL |
 | P2 select reserve (routed, SS, project script) | 150 ps in A0 | 195.3 ps | 104.1 ps after the ECO | 186.7 ps | 187.8 ps | 180.2 ps | 169.1 ps |
 | outline | 1.6:1; 46,490 um2 (D0, D1: 41,200 um2) | 46,489 um2 | as A0 | as A0 | 41,137.5 um2 | as C0 | as D0 |
 | static IR drop, worst rail | 1.5 % | 1.04 % | 1.04 % | 0.52 % | 0.67 % | 0.57 % | 0.64 % |
@@ -98,7 +98,8 @@ metal. `c0/rtl/` holds only the seven files in which C0 differs from A0, and
 D0's in `d0/`, C1's and D1's layout and checks in `c1/`, and B0's and the C1
 bench's in `eco/`. B0, C0 and D0 are judged by B0's bench and cases, C1 and
 D1 by the C1 bench (B0's with `eco/c1_bench.patch`) and the cases of
-`tests/cases/b0` and `tests/cases/c1`. C1 and D1 were first built as a
+`tests/cases/b0` and `tests/cases/c1`. The landing-rate case of
+`tests/cases/landing_rate` serves every stepping. C1 and D1 were first built as a
 metal-only ECO on C0's and D0's routed databases (run r40), which cannot
 carry the second P0 slot. Its script, make files, register maps and checks
 (`eco/flow/freeze_off_eco.tcl`, `eco/c1_layout.mk`, `eco/c1_checks.mk`,
@@ -126,12 +127,13 @@ project script.
 |---|---|
 | `make final`, `make b0`, `make c0-final`, `make d0-final`, `make c1`, `make d1` | each stepping to GDS, and `make synth`, `make place`, `make d0-global-route` and the like to a stage |
 | `make c1-bench`, `make c0-bench`, `make b0-bench`, `make bench-xcheck`, `make c1-xcheck`, `make c1-unit-write-band` | the bench runs on each stepping's sources, the four-state checks, and the write-band unit bench on C1's band |
+| `make landing-rate` | the landing-rate case of `tests/cases/landing_rate` on the A0, B0, C0 and C1 sources, each in a copy of its bench with the rate test of `tests/landing_rate/bench.patch` (C1's bench has its own) |
 | `make views-all` | GDS, LEF, netlists, Liberty, SPEF and SDC of every stepping, each read back |
 | `make checks`, `make c0-checks`, `make d0-checks`, `make c1-checks`, `make d1-checks` | the project's own layout checks of each stepping |
 | `make equivalence`, `make b0-equivalence`, `make c0-equivalence`, `make d0-equivalence`, `make c1-equivalence`, `make d1-equivalence` | each stepping's netlists against its RTL |
 | `make c0-access-check`, `make c1-access-check`, `make c0-power-budget-check` | every SRAM access of C0's and of C1's RTL held to its reason, and C0's expected power |
 | `make xor XOR_A=... XOR_B=...` | base-layer XOR of two streams |
-| `make bad-inputs`, `make d0-bad-inputs`, `make c1-bad-inputs`, `make d1-bad-inputs`, `make views-bad`, `make c1-bench-bad`, `make c1-rate-bad`, `make c1-access-check-bad`, `make port-skew-bad` | each check failing on a bad input |
+| `make bad-inputs`, `make d0-bad-inputs`, `make c1-bad-inputs`, `make d1-bad-inputs`, `make views-bad`, `make c1-bench-bad`, `make landing-rate-bad`, `make c1-access-check-bad`, `make port-skew-bad` | each check failing on a bad input |
 | `make mutant-proof`, `make c1-mutant-proof`, `tests/unit/evaluation/run.sh [--bad]` | the proof for the surviving mutant on A0's and on C1's sources, and that of a lane's total with all nine tracks valid (about 8 minutes), each with its bad input |
 | `make picture`, `make c0-picture`, `make d0-picture`, `make c1-picture`, `make d1-picture`, `make model`, `make landing-model` | layout pictures, the Murphi models, and the cycle model of P0's issue rules |
 
