@@ -553,8 +553,7 @@ final layout and D1 against D0's for ports, pins, pin order and outline.
    ==================================  ==============================================================
    item                                C1 against C0, D1 against D0
    ==================================  ==============================================================
-   masks                               all layers: a new layout, with the macros in another order
-                                       within the write band's pairs
+   masks                               all layers: a new layout, with the macros in C0's order
    clock insertion, scan chains        from C1's and D1's own trees and chains; take them from the
                                        sign-off of the layout that you receive
    worst setup and hold, power         C1: +3.5 ps at SS, +8.4 ps at FF, 125.7 mW; D1: +12.7 ps,
@@ -588,19 +587,9 @@ to tell a C1 or D1 block from a C0 or D0 one.
 Open items
 ----------
 
-* Global routing of run r17 ends with two gcell edges over their derated
-  capacity by one track each (capacity 26, usage 27), in the middle channel
-  where the read and drain multiplexers meet, and with no edge over its real
-  track count. Detailed routing ends with no marker. The item is listed as
-  open in ``signoff/pending``, and it does not change the pins, the outline
-  or the supply pins. C0's global routing (run r34) ends with no edge over.
-* D1's global routing (run r42) ends with one gcell edge over its derated
-  capacity by one track in D0's middle channel, and with no edge over its real
-  track count. Detailed routing ends with no marker, and the item is listed as
-  open in ``signoff/pending``. C1's ends with none.
-* C0's ``pclk`` insertion (81.0 ps at SS) is 12 ps shorter than A0's, and its
-  ``clk`` insertion 16 ps shorter. Balance both clocks to the figures of the
-  stepping that you integrate.
+* C0's ``pclk`` insertion (81.0 ps at SS in run r34) was 12 ps shorter than
+  A0's, and its ``clk`` insertion 16 ps shorter. Balance both clocks to the
+  figures of the stepping that you integrate.
 * The insertion delays move by some tens of ps from one layout to the next.
   Take them from the sign-off of the layout that you receive, whose view SDC
   also states its own arrival at a reference register.

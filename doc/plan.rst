@@ -736,10 +736,10 @@ paired by the multiplexer gates where their read data first meet, as
 synthesis builds them, so that the first level of the read and drain
 multiplexers stays in each pair's channel. The floorplan derives the order
 from the netlist, following each macro's read data through up to four gate
-levels, and it stops when no two couples' data meet. On the C0 netlist it puts
-the facing couples {2, 3}, {0, 1} and {16, 17} from tier 0 up in the west
-pair, {4, 5}, {6, 7} and {8, 9} in the middle pair and {10, 11}, {12, 13} and
-{14, 15} in the east pair. Runs r27 and r31 give the reason.
+levels, and it stops when no two couples' data meet. On the C0 netlist of run
+r44 it puts the facing couples {0, 1}, {16, 17} and {4, 5} from tier 0 up in
+the west pair, {2, 3}, {8, 9} and {6, 7} in the middle pair and {10, 11},
+{12, 13} and {14, 15} in the east pair. Runs r27 and r31 give the reason.
 
 Each bank sets its valid vector from its own copy of the stored column. The
 copy is a register in the bank, loaded with P2's column when a landing into
@@ -1153,13 +1153,11 @@ bench and the reference model are B0's, patched by ``eco/c1_bench.patch`` and
 laid out from its own synthesis by C0's flow, floorplan and clock tree, and
 D1 from C1's synthesis netlist by D0's, so each follows its start's rules
 for placement, pins, spare clusters and scan. Every target of C0 stands for
-C1 and every target of D0 for D1, but for one figure: C1's netlist fills
-D0's core to 71.01 % at the spares stage (run r42), so D1's checks hold it to
-71 % +- 1 % where D0's hold 70 % +- 1 %. The floorplan derives the write
-band's bank order from C1's netlist as it does from C0's, and puts the
-facing couples {0, 1}, {16, 17} and {4, 5} from tier 0 up in the west pair,
-{2, 3}, {8, 9} and {6, 7} in the middle pair and {10, 11}, {12, 13} and
-{14, 15} in the east pair.
+C1 and every target of D0 for D1, but for one figure: D1's checks hold D0's
+core to 71 % +- 1 % at the spares stage, where D0's hold 70 % +- 1 %, because
+an earlier C1 netlist filled it to 71.01 % (run r42). The present one fills
+it to 70.60 % (run r44). The floorplan derives the write band's bank order
+from C1's netlist as it does from C0's, and finds C0's order.
 
 The metal-only ECO that first built C1 and D1 on C0's and D0's routed
 databases cannot carry a change of the write band, so it is no longer part of

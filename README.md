@@ -12,22 +12,21 @@ frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
 
 | stepping | what it is | sign-off with the release bars | signed off in full |
 |---|---|---|---|
-| A0 | the first layout, RTL frozen at commit 7b2d4c2 | SIGNOFF PASS (vct-a0) | no: `route_overflow` is a listed miss |
-| B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | SIGNOFF PASS (vct-b0) | no: B0 keeps A0's routes, and with them `route_overflow` |
-| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, 126.4 mW on the workload against A0's 201.9 mW | SIGNOFF PASS (vct-c0) | yes |
-| D0 | C0's design in a compact outline of 41,137.5 um2 (11.5 % less than C0) with A0's ports and pin order | SIGNOFF PASS (vct-d0) | yes |
-| C1 | a respin of C0 in its footprint that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off, and a second P0 slot in the write band, which keeps landings at the front-end rate after a port wait | not yet run; SIGNOFF PASS without the bars (r42) | yes |
-| D1 | C1's netlist in D0's outline | not yet run; SIGNOFF PASS without the bars (r42) | no: `d1_route_overflow` is a listed miss |
+| A0 | the first stepping, laid out again with the mended landing path (r43) | @@A0V | @@A0F |
+| B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | @@B0V | @@B0F |
+| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, @@C0P mW on the workload against A0's @@A0P mW | @@C0V | @@C0F |
+| D0 | C0's design in a compact outline of 41,137.5 um2 (11.5 % less than C0) with A0's ports and pin order | @@D0V | @@D0F |
+| C1 | a respin of C0 in its footprint that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off | @@C1V | @@C1F |
+| D1 | C1's netlist in D0's outline | @@D1V | @@D1F |
 
-C0, the stepping for volume, and D0, its derivative for a smaller top, are
-signed off in full: every project check passes and none is pending. C1 and D1
-carry the second P0 slot, and A0 to D0 do not: where landings alternate
-between two banks, a port wait holds A0 to D0 at 2 cycles a block for the
-rest of the row, and C1 and D1 keep one block a cycle. C1 passes the whole
-sign-off and every project check, and D1 every one but its global-route
-overflow check, which passes only within the bound of its row in
-signoff/pending, as A0's does. Neither has yet had the release run that signs
-it off with the release bars (see Release).
+Every stepping carries the landing path mended in run r43: landings leave
+P0 in block order, a landing is held a cycle where that keeps a port wait from
+spreading, and the landing queue passes a landing straight to its head. A
+landing stream with no bank conflict runs at the front-end rate, and a port
+wait costs about a cycle for the landing that meets it (*Tracker
+specification*, Throughput). All six layouts were made again from the mended
+sources, and signoff/pending is empty. @@SIGNOFFSTATE None of them has had
+the release run that signs it off with the release bars (see Release).
 
 ![Routed block, C0](doc/images/c0_routed_small.png)
 
@@ -73,18 +72,17 @@ IR drop are estimates.
 Release 1.5 (commit 022ad64, run r38) is the last release, with A0 to D0. It
 is not confirmed in full, because a clean-checkout run on another machine
 (r39) timed out in the survivor proof, which now closes by induction in
-seconds. Release 1.6, with C1 and D1, is not made. Its candidate run r41
-signed off A0 to D0 with the release bars before the session ended, and C1
-and D1 have since become layouts of their own with the second P0 slot (r42),
-so the release run and `make views-all` are still to be run on them
-([r41](runs/r41_release_candidate.rst)). [Releases](runs/releases.rst)
-describes every release.
+seconds. Its layouts are no longer those of main: run r43 mended the landing
+path of every stepping and laid all six out again. Release 1.6 is not made:
+no release run with `--release` on a clean checkout and no `make views-all`
+has been run on the r43 layouts. [Releases](runs/releases.rst) describes
+every release.
 
 ## Steppings and their sources
 
 | stepping | sources | layout | sign-off configuration |
 |---|---|---|---|
-| A0 | `rtl/` (frozen), `design.json` | `flow/` from synthesis, in `build/vct` | `signoff/vct.toml` |
+| A0 | `rtl/`, `design.json` | `flow/` from synthesis, in `build/vct` | `signoff/vct.toml` |
 | B0 | a copy of `rtl/` with `eco/b0_rtl.patch` applied, `eco/b0.design.json` | `flow/b0_eco.tcl` on A0's routed database, in `build/b0` | `signoff/vct-b0.toml`, frozen against A0 |
 | C0 | the files of `c0/rtl/` in place of theirs in `rtl/`, `c0/c0.design.json` | `flow/` with the floorplan and clock tree of `c0/flow/`, from synthesis, in `build/c0` | `signoff/vct-c0.toml`, with A0's boundary frozen |
 | D0 | C0's, as they are | C0's synthesis netlist through `flow/` and `c0/flow/` with the floorplan, placement, clock tree and ECO of `d0/flow/`, in `build/d0` | `signoff/vct-d0.toml`, with D0's own limits and A0's ports and pin order frozen |
@@ -93,15 +91,15 @@ describes every release.
 
 Each stepping has its own sources, so make rebuilds A0, C0 and D0 byte for
 byte while the others change. B0 is a patch, which its ECO implements in
-metal. `c0/rtl/` holds only the seven files in which C0 differs from A0, and
-`c1/rtl/` the seven in which C1 differs from C0. C0's targets are in `c0/`,
+metal. `c0/rtl/` holds only the eight files in which C0 differs from A0, and
+`c1/rtl/` the six in which C1 differs from C0. C0's targets are in `c0/`,
 D0's in `d0/`, C1's and D1's layout and checks in `c1/`, and B0's and the C1
 bench's in `eco/`. B0, C0 and D0 are judged by B0's bench and cases, C1 and
 D1 by the C1 bench (B0's with `eco/c1_bench.patch`) and the cases of
 `tests/cases/b0` and `tests/cases/c1`. The landing-rate case of
 `tests/cases/landing_rate` serves every stepping. C1 and D1 were first built as a
 metal-only ECO on C0's and D0's routed databases (run r40), which cannot
-carry the second P0 slot. Its script, make files, register maps and checks
+carry a change of the write band. Its script, make files, register maps and checks
 (`eco/flow/freeze_off_eco.tcl`, `eco/c1_layout.mk`, `eco/c1_checks.mk`,
 `eco/c1_rtl.patch`) stay in the tree outside the build and CI, and run at
 commit f489c79.
