@@ -28,3 +28,55 @@ foreach path [find_timing_paths -path_delay max -from [all_inputs] -slack_max 8 
     lappend port_registers $register
 }
 puts "port clocks: [llength $port_registers] registers clocked later"
+
+# Move the leaves of the latest port registers one level up the tree
+# Where the stepping's ECO script sets port_clock_early_above, a leaf buffer that clocks a port register
+# later than that after the reference takes its input from the net ahead of its driver, which clocks
+# the whole leaf about one buffer delay earlier. It moves only where every register on the leaf keeps
+# 50 ps of setup, so the earlier capture costs no path, and hold repair below takes the earlier launch.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+if {[info exists port_clock_early_above]} {
+    set late_leaves {}
+    foreach path [concat \
+            [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1] \
+            [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 5000 -endpoint_path_count 1]] {
+        foreach point [list [get_property $path endpoint] [get_property $path startpoint]] {
+            if {[catch {get_property $point instance} register] || $register eq ""} continue
+            set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+            if {$clock_pin eq ""} continue
+            if {[get_property $clock_pin arrival_max_rise] - $mean <= $port_clock_early_above} continue
+            set leaf [clock_driver [[sta::sta_to_db_pin $clock_pin] getNet]]
+            if {$leaf ne ""} { dict set late_leaves [$leaf getName] $leaf }
+        }
+    }
+    set moved_leaves 0
+    dict for {name leaf} $late_leaves {
+        if {![string match BUF* [[$leaf getMaster] getName]]} continue
+        set input [$leaf findITerm A]
+        set driver [clock_driver [$input getNet]]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set slack 1e9
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set cell [get_cells [[$iterm getInst] getName]]
+            foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input && name != CLK"] {
+                set slack [expr {min($slack, [get_property $pin slack_max])}]
+            }
+        }
+        if {$slack < 50} {
+            puts [format "port clocks: leaf %s kept, %.1f ps of setup on it" $name $slack]
+            continue
+        }
+        set upper [[$driver findITerm A] getNet]
+        $input disconnect
+        $input connect $upper
+        incr moved_leaves
+        puts [format "port clocks: leaf %s moved to %s, %.1f ps of setup on it" $name [$upper getName] $slack]
+    }
+    puts "port clocks: $moved_leaves leaves clocked earlier"
+}
