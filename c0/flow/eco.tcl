@@ -50,7 +50,6 @@ repair_timing -setup -setup_margin 8 -repair_tns 100
 # C0's candidate data registers between 20 and 25 ps of hold share their port nets with registers
 # that need hold delay, so they stay.
 set port_clock_hold 25
-set port_clock_early_above 27
 source flow/port_clocks.tcl
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 3
