@@ -56,6 +56,8 @@ Each release, with its commit and release run, is described in `Releases <releas
    r40    C1 and D1, freeze-off ECO on r34, r37     whole sign-off    +9.2/+14.4  0           +8.3, +11.2    as r34, r37    0 router    as r34, r37         45,355 and 40,071
    r41    release 1.6 candidate, stopped            A0 to D0 signed   +13.8       0           +6.0 (FF)      2 and 0 edges  0 router    as r17 to r40       45,355 and 40,071
    r42    C1, D1 two-slot P0, own layouts           whole sign-off    +3.5/+12.7  0           +8.4, +8.7     0 and 1 edges  0 router    77,716 (C1)         45,355 and 40,071
+   r43    landing-rate runs on every stepping       bench             n/a         n/a         n/a            n/a            n/a         n/a                 n/a
+   r44    mended landing path, all six laid out     whole sign-off    +0.3 (C1)   0           +6.9 (B0)      0 edges        0 router    71,744 (A0)         45,355 and 40,071
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized

@@ -12,60 +12,62 @@ frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
 
 | stepping | what it is | sign-off with the release bars | signed off in full |
 |---|---|---|---|
-| A0 | the first stepping, laid out again with the mended landing path (r43) | @@A0V | @@A0F |
-| B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | @@B0V | @@B0F |
-| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, @@C0P mW on the workload against A0's @@A0P mW | @@C0V | @@C0F |
-| D0 | C0's design in a compact outline of 41,137.5 um2 (11.5 % less than C0) with A0's ports and pin order | @@D0V | @@D0F |
-| C1 | a respin of C0 in its footprint that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off | @@C1V | @@C1F |
-| D1 | C1's netlist in D0's outline | @@D1V | @@D1F |
+| A0 | the first stepping, laid out again with the mended landing path (r44) | not yet run; SIGNOFF PASS without the bars (r44) | every project check run in r44 passed; the four-state check was not run |
+| B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | not yet run; SIGNOFF PASS without the bars (r44) | no: the project's proof of the layout netlist gave no answer in 1,800 s (the sign-off's passed) |
+| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, 125.2 mW on the workload against A0's 202.4 mW | not yet run; SIGNOFF FAIL without the bars (r44): port skew 32.7 ps, goal 30 ps | no: the port-skew goal |
+| D0 | C0's design in a compact outline of 41,137.5 um2 (11.5 % less than C0) with A0's ports and pin order | not yet run; SIGNOFF PASS without the bars (r44) | no: the project's proof of the layout netlist gave no answer in 1,800 s (the sign-off's passed) |
+| C1 | a respin of C0 in its footprint that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off | not yet run; SIGNOFF PASS without the bars (r44), of a DEF that a later make replaced | no: the routed P2 and SRAM-window checks did not run on the signed-off layout |
+| D1 | C1's netlist in D0's outline | not yet run; no sign-off in r44 | no: not signed off in r44 |
 
-Every stepping carries the landing path mended in run r43: landings leave
-P0 in block order, a landing is held a cycle where that keeps a port wait from
-spreading, and the landing queue passes a landing straight to its head. A
-landing stream with no bank conflict runs at the front-end rate, and a port
-wait costs about a cycle for the landing that meets it (*Tracker
-specification*, Throughput). All six layouts were made again from the mended
-sources, and signoff/pending is empty. @@SIGNOFFSTATE None of them has had
-the release run that signs it off with the release bars (see Release).
+Every stepping carries the mended landing path (commit d8497b4): landings
+leave P0 in block order, a landing is held a cycle where that keeps a port
+wait from spreading, and the landing queue passes a landing straight to its
+head. A landing stream with no bank conflict runs at the front-end rate, and
+a port wait costs about a cycle for the landing that meets it (*Tracker
+specification*, Throughput; run r43). All six layouts were made again from
+the mended sources (run r44), and signoff/pending is empty. A0, B0, C1 and D0
+pass the whole sign-off, C0's fails only its port-skew goal (32.7 ps against
+30 ps), and D1 has no sign-off in r44. None of them has had the release run
+that signs it off with the release bars (see Release).
 
 ![Routed block, C0](doc/images/c0_routed_small.png)
 
 ## Targets and results
 
-A0 figures are from run r20, B0 from r21, C0 from r34, D0 from r37 and C1
-and D1 from r42 ([runs](runs/runs.rst)), whole sign-offs of layouts that the
-release runs rebuilt byte for byte (C1 and D1: of the working build, not yet
-rebuilt by a release run), unless the row says otherwise. Paths that
-touch an SRAM are timed with its typical view only, so those slacks and the
-IR drop are estimates.
+The figures are from run r44 ([runs](runs/runs.rst)): whole sign-offs with
+`--record` of the layouts made from the mended sources in the working build,
+not yet rebuilt by a release run, and the project's checks on the same
+layouts. Paths that touch an SRAM are timed with its typical view only, so
+those slacks and the IR drop are estimates.
 
 | target | limit | A0 | B0 | C0 | D0 | C1 | D1 |
 |---|---|---|---|---|---|---|---|
-| setup at SS, `func` (routed, extracted) | 667 ps, slack at least 0 | +13.8 ps | +13.8 ps | +9.0 ps | +14.9 ps | +3.5 ps | +12.7 ps |
-| setup at SS, `shift` | 10 ns | +6.96 ns | +6.96 ns | +6.97 ns | +6.96 ns | +6.97 ns | +6.97 ns |
-| hold at FF, both modes | slack at least 0 | +6.0 ps | +6.4 ps | +8.3 ps | +11.0 ps | +8.4 ps | +8.7 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | none over | none over | none over |
-| throughput (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 | 2.01 | 2.00 | 2.00 |
+| sign-off (r44) | SIGNOFF PASS | PASS | PASS | **FAIL: port skew** | PASS | PASS | not run in r44 |
+| setup at SS, `func` (routed, extracted) | 667 ps, slack at least 0 | +14.0 ps | +14.1 ps | +0.7 ps | +17.5 ps | +0.3 ps | not run |
+| setup at SS, `shift` | 10 ns | +6.98 ns | +6.98 ns | +6.91 ns | +6.98 ns | +6.98 ns | not run |
+| hold at FF, both modes | slack at least 0 | +7.0 ps | +6.9 ps | +7.5 ps | +6.2 ps | +7.9 ps | not run |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | none over | none over | not run |
+| throughput (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 | 2.01 | 2.01 | not run |
 | landing rate (`make landing-rate`, run r43: two banks in turn in both phases and the four-column stream at W = 60 and 256, the seven-column stream at W = 60) | W + 1 cycles a row, plus one for each landing 3 cycles behind one into its bank: 61, 257 and 69 | 61, 257 and 69 | 61, 257 and 69 | 61, 257 and 69 | C0's RTL | 61, 257 and 69 | C1's RTL |
-| P2 select reserve (routed, SS, project script) | 150 ps in A0 | 195.3 ps | 104.1 ps after the ECO | 186.7 ps | 187.8 ps | 180.2 ps | 169.1 ps |
+| P2 select reserve (routed, SS, project script) | 150 ps in A0 | 185.4 ps | 165.4 ps after the ECO | 192.4 ps | 179.3 ps | not run on the signed-off layout | not run |
 | outline | 1.6:1; 46,490 um2 (D0, D1: 41,200 um2) | 46,489 um2 | as A0 | as A0 | 41,137.5 um2 | as C0 | as D0 |
-| static IR drop, worst rail | 1.5 % | 1.04 % | 1.04 % | 0.52 % | 0.67 % | 0.57 % | 0.64 % |
-| routing layers; router markers, DRC, LVS | M1 to M7; none | M2 to M7; 0, pass, pass | as A0 | as A0 | as A0 | as A0 | as A0 |
-| global-route overflow (project script) | none | **2 edges (open, within its pending bound)** | A0's routes | none | none | none | **1 edge (open, within its pending bound)** |
-| cells added, moved or resized by the ECO (frozen check) | none | | none | | |  |  |
-| base layers against the start (project XOR) | no difference | | equal | | |  |  |
+| static IR drop, worst rail | 1.5 % | 1.04 % | 1.04 % | 0.53 % | 1.03 % | 0.52 % | not run |
+| routing layers; router markers, DRC, LVS | M1 to M7; none | M2 to M7; 0, pass, pass | as A0 | as A0 | as A0 | as A0 | not run |
+| global-route overflow (project script) | none | none | A0's routes | none | none | none | none |
+| cells added, moved or resized by the ECO (frozen check) | none | | none | | | | |
+| base layers against the start (project XOR) | no difference | | equal | | | | |
 | scan shift (project script) | 16 chains | pass | pass | pass | pass | pass | pass |
-| four-state check (project script) | no control output unknown | pass | pass | pass | C0's RTL | pass | C1's RTL |
-| equivalence with the RTL (project script) | proved | proved | proved (r23) | proved | proved | proved | proved against C1's synthesis, which is proved |
+| four-state check (project script) | no control output unknown | not run in r44 | pass | not run in r44 | C0's RTL | not run in r44 | C1's RTL |
+| equivalence with the RTL (project script) | proved | proved | synthesis proved; layout no answer in 1,800 s | proved | no answer in 1,800 s | proved | proved |
 | SLVT share (project script) | at most 25 % | 0 % | 0 % | 0 % | 0 % | 0 % | 0 % |
-| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.90 %, 11.4 um | 1 flop, 62 gates used | 1.88 %, 12.4 um | 1.69 %, 12.3 um | 1.84 %, 11.5 um | 1.64 %, 12.3 um |
-| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 19 of 20 |
+| spare clusters (project script) | 1.5 % of cell area, 20 um | 1.92 %, 11.6 um | 63 spare cells used | 1.89 %, 11.6 um | 1.66 %, 12.3 um | pass | pass |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 18 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | not run |
 | coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.8 % / 99.7 % | C1's RTL |
-| port skew (sign-off goal) | 30 ps | 16.7 ps | 16.7 ps | 18.1 ps | 12.3 ps | 17.2 ps | 13.3 ps |
-| SRAM clocks against the register mean at SS (project script) | C0 on: -5 to +30 ps | | | +3.7 to +28.8 ps | -2.1 to +21.7 ps | +4.5 to +23.6 ps | +2.9 to +25.6 ps |
-| power at TT, workload run (sign-off) | C0 on: at most 140 mW | 201.9 mW | 201.9 mW | 126.4 mW | 124.4 mW | 125.7 mW | 123.9 mW |
-| SRAM enables held to their accesses (project script) | every access with its reason | | | pass | C0's RTL | pass | C1's RTL |
-| valid-vector set logic of each bank (project script) | C0 on: no shared net | | | none shared | none shared | none shared | none shared |
+| port skew (sign-off goal) | 30 ps | 14.9 ps | 14.9 ps | **32.7 ps** | 24.7 ps | 27.2 ps | not run |
+| SRAM clocks against the register mean at SS (project script) | C0 on: -5 to +30 ps | | | not run in r44 | not run in r44 | not run on the signed-off layout | not run |
+| power at TT, workload run (sign-off) | C0 on: at most 140 mW | 202.4 mW | 202.4 mW | 125.2 mW | 123.4 mW | 125.2 mW | not run |
+| SRAM enables held to their accesses (project script) | every access with its reason | | | not run in r44 | C0's RTL | not run in r44 | C1's RTL |
+| valid-vector set logic of each bank (project script) | C0 on: no shared net | | | none shared | none shared | not run in r44 | not run in r44 |
 
 ## Release
 
@@ -124,7 +126,7 @@ project script.
 | target | what it does |
 |---|---|
 | `make final`, `make b0`, `make c0-final`, `make d0-final`, `make c1`, `make d1` | each stepping to GDS, and `make synth`, `make place`, `make d0-global-route` and the like to a stage |
-| `make c1-bench`, `make c0-bench`, `make b0-bench`, `make bench-xcheck`, `make c1-xcheck`, `make c1-unit-write-band` | the bench runs on each stepping's sources, the four-state checks, and the write-band unit bench on C1's band |
+| `make c1-bench`, `make c0-bench`, `make b0-bench`, `make bench-xcheck`, `make c1-xcheck`, `make unit-write-band`, `make b0-unit-write-band`, `make c0-unit-write-band`, `make c1-unit-write-band` | the bench runs on each stepping's sources, the four-state checks, and the write-band unit bench on each stepping's band, with the hold cases |
 | `make landing-rate` | the landing-rate case of `tests/cases/landing_rate` on the A0, B0, C0 and C1 sources, each in a copy of its bench with the rate test of `tests/landing_rate/bench.patch` (C1's bench has its own) |
 | `make views-all` | GDS, LEF, netlists, Liberty, SPEF and SDC of every stepping, each read back |
 | `make checks`, `make c0-checks`, `make d0-checks`, `make c1-checks`, `make d1-checks` | the project's own layout checks of each stepping |
@@ -153,22 +155,36 @@ There is one level, so no flat-timing script is needed.
 
 ## Open items
 
-- A0's global routing ends with 2 gcell edges over their derated capacity by
-  one track each, which A0 keeps as released; C0 removed the cause
-  ([r08](runs/r08_route_overflow.rst), [r31](runs/r31_c0_vector_decode.rst)).
-- A0 to D0 keep one P0 slot, so where landings alternate between two banks
-  one port wait holds them at 2 cycles a block for the rest of the row (89.5
-  and 383.5 cycles a row on the bench's stripes of 60 and 256 blocks, against
-  61 and 257). Only C1 and D1 carry the second slot
-  ([r42](runs/r42_landing_issue.rst)).
-- D1's global routing ends with 1 gcell edge one track over its derated
-  capacity in D0's middle channel, where the bank order that the floorplan
-  derives from C1's netlist gathers the read and drain multiplexers; it is
-  listed in signoff/pending ([r42](runs/r42_landing_issue.rst)).
-- C0's worst setup at SS is +9.0 ps, on the candidate input port, against
-  A0's +13.8 ps ([r34](runs/r34_c0.rst)).
-- D0's worst path out of an SRAM is +66.4 ps, 10 ps under C0's
-  ([r37](runs/r37_d0.rst)).
+- C0's sign-off fails its port-skew goal: 59 fill registers of the
+  `track_read` port sit up to 32.7 ps after the register mean, on leaves
+  three buffer levels below `clkbuf_leaf_11`. A step that clocked those
+  leaves one level up was taken back, because its own measure of the port
+  registers did not agree with the sign-off's ([r44](runs/r44_layouts.rst)).
+- C1's layout was made again by a later make after its sign-off, with the
+  same scripts and flow figures, but its DEF differs from the signed-off one,
+  so C1's routed P2 and SRAM-window checks refused the sign-off's extraction
+  and did not run. D1 has no sign-off in r44, and the project's proofs of
+  B0's and D0's layout netlists ended without an answer in 1,800 s on a
+  loaded machine; the sign-offs' equivalence groups passed on them
+  ([r44](runs/r44_layouts.rst)).
+- Where landings meet the port rule, the mended path is slower than C1's
+  former pass rule on many short patterns (three banks in turn take 4/3 cycles
+  a landing, where C1 took 1), and the rule of one cycle for each landing 3
+  cycles behind another into its bank is not a bound: 36 of 1,364 patterns at
+  W = 60 and 31 at W = 256 take up to 2 and 1 cycles a row more, all with
+  landings into one bank 1 or 2 cycles apart (`make landing-model`,
+  [r43](runs/r43_landing_rate.rst)).
+- In the sign-off's mutant draw, the hold flag's second-slot valid taken
+  without its load survives the full bench (A0, C0). The write-band unit
+  bench's case "hold, second slot loaded in the cycle before" fails on it;
+  a second effect of the same mutant, a hold from an empty head's old row, has
+  no case.
+- The candidate input port sets setup at SS in most layouts, and moves by
+  10 ps or more with any change behind the tree. C0, D0, C1 and D1 form the
+  ready registers' next state for both values of `candidate_valid`, and the
+  ECO stage clocks input-port registers that still miss setup later by a
+  buffer (D0: 9 registers); A0 and B0 keep A0's candidate input
+  ([r44](runs/r44_layouts.rst)).
 - The project's direct proof of D1's layout netlist against the RTL finds no
   register relation in 1,800 s, so the project proves it against C1's
   synthesis register by register and C1's synthesis against the RTL; the
@@ -181,19 +197,14 @@ There is one level, so no flat-timing script is needed.
 - A second mutant draw on C1 (seed 2, not the sign-off's) leaves three
   survivors in C0's logic: one the simulator cannot show, and two argued
   invisible at the ports without a proof ([r40](runs/r40_c1_d1.rst)).
-- In the sign-off's mutant draw on C1, the second P0 slot's stripe-last flag
-  taken as 0 from the queue head survives. Admission marks every stripe-last
-  landing row-last too, and the second slot's row-last term already holds it,
-  so the mutant is argued equivalent, without a proof; the C1 write-band unit
-  bench reaches the case and passes on it ([r42](runs/r42_landing_issue.rst)).
 - The read band's `~fill_valid` stuck-at-1 mutant survives when its
   equivalence proof is cut short on a slow or busy machine (C0 in r34, D0 in
   [r41](runs/r41_release_candidate.rst)), and is proved equivalent otherwise.
 - D0's plan was reviewed while its first layouts were being built, and C0's
   valid vectors are not beside their macros ([r31](runs/r31_c0_vector_decode.rst), [r37](runs/r37_d0.rst)).
-- The C1 bench's twelve runs take 37.2 s of processor time against their 40 s
-  budget (r42), so a slower machine can fail it.
-- Two makes side by side in one checkout race on C0's synthesis stamp, so run
-  one make at a time in a build.
+- The C1 bench's twelve runs take 33.8 to 38.2 s of processor time against
+  their 40 s budget (r43, r44), so a slower machine can fail it.
+- Two makes side by side in one checkout race on a stepping's synthesis
+  stamp (seen again in r44 on A0's), so run one make at a time in a build.
 - The checks of the placed DEF rely on each stage clearing its old reports,
   and have no freshness test of their own.
