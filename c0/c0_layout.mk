@@ -65,7 +65,7 @@ $(BUILD_C0)/global_route/vct.odb $(BUILD_C0)/eco/vct.odb: private export READ_MA
 $(eval $(call c0_stage,global_route,global_route,c0/flow,$(BUILD_C0)/clock_tree/vct.odb c0/flow/global_route.tcl \
 	c0/flow/read_margin.tcl flow/corners.tcl))
 $(eval $(call c0_stage,detail_route,detail_route,flow,$(BUILD_C0)/global_route/vct.odb flow/detail_route.tcl))
-$(eval $(call c0_stage,eco,eco,c0/flow,$(BUILD_C0)/detail_route/vct.odb c0/flow/eco.tcl c0/flow/read_margin.tcl flow/port_clocks.tcl \
+$(eval $(call c0_stage,eco,eco,c0/flow,$(BUILD_C0)/detail_route/vct.odb c0/flow/eco.tcl c0/flow/read_margin.tcl flow/port_clocks.tcl flow/port_leaves.tcl \
 	flow/corners.tcl))
 $(eval $(call c0_stage,final,finish,flow,$(BUILD_C0)/eco/vct.odb flow/finish.tcl))
 

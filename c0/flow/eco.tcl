@@ -37,6 +37,13 @@ proc layout_state {} {
 }
 set before [layout_state]
 
+# Split the late port-register leaves off their parents
+# 27 ps stays 3 ps inside the Floorplan section's 30 ps: on C0's layout of run r44 this extraction read
+# the latest port register within 0.1 ps of the sign-off's figure.
+set port_leaf_late 27
+set port_leaf_reach 30
+source flow/port_leaves.tcl
+
 # Keep the margin behind the SRAMs on the extracted wires
 # They made the worst multiplexer path at least 16 ps slower than the global route had estimated it.
 source c0/flow/read_margin.tcl
@@ -86,6 +93,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/eco.spef
 read_spef $build/eco/eco.spef
 report_clock_skew -scenes ss
+report_port_offsets eco
 report_corners eco
 report_limits eco
 report_design_area
