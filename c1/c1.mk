@@ -131,28 +131,17 @@ d1-equivalence-paired: $(EQUIVALENCE_DEPENDS) $(BUILD_D1)/final/vct.v
 	$(call EQUIVALENCE_RUN,$(BUILD_D1)/final/vct.v,paired,,0,$(BUILD)/synth/vct.v)
 
 # SRAM accesses of the C1 RTL, each held to its reason, in every run of the C1 bench
-# C0's checker takes a landing read from the first slot alone. The C1 copy also takes one from the
-# second slot, at that slot's row, and the make stops if either term is not found.
+# C1 takes C0's write band, whose landings leave from the first P0 slot alone, so C0's checker serves
+# unchanged.
 C1_CHECK := $(BUILD_C1)/c1_access_check
 
-$(C1_CHECK)/access_count.sv: c0/access_count.sv
+$(C1_CHECK)/count.f: eco/c1.design.json c0/access_count.sv
 	mkdir -p $(@D)
-	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
-	advance = "wire        landing_advance = bench.dut.u_write_band.p0_advance === 1'"'"'b1\n"; \
-	row = "wire [11:0] landing_row     = {1'"'"'b0, bench.dut.u_write_band.p0_row};"; \
-	assert text.count(advance) == 1 and text.count(row) == 1, "access check: a landing term to widen was not found"; \
-	text = text.replace(advance, "wire        second_advance  = bench.dut.u_write_band.p0_second_advance === 1'"'"'b1;\n    " \
-	+ "wire        landing_advance = second_advance | bench.dut.u_write_band.p0_advance === 1'"'"'b1\n"); \
-	text = text.replace(row, "wire [11:0] landing_row     = second_advance ? {1'"'"'b0, bench.dut.u_write_band.p0_second_row}\n" \
-	+ "                                               : {1'"'"'b0, bench.dut.u_write_band.p0_row};"); \
-	open(sys.argv[2], "w").write(text)' $< $@
-
-$(C1_CHECK)/count.f: eco/c1.design.json $(C1_CHECK)/access_count.sv
 	python3 -c 'import json, sys; copy = sys.argv[2]; \
 	files = [copy + path[len("build/c1"):] if path.startswith("build/c1/") else path \
 	for path in json.load(open(sys.argv[1]))["files"]]; \
 	print("\n".join(files + ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.v", \
-	copy + "/tb/vct_tb.sv", sys.argv[3]]))' $< $(BUILD_C1) $(C1_CHECK)/access_count.sv > $@
+	copy + "/tb/vct_tb.sv", "c0/access_count.sv"]))' $< $(BUILD_C1) > $@
 
 $(C1_CHECK)/runs.txt: eco/c1.design.json
 	mkdir -p $(@D)
@@ -173,24 +162,34 @@ c1-access-check: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/tb/.patched $(C1_CHECK)/co
 	if [ $$passed -ne $$runs ]; then echo "c1 access check: FAIL, $$passed of $$runs runs passed"; exit 1; fi; \
 	echo "c1 access check: PASS, $$runs runs"
 
-# Show the C1 check failing where it takes C0's landing terms: the reads of landings that leave from the
-# second slot in the rate run then have no reason
-$(C1_CHECK)/first_slot/count.f: $(C1_CHECK)/count.f c0/access_count.sv
+# Show the C1 check failing on C1's write band with its enable widened to every cycle of a draining
+# bank, as C0's bad input does
+$(C1_CHECK)/wide/vct_write_band.v: $(BUILD_C1)/rtl/.patched
 	mkdir -p $(@D)
-	sed 's#^$(C1_CHECK)/access_count.sv$$#c0/access_count.sv#' $< > $@
-	grep -qx 'c0/access_count.sv' $@
+	sed 's/(drain_here\[b\] & drain_room)/drain_here[b]/' $(BUILD_C1)/rtl/vct_write_band.v > $@
+	@if cmp -s $(BUILD_C1)/rtl/vct_write_band.v $@; then echo "c1 access check: the enable term to widen was not found"; rm $@; exit 1; fi
+
+$(C1_CHECK)/wide/count.f: $(C1_CHECK)/count.f $(C1_CHECK)/wide/vct_write_band.v
+	sed 's#^$(BUILD_C1)/rtl/vct_write_band.v$$#$(C1_CHECK)/wide/vct_write_band.v#' $< > $@
+	grep -qx '$(C1_CHECK)/wide/vct_write_band.v' $@
 
 .PHONY: c1-access-check-bad
-c1-access-check-bad: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/tb/.patched $(C1_CHECK)/first_slot/count.f
-	rm -rf $(C1_CHECK)/first_slot/runs
-	echo '+test=rate' > $(C1_CHECK)/first_slot/runs.txt
-	@echo "c1 access check: C0's landing terms on the C1 RTL, the check must fail"
-	@$(MAKE) --no-print-directory bench-runs BENCH_BUILD=$(C1_CHECK)/first_slot/runs BENCH_FILES=$(C1_CHECK)/first_slot/count.f \
-	BENCH_TOP=vct_access_count BENCH_RUNS=$(C1_CHECK)/first_slot/runs.txt BENCH_LABEL=first; \
+c1-access-check-bad: $(BUILD_C1)/rtl/.patched $(BUILD_C1)/tb/.patched $(C1_CHECK)/wide/count.f $(C1_CHECK)/runs.txt
+	rm -rf $(C1_CHECK)/wide/runs
+	@echo "c1 access check: enable widened to every cycle of a draining bank, the check must fail"
+	@$(MAKE) --no-print-directory bench-runs BENCH_BUILD=$(C1_CHECK)/wide/runs BENCH_FILES=$(C1_CHECK)/wide/count.f \
+	BENCH_TOP=vct_access_count BENCH_RUNS=$(C1_CHECK)/runs.txt BENCH_LABEL=wide; \
 	status=$$?; \
-	if [ $$status -ne 0 ] && grep -qs 'read with no advancing landing' $$(find $(C1_CHECK)/first_slot/runs -name 'first.*.log'); then \
-	    echo "c1 access check: PASS, the second slot's reads were refused without their term"; \
+	caught=0; \
+	for log in $$(find $(C1_CHECK)/wide/runs -name 'wide.*.log' | sort); do \
+	    if grep -q '^BENCH PASS' $$log && grep -q 'access check: FAIL' $$log; then \
+	        caught=$$((caught + 1)); \
+	        echo "$$(basename $$log .log): bench passed, $$(grep -ho 'access check: FAIL.*' $$log)"; \
+	    fi; \
+	done; \
+	if [ $$status -ne 0 ] && [ $$caught -gt 0 ]; then \
+	    echo "c1 access check: PASS, the check failed $$caught runs that the bench passed"; \
 	else \
-	    echo "c1 access check: FAIL, the reads of the second slot were not caught"; \
+	    echo "c1 access check: FAIL, the widened enable was not caught"; \
 	    exit 1; \
 	fi
