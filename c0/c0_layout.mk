@@ -65,7 +65,7 @@ $(BUILD_C0)/global_route/vct.odb $(BUILD_C0)/eco/vct.odb: private export READ_MA
 $(eval $(call c0_stage,global_route,global_route,c0/flow,$(BUILD_C0)/clock_tree/vct.odb c0/flow/global_route.tcl \
 	c0/flow/read_margin.tcl flow/corners.tcl))
 $(eval $(call c0_stage,detail_route,detail_route,flow,$(BUILD_C0)/global_route/vct.odb flow/detail_route.tcl))
-$(eval $(call c0_stage,eco,eco,c0/flow,$(BUILD_C0)/detail_route/vct.odb c0/flow/eco.tcl c0/flow/read_margin.tcl flow/port_clocks.tcl flow/port_leaves.tcl \
+$(eval $(call c0_stage,eco,eco,c0/flow,$(BUILD_C0)/detail_route/vct.odb c0/flow/eco.tcl c0/flow/read_margin.tcl flow/port_clocks.tcl flow/port_leaves.tcl flow/sram_window.tcl \
 	flow/corners.tcl))
 $(eval $(call c0_stage,final,finish,flow,$(BUILD_C0)/eco/vct.odb flow/finish.tcl))
 
@@ -116,12 +116,23 @@ c0-checks: $(BUILD_C0)/place/vct.odb $(BUILD_C0)/global_route/vct.odb
 	--output signoff/vct.sources.toml --check
 	scripts/run_check.sh c0_route_overflow scripts/route_overflow.sh $(BUILD_C0)/global_route
 
-# P2 select reserve on the routed layout, timed on the sign-off's extraction
+# Checks on a sign-off run's extraction: P2 select reserve and the SRAM clock window
+# The window is the specification's for C0 and the steppings after it, 5 ps before to 30 ps after the
+# register mean.
+SRAM_WINDOW := -5 30
+
+# stepping, build folder, the sign-off's SS extraction
+define routed_checks
+	scripts/run_check.sh $(1)_p2_reserve_routed env P2_DEF=$(2)/final/vct.def P2_SPEF=$(3) P2_RUN=vct-$(1) \
+	P2_CLOCK_TREE=1 openroad -exit -no_splash scripts/p2_reserve.tcl
+	scripts/run_check.sh $(1)_sram_window env PATHS_DEF=$(2)/final/vct.def PATHS_SPEF=$(3) PATHS_CORNER=SS \
+	PATHS_WINDOW="$(SRAM_WINDOW)" openroad -exit -no_splash scripts/sram_clock_paths.tcl
+endef
+
 C0_ROUTED_SPEF ?= $(SIGNOFF_OUT)/vct-c0/parasitics/SS.spef
 
 c0-routed-checks: $(BUILD_C0)/final/vct.gds
-	scripts/run_check.sh c0_p2_reserve_routed env P2_DEF=$(BUILD_C0)/final/vct.def P2_SPEF=$(C0_ROUTED_SPEF) \
-	P2_RUN=vct-c0 P2_CLOCK_TREE=1 openroad -exit -no_splash scripts/p2_reserve.tcl
+	$(call routed_checks,c0,$(BUILD_C0),$(C0_ROUTED_SPEF))
 
 # Scan shift of the final chains, as the tree left them
 c0-final-scan: $(BUILD_C0)/final/vct.gds

@@ -78,17 +78,7 @@ d1-checks: d1-final
 	scripts/run_check.sh d1_power_sources python3 scripts/power_sources.py --def $(BUILD_D1)/place/vct.def \
 	$(SUPPLY_FEEDS) --output signoff/vct-d0.sources.toml --check
 
-# Checks on a sign-off run's extraction: P2 select reserve and the SRAM clock window
-# The window is the specification's, 5 ps before to 30 ps after the register mean.
-SRAM_WINDOW := -5 30
-
-# stepping, build folder, the sign-off's SS extraction
-define routed_checks
-	scripts/run_check.sh $(1)_p2_reserve_routed env P2_DEF=$(2)/final/vct.def P2_SPEF=$(3) P2_RUN=vct-$(1) \
-	P2_CLOCK_TREE=1 openroad -exit -no_splash scripts/p2_reserve.tcl
-	scripts/run_check.sh $(1)_sram_window env PATHS_DEF=$(2)/final/vct.def PATHS_SPEF=$(3) PATHS_CORNER=SS \
-	PATHS_WINDOW="$(SRAM_WINDOW)" openroad -exit -no_splash scripts/sram_clock_paths.tcl
-endef
+# Checks on a sign-off run's extraction: routed_checks of c0/c0_layout.mk
 
 c1-routed-checks: c1-final
 	$(call routed_checks,c1,$(BUILD_C1),$(C1_ROUTED_SPEF))

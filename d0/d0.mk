@@ -25,12 +25,11 @@ d0-checks: $(BUILD_D0)/place/vct.odb $(BUILD_D0)/global_route/vct.odb
 	--output signoff/vct-d0.sources.toml --check
 	scripts/run_check.sh d0_route_overflow scripts/route_overflow.sh $(BUILD_D0)/global_route
 
-# P2 select reserve on the routed layout, timed on the sign-off's extraction
+# P2 select reserve and SRAM clock window on the routed layout, timed on the sign-off's extraction
 D0_ROUTED_SPEF ?= $(SIGNOFF_OUT)/vct-d0/parasitics/SS.spef
 
 d0-routed-checks: $(BUILD_D0)/final/vct.gds
-	scripts/run_check.sh d0_p2_reserve_routed env P2_DEF=$(BUILD_D0)/final/vct.def P2_SPEF=$(D0_ROUTED_SPEF) \
-	P2_RUN=vct-d0 P2_CLOCK_TREE=1 openroad -exit -no_splash scripts/p2_reserve.tcl
+	$(call routed_checks,d0,$(BUILD_D0),$(D0_ROUTED_SPEF))
 
 # Scan shift of the final chains, as the tree left them
 d0-final-scan: $(BUILD_D0)/final/vct.gds

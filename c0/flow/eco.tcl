@@ -37,6 +37,14 @@ proc layout_state {} {
 }
 set before [layout_state]
 
+# Bring the latest SRAM clocks back into their window
+# This extraction read the SRAM clocks of C0's layout of run r45 about 3 ps earlier than the
+# sign-off's did, so a macro is taken back from 24 ps here (about 27 ps there), and only where it
+# then stays after -7 ps here (about -4 ps there), 1 ps inside the window's early end.
+set sram_window_late 24
+set sram_window_early -7
+source flow/sram_window.tcl
+
 # Split the late port-register leaves off their parents
 # 27 ps stays 3 ps inside the Floorplan section's 30 ps: on C0's layout of run r44 this extraction read
 # the latest port register within 0.1 ps of the sign-off's figure.
@@ -94,6 +102,7 @@ write_spef $build/eco/eco.spef
 read_spef $build/eco/eco.spef
 report_clock_skew -scenes ss
 report_port_offsets eco
+report_sram_offsets eco
 report_corners eco
 report_limits eco
 report_design_area
