@@ -633,7 +633,10 @@ and synchronizers sit at the south edge.
 ``clk`` enters on the west edge because the candidate port leaves only
 667 - 20 - 435 = 212 ps inside the block for clock-to-output and the output
 buffer of ``candidate_ready``, counted from the mean clock arrival. Port
-registers are held within 30 ps of that mean by the tree.
+registers are held within 30 ps of that mean by the tree. In C0 and C1 the
+ECO stage also gives a group of leaves that clock a port register more than
+27 ps after the mean on its extraction, and lie more than 30 um from their
+parent, a buffer of their own, driven from the parent's input net (run r45).
 
 Sizes and margins
 -----------------
@@ -813,7 +816,10 @@ track streams. A macro that the placement estimate clocks more than 25 ps
 after the mean takes its buffer from the net one level higher, about one
 buffer delay earlier, which leaves 5 ps of the window to the routed wires. A
 macro that it clocks before the mean gets a second buffer of the same cell
-ahead of its own, about 20 ps later. Both clocks' trees are built with a skew
+ahead of its own, about 20 ps later. On the routed wires the ECO stage takes
+that second buffer out again where the macro comes out more than 24 ps after
+the mean on its extraction, which reads the macros about 3 ps earlier than the
+sign-off's, provided the macro then stays after -7 ps (run r45). Both clocks' trees are built with a skew
 limit of 35 ps: at 25 ps or less the tree builder pads every tree of the
 command to a few picoseconds of skew, which gave ``pclk`` seven levels of
 single buffers in run r29 (run r32). Because the gate's enable and ``ce_in`` are one signal, ``ce_in`` gets a

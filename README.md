@@ -12,12 +12,12 @@ frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
 
 | stepping | what it is | sign-off with the release bars | signed off in full |
 |---|---|---|---|
-| A0 | the first stepping, laid out again with the mended landing path (r44) | not yet run; SIGNOFF PASS without the bars (r44) | every project check run in r44 passed; the four-state check was not run |
+| A0 | the first stepping, laid out again with the mended landing path (r44) | not yet run; SIGNOFF PASS without the bars (r44) | every project check run in r44 and r45 passed |
 | B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | not yet run; SIGNOFF PASS without the bars (r44) | no: the project's proof of the layout netlist gave no answer in 1,800 s (the sign-off's passed) |
-| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, 125.2 mW on the workload against A0's 202.4 mW | not yet run; SIGNOFF FAIL without the bars (r44): port skew 32.7 ps, goal 30 ps | no: the port-skew goal |
+| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, 125.2 mW on the workload against A0's 202.4 mW | not yet run; SIGNOFF PASS without the bars (r45) | every project check run in r45 passed |
 | D0 | C0's design in a compact outline of 41,137.5 um2 (11.5 % less than C0) with A0's ports and pin order | not yet run; SIGNOFF PASS without the bars (r44) | no: the project's proof of the layout netlist gave no answer in 1,800 s (the sign-off's passed) |
-| C1 | a respin of C0 in its footprint that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off | not yet run; SIGNOFF PASS without the bars (r44), of a DEF that a later make replaced | no: the routed P2 and SRAM-window checks did not run on the signed-off layout |
-| D1 | C1's netlist in D0's outline | not yet run; no sign-off in r44 | no: not signed off in r44 |
+| C1 | a respin of C0 in its footprint that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off | not yet run; SIGNOFF PASS without the bars (r45) | every project check run in r45 passed |
+| D1 | C1's netlist in D0's outline | not yet run; SIGNOFF PASS without the bars (r45) | every project check run in r44 and r45 passed |
 
 Every stepping carries the mended landing path (commit d8497b4): landings
 leave P0 in block order, a landing is held a cycle where that keeps a port
@@ -25,59 +25,60 @@ wait from spreading, and the landing queue passes a landing straight to its
 head. A landing stream with no bank conflict runs at the front-end rate, and
 a port wait costs about a cycle for the landing that meets it (*Tracker
 specification*, Throughput; run r43). All six layouts were made again from
-the mended sources (run r44), and signoff/pending is empty. A0, B0, C1 and D0
-pass the whole sign-off, C0's fails only its port-skew goal (32.7 ps against
-30 ps), and D1 has no sign-off in r44. None of them has had the release run
-that signs it off with the release bars (see Release).
+the mended sources (run r44), C0's and C1's once more with an ECO stage that
+brings their port registers and SRAM clocks into their windows (run r45), and
+signoff/pending is empty. Every stepping passes the whole sign-off of its
+current layout: A0, B0 and D0 in r44, C0, C1 and D1 in r45. None of them has
+had the release run that signs it off with the release bars (see Release).
 
 ![Routed block, C0](doc/images/c0_routed_small.png)
 
 ## Targets and results
 
-The figures are from run r44 ([runs](runs/runs.rst)): whole sign-offs with
-`--record` of the layouts made from the mended sources in the working build,
-not yet rebuilt by a release run, and the project's checks on the same
-layouts. Paths that touch an SRAM are timed with its typical view only, so
+The figures are from runs r44 (A0, B0, D0) and r45 (C0, C1, D1)
+([runs](runs/runs.rst)): whole sign-offs with `--record` of the layouts made
+from the mended sources in the working build, not yet rebuilt by a release
+run, and the project's checks on the same layouts. Paths that touch an SRAM are timed with its typical view only, so
 those slacks and the IR drop are estimates.
 
 | target | limit | A0 | B0 | C0 | D0 | C1 | D1 |
 |---|---|---|---|---|---|---|---|
-| sign-off (r44) | SIGNOFF PASS | PASS | PASS | **FAIL: port skew** | PASS | PASS | not run in r44 |
-| setup at SS, `func` (routed, extracted) | 667 ps, slack at least 0 | +14.0 ps | +14.1 ps | +0.7 ps | +17.5 ps | +0.3 ps | not run |
-| setup at SS, `shift` | 10 ns | +6.98 ns | +6.98 ns | +6.91 ns | +6.98 ns | +6.98 ns | not run |
-| hold at FF, both modes | slack at least 0 | +7.0 ps | +6.9 ps | +7.5 ps | +6.2 ps | +7.9 ps | not run |
-| slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | none over | none over | not run |
-| throughput (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 | 2.01 | 2.01 | not run |
+| sign-off (r44: A0, B0, D0; r45: C0, C1, D1) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| setup at SS, `func` (routed, extracted) | 667 ps, slack at least 0 | +14.0 ps | +14.1 ps | +1.7 ps | +17.5 ps | +0.2 ps | +3.5 ps |
+| setup at SS, `shift` | 10 ns | +6.98 ns | +6.98 ns | +6.91 ns | +6.98 ns | +6.98 ns | +6.99 ns |
+| hold at FF, both modes | slack at least 0 | +7.0 ps | +6.9 ps | +5.9 ps | +6.2 ps | +4.4 ps | +7.4 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | none over | none over | none over |
+| throughput (bench `test=workload`) | at most 3 cycles a block | 2.01 | 2.01 | 2.01 | 2.01 | 2.01 | 2.01 |
 | landing rate (`make landing-rate`, run r43: two banks in turn in both phases and the four-column stream at W = 60 and 256, the seven-column stream at W = 60) | W + 1 cycles a row, plus one for each landing 3 cycles behind one into its bank: 61, 257 and 69 | 61, 257 and 69 | 61, 257 and 69 | 61, 257 and 69 | C0's RTL | 61, 257 and 69 | C1's RTL |
-| P2 select reserve (routed, SS, project script) | 150 ps in A0 | 185.4 ps | 165.4 ps after the ECO | 192.4 ps | 179.3 ps | not run on the signed-off layout | not run |
+| P2 select reserve (routed, SS, project script) | 150 ps in A0 | 185.4 ps | 165.4 ps after the ECO | 192.4 ps | 179.3 ps | 179.3 ps | 202.9 ps |
 | outline | 1.6:1; 46,490 um2 (D0, D1: 41,200 um2) | 46,489 um2 | as A0 | as A0 | 41,137.5 um2 | as C0 | as D0 |
-| static IR drop, worst rail | 1.5 % | 1.04 % | 1.04 % | 0.53 % | 1.03 % | 0.52 % | not run |
-| routing layers; router markers, DRC, LVS | M1 to M7; none | M2 to M7; 0, pass, pass | as A0 | as A0 | as A0 | as A0 | not run |
+| static IR drop, worst rail | 1.5 % | 1.04 % | 1.04 % | 0.53 % | 1.03 % | 0.52 % | 0.74 % |
+| routing layers; router markers, DRC, LVS | M1 to M7; none | M2 to M7; 0, pass, pass | as A0 | as A0 | as A0 | as A0 | as A0 |
 | global-route overflow (project script) | none | none | A0's routes | none | none | none | none |
 | cells added, moved or resized by the ECO (frozen check) | none | | none | | | | |
 | base layers against the start (project XOR) | no difference | | equal | | | | |
 | scan shift (project script) | 16 chains | pass | pass | pass | pass | pass | pass |
-| four-state check (project script) | no control output unknown | not run in r44 | pass | not run in r44 | C0's RTL | not run in r44 | C1's RTL |
+| four-state check (project script) | no control output unknown | pass | pass | pass | C0's RTL | pass | C1's RTL |
 | equivalence with the RTL (project script) | proved | proved | synthesis proved; layout no answer in 1,800 s | proved | no answer in 1,800 s | proved | proved |
 | SLVT share (project script) | at most 25 % | 0 % | 0 % | 0 % | 0 % | 0 % | 0 % |
 | spare clusters (project script) | 1.5 % of cell area, 20 um | 1.92 %, 11.6 um | 63 spare cells used | 1.89 %, 11.6 um | 1.66 %, 12.3 um | pass | pass |
-| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 18 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | not run |
-| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.8 % / 99.7 % | C1's RTL |
-| port skew (sign-off goal) | 30 ps | 14.9 ps | 14.9 ps | **32.7 ps** | 24.7 ps | 27.2 ps | not run |
-| SRAM clocks against the register mean at SS (project script) | C0 on: -5 to +30 ps | | | not run in r44 | not run in r44 | not run on the signed-off layout | not run |
-| power at TT, workload run (sign-off) | C0 on: at most 140 mW | 202.4 mW | 202.4 mW | 125.2 mW | 123.4 mW | 125.2 mW | not run |
-| SRAM enables held to their accesses (project script) | every access with its reason | | | not run in r44 | C0's RTL | not run in r44 | C1's RTL |
-| valid-vector set logic of each bank (project script) | C0 on: no shared net | | | none shared | none shared | not run in r44 | not run in r44 |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 18 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
+| coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | C1's RTL |
+| port skew (sign-off goal) | 30 ps | 14.9 ps | 14.9 ps | 26.1 ps | 24.7 ps | 19.9 ps | 26.9 ps |
+| SRAM clocks against the register mean at SS (project script) | C0 on: -5 to +30 ps | | | -1.1 to +29.1 ps | +2.5 to +23.6 ps | -0.2 to +25.6 ps | -4.6 to +26.2 ps |
+| power at TT, workload run (sign-off) | C0 on: at most 140 mW | 202.4 mW | 202.4 mW | 125.2 mW | 123.4 mW | 125.2 mW | 123.4 mW |
+| SRAM enables held to their accesses (project script) | every access with its reason | | | pass | C0's RTL | pass | C1's RTL |
+| valid-vector set logic of each bank (project script) | C0 on: no shared net | | | none shared | none shared | none shared | none shared |
 
 ## Release
 
 Release 1.5 (commit 022ad64, run r38) is the last release, with A0 to D0. It
 is not confirmed in full, because a clean-checkout run on another machine
 (r39) timed out in the survivor proof, which now closes by induction in
-seconds. Its layouts are no longer those of main: run r43 mended the landing
-path of every stepping and laid all six out again. Release 1.6 is not made:
-no release run with `--release` on a clean checkout and no `make views-all`
-has been run on the r43 layouts. [Releases](runs/releases.rst) describes
+seconds. Its layouts are no longer those of main: the landing path of every
+stepping was mended (r43), all six were laid out again (r44), and C0 and C1
+once more (r45). Release 1.6 is not made: no release run with `--release` on
+a clean checkout and no `make views-all` has been run on these layouts. [Releases](runs/releases.rst) describes
 every release.
 
 ## Steppings and their sources
@@ -155,18 +156,15 @@ There is one level, so no flat-timing script is needed.
 
 ## Open items
 
-- C0's sign-off fails its port-skew goal: 59 fill registers of the
-  `track_read` port sit up to 32.7 ps after the register mean, on leaves
-  three buffer levels below `clkbuf_leaf_11`. A step that clocked those
-  leaves one level up was taken back, because its own measure of the port
-  registers did not agree with the sign-off's ([r44](runs/r44_layouts.rst)).
-- C1's layout was made again by a later make after its sign-off, with the
-  same scripts and flow figures, but its DEF differs from the signed-off one,
-  so C1's routed P2 and SRAM-window checks refused the sign-off's extraction
-  and did not run. D1 has no sign-off in r44, and the project's proofs of
-  B0's and D0's layout netlists ended without an answer in 1,800 s on a
-  loaded machine; the sign-offs' equivalence groups passed on them
-  ([r44](runs/r44_layouts.rst)).
+- The project's proofs of B0's and D0's layout netlists ended without an
+  answer in 1,800 s on a loaded machine in r44, and D0's again in r45 beside
+  one sign-off; the sign-offs' equivalence groups passed on them
+  ([r44](runs/r44_layouts.rst), [r45](runs/r45_clock_windows.rst)).
+- C0's `u_write_band/bank[4]` macro is clocked 29.1 ps after the register
+  mean, 0.9 ps inside its window, and has no second buffer that the ECO stage
+  could take out. The ECO stage's extraction reads the macros about 3 ps
+  earlier than the sign-off's, and its thresholds allow for that
+  ([r45](runs/r45_clock_windows.rst)).
 - Where landings meet the port rule, the mended path is slower than C1's
   former pass rule on many short patterns (three banks in turn take 4/3 cycles
   a landing, where C1 took 1), and the rule of one cycle for each landing 3
@@ -179,7 +177,8 @@ There is one level, so no flat-timing script is needed.
   bench's case "hold, second slot loaded in the cycle before" fails on it;
   a second effect of the same mutant, a hold from an empty head's old row, has
   no case.
-- The candidate input port sets setup at SS in most layouts, and moves by
+- The candidate input port sets setup at SS in most layouts, with +1.7 ps in
+  C0 and +0.2 ps in C1 (r45), and moves by
   10 ps or more with any change behind the tree. C0, D0, C1 and D1 form the
   ready registers' next state for both values of `candidate_valid`, and the
   ECO stage clocks input-port registers that still miss setup later by a
