@@ -114,7 +114,10 @@ c1-access-check`` failed in all 12 runs: its copy of C0's checker still took
 a read from the second P0 slot (``p0_second_advance``), which C0's band, now
 also C1's, does not have, and its bad input (C0's terms) passed. It now runs
 C0's checker unchanged and passes 12 runs; its bad input widens C1's enable
-as C0's does and fails 5 runs that the bench passed.
+as C0's does and fails 5 runs that the bench passed. ``make c1-bad-inputs
+d1-bad-inputs`` showed the routed checks failing as they must: the P2 reserve
+on the other layout's extraction, and the SRAM window shortened to +20 ps
+(9 macros of C1 and 6 of D1 outside it).
 
 Sign-offs
 ---------
@@ -159,6 +162,9 @@ Not run
 * The release run with ``--release`` on a clean checkout, and ``make
   views-all``.
 * The project's equivalence proofs of B0's and D0's layout netlists on an idle
-  machine. D0's ran again beside D1's second sign-off and again ended without
-  an answer in its 1,800 s (exit 2); it counts as not passed.
+  machine. Both ran again beside D1's second sign-off (``make -k
+  d0-equivalence b0-equivalence b0-equivalence-bad``, 54 minutes in all): B0's
+  synthesis netlist was proved equal to the RTL, but D0's and B0's layout
+  netlists ended without an answer in their 1,800 s (exit 2), and so did B0's
+  bad map, which must end in a difference. All three count as not passed.
 * ``make port-skew-bad`` on the new C0 layout.

@@ -157,8 +157,8 @@ There is one level, so no flat-timing script is needed.
 ## Open items
 
 - The project's proofs of B0's and D0's layout netlists ended without an
-  answer in 1,800 s on a loaded machine in r44, and D0's again in r45 beside
-  one sign-off; the sign-offs' equivalence groups passed on them
+  answer in 1,800 s on a loaded machine in r44, and again in r45 beside one
+  sign-off, as did B0's bad map; the sign-offs' equivalence groups passed on them
   ([r44](runs/r44_layouts.rst), [r45](runs/r45_clock_windows.rst)).
 - C0's `u_write_band/bank[4]` macro is clocked 29.1 ps after the register
   mean, 0.9 ps inside its window, and has no second buffer that the ECO stage
