@@ -156,6 +156,14 @@ wrote its figures to ``runs/signoff.csv``; those rows were then lost from the
 working copy before they were committed, and a second whole run with
 ``--record`` wrote them again, with the same figures.
 
+CI
+--
+
+``.ci/run`` on a clean clone of a490630, with an empty HOME and build folder,
+passed in 61.6 minutes while the equivalence proofs above shared the machine.
+The C1 bench's twelve runs took 39.27 s of processor time against their 40 s
+budget.
+
 Not run
 -------
 

@@ -202,7 +202,8 @@ There is one level, so no flat-timing script is needed.
 - D0's plan was reviewed while its first layouts were being built, and C0's
   valid vectors are not beside their macros ([r31](runs/r31_c0_vector_decode.rst), [r37](runs/r37_d0.rst)).
 - The C1 bench's twelve runs take 33.8 to 38.2 s of processor time against
-  their 40 s budget (r43, r44), so a slower machine can fail it.
+  their 40 s budget (r43, r44), and took 39.3 s in r45's clean-checkout CI run
+  beside an equivalence proof, so a slower or busier machine can fail it.
 - Two makes side by side in one checkout race on a stepping's synthesis
   stamp (seen again in r44 on A0's), so run one make at a time in a build.
 - The checks of the placed DEF rely on each stage clearing its old reports,
