@@ -60,13 +60,9 @@ if [ "$count" -eq 0 ]; then
 fi
 
 # Build
-# Compile the model without optimization. Its evaluation is one function of 23 MB, which takes a
-# single compiler process half an hour at -Os or -O1, while the runs need only seconds either way.
 echo "c0 bench: building the bench on ${sources:-the C0 sources} in $out/verilator"
 start=$(date +%s)
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD --top-module vct_tb -f "$out/bench.f" \
-        --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
-        -Mdir "$out/verilator" -o vct_tb > "$out/logs/build.log" 2>&1; then
+if ! scripts/build_bench.sh "$out/bench.f" "$out/verilator" "$out/logs/build.log"; then
     grep -E '%Error' "$out/logs/build.log" | head -n 20
     echo "c0 bench: FAIL, the build failed ($out/logs/build.log)"
     exit 1
