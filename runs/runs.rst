@@ -59,6 +59,7 @@ Each release, with its commit and release run, is described in `Releases <releas
    r43    landing-rate runs on every stepping       bench             n/a         n/a         n/a            n/a            n/a         n/a                 n/a
    r44    mended landing path, all six laid out     whole sign-off    +0.3 (C1)   0           +6.9 (B0)      0 edges        0 router    71,744 (A0)         45,355 and 40,071
    r45    C0, C1 clock windows; D1 signed off       whole sign-off    +0.2 (C1)   0           +4.4 (C1)      0 edges        0 router    as r44              45,355 and 40,071
+   r46    C0, C1 benches built at -O1               bench             n/a         n/a         n/a            n/a            n/a         n/a                 n/a
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized

@@ -157,9 +157,14 @@ There is one level, so no flat-timing script is needed.
 ## Open items
 
 - The project's proofs of B0's and D0's layout netlists ended without an
-  answer in 1,800 s on a loaded machine in r44, and again in r45 beside one
-  sign-off, as did B0's bad map; the sign-offs' equivalence groups passed on them
-  ([r44](runs/r44_layouts.rst), [r45](runs/r45_clock_windows.rst)).
+  answer in 1,800 s in r44 and r45, as did B0's bad map; the sign-offs'
+  equivalence groups passed on them ([r44](runs/r44_layouts.rst),
+  [r45](runs/r45_clock_windows.rst)). Two causes were found in the project's
+  own rules and are not yet mended. B0's register map still names
+  `spare_012_sdfhx1_1` for STATUS.FROZEN, while r44's B0 ECO placed it on
+  `spare_010_sdfhx1_0` (its ECO record), so FROZEN has no partner. D0's build
+  holds a copy of C0's synthesis netlist without the synthesis stages that
+  guide the search, which C0's own proof (2 to 3 minutes) has.
 - C0's `u_write_band/bank[4]` macro is clocked 29.1 ps after the register
   mean, 0.9 ps inside its window, and has no second buffer that the ECO stage
   could take out. The ECO stage's extraction reads the macros about 3 ps
@@ -201,9 +206,12 @@ There is one level, so no flat-timing script is needed.
   [r41](runs/r41_release_candidate.rst)), and is proved equivalent otherwise.
 - D0's plan was reviewed while its first layouts were being built, and C0's
   valid vectors are not beside their macros ([r31](runs/r31_c0_vector_decode.rst), [r37](runs/r37_d0.rst)).
-- The C1 bench's twelve runs take 33.8 to 38.2 s of processor time against
-  their 40 s budget (r43, r44), and took 39.3 s in r45's clean-checkout CI run
-  beside an equivalence proof, so a slower or busier machine can fail it.
+- The C1 bench's twelve runs took 41.5 s of processor time in the CI run of
+  r45's landing, against their 40 s budget, and failed it. Since [r46](runs/r46_bench_build.rst) the C0
+  and C1 benches build the design's evaluation at -O1, as the sign-off's bench
+  build does, and leave only the bench's 47 MB test sequence at -O0: the C1
+  runs take 11.3 s and C0's 9.0 s on an idle machine. No clean-checkout CI
+  run has been made with this build.
 - Two makes side by side in one checkout race on a stepping's synthesis
   stamp (seen again in r44 on A0's), so run one make at a time in a build.
 - The checks of the placed DEF rely on each stage clearing its old reports,
