@@ -47,7 +47,11 @@ d0-vector-decode: $(BUILD_D0)/final/vct.gds
 # Prove the D0 layout netlist equal to the C0 RTL
 # The make below must keep the copied netlist (-o): with BUILD at BUILD_D0 it knows only the synthesis
 # rule, and D0's build holds no synthesis stamp, so it would synthesize the netlist again.
+# The proof is guided, as C0's is, by the stages of the synthesis run that wrote the netlist, so C0's are
+# copied beside the netlist first.
 d0-equivalence: $(BUILD_D0)/final/vct.gds
+	rm -rf $(BUILD_D0)/synth/stages
+	cp -r $(BUILD_C0)/synth/stages $(BUILD_D0)/synth/stages
 	scripts/run_check.sh d0_equivalence $(MAKE) equivalence-netlist BUILD=$(BUILD_D0) RTL_FILES="$(C0_RTL_FILES)" \
 	NETLIST=$(BUILD_D0)/final/vct.v -o $(BUILD_D0)/synth/vct.v
 

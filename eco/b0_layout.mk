@@ -55,13 +55,22 @@ b0-synth: $(BUILD_B0)/rtl/.patched
 B0_REGISTER_MAP := eco/b0_register_map.txt
 B0_REGISTER_MAP_BAD := eco/b0_register_map_bad.txt
 
+# Before a proof, each spare flip-flop that a map names must be one that B0's ECO used, as its record lists
+# them: a spare that the ECO left free has no partner, and the proof then ends without an answer.
+B0_MAP_CHECK = awk 'FNR == NR { if ($$0 ~ /^Spare cells used/) used_list = 1; else if ($$0 == "") used_list = 0; \
+	else if (used_list) used[$$1] = 1; next } \
+	/^spare_/ && !($$1 in used) { print "b0 map: $(1) names " $$1 ", which the B0 ECO record does not list as used"; \
+	bad = 1 } END { exit bad }' $(BUILD_B0)/eco/b0_record.txt $(1)
+
 b0-equivalence: b0-synth $(BUILD_B0)/final/vct.gds
+	$(call B0_MAP_CHECK,$(B0_REGISTER_MAP))
 	$(MAKE) equivalence-synth BUILD=$(BUILD_B0) RTL_FILES="$(B0_RTL_FILES)"
 	scripts/run_check.sh b0_equivalence $(MAKE) equivalence-mapped BUILD=$(BUILD_B0) RTL_FILES="$(B0_RTL_FILES)" \
 	NETLIST=$(BUILD_B0)/final/vct.v NETLIST_MAP=$(B0_REGISTER_MAP)
 
 # Bad input: the map with the names of STATUS.FROZEN and STATUS.DROPPED exchanged, which must differ
 b0-equivalence-bad: b0-synth $(BUILD_B0)/final/vct.gds
+	$(call B0_MAP_CHECK,$(B0_REGISTER_MAP_BAD))
 	$(MAKE) equivalence-mapped-bad BUILD=$(BUILD_B0) RTL_FILES="$(B0_RTL_FILES)" \
 	NETLIST=$(BUILD_B0)/final/vct.v NETLIST_MAP_BAD=$(B0_REGISTER_MAP_BAD)
 

@@ -4,7 +4,7 @@
 # STATUS.FROZEN, on a spare flip-flop
 # The spare SDFHx1 takes the next state on D and gives the complement on QN, as the synthesized DFFHQNx1
 # does, so the pair has the same polarity.
-spare_012_sdfhx1_1  u_status_registers/status[2]$_DFF_P_
+spare_010_sdfhx1_0  u_status_registers/status[2]$_DFF_P_
 
 # APB request kind, bit 1
 # The B0 synthesis names this register as a flip-flop with a synchronous reset, and the A0 synthesis that
