@@ -175,8 +175,8 @@ the change.
    * - C4
      - The power budget costed the gates as ``ICGx1_ASAP7_75t_R``, though the layout builds ``ICGx8DC_ASAP7_75t_L``, and left out both the gated clock net's switching and A0's 22 ``sram_clock`` buffers, which C0 removes.
      - low
-     - ``c0/power_budget.py`` reads the gates' cell from the C0 layout netlist, or names the floorplan's cell where no netlist is given, costs it from the Liberty, charges each macro clock net on its accessed edges only and credits A0's buffers (0.596 mW). Since run r29 the layout keeps the buffers in front of the gates, and the script then credits only the change of their load (0.310 mW).
-     - ``make c0-power-budget-check`` (saving 77.86 mW, C0 expected 124.1 mW on the r29 netlist); the power by group of runs r25 and r29
+     - ``c0/power_budget.py`` reads the gates' cell from the C0 layout netlist, or names the floorplan's cell where no netlist is given, costs it from the Liberty, charges each macro clock net on its accessed edges only and credits A0's buffers (0.596 mW). Since run r29 the layout keeps the buffers in front of the gates, and the script then credits only the change of their load (0.309 mW on the r45 netlist).
+     - ``make c0-power-budget-check`` (saving 77.86 mW, C0 expected 124.6 mW on the r45 netlist and A0's r47 power report); the power by group of runs r25 and r29
    * - C5
      - The SRAM gates' test enable is ``test_mode``, so their enables and latches are open in every test mode, and scan cannot find a fault there, such as an enable stuck at 0. The plan did not say so.
      - low
