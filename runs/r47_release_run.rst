@@ -131,5 +131,5 @@ Not run
 -------
 
 * A whole ``make signoff`` on f290dcb, the commit that mends the budget, was
-  not part of r47; run r48 made it.
+  not part of r47; run `r48 <r48_release_run.rst>`_ made it.
 * ``make views-all`` and ``make port-skew-bad`` on these layouts.

@@ -19,7 +19,7 @@ from release 1.5 so is derivative D0.
    1.3      6f09fe0  r30          A0, B0, C0      1 h 15 min 57 s   ``route_overflow``, ``c0_route_overflow``
    1.4      d3f1db1  r35          A0, B0, C0      1 h 16 min 58 s   ``route_overflow`` (A0 and B0)
    1.5      022ad64  r38          A0, B0, C0, D0  1 h 37 min 43 s   ``route_overflow`` (A0 and B0)
-   1.6      a0acca6  r41          A0 to D1        not finished      ``route_overflow`` (A0 and B0)
+   1.6      f290dcb  r48          A0 to D1        3 h 55 min 51 s   none
    =======  =======  ===========  ==============  ================  ======================================
 
 Release 1.0
@@ -121,18 +121,29 @@ SIGNOFF PASS for all four steppings with byte-for-byte layouts, but exited 2
 because the survivor proof's ``functional`` task timed out at 480 s with one
 output undecided.
 
-Release 1.6 (not made)
-----------------------
+Release 1.6
+-----------
 
-Release 1.6 adds steppings C1 and D1, the ``CONFIG.FREEZE_OFF`` ECO on C0's
-and D0's spare cells (run `r40 <r40_c1_d1.rst>`_), and the survivor proof by
-induction. Its candidate is commit a0acca6. Run
-`r41 <r41_release_candidate.rst>`_, ``make signoff`` on a clean checkout of
-it, rebuilt the six layouts byte for byte (A0 r17, B0 r19, C0 r34, D0 r37,
-C1 and D1 r40), passed every own check of the six, and gave SIGNOFF PASS
-with ``--release`` for vct-a0, vct-b0, vct-c0 and vct-d0. The sign-offs took 20 to 25 minutes
-each, so the session ended before those of C1 and D1, ``make views-all``
-and CI on the commit. C1 and D1 have since become layouts of their own with
-the second P0 slot (run `r42 <r42_landing_issue.rst>`_), so the candidate of
-commit a0acca6 no longer stands. The release stays to be made by a whole run
-of the same kind on a later commit, planned for about three hours.
+Release 1.6 is commit f290dcb, signed off by run
+`r48 <r48_release_run.rst>`_, which ran ``make signoff`` on a clean checkout
+of that commit beside the lock folder, with ``build/`` linked to an empty
+folder and no other run on the machine. It adds steppings C1 and D1, which
+carry ``CONFIG.FREEZE_OFF`` and the two-slot P0 (run
+`r42 <r42_landing_issue.rst>`_), the mended landing path in every stepping
+(runs `r43 <r43_landing_rate.rst>`_ and `r44 <r44_layouts.rst>`_), C0's and
+C1's SRAM clock windows (run `r45 <r45_clock_windows.rst>`_) and the survivor
+proof by induction. It rebuilt the six steppings to GDS, byte for byte the
+layouts of r44 and r45, proved every stepping's netlists equal to its RTL, and
+ended with exit 0 in 3 h 55 min 51 s, with SIGNOFF PASS for vct-a0, vct-b0,
+vct-c0, vct-d0, vct-c1 and vct-d1 under ``--release``. signoff/pending is
+empty: no own check stands as a listed miss, and ``route_overflow`` counts
+no edge in any stepping. ``make views-all`` in the same build then
+wrote and read back the views of all six steppings (GDS, LEF, netlists,
+Liberty, SPEF and SDC) in 31 min 55 s, with exit 0.
+
+Two earlier runs on candidates of this release did not give it. Run
+`r41 <r41_release_candidate.rst>`_ on commit a0acca6 ran out of session time
+before the sign-offs of C1 and D1, which were then laid out again. Run
+`r47 <r47_release_run.rst>`_ on commit 763ceea gave SIGNOFF PASS for all six
+with the same layouts, but ``make signoff`` exited 2 on the C0 power-budget
+check, whose committed budget commit f290dcb writes again.

@@ -61,6 +61,7 @@ Each release, with its commit and release run, is described in `Releases <releas
    r45    C0, C1 clock windows; D1 signed off       whole sign-off    +0.2 (C1)   0           +4.4 (C1)      0 edges        0 router    as r44              45,355 and 40,071
    r46    C0, C1 benches built at -O1               bench             n/a         n/a         n/a            n/a            n/a         n/a                 n/a
    r47    make signoff on 763ceea, exit 2           A0 to D1 signed   +0.2 (C1)   0           +4.4 (C1)      0 edges        0 router    as r44, r45         45,355 and 40,071
+   r48    release 1.6, make signoff on f290dcb      A0 to D1 signed   +0.2 (C1)   0           +4.4 (C1)      0 edges        0 router    as r44, r45         45,355 and 40,071
    =====  ========================================  ================  ==========  ==========  =============  =============  ==========  ==================  ===========
 
 Area is the core area where the run reached a floorplan, and the synthesized

@@ -12,12 +12,12 @@ frame. It is one flat ASAP7 block at 1.5 GHz with 22 single-port SRAMs of
 
 | stepping | what it is | sign-off with the release bars | signed off in full |
 |---|---|---|---|
-| A0 | the first stepping, laid out again with the mended landing path (r44) | not yet run; SIGNOFF PASS without the bars (r44) | every project check run in r44 and r45 passed |
-| B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | not yet run; SIGNOFF PASS without the bars (r44) | no: the project's proof of the layout netlist gave no answer in 1,800 s (the sign-off's passed) |
-| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, 125.2 mW on the workload against A0's 202.4 mW | not yet run; SIGNOFF PASS without the bars (r45) | every project check run in r45 passed |
-| D0 | C0's design in a compact outline of 41,137.5 um2 (11.5 % less than C0) with A0's ports and pin order | not yet run; SIGNOFF PASS without the bars (r44) | no: the project's proof of the layout netlist gave no answer in 1,800 s (the sign-off's passed) |
-| C1 | a respin of C0 in its footprint that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off | not yet run; SIGNOFF PASS without the bars (r45) | every project check run in r45 passed |
-| D1 | C1's netlist in D0's outline | not yet run; SIGNOFF PASS without the bars (r45) | every project check run in r44 and r45 passed |
+| A0 | the first stepping, laid out again with the mended landing path (r44) | SIGNOFF PASS (r48) | every project check run in r48 passed |
+| B0 | a metal-only ECO of A0 that adds the flip-count tie-break and the sticky `STATUS.FROZEN` bit | SIGNOFF PASS (r48) | every project check run in r48 passed |
+| C0 | a full-layer respin in A0's footprint with B0's function as ordinary logic, a clock gate on every SRAM and a valid-vector decode in each write-band bank, 125.2 mW on the workload against A0's 202.4 mW | SIGNOFF PASS (r48) | every project check run in r48 passed |
+| D0 | C0's design in a compact outline of 41,137.5 um2 (11.5 % less than C0) with A0's ports and pin order | SIGNOFF PASS (r48) | every project check run in r48 passed |
+| C1 | a respin of C0 in its footprint that adds `CONFIG.FREEZE_OFF`, which turns the freeze rule off | SIGNOFF PASS (r48) | every project check run in r48 passed |
+| D1 | C1's netlist in D0's outline | SIGNOFF PASS (r48) | every project check run in r48 passed |
 
 Every stepping carries the mended landing path (commit d8497b4): landings
 leave P0 in block order, a landing is held a cycle where that keeps a port
@@ -27,23 +27,25 @@ a port wait costs about a cycle for the landing that meets it (*Tracker
 specification*, Throughput; run r43). All six layouts were made again from
 the mended sources (run r44), C0's and C1's once more with an ECO stage that
 brings their port registers and SRAM clocks into their windows (run r45), and
-signoff/pending is empty. Every stepping passes the whole sign-off of its
-current layout: A0, B0 and D0 in r44, C0, C1 and D1 in r45. None of them has
-had the release run that signs it off with the release bars (see Release).
+signoff/pending is empty. Run r48, `make signoff` on a clean checkout of
+commit f290dcb, rebuilt all six layouts byte for byte, passed every project
+check and gave SIGNOFF PASS with the release bars for each: that commit is
+release 1.6 (see Release).
 
 ![Routed block, C0](doc/images/c0_routed_small.png)
 
 ## Targets and results
 
-The figures are from runs r44 (A0, B0, D0) and r45 (C0, C1, D1)
-([runs](runs/runs.rst)): whole sign-offs with `--record` of the layouts made
-from the mended sources in the working build, not yet rebuilt by a release
-run, and the project's checks on the same layouts. Paths that touch an SRAM are timed with its typical view only, so
+The figures are from run r48 ([runs](runs/runs.rst)), the release run of
+release 1.6: `make signoff` on a clean checkout of commit f290dcb, which
+rebuilt the layouts of r44 and r45 byte for byte, ran the project's checks on
+them and the whole sign-off of each stepping with `--release`. Rows that name
+another run give that run's figures. Paths that touch an SRAM are timed with its typical view only, so
 those slacks and the IR drop are estimates.
 
 | target | limit | A0 | B0 | C0 | D0 | C1 | D1 |
 |---|---|---|---|---|---|---|---|
-| sign-off (r44: A0, B0, D0; r45: C0, C1, D1) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| sign-off with `--release` (r48) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 | setup at SS, `func` (routed, extracted) | 667 ps, slack at least 0 | +14.0 ps | +14.1 ps | +1.7 ps | +17.5 ps | +0.2 ps | +3.5 ps |
 | setup at SS, `shift` | 10 ns | +6.98 ns | +6.98 ns | +6.91 ns | +6.98 ns | +6.98 ns | +6.99 ns |
 | hold at FF, both modes | slack at least 0 | +7.0 ps | +6.9 ps | +5.9 ps | +6.2 ps | +4.4 ps | +7.4 ps |
@@ -59,10 +61,10 @@ those slacks and the IR drop are estimates.
 | base layers against the start (project XOR) | no difference | | equal | | | | |
 | scan shift (project script) | 16 chains | pass | pass | pass | pass | pass | pass |
 | four-state check (project script) | no control output unknown | pass | pass | pass | C0's RTL | pass | C1's RTL |
-| equivalence with the RTL (project script) | proved | proved | synthesis proved; layout no answer in 1,800 s | proved | no answer in 1,800 s | proved | proved |
+| equivalence with the RTL (project script) | proved | proved | synthesis and layout proved | proved | proved | proved | proved |
 | SLVT share (project script) | at most 25 % | 0 % | 0 % | 0 % | 0 % | 0 % | 0 % |
 | spare clusters (project script) | 1.5 % of cell area, 20 um | 1.92 %, 11.6 um | 63 spare cells used | 1.89 %, 11.6 um | 1.66 %, 12.3 um | pass | pass |
-| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 18 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
+| mutants caught, all / control logic | 85 % / 70 % | 29 of 30 / 18 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
 | coverage, lines / branches | 90 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | 99.7 % / 99.7 % | C1's RTL |
 | port skew (sign-off goal) | 30 ps | 14.9 ps | 14.9 ps | 26.1 ps | 24.7 ps | 19.9 ps | 26.9 ps |
 | SRAM clocks against the register mean at SS (project script) | C0 on: -5 to +30 ps | | | -1.1 to +29.1 ps | +2.5 to +23.6 ps | -0.2 to +25.6 ps | -4.6 to +26.2 ps |
@@ -72,14 +74,18 @@ those slacks and the IR drop are estimates.
 
 ## Release
 
-Release 1.5 (commit 022ad64, run r38) is the last release, with A0 to D0. It
-is not confirmed in full, because a clean-checkout run on another machine
-(r39) timed out in the survivor proof, which now closes by induction in
-seconds. Its layouts are no longer those of main: the landing path of every
-stepping was mended (r43), all six were laid out again (r44), and C0 and C1
-once more (r45). Release 1.6 is not made: no release run with `--release` on
-a clean checkout and no `make views-all` has been run on these layouts. [Releases](runs/releases.rst) describes
-every release.
+Release 1.6 (commit f290dcb, run [r48](runs/r48_release_run.rst)) is the
+last release, with all six steppings. Its release run, `make signoff` on a
+clean checkout of that commit, rebuilt the six layouts byte for byte, proved
+every stepping's netlists equal to its RTL, passed every project check and
+gave SIGNOFF PASS with `--release` for all six, and ended with exit 0 in
+3 h 55 min 51 s. `make views-all` in the same build then
+wrote and read back the views of all six in 31 min 55 s, with exit 0.
+
+Release 1.5 (commit 022ad64, run r38), with A0 to D0, was not confirmed in
+full, because a clean-checkout run on another machine (r39) timed out in the
+survivor proof, which now closes by induction in seconds.
+[Releases](runs/releases.rst) describes every release.
 
 ## Steppings and their sources
 
@@ -156,15 +162,6 @@ There is one level, so no flat-timing script is needed.
 
 ## Open items
 
-- The project's proofs of B0's and D0's layout netlists ended without an
-  answer in 1,800 s in r44 and r45, as did B0's bad map; the sign-offs'
-  equivalence groups passed on them ([r44](runs/r44_layouts.rst),
-  [r45](runs/r45_clock_windows.rst)). Two causes were found in the project's
-  own rules and are not yet mended. B0's register map still names
-  `spare_012_sdfhx1_1` for STATUS.FROZEN, while r44's B0 ECO placed it on
-  `spare_010_sdfhx1_0` (its ECO record), so FROZEN has no partner. D0's build
-  holds a copy of C0's synthesis netlist without the synthesis stages that
-  guide the search, which C0's own proof (2 to 3 minutes) has.
 - C0's `u_write_band/bank[4]` macro is clocked 29.1 ps after the register
   mean, 0.9 ps inside its window, and has no second buffer that the ECO stage
   could take out. The ECO stage's extraction reads the macros about 3 ps
@@ -201,17 +198,15 @@ There is one level, so no flat-timing script is needed.
 - A second mutant draw on C1 (seed 2, not the sign-off's) leaves three
   survivors in C0's logic: one the simulator cannot show, and two argued
   invisible at the ports without a proof ([r40](runs/r40_c1_d1.rst)).
-- The read band's `~fill_valid` stuck-at-1 mutant survives when its
-  equivalence proof is cut short on a slow or busy machine (C0 in r34, D0 in
-  [r41](runs/r41_release_candidate.rst)), and is proved equivalent otherwise.
+- The read band's `~fill_valid` stuck-at-1 mutant (107 in the sign-off's
+  control draw) survives in A0, C1 and D1 and is proved equivalent in B0, C0
+  and D0, in [r47](runs/r47_release_run.rst) and
+  [r48](runs/r48_release_run.rst) alike, with A0's sign-off alone on the
+  machine in both. It survived in C0 in r34 and in D0 in
+  [r41](runs/r41_release_candidate.rst). The project has no test that
+  catches it and no proof of its own that it is invisible.
 - D0's plan was reviewed while its first layouts were being built, and C0's
   valid vectors are not beside their macros ([r31](runs/r31_c0_vector_decode.rst), [r37](runs/r37_d0.rst)).
-- The C1 bench's twelve runs took 41.5 s of processor time in the CI run of
-  r45's landing, against their 40 s budget, and failed it. Since [r46](runs/r46_bench_build.rst) the C0
-  and C1 benches build the design's evaluation at -O1, as the sign-off's bench
-  build does, and leave only the bench's 47 MB test sequence at -O0: the C1
-  runs take 11.3 s and C0's 9.0 s on an idle machine. No clean-checkout CI
-  run has been made with this build.
 - Two makes side by side in one checkout race on a stepping's synthesis
   stamp (seen again in r44 on A0's), so run one make at a time in a build.
 - The checks of the placed DEF rely on each stage clearing its old reports,
