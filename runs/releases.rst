@@ -139,7 +139,9 @@ vct-c0, vct-d0, vct-c1 and vct-d1 under ``--release``. signoff/pending is
 empty: no own check stands as a listed miss, and ``route_overflow`` counts
 no edge in any stepping. ``make views-all`` in the same build then
 wrote and read back the views of all six steppings (GDS, LEF, netlists,
-Liberty, SPEF and SDC) in 31 min 55 s, with exit 0.
+Liberty, SPEF and SDC) in 31 min 55 s, with exit 0. CI's ``.ci/run`` on a clean
+clone of cb54263, the commit that records r48, with an empty environment,
+passed in 36 min 37 s.
 
 Two earlier runs on candidates of this release did not give it. Run
 `r41 <r41_release_candidate.rst>`_ on commit a0acca6 ran out of session time
